@@ -1,0 +1,284 @@
+Interface
+=========
+
+The crosstalk canceller is seen from outside through four kinds of port: the eight converter links, the 64-bit command link, the 32-bit result link, and the clock, reset and scan pins. This page gives every port, packet, register and result word, and the outcome wherever two requests meet on one resource. The arithmetic behind the decisions and the coefficient updates is given in the specification, under Number formats.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 941.2 ps (1.0625 GHz). Also the scan clock in shift mode (10 ns).
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Block reset, active low. Held low for at least 16 ``core_clk`` cycles.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in shift mode. Selects ``core_clk`` for the converter-clock flops.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - Scan shift enable. Also the test enable of every clock gate.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8, 8
+     - ``scan_clk``
+     - Chain ``k`` runs through lane ``k`` and spine slice ``k``.
+   * - ``convK_fclk``
+     - in
+     - 1
+     -
+     - Forwarded clock of converter ``K`` (``K`` = 0 to 7), 250 MHz.
+   * - ``convK_data[11:0]``
+     - in
+     - 12
+     - ``fclkK``, both edges
+     - I on the rising edge, Q on the falling edge, two's complement.
+   * - ``convK_frame``
+     - in
+     - 1
+     - ``fclkK``, both edges
+     - Rising edge: tone 0 of a vector. Falling edge: tone 0 of the first vector of a shot window.
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]``
+     - in, out, in
+     - 1, 1, 64
+     - ``core_clk``
+     - Command link. A beat moves when ``cmd_valid`` and ``cmd_ready`` are both 1 at a rising edge.
+   * - ``res_valid``, ``res_ready``, ``res_data[31:0]``
+     - out, in, out
+     - 1, 1, 32
+     - ``core_clk``
+     - Result link, same handshake. ``res_data`` is stable while ``res_valid`` is 1 and ``res_ready`` is 0.
+
+``cmd_ready`` and ``res_valid`` are 0 while ``rst_n`` is low and for the cycles after it that the reset synchronizer takes. Once out of reset, ``cmd_ready`` stays 1: the decoder takes one beat every cycle and never waits for a lane. ``res_valid`` never falls without a transfer.
+
+Converter link
+--------------
+
+Each converter sends one complex sample per ``fclk`` period. The sample of tone ``t`` carries I on the rising edge and Q on the following falling edge. Every data and frame bit is valid from 700 ps before to 700 ps after the edge that samples it. Tones arrive in order 0 to ``TONES - 1``, then the next vector starts with tone 0. At 8 tones a vector takes 32 ns, which is exactly 34 ``core_clk`` cycles (one vector slot).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame bit on
+     - Value 1 means
+   * - rising edge
+     - this sample is tone 0 of a vector
+   * - falling edge
+     - this sample is tone 0 of the first vector of a shot window (sample index ``s`` = 0)
+
+A shot window is 64 vectors (``s`` = 0 to 63). The lane aligns its tone counter to the rising-edge frame bit. A rising-edge frame bit that comes at any tone other than the expected tone 0 is a framing error: the lane realigns to it and, in a shot, sets the framing-error flag of that shot's decision word. A falling-edge frame bit on a sample that is not tone 0, or inside a running shot, is ignored and counts as a framing error of the running shot, if any.
+
+Command link
+------------
+
+Every command starts with a header beat. The opcode is in ``cmd_data[63:60]`` and the lane in ``cmd_data[59:57]``. Bits not named below are reserved, must be sent as 0 and are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Fields
+   * - 0x1
+     - ``SHOT``
+     - ``[56]`` mode (0 calibration, 1 tracking), ``[55:48]`` labels (bit ``i`` is the prepared state of tone ``i``), ``[47:40]`` tag
+   * - 0x2
+     - ``CONFIG``
+     - ``[53:52]`` space, ``[47:40]`` start address, ``[8:0]`` count of items. The data beats follow at once.
+   * - 0x3
+     - ``LINK_RESET``
+     - none
+   * - 0x4
+     - ``READ``
+     - ``[53:52]`` space (only 1, the coefficients, is readable), ``[47:40]`` address
+   * - others
+     - invalid
+     - the beat is dropped and reported as ``BAD_COMMAND``
+
+A ``CONFIG`` packet writes ``count`` items starting at the start address. The address counts up by one for each item and wraps within the space. A count of 0 sends a header alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Space
+     - Target
+     - Item
+     - Address
+   * - 0
+     - registers
+     - one beat, value in ``[31:0]``
+     - register address, see Registers
+   * - 1
+     - crosstalk coefficients
+     - one beat, ``[31:16]`` I and ``[15:0]`` Q of ``C[i][j]``
+     - ``{i[2:0], j[2:0]}``
+   * - 2
+     - reference trace RAM
+     - two beats, the first is word bits ``[63:0]`` and the second bits ``[127:64]``
+     - trace word address ``{s[5:0], w[1:0]}``
+   * - 3
+     - none
+     - one beat
+     - the packet is discarded and reported as ``CONFIG_DISCARDED``
+
+A packet for a lane is applied only when that lane has no running shot, no queued shot command and no coefficient update. Otherwise the whole packet, header and data beats, is taken from the link and discarded, and one ``CONFIG_DISCARDED`` word goes to that lane's result queue. ``READ`` follows the same rule. The decision is made on the header beat and holds for the whole packet.
+
+A trace word holds tones ``2w`` and ``2w + 1`` of sample ``s``: bits ``[63:0]`` for tone ``2w`` and ``[127:64]`` for tone ``2w + 1``. Each tone's 64 bits are its two reference values, ``[15:0]`` I and ``[31:16]`` Q of state 0, ``[47:32]`` I and ``[63:48]`` Q of state 1, each a signed 16-bit value. At 6 tones the words with ``w`` = 3 are not read.
+
+Shot commands
+~~~~~~~~~~~~~
+
+Each lane has a queue of two shot commands, besides the shot that is running. A ``SHOT`` for a lane whose queue is full, or whose link is down, is taken from the link, discarded, and reported with ``COMMAND_REJECTED``. Commands keep their order within a lane. The order across lanes is free.
+
+When the lane sees the start of a shot window (``s`` = 0):
+
+* with no queued command, the window is dropped and reported with ``WINDOW_UNARMED``.
+* with a queued command, but fewer than ``MIN_GAP`` vectors after the end of the previous window, or while the lane's coefficient update is still running, the window is dropped. It consumes the command at the head of the queue, which is reported with ``WINDOW_DROPPED``.
+* otherwise the head command is taken, and the shot runs with its mode, labels and tag.
+
+``MIN_GAP`` counts whole vector slots between the last vector of one window and the first vector of the next. It is 4 at 8 tones and 3 at 6 or 7 tones. After ``rst_n`` or a link reset, the first window needs no gap.
+
+When a lane's link goes down, each command in its queue is removed and reported with ``COMMAND_FLUSHED``, oldest first, and a running shot is reported with ``ABANDONED``. New ``SHOT`` commands for the lane are rejected until the link is up again.
+
+Link reset
+~~~~~~~~~~
+
+``LINK_RESET`` is accepted in any state of the lane. It takes the lane's link down at once: the lane's converter-clock domain, the core side of its elastic buffer and its deframer are reset, and the link comes up again once both sides of the elastic buffer have seen the reset (see the specification, under Resets). The coefficients, the thresholds, the trace RAM, the LMS settings and a coefficient update already running are left alone. A ``LINK_RESET`` to a lane whose link is already down restarts its reset.
+
+Coefficient read
+~~~~~~~~~~~~~~~~
+
+``READ`` of space 1 at address ``{i, j}`` puts two words into the lane's result queue: ``READ_I`` with the I part of ``C[i][j]``, then ``READ_Q`` with the Q part. The values are those after every earlier command on the link has taken effect.
+
+Registers
+---------
+
+Registers are written through space 0. They are reset by ``rst_n`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x00 to 0x07
+     - ``THRESHOLD_i``
+     - ``[31:0]``
+     - 0
+     - Decision threshold of tone ``i``, signed.
+   * - 0x10
+     - ``LMS_CONTROL``
+     - ``[4:0]`` step, ``[8]`` update enable
+     - 0
+     - Step of the coefficient update and whether the update runs at shot end.
+
+Writes to other addresses have no effect. The crosstalk coefficients reset to 0, so after reset ``y`` equals ``x``.
+
+Result link
+-----------
+
+Every result word has the same header. Each lane has its own queue of two words, and a ninth queue of two holds the link's own status words. The result arbiter serves the nine queues round robin, one word per transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:28]``
+     - kind
+   * - ``[27:25]``
+     - lane
+   * - ``[24:22]``
+     - lost: words of this queue lost immediately before this one, saturating at 7
+   * - ``[21:0]``
+     - payload, by kind
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Word
+     - Payload
+   * - 0x1
+     - ``DECISION``
+     - ``[21:14]`` tag, ``[13:6]`` decisions (bit ``i`` is tone ``i``, 1 for state 1), ``[5]`` mode, ``[4]`` framing error in the shot
+   * - 0x2
+     - ``ABANDONED``
+     - ``[21:14]`` tag, ``[0]`` cause (0 link reset, 1 converter clock lost)
+   * - 0x3
+     - ``WINDOW_DROPPED``
+     - ``[21:14]`` tag, ``[0]`` cause (0 too soon after the previous window, 1 update running)
+   * - 0x4
+     - ``WINDOW_UNARMED``
+     - 0
+   * - 0x5
+     - ``COMMAND_REJECTED``
+     - ``[21:14]`` tag, ``[0]`` cause (0 queue full, 1 link down)
+   * - 0x6
+     - ``COMMAND_FLUSHED``
+     - ``[21:14]`` tag
+   * - 0x7
+     - ``CONFIG_DISCARDED``
+     - ``[21:20]`` space, ``[19:12]`` start address, ``[0]`` 1 for a ``READ``
+   * - 0x8
+     - ``READ_I``
+     - ``[21:16]`` address ``{i, j}``, ``[15:0]`` I part of the coefficient
+   * - 0x9
+     - ``READ_Q``
+     - ``[21:16]`` address ``{i, j}``, ``[15:0]`` Q part of the coefficient
+   * - 0xF
+     - ``BAD_COMMAND``
+     - ``[21:18]`` the opcode received. The lane field is the beat's lane bits. Status queue only.
+
+Unused payload bits are 0. At fewer than 8 tones the decision bits of the missing tones are 0.
+
+A word that finds its queue full is lost. The lost count is kept per queue and is written into the next word that enters that queue, so the gap shows between the last word kept and that word, and a word already queued is never changed. The count then restarts from 0.
+
+Words that one lane produces in the same cycle enter its queue one per cycle in this order: ``DECISION`` or ``ABANDONED``, ``WINDOW_DROPPED`` or ``WINDOW_UNARMED``, ``COMMAND_FLUSHED``, ``READ_I`` and ``READ_Q``, then the decoder's word (``COMMAND_REJECTED`` or ``CONFIG_DISCARDED``). Each of these sources holds one word. A source that produces a word while it still holds one loses the new word, which is counted as lost.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Configuration or read against a queued or running shot, or a running update
+     - The packet is discarded and reported (``CONFIG_DISCARDED``).
+   * - ``SHOT`` against a full queue or a link that is down
+     - The command is discarded and reported (``COMMAND_REJECTED``).
+   * - ``LINK_RESET`` against anything
+     - Always taken. A running shot is abandoned, queued commands are flushed.
+   * - Coefficient update against multiplier reads
+     - A read in the cycle of a write to the same coefficient gets the old value. The window rule keeps every update out of a shot.
+   * - Coefficient load (space 1) against multiplier reads
+     - Loads are taken only on an idle lane, so no shot reads them.
+   * - Trace RAM write against reference reads
+     - Trace writes are taken only on an idle lane, and reference reads happen only in a shot, so they never meet.
+   * - First gradient vector of a shot against the scheduler's reads of the sums
+     - The first vector writes the sums instead of adding. The window rule starts it only after the previous update has read every sum.
+   * - Result against a full queue
+     - The newest word is lost and counted in the next word that enters that queue.
+   * - Window against no queued command, too early, or during an update
+     - Dropped and reported, see Shot commands.
+   * - Results of several lanes against the one result link
+     - Round robin over the nine queues. The order across lanes is free.
