@@ -1,0 +1,691 @@
+#!/usr/bin/env python3
+"""Writes the testbench case folders in tests/cases from the reference model."""
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, ROOT)
+
+from model import arithmetic  # noqa: E402
+from model import commands as cmd  # noqa: E402
+from model.arithmetic import TONES, SHOT_VECTORS  # noqa: E402
+from model.case import CaseRunner, write_case, CORE_NS, PERIOD_SPREAD, MARGIN_NS  # noqa: E402
+
+CASES_DIR = os.path.dirname(os.path.abspath(__file__))
+LANES = cmd.LANES
+MIN_GAP = cmd.MIN_GAP
+VECTOR_NS = 4 * TONES
+WINDOW_PITCH = SHOT_VECTORS + MIN_GAP
+
+
+# Signals
+
+class Plant:
+    """Reference traces and crosstalk of one lane's eight tones."""
+
+    def __init__(self, rng, amplitude=(500.0, 800.0), coupling=(0.02, 0.08), noise=12.0):
+        self.rng = rng
+        self.noise = noise
+        self.traces = []
+        for i in range(TONES):
+            size = rng.uniform(*amplitude)
+            angle = rng.uniform(0, 2 * math.pi)
+            separation = rng.uniform(1.2, 2.2)
+            rise = rng.uniform(5.0, 12.0)
+            tone = []
+            for s in range(SHOT_VECTORS):
+                envelope = size * (1 - math.exp(-(s + 1) / rise))
+                tone.append((envelope * cmath.exp(1j * angle),
+                             envelope * 0.9 * cmath.exp(1j * (angle + separation))))
+            self.traces.append(tone)
+        self.coupling = [[0j] * TONES for _ in range(TONES)]
+        for i in range(TONES):
+            for j in range(TONES):
+                if i != j:
+                    self.coupling[i][j] = (rng.uniform(*coupling)
+                                           * cmath.exp(1j * rng.uniform(0, 2 * math.pi)))
+
+    def references(self):
+        """references[s][i][h] as 16-bit integer pairs."""
+        table = []
+        for s in range(SHOT_VECTORS):
+            row = []
+            for i in range(TONES):
+                row.append(tuple(complex_to_pair(self.traces[i][s][h]) for h in range(2)))
+            table.append(row)
+        return table
+
+    def shot_vectors(self, states):
+        vectors = []
+        for s in range(SHOT_VECTORS):
+            clean = [self.traces[i][s][(states >> i) & 1]
+                     + complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
+                     for i in range(TONES)]
+            received = []
+            for i in range(TONES):
+                value = clean[i] + sum(self.coupling[i][j] * clean[j] for j in range(TONES))
+                received.append(clip_sample(value))
+            vectors.append(received)
+        return vectors
+
+    def idle_vectors(self, count):
+        return [[clip_sample(complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise)))
+                 for _ in range(TONES)] for _ in range(count)]
+
+    def coefficient_estimate(self, error=0.02):
+        matrix = []
+        for i in range(TONES):
+            row = []
+            for j in range(TONES):
+                guess = self.coupling[i][j] + error * cmath.exp(1j * self.rng.uniform(0, 2 * math.pi))
+                row.append((arithmetic.clamp_coefficient(round(guess.real * 32768)),
+                            arithmetic.clamp_coefficient(round(guess.imag * 32768))))
+            matrix.append(row)
+        return matrix
+
+
+def complex_to_pair(value):
+    return (max(-32767, min(32767, round(value.real))),
+            max(-32767, min(32767, round(value.imag))))
+
+
+def clip_sample(value):
+    return (max(-2048, min(2047, round(value.real))),
+            max(-2048, min(2047, round(value.imag))))
+
+
+# Command link
+
+class Link:
+    """Command beats with their earliest times, kept in file order."""
+
+    def __init__(self):
+        self.entries = []
+
+    def add(self, time_ns, beats):
+        self.entries.append((time_ns, beats))
+
+    def beats(self):
+        ordered = sorted(enumerate(self.entries), key=lambda entry: (entry[1][0], entry[0]))
+        flat = []
+        for _, (time_ns, beats) in ordered:
+            for beat in beats:
+                flat.append((int(math.ceil(time_ns)), beat))
+        return flat
+
+    def busy_until(self, beats_before_ns):
+        """Latest time at which the beats given before a time have all moved."""
+        ordered = self.beats()
+        late = 0.0
+        for time_ns, _ in ordered:
+            if time_ns > beats_before_ns:
+                break
+            late = max(time_ns, late) + CORE_NS * (1 + PERIOD_SPREAD)
+        return late
+
+
+def setup_packets(lane, coefficients=None, references=None, thresholds=None, lms_control=None):
+    packets = []
+    if coefficients is not None:
+        items = [cmd.coefficient_item(coefficients[a >> 3][a & 7]) for a in range(64)]
+        packets.append(cmd.config_packet(lane, cmd.SPACE_COEFFICIENT, 0, items))
+    if references is not None:
+        items = []
+        for address in range(256):
+            items += cmd.trace_items(cmd.trace_word(references[address >> 2], address & 3))
+        packets.append(cmd.config_packet(lane, cmd.SPACE_TRACE, 0, items))
+    if thresholds is not None:
+        packets.append(cmd.config_packet(lane, cmd.SPACE_REGISTER, cmd.REG_THRESHOLD,
+                                         [value & 0xFFFFFFFF for value in thresholds]))
+    if lms_control is not None:
+        packets.append(cmd.config_packet(lane, cmd.SPACE_REGISTER, cmd.REG_LMS_CONTROL,
+                                         [lms_control]))
+    return packets
+
+
+def lms_word(step, enable=True):
+    return (int(enable) << 8) | step
+
+
+def window_time(vector):
+    """Stream time at which the first sample of a vector starts."""
+    return vector * VECTOR_NS
+
+
+def last_fall(first_vector):
+    return ((first_vector + SHOT_VECTORS) * TONES - 1) * 4 + 2
+
+
+def vector_at_or_after(time_ns):
+    return int(math.ceil(time_ns / VECTOR_NS))
+
+
+# Case assembly
+
+class CaseBuilder:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.plants = [Plant(random.Random(seed * 100 + lane)) for lane in range(LANES)]
+        self.segments = [[] for _ in range(LANES)]
+        self.windows = [set() for _ in range(LANES)]
+        self.link = Link()
+        self.threshold_slots = {}
+        self.notes = []
+
+    # streams
+
+    def stream_length(self, lane):
+        return sum(len(segment) for segment in self.segments[lane])
+
+    def idle_until(self, lane, vector):
+        missing = vector - self.stream_length(lane)
+        if missing < 0:
+            raise ValueError(f"lane {lane} stream is already past vector {vector}")
+        if missing:
+            self.segments[lane].append(self.plants[lane].idle_vectors(missing))
+
+    def add_window(self, lane, first_vector, states, vectors=None):
+        self.idle_until(lane, first_vector)
+        self.windows[lane].add(first_vector)
+        if vectors is None:
+            vectors = self.plants[lane].shot_vectors(states)
+        self.segments[lane].append(vectors)
+
+    def finish_streams(self, tail_vectors=4):
+        end = max(self.stream_length(lane) for lane in range(LANES)) + tail_vectors
+        for lane in range(LANES):
+            self.idle_until(lane, end)
+        return [[vector for segment in self.segments[lane] for vector in segment]
+                for lane in range(LANES)]
+
+    # commands
+
+    def thresholds_packet(self, time_ns, lane, values=None):
+        """A threshold write whose values are set after the first model pass."""
+        values = values or [0] * TONES
+        packet = cmd.config_packet(lane, cmd.SPACE_REGISTER, cmd.REG_THRESHOLD,
+                                   [value & 0xFFFFFFFF for value in values])
+        self.threshold_slots.setdefault(lane, []).append(packet)
+        self.link.add(time_ns, packet)
+        return packet
+
+    def shot(self, time_ns, lane, mode, labels, tag):
+        self.link.add(time_ns, [cmd.shot_beat(lane, mode, labels, tag)])
+
+    def read_all(self, time_ns, lanes, spacing_ns=4.0):
+        """READ of every coefficient, lanes interleaved, one lane every 32 ns."""
+        index = 0
+        for address in range(64):
+            for lane in lanes:
+                self.link.add(time_ns + index * spacing_ns, [cmd.read_beat(lane, address)])
+                index += 1
+        return time_ns + index * spacing_ns
+
+    # model
+
+    def run(self, latency_vectors=None, info=""):
+        streams = self.finish_streams()
+        beats = self.link.beats()
+        first = CaseRunner(streams, self.windows, beats).run()
+        self.tune_thresholds(first)
+        beats = self.link.beats()
+        runner = CaseRunner(streams, self.windows, beats)
+        outcome = runner.run()
+        self.check_tuning(first, outcome)
+        summary = self.summary(outcome)
+        folder = os.path.join(CASES_DIR, self.name)
+        write_case(folder, runner, outcome, latency_vectors,
+                   info.strip() + "\n\n" + "\n".join(self.notes + summary))
+        return outcome, summary
+
+    def tune_thresholds(self, outcome):
+        """Puts each tone's threshold on one integral so that an off-by-one flips it."""
+        for lane, packets in self.threshold_slots.items():
+            shots = [shot for shot in outcome.lanes[lane].shots
+                     if not shot.depends_on_thresholds]
+            if not shots:
+                continue
+            values = []
+            for i in range(TONES):
+                candidates = sorted((shot.result.integrals[i] >> 8) for shot in shots)
+                middle = candidates[len(candidates) // 2]
+                values.append(middle - (i & 1))
+            for packet in packets:
+                for i in range(TONES):
+                    packet[1 + i] = values[i] & 0xFFFFFFFF
+
+    def check_tuning(self, first, final):
+        for lane in range(LANES):
+            before = [shot for shot in first.lanes[lane].shots if not shot.depends_on_thresholds]
+            after = final.lanes[lane].shots[:len(before)]
+            for old, new in zip(before, after):
+                if old.result.integrals != new.result.integrals:
+                    raise RuntimeError(f"lane {lane}: integrals moved with the thresholds")
+
+    def summary(self, outcome):
+        ones = zeros = 0
+        deltas = nonzero = saturated = 0
+        shots = 0
+        for lane_state in outcome.lanes:
+            for shot in lane_state.shots:
+                shots += 1
+                ones += sum(shot.result.decisions)
+                zeros += TONES - sum(shot.result.decisions)
+                if shot.deltas:
+                    for row in shot.deltas:
+                        for value in row:
+                            for part in value:
+                                deltas += 1
+                                nonzero += part != 0
+                                saturated += abs(part) == arithmetic.SAT16_LIMIT
+        words = sum(len(queue) for queue in outcome.queues.values())
+        kinds = {}
+        for queue in outcome.queues.values():
+            for word in queue:
+                name = cmd.KIND_NAMES[word >> 28]
+                kinds[name] = kinds.get(name, 0) + 1
+        lines = [
+            f"shots run: {shots}",
+            f"decision bits: {ones} ones, {zeros} zeros",
+            f"delta parts: {deltas}, nonzero {nonzero}, saturated {saturated}",
+            f"result words: {words} ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))})",
+            f"last model event at {outcome.end_time:.0f} ns "
+            f"(about {outcome.end_time / CORE_NS:.0f} core cycles)",
+        ]
+        return lines
+
+
+def setup_all(builder, lanes, time_ns=0.0, coefficients=True, lms_control=None, references=None):
+    """Loads every lane's coefficients, traces, thresholds and LMS control, back to back."""
+    for lane in lanes:
+        plant = builder.plants[lane]
+        packets = setup_packets(
+            lane,
+            coefficients=plant.coefficient_estimate() if coefficients is True else coefficients,
+            references=references[lane] if references else plant.references())
+        for packet in packets:
+            builder.link.add(time_ns, packet)
+        builder.thresholds_packet(time_ns, lane)
+        if lms_control is not None:
+            builder.link.add(time_ns, setup_packets(lane, lms_control=lms_control[lane])[0])
+    return builder.link.busy_until(time_ns)
+
+
+def first_window_after(time_ns, extra_ns=MARGIN_NS + 40.0):
+    return vector_at_or_after(time_ns + extra_ns)
+
+
+# Cases
+
+def case_workload():
+    builder = CaseBuilder("workload", seed=11)
+    lanes = range(LANES)
+    steps = [12, 12, 11, 12, 13, 12, 11, 13]
+    setup_end = setup_all(builder, lanes, lms_control=[lms_word(step) for step in steps])
+
+    read_time = setup_end + MARGIN_NS
+    for lane in lanes:
+        builder.link.add(read_time + 4.0 * lane, [cmd.read_beat(lane, 9)])
+    for lane in lanes:
+        builder.link.add(read_time + 32.0 + 4.0 * lane, [cmd.read_beat(lane, 54)])
+    shot_time = read_time + 2 * 32.0 + MARGIN_NS
+
+    modes = [0, 0, 1, 1]
+    first = first_window_after(shot_time + 16.0)
+    for lane in lanes:
+        for index, mode in enumerate(modes):
+            vector = first + index * WINDOW_PITCH
+            states = builder.rng.randrange(256)
+            labels = states if mode == 0 else builder.rng.randrange(256)
+            tag = (lane << 4) | index
+            if index < 2:
+                send = shot_time + 2.0 * lane + index
+            else:
+                send = window_time(first + (index - 2) * WINDOW_PITCH) + 64.0 + 2.0 * lane
+            builder.shot(send, lane, mode, labels, tag)
+            builder.add_window(lane, vector, states)
+
+    last_vector = first + (len(modes) - 1) * WINDOW_PITCH
+    builder.read_all(last_fall(last_vector) + 132.0 + MARGIN_NS + 8.0, lanes)
+    info = """Sustained workload on all eight lanes.
+Coefficients, traces, thresholds and LMS control are loaded on every lane, two
+coefficients are read back, then each lane runs two calibration and two tracking
+shots with windows MIN_GAP vector slots apart. Every coefficient of every lane is
+read at the end, which checks the four updates bit-exact."""
+    return builder.run(info=info)
+
+
+def case_latency():
+    builder = CaseBuilder("latency", seed=23)
+    lanes = range(LANES)
+    setup_end = setup_all(builder, lanes)
+
+    shot_time = setup_end + MARGIN_NS
+    first = first_window_after(shot_time + 16.0)
+    second = first + LANES + SHOT_VECTORS + MIN_GAP + 2
+    timed = []
+    for lane in lanes:
+        for index, vector in enumerate((first + lane, second + (LANES - 1 - lane))):
+            states = builder.rng.randrange(256)
+            mode = (lane + index) & 1
+            labels = states if mode == 0 else builder.rng.randrange(256)
+            builder.shot(shot_time + 2.0 * lane + index, lane, mode, labels, (lane << 4) | index)
+            builder.add_window(lane, vector, states)
+        timed.append(first + lane)
+    info = """Shot-end latency on every lane without contention.
+Each lane runs two shots, staggered by one vector slot across the lanes so that
+no two DECISION words meet on the result link. The LMS update is off. latency.hex
+gives the last sample of each lane's first shot."""
+    return builder.run(latency_vectors=timed, info=info)
+
+
+GAP_PATTERNS = [
+    [(None, 0), (0, 0), (MIN_GAP, 0), (MIN_GAP - 1, 1), (MIN_GAP, 1)],
+    [(None, 0), (MIN_GAP - 1, 1), (MIN_GAP + 1, 0), (0, 1), (MIN_GAP + 2, 1)],
+    [(None, 0), (MIN_GAP, 0), (MIN_GAP, 1), (MIN_GAP, 1)],
+    [(None, 0), (1, 0), (MIN_GAP, 1), (2, 1), (MIN_GAP, 0)],
+    [(None, 1), (2, 0), (MIN_GAP + 3, 0), (MIN_GAP, 1), (1, 1)],
+    [(None, 0), (MIN_GAP + 1, 1), (MIN_GAP - 1, 0), (MIN_GAP + 4, 1)],
+    [(None, 0), (0, 1), (MIN_GAP, 1), (MIN_GAP, 0), (0, 0)],
+    [(None, 1), (MIN_GAP + 2, 0), (1, 0), (MIN_GAP + 1, 1), (MIN_GAP - 1, 1)],
+]
+
+
+def case_gap():
+    builder = CaseBuilder("gap", seed=37)
+    lanes = range(LANES)
+    setup_end = setup_all(builder, lanes, lms_control=[lms_word(12)] * LANES)
+    shot_time = setup_end + MARGIN_NS
+    first = first_window_after(shot_time + 16.0)
+
+    expected_drops = 0
+    span_end = 0
+    for lane in lanes:
+        vector = first
+        dropped_before = False
+        starts = []
+        for index, (gap, mode) in enumerate(GAP_PATTERNS[lane]):
+            if gap is not None:
+                if dropped_before and gap < MIN_GAP:
+                    raise ValueError("a window after a dropped one must keep MIN_GAP")
+                vector += SHOT_VECTORS + gap
+            dropped = gap is not None and gap < MIN_GAP
+            expected_drops += dropped
+            dropped_before = dropped
+            starts.append(vector)
+            states = builder.rng.randrange(256)
+            labels = states if mode == 0 else builder.rng.randrange(256)
+            if index < 2:
+                send = shot_time + 2.0 * lane + index
+            else:
+                send = window_time(starts[index - 2]) + 64.0 + 2.0 * lane
+            builder.shot(send, lane, mode, labels, (lane << 4) | index)
+            builder.add_window(lane, vector, states)
+        span_end = max(span_end, last_fall(vector))
+
+    builder.read_all(span_end + 132.0 + MARGIN_NS + 8.0, lanes)
+    builder.notes.append(f"windows dropped as too soon: {expected_drops}")
+    info = """Window gaps against MIN_GAP in calibration and tracking shots.
+Every lane runs its own sequence of window gaps, counted in vector slots from the
+last vector of the previous window: 0, 1, 2 and MIN_GAP - 1 are dropped with
+WINDOW_DROPPED cause 0 and consume their command, MIN_GAP and more are taken.
+The first window after reset needs no gap. A window that follows a dropped one
+keeps MIN_GAP from the dropped window's end as well, so the result does not
+depend on which earlier window the gap is counted from. Every coefficient is
+read at the end, which shows that dropped shots made no update and that each
+shot ran with its own command's mode and labels."""
+    return builder.run(info=info)
+
+
+def spare_coefficients(rng):
+    return [cmd.coefficient_item((rng.randrange(-3000, 3000), rng.randrange(-3000, 3000)))
+            for _ in range(4)]
+
+
+def case_config():
+    builder = CaseBuilder("config", seed=41)
+    rng = builder.rng
+    lanes = range(LANES)
+    setup_end = setup_all(builder, lanes, lms_control=[lms_word(12)] * LANES)
+    start = setup_end + MARGIN_NS
+    first = first_window_after(start + 400.0)
+    link = builder.link
+    tags = {}
+
+    def shot(time_ns, lane, mode=None):
+        index = tags.get(lane, 0)
+        tags[lane] = index + 1
+        mode = rng.randrange(2) if mode is None else mode
+        labels = rng.randrange(256)
+        builder.shot(time_ns, lane, mode, labels, (lane << 4) | index)
+        return labels if mode == 0 else rng.randrange(256)
+
+    def window(lane, vector, states=None):
+        builder.add_window(lane, vector, rng.randrange(256) if states is None else states)
+
+    # lane 0: configuration and reads against a running shot, then applied when idle
+    vector = first
+    window(0, vector, shot(start, 0, 0))
+    begin = window_time(vector)
+    link.add(begin + 400.0, cmd.config_packet(0, cmd.SPACE_COEFFICIENT, 5, spare_coefficients(rng)[:2]))
+    link.add(begin + 900.0, [cmd.read_beat(0, 5)])
+    link.add(begin + 1400.0, cmd.config_packet(0, cmd.SPACE_TRACE, 0x10,
+                                               [rng.getrandbits(64), rng.getrandbits(64)]))
+    idle = last_fall(vector) + 132.0 + MARGIN_NS + 8.0
+    link.add(idle, [cmd.read_beat(0, 5)])
+    link.add(idle + 40.0, cmd.config_packet(0, cmd.SPACE_COEFFICIENT, 62, spare_coefficients(rng)))
+    for offset, address in enumerate((62, 63, 0, 1)):
+        link.add(idle + 80.0 + 32.0 * offset, [cmd.read_beat(0, address)])
+    second = vector_at_or_after(idle + 300.0)
+    window(0, second, shot(idle + 240.0, 0, 1))
+
+    # lane 1: behind one and two queued shots, then a SHOT to the full queue
+    vector = first + 3
+    states_a = shot(start, 1, 0)
+    link.add(start + 40.0, builder.plants[1] and cmd.config_packet(
+        1, cmd.SPACE_REGISTER, cmd.REG_THRESHOLD, [0x7FFFFFFF] * TONES))
+    states_b = shot(start + 80.0, 1, 1)
+    link.add(start + 120.0, cmd.config_packet(1, cmd.SPACE_REGISTER, cmd.REG_LMS_CONTROL, [0]))
+    link.add(start + 160.0, [cmd.read_beat(1, 17)])
+    shot(start + 200.0, 1, 0)
+    window(1, vector, states_a)
+    window(1, vector + WINDOW_PITCH, states_b)
+
+    # lane 2: configuration and a read while the update runs
+    vector = first + 1
+    window(2, vector, shot(start, 2, 0))
+    window(2, vector + WINDOW_PITCH, shot(start + 2.0, 2, 1))
+    link.add(last_fall(vector) + 28.0, cmd.config_packet(2, cmd.SPACE_COEFFICIENT, 0,
+                                                          spare_coefficients(rng)[:1]))
+    link.add(last_fall(vector + WINDOW_PITCH) + 28.0, [cmd.read_beat(2, 0)])
+
+    # lane 3: windows with no command, the first one before any shot
+    builder.idle_until(3, first - 4)
+    builder.windows[3].add(first - 4)
+    builder.segments[3].append(builder.plants[3].idle_vectors(SHOT_VECTORS))
+    vector = first + SHOT_VECTORS + MIN_GAP
+    window(3, vector, shot(window_time(first - 4) + 64.0, 3, 0))
+    unarmed = vector + SHOT_VECTORS + 2
+    builder.windows[3].add(unarmed)
+    builder.idle_until(3, unarmed)
+    builder.segments[3].append(builder.plants[3].idle_vectors(SHOT_VECTORS))
+
+    # lane 4: a packet for no space, headers alone, wrapping register writes
+    decoy = [cmd.shot_beat(4, 1, 0xFF, 0xEE), 0xF000000000000000, cmd.read_beat(4, 3)]
+    link.add(start, cmd.config_packet(4, cmd.SPACE_NONE, 0x33, decoy))
+    link.add(start + 40.0, cmd.config_header(4, cmd.SPACE_COEFFICIENT, 7, 0))
+    link.add(start + 80.0, cmd.config_packet(4, cmd.SPACE_REGISTER, 0x06,
+                                             [0x00000100, 0xFFFFF000, 0x12345678, 0x0BADF00D]))
+    link.add(start + 120.0, cmd.config_packet(4, cmd.SPACE_REGISTER, 0x0F,
+                                              [0x1234, lms_word(11), 0x5]))
+    vector = first + 2
+    window(4, vector, shot(start + 160.0, 4, 0))
+    link.add(window_time(vector) + 200.0, cmd.config_header(4, cmd.SPACE_REGISTER, 0, 0))
+    window(4, vector + WINDOW_PITCH, shot(window_time(vector) + 240.0, 4, 1))
+
+    # lane 5: trace words rewritten between shots, with the address wrapping
+    vector = first + 4
+    window(5, vector, shot(start, 5, 0))
+    idle = last_fall(vector) + 132.0 + MARGIN_NS + 8.0
+    plant = builder.plants[5]
+    for s in range(SHOT_VECTORS):
+        for i in range(TONES):
+            plant.traces[i][s] = (plant.traces[i][s][0] * 1.1, plant.traces[i][s][1] * 0.8)
+    table = plant.references()
+    items = []
+    for address in (254, 255, 0, 1, 2, 3):
+        items += cmd.trace_items(cmd.trace_word(table[address >> 2], address & 3))
+    link.add(idle, cmd.config_packet(5, cmd.SPACE_TRACE, 254, items))
+    second = vector_at_or_after(idle + 200.0)
+    window(5, second, shot(idle + 100.0, 5, 1))
+
+    # lanes 6 and 7 keep running; stray beats with invalid opcodes
+    for lane, offset in ((6, 5), (7, 6)):
+        vector = first + offset
+        window(lane, vector, shot(start + 2.0 * lane, lane))
+        window(lane, vector + WINDOW_PITCH, shot(start + 2.0 * lane + 1, lane))
+        window(lane, vector + 2 * WINDOW_PITCH, shot(window_time(vector) + 64.0, lane))
+    for index, opcode in enumerate((0x0, 0x5, 0x7, 0x8, 0xF)):
+        beat = (opcode << 60) | ((index * 3 % 8) << 57) | rng.getrandbits(56)
+        link.add(window_time(first) + 600.0 + 300.0 * index, [beat])
+
+    builder.notes.append("lane 3 has two windows without a command")
+    end = max(last_fall(max(builder.windows[lane])) for lane in lanes)
+    builder.read_all(end + 132.0 + MARGIN_NS + 8.0, lanes)
+    info = """Configuration and reads against busy lanes, full shot queues, bad beats and
+windows without a command, while other lanes keep running.
+Lane 0 gets a coefficient write, a read and a trace write during a running shot
+(all discarded), then reads and a wrapping coefficient write once idle. Lane 1
+gets a threshold write behind one queued shot, an LMS_CONTROL write and a read
+behind two, then a third SHOT, which is rejected as the queue is full. Lane 2
+gets a coefficient write and a read during its updates. Lane 3 sees a window
+before any command and one after its shot, both unarmed. Lane 4 gets a packet for
+space 3 whose data beats look like commands, headers with a count of 0 on an idle
+and a busy lane, and register writes that run past the thresholds and past
+LMS_CONTROL. Lane 5 has trace words rewritten between shots with the address
+wrapping. Beats with invalid opcodes go to the status queue. Every coefficient is
+read at the end."""
+    return builder.run(info=info)
+
+
+def case_clipped():
+    builder = CaseBuilder("clipped", seed=53)
+    rng = builder.rng
+    lanes = range(LANES)
+    full = arithmetic.SAT16_LIMIT
+    steps = [17, 17, 16, 0, 31, 14, 15, 1]
+
+    references = []
+    coefficients = []
+    for lane in lanes:
+        table = []
+        for s in range(SHOT_VECTORS):
+            row = []
+            for i in range(TONES):
+                if lane in (0, 1, 3, 4):
+                    row.append(((-full, -full), (full, full)))
+                else:
+                    sign = 1 if (i + s // 16) & 1 else -1
+                    row.append(((sign * full, -full), (-sign * full, full)))
+            table.append(row)
+        references.append(table)
+        if lane == 3:
+            matrix = [[(-30000, 30000)] * TONES for _ in range(TONES)]
+        elif lane == 5:
+            matrix = [[(-32768 if (i + j) & 1 else 32767, 32767 if i == j else -32768)
+                       for j in range(TONES)] for i in range(TONES)]
+        else:
+            matrix = [[(0, 0)] * TONES for _ in range(TONES)]
+        coefficients.append(matrix)
+
+    setup_end = 0.0
+    for lane in lanes:
+        for packet in setup_packets(lane, coefficients=coefficients[lane],
+                                    references=references[lane]):
+            builder.link.add(0.0, packet)
+        builder.thresholds_packet(0.0, lane)
+        builder.link.add(0.0, setup_packets(lane, lms_control=lms_word(steps[lane]))[0])
+    setup_end = builder.link.busy_until(0.0)
+
+    def clipped_vectors(lane):
+        vectors = []
+        for s in range(SHOT_VECTORS):
+            if lane == 0:
+                vectors.append([(-2048, -2048)] * TONES)
+            elif lane == 1:
+                vectors.append([(2047, 2047)] * TONES)
+            elif lane == 6:
+                value = -2048 if (s + lane) & 1 else 2047
+                vectors.append([(value, -value - 1)] * TONES)
+            else:
+                row = []
+                for i in range(TONES):
+                    angle = 0.7 * s + 1.3 * i + 0.4 * lane
+                    size = rng.uniform(1500, 4000)
+                    row.append(clip_sample(size * cmath.exp(1j * angle)))
+                vectors.append(row)
+        return vectors
+
+    shot_time = setup_end + MARGIN_NS
+    first = first_window_after(shot_time + 16.0)
+    labels_of = {0: (0xFF, 0xFF, 0x00), 1: (0x00, 0x00, 0xFF)}
+    modes = (0, 0, 1)
+    for lane in lanes:
+        for index, mode in enumerate(modes):
+            labels = labels_of.get(lane, (rng.randrange(256),) * 3)[index]
+            if lane not in labels_of:
+                labels = rng.randrange(256)
+            vector = first + lane % 2 + index * WINDOW_PITCH
+            if index < 2:
+                send = shot_time + 2.0 * lane + index
+            else:
+                send = window_time(first + (index - 2) * WINDOW_PITCH) + 64.0 + 2.0 * lane
+            builder.shot(send, lane, mode, labels, (lane << 4) | index)
+            builder.add_window(lane, vector, 0, clipped_vectors(lane))
+
+    end = last_fall(first + 1 + (len(modes) - 1) * WINDOW_PITCH)
+    builder.read_all(end + 132.0 + MARGIN_NS + 8.0, lanes)
+    info = """Clipped samples and full-scale references with the LMS update on.
+Lane 0 is the case of a sample of -2048 on every tone against a reference of
+32767: each gradient term is 134,213,632 after the error saturates, and the
+16-term sum of 2,147,418,112 must not wrap. With a step of 17 the rounding
+carries the sum past 2^31, which needs the 33-bit shift. Lane 1 is the same at
++2047. Lanes 2 and 6 to 7 use clipped tones with references that change sign,
+lane 3 starts near the coefficient limits with a step of 0, so the deltas
+saturate and the coefficients clamp at -32768, lane 4 uses a step of 31, and
+lane 5 starts at the coefficient limits so that the outputs saturate. Every
+coefficient is read at the end."""
+    return builder.run(info=info)
+
+
+CASES = {
+    "workload": case_workload,
+    "latency": case_latency,
+    "gap": case_gap,
+    "config": case_config,
+    "clipped": case_clipped,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES)
+    for name in names:
+        start = time.time()
+        _, summary = CASES[name]()
+        print(f"{name}: {time.time() - start:.1f} s")
+        for line in summary:
+            print(f"  {line}")
+
+
+if __name__ == "__main__":
+    main()
