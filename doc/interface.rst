@@ -149,17 +149,19 @@ Each lane has a queue of two shot commands, besides the shot that is running. A 
 When the lane sees the start of a shot window (``s`` = 0):
 
 * with no queued command, the window is dropped and reported with ``WINDOW_UNARMED``.
-* with a queued command, but fewer than ``MIN_GAP`` vectors after the end of the previous window, or while the lane's coefficient update is still running, the window is dropped. It consumes the command at the head of the queue, which is reported with ``WINDOW_DROPPED``.
+* with a queued command, but fewer than ``MIN_GAP`` vectors after the end of the previous accepted window, or while the lane's coefficient update is still running, the window is dropped. It consumes the command at the head of the queue, which is reported with ``WINDOW_DROPPED``. A window that is both too soon and during an update reports cause 0.
 * otherwise the head command is taken, and the shot runs with its mode, labels and tag.
 
-``MIN_GAP`` counts whole vector slots between the last vector of one window and the first vector of the next. It is 4 at 8 tones and 3 at 6 or 7 tones. After ``rst_n`` or a link reset, the first window needs no gap.
+``MIN_GAP`` counts whole vector slots between the last vector of one window and the first vector of the next. It is 4 at 8 tones and 3 at 6 or 7 tones. Only accepted windows count as the previous window, because a dropped window starts no shot and no update. After ``rst_n`` or a link reset, the first window needs no gap. With a gap of 0 the ``WINDOW_DROPPED`` word of the new window can enter the queue before the ``DECISION`` of the shot that just ended.
 
 When a lane's link goes down, each command in its queue is removed and reported with ``COMMAND_FLUSHED``, oldest first, and a running shot is reported with ``ABANDONED``. New ``SHOT`` commands for the lane are rejected until the link is up again.
 
 Link reset
 ~~~~~~~~~~
 
-``LINK_RESET`` is accepted in any state of the lane. It takes the lane's link down at once: the lane's converter-clock domain, the core side of its elastic buffer and its deframer are reset, and the link comes up again once both sides of the elastic buffer have seen the reset (see the specification, under Resets). The coefficients, the thresholds, the trace RAM, the LMS settings and a coefficient update already running are left alone. A ``LINK_RESET`` to a lane whose link is already down restarts its reset.
+``LINK_RESET`` is accepted in any state of the lane. It takes the lane's link down at once: the lane's converter-clock domain, the core side of its elastic buffer and its deframer are reset, and the link comes up again once both sides of the elastic buffer have seen the reset (see the specification, under Resets). The coefficients, the thresholds, the trace RAM, the LMS settings and a coefficient update already running are left alone. A ``LINK_RESET`` to a lane whose link is already down restarts its reset. A ``LINK_RESET`` that arrives between a shot's last sample and its ``DECISION`` word gives either ``DECISION`` or ``ABANDONED`` for that shot, and the order is free.
+
+The link is down after ``rst_n`` until the elastic buffer's reset handshake has finished, which needs the converter clock to run. A ``SHOT`` sent in that time is rejected with cause 1, even in the first cycle that ``cmd_ready`` is 1, while ``CONFIG`` and ``READ`` are applied as usual.
 
 Coefficient read
 ~~~~~~~~~~~~~~~~
@@ -195,7 +197,7 @@ Writes to other addresses have no effect. The crosstalk coefficients reset to 0,
 Result link
 -----------
 
-Every result word has the same header. Each lane has its own queue of two words, and a ninth queue of two holds the link's own status words. The result arbiter serves the nine queues round robin, one word per transfer.
+Every result word has the same header. Each lane has its own queue of two words, and a ninth queue of two holds the link's own status words. The result arbiter serves the nine queues round robin, one word per transfer. A word on ``res_data`` that waits for ``res_ready`` still holds its place in its queue, so a queue of two holds that word and one more.
 
 .. list-table::
    :header-rows: 1

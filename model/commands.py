@@ -61,9 +61,6 @@ SOURCE_RANK = {
     BAD_COMMAND: 4,
 }
 
-# everything but the lost field [24:22]
-RESULT_MASK = 0xFE3FFFFF
-
 CAUSE_TOO_SOON = 0
 CAUSE_UPDATE_RUNNING = 1
 CAUSE_QUEUE_FULL = 0
@@ -266,10 +263,23 @@ class LaneState:
         self.queue = deque()
         self.running = None
         self.update_running = False
-        self.link_up = True
+        self.link_up = False
         self.previous_window_end = None
         self.tracking_updates = 0
         self.shots = []
+
+    def reset(self):
+        """rst_n: everything but the trace RAM, and nothing is reported."""
+        if self.running is not None:
+            self.shots[-1].abandoned = True
+        self.coefficients = [[(0, 0)] * 8 for _ in range(8)]
+        self.thresholds = [0] * 8
+        self.lms_control = 0
+        self.queue.clear()
+        self.running = None
+        self.update_running = False
+        self.link_up = False
+        self.previous_window_end = None
 
     # configuration
 
@@ -362,6 +372,8 @@ class LaneState:
             cause = CAUSE_TOO_SOON if too_soon else CAUSE_UPDATE_RUNNING
             return [tagged_word(WINDOW_DROPPED, self.lane, command.tag, cause)], False
 
+        if self.running is not None:
+            raise RuntimeError("a window was taken while the previous shot still runs")
         command = self.queue.popleft()
         matrix = [row[:] for row in self.coefficients]
         result = arithmetic.run_shot(matrix, vectors, self.references(),

@@ -15,7 +15,8 @@ sys.path.insert(0, ROOT)
 from model import arithmetic  # noqa: E402
 from model import commands as cmd  # noqa: E402
 from model.arithmetic import TONES, SHOT_VECTORS  # noqa: E402
-from model.case import CaseRunner, write_case, CORE_NS, PERIOD_SPREAD, MARGIN_NS  # noqa: E402
+from model.case import (CaseRunner, Timeline, write_case, CORE_NS, PERIOD_SPREAD,  # noqa: E402
+                        MARGIN_NS)
 
 CASES_DIR = os.path.dirname(os.path.abspath(__file__))
 LANES = cmd.LANES
@@ -178,6 +179,8 @@ class CaseBuilder:
         self.link = Link()
         self.threshold_slots = {}
         self.notes = []
+        self.timeline = Timeline()
+        self.allowed_close = []
 
     # streams
 
@@ -233,10 +236,10 @@ class CaseBuilder:
     def run(self, latency_vectors=None, info=""):
         streams = self.finish_streams()
         beats = self.link.beats()
-        first = CaseRunner(streams, self.windows, beats).run()
+        first = self.runner(streams, beats).run()
         self.tune_thresholds(first)
         beats = self.link.beats()
-        runner = CaseRunner(streams, self.windows, beats)
+        runner = self.runner(streams, beats)
         outcome = runner.run()
         self.check_tuning(first, outcome)
         summary = self.summary(outcome)
@@ -244,6 +247,10 @@ class CaseBuilder:
         write_case(folder, runner, outcome, latency_vectors,
                    info.strip() + "\n\n" + "\n".join(self.notes + summary))
         return outcome, summary
+
+    def runner(self, streams, beats):
+        return CaseRunner(streams, self.windows, beats, allowed_close=self.allowed_close,
+                          timeline=self.timeline)
 
     def tune_thresholds(self, outcome):
         """Puts each tone's threshold on one integral so that an off-by-one flips it."""
@@ -270,6 +277,17 @@ class CaseBuilder:
                     raise RuntimeError(f"lane {lane}: integrals moved with the thresholds")
 
     def summary(self, outcome):
+        clamped_low = clamped_high = 0
+        for lane_state in outcome.lanes:
+            for shot in lane_state.shots:
+                if not shot.deltas:
+                    continue
+                for i, row in enumerate(shot.deltas):
+                    for j, value in enumerate(row):
+                        for part in range(2):
+                            total = shot.coefficients_before[i][j][part] + value[part]
+                            clamped_low += total < arithmetic.COEFFICIENT_MIN
+                            clamped_high += total > arithmetic.COEFFICIENT_MAX
         ones = zeros = 0
         deltas = nonzero = saturated = 0
         shots = 0
@@ -295,6 +313,8 @@ class CaseBuilder:
             f"shots run: {shots}",
             f"decision bits: {ones} ones, {zeros} zeros",
             f"delta parts: {deltas}, nonzero {nonzero}, saturated {saturated}",
+            f"coefficient parts clamped: {clamped_low} low, {clamped_high} high",
+            f"result words lost: {outcome.lost}",
             f"result words: {words} ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))})",
             f"last model event at {outcome.end_time:.0f} ns "
             f"(about {outcome.end_time / CORE_NS:.0f} core cycles)",
@@ -440,7 +460,12 @@ The first window after reset needs no gap. A window that follows a dropped one
 keeps MIN_GAP from the dropped window's end as well, so the result does not
 depend on which earlier window the gap is counted from. Every coefficient is
 read at the end, which shows that dropped shots made no update and that each
-shot ran with its own command's mode and labels."""
+shot ran with its own command's mode and labels. The LMS update is on, and a
+window too soon after a shot is reported with cause 0 even while that shot's
+update still runs. Cause 1 is not provoked here. With MIN_GAP kept, the update
+ends before the next window can start, and the only other way (a link reset
+between the DECISION and the end of the update, then a SHOT and a window before
+the update ends) leaves no vector slot of margin."""
     return builder.run(info=info)
 
 
@@ -494,7 +519,6 @@ def case_config():
     states_b = shot(start + 80.0, 1, 1)
     link.add(start + 120.0, cmd.config_packet(1, cmd.SPACE_REGISTER, cmd.REG_LMS_CONTROL, [0]))
     link.add(start + 160.0, [cmd.read_beat(1, 17)])
-    shot(start + 200.0, 1, 0)
     window(1, vector, states_a)
     window(1, vector + WINDOW_PITCH, states_b)
 
@@ -520,14 +544,17 @@ def case_config():
     # lane 4: a packet for no space, headers alone, wrapping register writes
     decoy = [cmd.shot_beat(4, 1, 0xFF, 0xEE), 0xF000000000000000, cmd.read_beat(4, 3)]
     link.add(start, cmd.config_packet(4, cmd.SPACE_NONE, 0x33, decoy))
-    link.add(start + 40.0, cmd.config_header(4, cmd.SPACE_COEFFICIENT, 7, 0))
+    link.add(start + 40.0, [cmd.config_header(4, cmd.SPACE_COEFFICIENT, 7, 0)])
     link.add(start + 80.0, cmd.config_packet(4, cmd.SPACE_REGISTER, 0x06,
                                              [0x00000100, 0xFFFFF000, 0x12345678, 0x0BADF00D]))
     link.add(start + 120.0, cmd.config_packet(4, cmd.SPACE_REGISTER, 0x0F,
                                               [0x1234, lms_word(11), 0x5]))
+    # lane 1's third SHOT meets a full queue, and lane 4's SHOT right behind it
+    # must arrive in time for a window 40 ns later
     vector = first + 2
-    window(4, vector, shot(start + 160.0, 4, 0))
-    link.add(window_time(vector) + 200.0, cmd.config_header(4, cmd.SPACE_REGISTER, 0, 0))
+    shot(window_time(vector) - 40.0, 1, 0)
+    window(4, vector, shot(window_time(vector) - 40.0, 4, 0))
+    link.add(window_time(vector) + 200.0, [cmd.config_header(4, cmd.SPACE_REGISTER, 0, 0)])
     window(4, vector + WINDOW_PITCH, shot(window_time(vector) + 240.0, 4, 1))
 
     # lane 5: trace words rewritten between shots, with the address wrapping
@@ -564,7 +591,9 @@ windows without a command, while other lanes keep running.
 Lane 0 gets a coefficient write, a read and a trace write during a running shot
 (all discarded), then reads and a wrapping coefficient write once idle. Lane 1
 gets a threshold write behind one queued shot, an LMS_CONTROL write and a read
-behind two, then a third SHOT, which is rejected as the queue is full. Lane 2
+behind two, then a third SHOT, which is rejected as the queue is full. Lane 4's
+first SHOT follows it on the link 40 ns before lane 4's window, so a link that
+waited for lane 1 would leave that window unarmed. Lane 2
 gets a coefficient write and a read during its updates. Lane 3 sees a window
 before any command and one after its shot, both unarmed. Lane 4 gets a packet for
 space 3 whose data beats look like commands, headers with a count of 0 on an idle
@@ -646,7 +675,7 @@ def case_clipped():
             if index < 2:
                 send = shot_time + 2.0 * lane + index
             else:
-                send = window_time(first + (index - 2) * WINDOW_PITCH) + 64.0 + 2.0 * lane
+                send = window_time(vector - 2 * WINDOW_PITCH) + 64.0 + 2.0 * lane
             builder.shot(send, lane, mode, labels, (lane << 4) | index)
             builder.add_window(lane, vector, 0, clipped_vectors(lane))
 
@@ -665,12 +694,271 @@ coefficient is read at the end."""
     return builder.run(info=info)
 
 
+def lane_shots(builder, lane, vectors, modes, send_times, tag_base=0):
+    """Windows at the given vectors with SHOT commands sent at the given times."""
+    for index, (vector, mode, send) in enumerate(zip(vectors, modes, send_times)):
+        states = builder.rng.randrange(256)
+        labels = states if mode == 0 else builder.rng.randrange(256)
+        builder.shot(send, lane, mode, labels, (lane << 4) | (tag_base + index))
+        builder.add_window(lane, vector, states)
+
+
+def case_backpressure():
+    builder = CaseBuilder("backpressure", seed=61)
+    link = builder.link
+    lanes = range(LANES)
+    setup_end = setup_all(builder, lanes, lms_control=[lms_word(12)] * LANES)
+
+    low_from = int(setup_end + MARGIN_NS)
+    builder.timeline.res_ready(low_from, 0)
+    shot_time = low_from + MARGIN_NS
+    first = first_window_after(shot_time + 16.0)
+    modes = (0, 1, 1)
+    for lane in lanes:
+        vectors = [first + lane + index * WINDOW_PITCH for index in range(3)]
+        sends = [shot_time + 2.0 * lane, shot_time + 2.0 * lane + 1,
+                 window_time(vectors[0]) + 64.0]
+        lane_shots(builder, lane, vectors, modes, sends)
+
+    # more words while the queues are full
+    idle = last_fall(first + LANES - 1 + 2 * WINDOW_PITCH) + 132.0 + MARGIN_NS + 8.0
+    reads = {0: 4, 1: 1, 2: 1, 3: 1}
+    for lane, count in reads.items():
+        for index in range(count):
+            link.add(idle + 40.0 * index + 4.0 * lane, [cmd.read_beat(lane, 8 * index + lane)])
+    for index in range(4):
+        link.add(idle + 40.0 * index + 20.0, [(0xE << 60) | (index << 57)])
+
+    high_at = int(idle + 4 * 40.0 + 2 * MARGIN_NS)
+    builder.timeline.res_ready(high_at, 1)
+
+    after = high_at + 120.0
+    for lane in lanes:
+        link.add(after + 4.0 * lane, [cmd.read_beat(lane, 63)])
+    link.add(after + 60.0, [0x0 << 60])
+    builder.read_all(after + 200.0, lanes)
+    info = """res_ready held low over three shots on every lane.
+Each lane runs a calibration shot and two tracking shots with the LMS update on
+while res_ready is low. The first two DECISION words fill each lane's queue and
+the third is lost. Lane 0 then gets four READ commands and lanes 1 to 3 one each,
+whose words are lost too, and four invalid beats fill the status queue and lose
+two words. res_ready then rises. The queued words come out with a lost count of
+0, and the first word that enters each queue afterwards (a READ_I, or a
+BAD_COMMAND on the status queue) carries the count: 7 on lane 0 (saturated from
+9), 3 on lanes 1 to 3, 1 on lanes 4 to 7 and 2 on the status queue. Every
+coefficient is read at the end, which shows that the tracking updates used the
+decisions of the shots whose DECISION words were lost. The case assumes that a
+word on res_data waiting for res_ready still counts as one of its queue's two."""
+    return builder.run(info=info)
+
+
+def case_link_reset():
+    builder = CaseBuilder("link_reset", seed=67)
+    link = builder.link
+    lanes = range(LANES)
+    setup_end = setup_all(builder, lanes, lms_control=[lms_word(12)] * LANES)
+    shot_time = setup_end + MARGIN_NS
+    first = first_window_after(shot_time + 16.0)
+
+    # lane 0: link reset in mid-shot with one queued command, a SHOT while down
+    lane_shots(builder, 0, [first], [0], [shot_time])
+    builder.shot(shot_time + 1.0, 0, 1, 0x5A, 0x0E)
+    down = window_time(first + 30)
+    shot_down = cmd.shot_beat(0, 0, 0x3C, 0x0F)
+    link.add(down, [cmd.link_reset_beat(0)] * 50 + [shot_down] + [cmd.link_reset_beat(0)] * 50)
+    again = first + SHOT_VECTORS + 2
+    lane_shots(builder, 0, [again], [0], [down + 400.0], tag_base=1)
+    lane_shots(builder, 0, [again + WINDOW_PITCH], [1], [window_time(again) + 64.0], tag_base=2)
+
+    # lane 1: two queued commands and a stream without window marks
+    builder.shot(shot_time + 2.0, 1, 0, 0x11, 0x10)
+    builder.shot(shot_time + 3.0, 1, 1, 0x22, 0x11)
+    reset_1 = window_time(first + 20)
+    link.add(reset_1, [cmd.link_reset_beat(1)])
+    later = first + 40
+    lane_shots(builder, 1, [later, later + WINDOW_PITCH], [1, 0],
+               [reset_1 + 300.0, reset_1 + 301.0], tag_base=2)
+
+    # lane 2: a window mark while the link is held down by repeated resets
+    builder.shot(shot_time + 4.0, 2, 0, 0x33, 0x20)
+    unseen = first + 10
+    builder.idle_until(2, unseen)
+    builder.windows[2].add(unseen)
+    builder.segments[2].append(builder.plants[2].idle_vectors(SHOT_VECTORS))
+    edge = window_time(unseen) + 2.0
+    link.add(edge - 45.0, [cmd.link_reset_beat(2)] * 100)
+    builder.allowed_close.append(("LINK_RESET lane 2", f"window lane 2 vector {unseen}"))
+    after = unseen + SHOT_VECTORS + MIN_GAP
+    lane_shots(builder, 2, [after], [1], [edge + 400.0], tag_base=1)
+
+    # lane 3: link reset while the update runs, which goes on
+    lane_shots(builder, 3, [first + 3], [0], [shot_time + 5.0])
+    link.add(last_fall(first + 3) + 24.0 + MARGIN_NS + 4.0, [cmd.link_reset_beat(3)])
+    lane_shots(builder, 3, [first + 3 + SHOT_VECTORS + 8], [1],
+               [last_fall(first + 3) + 180.0], tag_base=1)
+
+    # lanes 4 to 7 keep running
+    for lane in range(4, LANES):
+        vectors = [first + lane, first + lane + WINDOW_PITCH, first + lane + 2 * WINDOW_PITCH]
+        sends = [shot_time + 2.0 * lane + 8, shot_time + 2.0 * lane + 9,
+                 window_time(vectors[0]) + 64.0]
+        lane_shots(builder, lane, vectors, (0, 1, 1), sends)
+
+    end = max(last_fall(max(builder.windows[lane])) for lane in lanes)
+    builder.read_all(end + 132.0 + MARGIN_NS + 8.0, lanes)
+    info = """LINK_RESET against running and queued shots, while other lanes run.
+Lane 0 gets a burst of link resets in vector 30 of a shot with one command
+queued: ABANDONED cause 0 and COMMAND_FLUSHED, and a SHOT in the middle of the
+burst is rejected with cause 1. Lane 1 holds two queued commands and its
+converter sends no window mark, and a LINK_RESET flushes both. Lane 2 gets 100
+link resets back to back, which hold its link down across a window mark, so the
+window is never seen and gives no word (its queued command was flushed by the
+first reset). Lane 3 gets a LINK_RESET after its DECISION while its update runs,
+and the update completes. Each lane then runs shots normally, the first one with
+no gap needed. Every coefficient is read at the end."""
+    return builder.run(info=info)
+
+
+def case_clocks():
+    builder = CaseBuilder("clocks", seed=71)
+    clocks = builder.timeline.clocks
+    lanes = range(LANES)
+    for lane, period in ((3, 3.96), (4, 4.04), (5, 3.96), (6, 4.04)):
+        clocks[lane].period = period
+    setup_end = setup_all(builder, lanes, lms_control=[lms_word(12)] * LANES)
+    late_start = int(setup_end + 600.0) // 4 * 4
+    clocks[2].start_late(late_start)
+
+    def rise(lane, vector):
+        return clocks[lane].rise(vector * TONES)
+
+    def first_vector_after(lane, time_ns):
+        vector = 0
+        while rise(lane, vector) < time_ns:
+            vector += 1
+        return vector
+
+    def lane_fall(lane, vector):
+        return clocks[lane].edge((vector + SHOT_VECTORS) * TONES - 1, True)
+
+    shot_time = setup_end + MARGIN_NS
+
+    # lane 0: clock stopped in vector 20 of a shot with one queued command
+    first = first_window_after(shot_time + 16.0)
+    lane_shots(builder, 0, [first], [0], [shot_time])
+    builder.shot(shot_time + 1.0, 0, 1, 0x77, 0x0E)
+    stop_sample = (first + 20) * TONES + 3
+    restart = int(rise(0, first + 20)) + 640
+    stop_0 = clocks[0].stop_before(stop_sample, restart)
+    builder.shot(stop_0 + 200.0, 0, 0, 0x12, 0x0F)
+    again = max(first + SHOT_VECTORS + 2, first_vector_after(0, restart + 400.0))
+    lane_shots(builder, 0, [again], [1], [restart + 300.0], tag_base=1)
+
+    # lane 1: clock stopped while the update runs, with one queued command
+    lane_shots(builder, 1, [first + 1], [0], [shot_time + 2.0])
+    builder.shot(shot_time + 3.0, 1, 1, 0x44, 0x1E)
+    fall_1 = lane_fall(1, first + 1)
+    stop_index = (first + 1 + SHOT_VECTORS) * TONES + 15
+    restart_1 = int(fall_1) + 700
+    clocks[1].stop_before(stop_index, restart_1)
+    after_1 = first_vector_after(1, restart_1 + 400.0)
+    lane_shots(builder, 1, [after_1], [1], [restart_1 + 300.0], tag_base=1)
+
+    # lane 2: converter clock starts only after the reset, a SHOT before it
+    builder.shot(setup_end + 100.0, 2, 0, 0x21, 0x2E)
+    vector_2 = first_vector_after(2, late_start + 300.0)
+    lane_shots(builder, 2, [vector_2, vector_2 + WINDOW_PITCH], [0, 1],
+               [late_start + 150.0, late_start + 151.0])
+
+    # lanes 3 to 7: clock periods 1% off on lanes 3 to 6
+    for lane in range(3, LANES):
+        vector = first_vector_after(lane, shot_time + 120.0 + 32.0 * lane)
+        lane_shots(builder, lane, [vector, vector + WINDOW_PITCH], [0, 1],
+                   [shot_time + 2.0 * lane, shot_time + 2.0 * lane + 1])
+
+    end = 0.0
+    for lane in lanes:
+        end = max(end, lane_fall(lane, max(builder.windows[lane])))
+    builder.read_all(end + 132.0 + MARGIN_NS + 8.0, lanes)
+    builder.notes.append(f"lane 0 clock stopped {stop_0:.0f} to {restart} ns, lane 1 "
+                         f"{clocks[1].stops[0][0]:.0f} to {restart_1} ns, lane 2 starts at "
+                         f"{late_start} ns")
+    info = """Converter clocks that stop, start late or run 1% off.
+Lane 0's clock stops in vector 20 of a shot with one command queued. The watchdog
+abandons the shot (ABANDONED cause 1) and flushes the command, and a SHOT sent
+while the clock is stopped is rejected with cause 1. Lane 1's clock stops after
+its DECISION while its update runs, so only the queued command is flushed, and
+the update completes. Both clocks restart and the lanes run a shot each with no
+gap needed. Lane 2's clock starts only after the reset has ended and the setup is
+done: a SHOT before it is rejected with cause 1, and the lane then works
+normally. Lanes 3 and 5 run at 3.96 ns and lanes 4 and 6 at 4.04 ns per sample,
+with two shots each. Every coefficient is read at the end."""
+    return builder.run(info=info)
+
+
+def case_resets():
+    builder = CaseBuilder("resets", seed=73)
+    link = builder.link
+    lanes = range(LANES)
+    setup_end = setup_all(builder, lanes, lms_control=[lms_word(12)] * LANES)
+    shot_time = setup_end + MARGIN_NS
+    first = first_window_after(shot_time + 16.0)
+
+    # before the reset: one shot done on every lane, then lanes in every state
+    for lane in lanes:
+        if lane != 6:
+            lane_shots(builder, lane, [first + lane % 2], [lane & 1], [shot_time + 2.0 * lane])
+    second = first + WINDOW_PITCH
+    for lane in range(4):
+        lane_shots(builder, lane, [second + lane % 2], [0],
+                   [window_time(first + lane % 2) + 64.0 + lane],
+                   tag_base=1)
+    for lane in (4, 5):
+        builder.shot(window_time(first + lane % 2) + 64.0 + lane, lane, 1, 0x0F, (lane << 4) | 1)
+    late = second - 27
+    lane_shots(builder, 6, [late], [1], [shot_time + 12.0], tag_base=1)
+    cut = last_fall(late) + 76.0
+
+    # rst_n at its minimum length, beats waiting for cmd_ready
+    cut = int(cut)
+    builder.timeline.reset(cut, 16)
+    resume = cut + 2.0
+    link.add(resume, [cmd.read_beat(0, 9)])
+    link.add(resume, [cmd.read_beat(7, 0)])
+    for lane in lanes:
+        link.add(resume, setup_packets(lane, lms_control=lms_word(11))[0])
+        builder.thresholds_packet(resume, lane)
+    restart = max(second + SHOT_VECTORS + 2, vector_at_or_after(cut + 600.0))
+    for lane in lanes:
+        lane_shots(builder, lane, [restart + lane, restart + lane + WINDOW_PITCH], [0, 1],
+                   [resume + 200.0, resume + 201.0], tag_base=4)
+
+    end = max(last_fall(max(builder.windows[lane])) for lane in lanes)
+    builder.read_all(end + 132.0 + MARGIN_NS + 8.0, lanes)
+    builder.notes.append(f"rst_n low at {cut} ns for 16 core cycles")
+    info = """rst_n in mid-traffic at its minimum length of 16 core cycles.
+Lanes 0 to 5 and 7 run one shot before the reset. When rst_n falls, lanes 0 to 3 are in
+the middle of a second shot, lanes 4 and 5 hold a queued command and lane 6 is in
+its coefficient update, and none of this is reported. Beats sent while rst_n is
+low must wait for cmd_ready and move in its first cycle: two READ commands, which
+return coefficients of 0, then LMS_CONTROL and thresholds on every lane. Two SHOT
+commands per lane follow once the links are up again, because a SHOT that meets
+a link still down after the reset would be rejected. The trace RAM keeps its contents through the reset, so
+the shots after it run on the old references with coefficients that start from 0.
+Every coefficient is read at the end."""
+    return builder.run(info=info)
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
     "gap": case_gap,
     "config": case_config,
     "clipped": case_clipped,
+    "backpressure": case_backpressure,
+    "link_reset": case_link_reset,
+    "clocks": case_clocks,
+    "resets": case_resets,
 }
 
 
