@@ -65,7 +65,7 @@ Top-level ports
      - ``core_clk``
      - Result link, same handshake. ``res_data`` is stable while ``res_valid`` is 1 and ``res_ready`` is 0.
 
-``cmd_ready`` and ``res_valid`` are 0 while ``rst_n`` is low and for the cycles after it that the reset synchronizer takes. Once out of reset, ``cmd_ready`` stays 1: the decoder takes one beat every cycle and never waits for a lane. ``res_valid`` never falls without a transfer.
+``rst_n`` reaches the logic through a two-flop synchronizer and one distribution register, so the block enters and leaves reset three ``core_clk`` cycles after the pin changes. ``cmd_ready`` and ``res_valid`` are 0 in every cycle that the logic behind them is in reset, and ``cmd_ready`` rises no later than four cycles after ``rst_n`` rises. Once out of reset, ``cmd_ready`` stays 1: the decoder takes one beat every cycle and never waits for a lane. ``res_valid`` never falls without a transfer.
 
 Converter link
 --------------

@@ -1,12 +1,153 @@
 Crosstalk canceller specification
 =================================
 
-.. This draft holds the sections that the RTL, the model and the testbench are built from. The rest of the plan follows.
+The crosstalk canceller takes the converter streams of eight readout feedlines, removes the crosstalk between the tones of each feedline and decides the state of each qubit at the end of a shot. Two copies sit on the readout controller die, and one block serves 8 feedlines and, at eight tones, 64 qubits. Between shots the block also learns the crosstalk. It compares each tone with the reference traces of both qubit states and moves the crosstalk matrix one small step towards the state that was prepared (a calibration shot) or the state that it decided (a tracking shot).
+
+The block is built in two levels. ``xtc_lane`` is a hardened partition, placed eight times, that captures one converter stream and does all the per-sample arithmetic. ``xtc_top`` holds the eight lanes, a spine between them with the 16 SRAMs and the logic common to all lanes, and the command and result links. The kit is ASAP7, and the main clock runs at 1.0625 GHz at the SS corner (0.63 V, 100 C), a period of 941.2 ps. What is seen at the ports (commands, registers and result words) is specified in the Interface document, and this document explains how the block works inside and where its sizes and margins come from.
+
+Data flow
+---------
+
+Each converter sends complex 12-bit samples on a 12-bit DDR bus with a forwarded clock, I on the rising edge and Q on the falling edge. At 250 MHz that is 250 MS/s, which the tones share in turn. With ``TONES`` = 8 a vector of eight samples arrives every 32 ns, and 32 ns x 1.0625 GHz is exactly 34.0 core cycles. We call this a vector slot. A shot window is 64 vectors, the length of a reference trace, and lasts 2,176 core cycles.
+
+For every vector a lane computes ``y = x - C x``, where ``C`` is the 8 x 8 complex crosstalk matrix held in flops. It integrates each tone against the matched-filter kernel ``k_i = r_i1 - r_i0``, the difference of the reference traces of tone ``i`` in states 1 and 0, and at shot end compares each integral with the tone's threshold. On every fourth vector (``s`` = 0, 4, ... 60, 16 per shot) it also forms the errors ``e_ih = y_i - r_ih`` against both states and the 128 gradient terms ``g_ijh = e_ih conj(x_j)``. The terms go to the lane's spine slice, which sums them per coefficient and state over the shot.
+
+At shot end the slice picks one state per tone, which is the label from the shot command in a calibration shot and the lane's decision in a tracking shot. It reads the 64 sums of the chosen states, scales them by the configured step and writes the deltas into the lane's coefficient file. The update must end before the next shot's first vector reaches the multipliers, and this sets the minimum gap between shot windows (see Shot window gap).
+
+Vector slot and multiplier schedule
+-----------------------------------
+
+The crosstalk MAC works column by column. When tone ``j`` leaves the elastic buffer, its eight products ``C_ij x_j`` go to two complex multipliers, two per cycle over four cycles, and are added to the eight partial sums ``P_i``. A tone arrives every 4 ns, which is 4.25 core cycles on average, and the multipliers are busy for 4 / 4.25 = 94% of the time. The buffer delivers words 4 or 5 cycles apart, and the pointer synchronizer moves a word by up to a cycle more. The MAC takes a new column only after it has issued the last one, and the elastic buffer holds a word that arrives early. Because the MAC needs fewer cycles per column than the average spacing, it does not fall behind. With the converter clock 1% fast the spacing is still 4.21 cycles.
+
+After the last column the subtract forms ``y``. The integrator has two real-part units that each take one tone per cycle, and a vector's eight tones take four cycles. The gradient unit has one complex multiplier and makes one term per cycle, 128 terms per gradient vector, and the next gradient vector comes 4 x 34 = 136 cycles later, 8 cycles after the unit is done. It keeps its own copy of ``x`` and of the 16 errors, loaded together and held for all 128 terms, because the MAC overwrites ``x`` within a few cycles as the next vector arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Multipliers
+     - Real multipliers
+   * - crosstalk MAC
+     - 2 complex, 12 x 16 bits
+     - 8
+   * - integrator
+     - 2 real-part units, 16 x 17 bits
+     - 4
+   * - gradient unit
+     - 1 complex, 16 x 12 bits
+     - 4
+
+The 16 real multipliers and the coefficient file are the bulk of the lane. Each multiplier has two pipeline stages, which is what a 12 x 16 product needs at 941 ps.
+
+``TONES`` is planned at 8 and may be 6 or 7. The table shows how the schedule scales, with 4.25 cycles per tone in every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TONES``
+     - 8
+     - 7
+     - 6
+   * - vector slot (ns)
+     - 32
+     - 28
+     - 24
+   * - vector slot (core cycles)
+     - 34.0
+     - 29.75
+     - 25.5
+   * - MAC cycles per column
+     - 4
+     - 4
+     - 3
+   * - multiplier load
+     - 94%
+     - 94%
+     - 71%
+   * - gradient terms per gradient vector
+     - 128
+     - 98
+     - 72
+   * - cycles to the next gradient vector
+     - 136
+     - 119
+     - 102
+
+Lane units
+----------
+
+The capture unit (``capture``) holds the 26 capture flops next to the converter pins. The rising edge of the converter clock takes ``conv_data`` as I and ``conv_frame`` as the rising-edge frame bit, and the falling edge takes Q and the falling-edge frame bit. These flops have no reset. The elastic buffer writes the 26 bits at the next rising edge, 2 ns after the Q edge.
+
+The elastic buffer (``elastic_buffer``) is an asynchronous FIFO of 8 words of 26 bits from the converter clock to ``core_clk``, with Gray-coded pointers. Both sides reset as a pair (see Resets). At the stated rates it holds one or two words, since a word waits only for the pointer synchronizer and for the MAC to finish a column, and it cannot overflow while both clocks are within 1% of nominal.
+
+The deframer (``deframer``) aligns the tone counter to the rising-edge frame bit and counts the vectors of a shot. A falling-edge frame bit on tone 0 starts a shot window, which the deframer accepts, drops or reports as unarmed by the rules in the Interface document, under Shot commands. It ends the shot after vector 63, flags framing errors and runs the watchdog.
+
+The crosstalk MAC (``crosstalk_mac``) and the coefficient file (``coefficient_file``) form ``y = x - C x`` as described above. The coefficient file holds the 64 coefficients in 2,048 flops. It has two read ports for the column in use and takes one write per cycle from the update bus, and a read in the cycle of a write to the same coefficient gets the old value. Clock gates on the coefficient words cut the power of a file that is written only between shots.
+
+The integrator (``integrator``) holds the current sample's references in a 512-bit buffer, computes ``Re(y_i conj(k_i))`` for two tones per cycle and keeps eight 40-bit integrals and the eight thresholds. At shot end it makes the decisions. On the gradient vectors it also forms the 16 errors ``e_ih`` and hands them with ``x`` to the gradient unit.
+
+The gradient unit (``gradient_unit``) sends the 128 terms of a gradient vector on the gradient bus, one per cycle, with their index ``{h, i, j}``. The order of the terms is free because the slice sums by index. It marks the terms of ``s`` = 0 with ``grad_first`` and the last term of ``s`` = 60 with ``grad_last``.
+
+The lane control (``lane_control``) decodes the update bus into coefficient writes, coefficient reads and threshold writes, requests the references, turns ``upd_link_reset`` into a link reset request and drives the registered ``dec_*`` outputs.
+
+Spine units
+-----------
+
+The spine has eight slices (``spine_slice``), one per lane, and common logic at its right end.
+
+The slice writes the lane's trace RAM from configuration packets, where two beats make one 128-bit word, low half first. Its reference reader answers a ``ref_req`` by reading the ``TRACE_WORDS`` words of the requested sample and sending ``TONES`` beats, one tone each.
+
+The accumulator adds each gradient term into the accumulator regfile by a read-modify-write at address ``{h, i, j}``, and writes instead of adding on a term marked ``grad_first``, which saves a clearing pass. One index comes back only once per gradient vector, 136 cycles later, and the pipeline does not meet its own write in normal operation.
+
+The update sequencer runs after a shot that ends normally with the update enabled. For every ``i`` and ``j`` below ``TONES`` it reads the sum of the chosen state, rounds and scales it and sends the delta to the lane as an add on the update bus, one per cycle. ``upd_busy`` is 1 from the shot end until the last delta is sent.
+
+The shot queue holds two shot commands per lane besides the running shot. ``upd_arm`` tells the lane that the queue is not empty, and the lane's ``dec_start``, ``dec_drop`` and ``dec_unarmed`` pulses take the head command or report the window. The slice also keeps ``LMS_CONTROL`` and the mode and labels of the running shot, forwards threshold writes and coefficient loads to the lane and turns a ``READ`` into ``READ_I`` and ``READ_Q`` words.
+
+The result queue holds two words per lane, fed from one holding register per source in the fixed order of the Interface document, under Result link, and counts the words that it loses.
+
+The command decoder takes every beat into an input register and drives ``cmd_ready`` from a flop. It parses shot commands, configuration packets, reads and link resets, and decides on the header beat whether a packet is applied or discarded. Its view of a lane's state includes the commands still inside its own pipeline, so a ``SHOT`` followed at once by a ``CONFIG`` for the same lane still discards the ``CONFIG``.
+
+The result arbiter serves the eight lane queues and the status queue round robin and drives ``res_valid`` and ``res_data`` straight from flops.
+
+The reset control synchronizes ``rst_n`` into ``core_clk`` and sends it to each lane and slice through one register stage.
+
+Memories
+--------
+
+Each macro sits behind a wrapper that gates its chip enable and write enable off in test mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Count
+     - Size (um)
+     - Address
+     - Word
+   * - ``trace_ram``
+     - ``fakeram_256x128``, single port
+     - 8
+     - 16.72 x 84.0
+     - ``{s[5:0], w[1:0]}``
+     - tones ``2w`` and ``2w + 1`` of sample ``s``, both states, four complex 16-bit values
+   * - ``acc_regfile``
+     - ``fakeregfile_128x64``, one read and one write port
+     - 8
+     - 8.36 x 33.6
+     - ``{h, i[2:0], j[2:0]}``
+     - 32-bit I and Q sums of ``G_ijh``
+
+A trace RAM holds one lane's traces: 64 samples x 8 tones x 2 states x 32 bits is 32,768 bits, or 256 words of 128 bits. For example, the references of tones 2 and 3 at sample 5 sit at address 5 x 4 + 1 = 21. A regfile holds the 128 sums of one lane, so ``G`` for ``h`` = 1, ``i`` = 3 and ``j`` = 5 sits at address 64 + 24 + 5 = 93. At 6 tones the trace words with ``w`` = 3 are not read, and at 7 tones their upper half is unused.
+
+Both macros have a single typical Liberty view. Timing derates them by 10%, and the figures that rest on them are estimates. The trace RAM's clock-to-output of about 218 ps becomes about 240 ps, and each macro output is registered before any logic. The pins are all on M4 at the macros' left edge and need hold buffering at every corner. For IR we take 4 mW per trace RAM and 2 mW per regfile.
+
+The kit's simulation models of both macros OR a write into the old word, and the regfile model has a single address for reading and writing. The wrappers therefore come with simulation models of their own, in which a write replaces the word.
 
 Number formats
 --------------
 
-All values are two's complement integers. ``sat16`` clamps to the symmetric range -32767 to 32767. ``>>>`` is an arithmetic shift right.
+All values are two's complement integers. ``sat16`` clamps to the symmetric range -32767 to 32767, and ``>>>`` is an arithmetic shift right.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +201,18 @@ All values are two's complement integers. ``sat16`` clamps to the symmetric rang
      - 16-bit I and Q
      - ``C_ij + D_ij``, clamped to -32768 to 32767, per part
 
-The decisions use the integrals of the shot's own 64 vectors, taken with the coefficients that were in force during the shot. The LMS update uses, for each tone ``i``, the sums of one hypothesis ``h_i``: the label of tone ``i`` in a calibration shot, or the decision ``d_i`` of the same shot in a tracking shot. It writes ``C_ij + D_ij`` for every ``i`` and ``j`` below ``TONES``, once per shot, when ``LMS_CONTROL`` enables it. An abandoned shot makes no update.
+The decisions use the integrals of the shot's own 64 vectors, taken with the coefficients that were in force during the shot. For each tone ``i`` the LMS update uses the sums of one hypothesis ``h_i``, which is the label of tone ``i`` in a calibration shot and the decision ``d_i`` of the same shot in a tracking shot. When ``LMS_CONTROL`` enables it, the update writes ``C_ij + D_ij`` for every ``i`` and ``j`` below ``TONES``, once per shot. An abandoned shot makes no update.
+
+Why the widths hold
+~~~~~~~~~~~~~~~~~~~
+
+A signed 12 x 16 product needs 28 bits, and a complex product adds two of them, which gives the 29 bits of ``p_ij``. The partial sum adds eight columns and needs three bits more, 32. Scaled back by 2^15 and subtracted from ``x_i``, the output can still pass 16 bits (a full-scale sum gives about 32,760, and ``x_i`` adds up to 2,048), and it saturates.
+
+The kernel is the difference of two 16-bit values and needs 17 bits. A 16 x 17 product needs 33 bits and the integrator term adds two, 34 bits. The 64 terms of a shot add six bits, 40 in all. The decision drops the low 8 bits and compares the remaining 32 bits with the 32-bit threshold.
+
+The gradient sums are the tight case. Because the errors are saturated to plus or minus 32767 before the multiply, a term is at most 2 x 32767 x 2048 = 134,213,632 in magnitude, and the 16 terms of a shot add up to at most 2,147,418,112. That is 65,535 below 2^31 - 1 = 2,147,483,647, and the 32-bit sum cannot overflow. The symmetric saturation matters here. An error of -32768 against a sample of -2048 would give a term of exactly 2^27 and a sum of 2^31, one more than the largest 32-bit value. Without saturation the error can reach 34,815 in magnitude (``y`` = -2048 against a reference of 32767), and 16 terms of 142,602,240 wrap the sum to a negative value.
+
+The delta adds a rounding constant of up to 2^30 (at a step of 31) to a sum that can lie just below 2^31, so the rounding is done in 33 bits before the shift. The shifted value saturates to 16 bits, and the coefficient add clamps to the full 16-bit range instead of wrapping.
 
 Lane and spine buses
 --------------------
@@ -81,16 +233,16 @@ Each lane connects to its spine slice by the buses below. All are synchronous to
      - ``TONES`` beats in tone order, one tone per beat, in the trace word's 64-bit tone layout. The beats need not be in consecutive cycles.
    * - ``grad_valid``, ``grad_index[6:0]``, ``grad_data[63:0]``
      - out
-     - One gradient term: index ``{h, i[2:0], j[2:0]}``, ``[63:32]`` I and ``[31:0]`` Q, sign-extended.
+     - One gradient term, with index ``{h, i[2:0], j[2:0]}`` and data ``[63:32]`` I and ``[31:0]`` Q, sign-extended.
    * - ``grad_first``
      - out
-     - With ``grad_valid``: the term belongs to ``s`` = 0, so the slice writes it instead of adding it.
+     - With ``grad_valid``, marks a term of ``s`` = 0, which the slice writes instead of adding.
    * - ``grad_last``
      - out
-     - With ``grad_valid``: the last term of the shot (``s`` = 60).
+     - With ``grad_valid``, marks the last term of the shot (``s`` = 60).
    * - ``upd_valid``, ``upd_op[1:0]``, ``upd_addr[5:0]``, ``upd_data[31:0]``
      - in
-     - One write per cycle. Op 0 adds the delta ``upd_data`` (``[31:16]`` I, ``[15:0]`` Q) to coefficient ``upd_addr``, op 1 loads it, op 2 writes lane register ``upd_addr``, op 3 reads coefficient ``upd_addr``.
+     - One write per cycle. Op 0 adds the delta ``upd_data`` (``[31:16]`` I, ``[15:0]`` Q) to coefficient ``upd_addr``, op 1 loads it, op 2 writes lane register ``upd_addr`` and op 3 reads coefficient ``upd_addr``.
    * - ``upd_arm``
      - in
      - The slice holds at least one queued shot command.
@@ -99,35 +251,340 @@ Each lane connects to its spine slice by the buses below. All are synchronous to
      - The slice has a coefficient update pending or running.
    * - ``upd_link_reset``
      - in
-     - One-cycle pulse: start a link reset.
+     - One-cycle pulse that starts a link reset.
    * - ``dec_start``
      - out
-     - One-cycle pulse: a window was accepted and the head command starts.
+     - One-cycle pulse when a window is accepted and the head command starts.
    * - ``dec_drop``
      - out
-     - One-cycle pulse: an armed window was dropped. ``dec_flags[0]`` gives the cause (0 too soon, 1 update running).
+     - One-cycle pulse when an armed window is dropped. ``dec_flags[0]`` gives the cause (0 too soon, 1 update running).
    * - ``dec_unarmed``
      - out
-     - One-cycle pulse: a window came with ``upd_arm`` low.
+     - One-cycle pulse when a window comes with ``upd_arm`` low.
    * - ``dec_valid``, ``dec_bits[7:0]``, ``dec_flags[2:0]``
      - out
-     - End of the running shot. ``dec_flags[0]`` abandoned, ``[1]`` clock lost (with ``[0]``), ``[2]`` framing error in the shot. ``dec_bits`` is 0 when abandoned.
+     - End of the running shot. ``dec_flags[0]`` is abandoned, ``[1]`` clock lost (with ``[0]``) and ``[2]`` a framing error in the shot. ``dec_bits`` is 0 when the shot is abandoned.
    * - ``dec_link_up``
      - out
-     - The link is up: both sides of the elastic buffer are out of reset.
+     - The link is up, with both sides of the elastic buffer out of reset.
    * - ``dec_read_valid``, ``dec_read_data[31:0]``
      - out
      - Answer to an op 3 read, ``[31:16]`` I and ``[15:0]`` Q.
 
-The slice sends the delta of ``C_ij`` as op 0. A delta of 0 may be skipped. The lane applies the write at the clock edge that takes it, so a multiplier read in the same cycle gets the old value.
+The slice sends the delta of ``C_ij`` as op 0 and may skip a delta of 0. The lane applies a write at the clock edge that takes it, so a multiplier read in the same cycle gets the old value.
+
+Timing budgets
+--------------
+
+Shot-end latency
+~~~~~~~~~~~~~~~~
+
+The requirement allows 24 core cycles from the last sample at a lane's pins to its eight decisions at the result port, with no contention on the result link. We count from the converter-clock edge that captures the shot's last sample, the falling edge that carries the Q part of tone ``TONES - 1`` in vector 63, to ``res_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - falling-edge capture to the FIFO write at the next rising edge (2 ns)
+     - 2.1
+   * - write-pointer synchronizer (two stages and up to one cycle of phase) and FIFO read
+     - 4
+   * - last column on the two multipliers and the subtract
+     - 8
+   * - integration, threshold and the lane's output register
+     - 5
+   * - spine capture and result register
+     - 2
+   * - total
+     - 21.1
+
+This leaves 2.9 cycles of margin. The lane's share ends at ``dec_valid`` after 19.1 cycles. The testbench measures the whole path at the ports, in runs without contention only, and reports it as ``shot_latency_cycles``.
+
+Shot window gap
+~~~~~~~~~~~~~~~
+
+The coefficient update after a shot must end before the next shot's first column reaches the multipliers, or the next shot would start on a partly updated matrix and its first gradient vector would overwrite sums that the sequencer is still reading. ``MIN_GAP`` is the number of whole vector slots that must lie between the last vector of one window and the first vector of the next. A window that comes sooner, or while an update is still running, is dropped and reported.
+
+At 8 tones the last gradient vector is ``s`` = 60, whose last sample arrives three slots (102 cycles) before the shot's last sample. Its errors are ready about 14 cycles after that sample (capture, synchronizer, last column and subtract, as in the latency table), and its 128 terms then take 128 cycles. The terms therefore drain about 14 + 128 - 102 = 40 cycles after the shot's last sample. The sequencer then reads and sends the 64 deltas, one per cycle, plus about 6 cycles for the accumulator's last write and the read, round and send pipeline, so the update ends about 40 + 64 + 6 = 110 cycles after the last sample. The next window's first column reaches the multipliers about 10 cycles after its first sample, and the gap must exceed 110 - 10 = 100 cycles. That is ceil(100 / 34) = 3 slots, with only 2 cycles to spare.
+
+These depths are estimates until the RTL is measured. We ask for at least 16 cycles of margin and take ``MIN_GAP`` = 4 slots (136 cycles, 36 to spare). We also leave out the one sample period between the last sample and the start of the next slot, which is on the safe side.
+
+At fewer tones the slot is shorter, but the gradient vector has ``2 TONES^2`` terms and the update ``TONES^2`` deltas, and the update ends sooner. The same steps give the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TONES``
+     - 8
+     - 7
+     - 6
+   * - vector slot (cycles)
+     - 34.0
+     - 29.75
+     - 25.5
+   * - terms drained after the last sample (``14 + 2 TONES^2`` - 3 slots)
+     - 40
+     - 23
+     - 10
+   * - update end after the last sample (drain + ``TONES^2`` + 6)
+     - 110
+     - 78
+     - 52
+   * - required gap (update end - 10)
+     - 100
+     - 68
+     - 42
+   * - ``MIN_GAP`` (slots)
+     - 4
+     - 3
+     - 3
+   * - gap at ``MIN_GAP`` (cycles)
+     - 136
+     - 89.25
+     - 76.5
+   * - margin (cycles)
+     - 36
+     - 21.25
+     - 34.5
+
+At 7 tones three slots leave 21 cycles, which meets the 16-cycle margin. At 6 tones two slots would leave only 9, so three are needed here too. This gives ``MIN_GAP = (TONES == 8) ? 4 : 3`` as the RTL package states. The next shot's first gradient vector, which writes the sums instead of adding, comes later still (about 14 cycles after that vector's last sample), and the same gap keeps it clear of the sequencer's reads. At 8 tones and the minimum gap a shot takes (64 + 4) x 34 = 2,312 cycles.
+
+Reference fetch
+~~~~~~~~~~~~~~~
+
+The lane holds one sample's references, 512 bits. The integrator and the error stage use the references of sample ``s`` in the cycles after vector ``s``'s last column, about 14 to 18 cycles after that vector's last sample. Once they have taken them, the lane requests the references of ``s + 1``, still during the processing of vector ``s``. The slice reads the ``TRACE_WORDS`` words of the sample from its single-port RAM (4 at 8 tones), registers each output and sends ``TONES`` beats, which takes about 15 cycles. The references are then complete about 34 cycles after vector ``s``'s last sample, while vector ``s + 1``'s first output reaches the integrator only at about 34 + 14 = 48 cycles. This leaves about 14 cycles of margin at 8 tones. At 6 tones the fetch is 3 words and 6 beats, and the slot is 8.5 cycles shorter, which leaves about 9.
+
+The references of ``s`` = 0 are requested when the window is accepted, about one slot before they are used. They are not fetched ahead at the end of the previous shot, because a trace reload may be applied to the idle lane between the two shots. The lane requests references only in an accepted shot, and trace writes are taken only on an idle lane. The single port therefore never sees both.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source port
+     - Period
+     - Mode
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - ``core_clk``
+     - 941.2 ps
+     - func
+     - 28 / 8 ps
+   * - ``fclk0`` to ``fclk7`` (``fclk`` in the lane)
+     - ``conv0_fclk`` to ``conv7_fclk``
+     - 4 ns, both edges
+     - func
+     - 80 / 8 ps
+   * - ``scan_clk``
+     - ``core_clk``
+     - 10 ns
+     - shift
+     - 28 / 8 ps
+
+The converter clocks are asynchronous to ``core_clk`` and to each other. In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, and each lane's test clock mux feeds the converter-clock flops from the core clock tree. ``scan_clk`` then clocks every flop. The clock gates are ASAP7 ``ICG`` cells with SE on ``scan_en``, sized for their fanout with the tree buffered behind them. An x1 gate reaches the 60 ps clock-pin slew limit at about ten flops.
+
+Crossings
+~~~~~~~~~
+
+Clock domains cross only inside the lanes: the Gray pointers and the words they qualify, the reset and link-reset synchronizers, and a toggle synchronizer for the write side's overflow flag. Each crossing is constrained with ``set_max_delay -ignore_clock_latency`` of one core period (941 ps) and ``set_false_path -hold`` on the same endpoints, because the installed OpenSTA has no ``-datapath_only``. The Gray pointer bits must also arrive within 200 ps of each other, which a project script measures.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, and the tree's insertion delay does not eat into them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Left inside (941.2 ps, less the outside delay and 28 ps)
+   * - ``cmd_valid``, ``cmd_data``, ``cmd_ready``
+     - 520 ps
+     - 393 ps
+   * - ``res_valid``, ``res_data``, ``res_ready``
+     - 375 ps
+     - 538 ps
+
+A path from ``cmd_data`` to ``cmd_ready`` would have to fit both outside delays into one period, 941 - 2 x 520 < 0, which is why every beat goes into an input register and ``cmd_ready`` comes from a flop.
+
+The converter data and frame bits are valid 700 ps before to 700 ps after each converter-clock edge at the lane pins, at all corners. Capture must meet setup and hold against that window, less the 80 ps setup and 8 ps hold uncertainty. The data-minus-clock arrival across a lane's 26 capture flops may spread by at most 150 ps at SS and at FF, which leaves the rest of the window to converter jitter. This spread is measured per lane by a project script.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` may take at most 600 ps from the pin to any flop, which lets the block balance with its twin on the die. Skew may be at most 100 ps across the block, measured flat, and 80 ps inside a lane. We split these figures between the levels as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Insertion
+     - Skew
+   * - pin to the eight lane clock pins
+     - 350 ps
+     - 25 ps between the lane pins
+   * - inside a lane, clock gates included
+     - 250 ps
+     - 60 ps target (80 ps allowed)
+   * - whole block
+     - 600 ps
+     - 100 ps
+
+The lane targets 60 ps rather than its allowed 80 because 25 + 80 would exceed the block's 100 ps. With 25 + 60 = 85 ps, 15 ps remain for the spine. The spine's flops and SRAM clock pins are balanced to the lane flops, at the lane pin arrival plus the lane's own insertion, and not to the lane pins, because the spine exchanges data with those flops. A project script measures insertion and skew on the flat design.
 
 Resets
 ------
 
-Every flop has a synchronous reset or none, so clocks must run during reset.
+Each flop has a synchronous reset or none, because ASAP7 scan flops have no asynchronous reset, and the clocks must run during reset. Datapath flops have no reset, and their contents count only once a valid flag that is reset marks them. There are two resets, ``rst_n`` for the block and a link reset for each lane. The watchdog is a third source of the link reset.
 
-``rst_n`` is synchronized into ``core_clk`` by two flops at the top, then goes through one register stage to every lane and slice. It must be held low for at least 16 ``core_clk`` cycles. It resets the whole core-clock domain: queues, shots, counters, coefficients, thresholds and LMS settings. The trace RAM and the accumulator RAM keep their contents. Nothing is reported for a shot that ``rst_n`` cuts short.
+.. list-table::
+   :header-rows: 1
 
-The lane's link reset covers the converter-clock domain, the core side of the elastic buffer and the deframer. It is requested by ``rst_n``, by ``upd_link_reset`` and by the watchdog. The core side holds its request until the converter-clock side acknowledges it through a synchronizer, then drops it, and leaves its own reset only when it sees the acknowledgement fall. Both pointers therefore restart together, and a converter clock that is stopped, or starts only after ``rst_n`` has ended, leaves the link down until the clock runs. The link is up from the cycle the core side leaves reset. The handshake takes about four converter-clock periods plus four core cycles, so a request needs no minimum length.
+   * - Reset
+     - Requested by
+     - Resets
+     - Leaves alone
+     - Minimum length
+   * - ``rst_n``
+     - the ``rst_n`` pin
+     - the whole core-clock domain: queues, shots, counters, coefficients, thresholds and LMS settings, and it requests every lane's link reset
+     - trace RAM and accumulator RAM contents
+     - 16 core cycles
+   * - link reset
+     - ``rst_n``, ``LINK_RESET`` (``upd_link_reset``) and the watchdog
+     - the lane's converter-clock domain, the core side of its elastic buffer and its deframer
+     - coefficients, thresholds, LMS settings, trace RAM and a running update
+     - none
 
-The watchdog runs while the link is up and the deframer is aligned. When no elastic-buffer word arrives for 16 core cycles it declares the converter clock lost: a running shot is abandoned and the link reset is requested.
+``rst_n`` is synchronized into ``core_clk`` by two flops at the top and then goes through one register stage to every lane and slice. It must be held low for at least 16 ``core_clk`` cycles. This is the reset's path of three cycles (two synchronizer flops and the distribution stage) plus 13 cycles for the deepest pipeline that it clears, the lane's path from the buffer read to the decision register (8 cycles for the last column and the subtract, 5 for integration and threshold). The synchronizer can shorten the pulse seen inside by one cycle, which the three cycles cover with margin. ``cmd_ready`` and ``res_valid`` follow the same synchronized reset. They go to 0 in the cycle in which the decoder and the arbiter enter reset, a few cycles after ``rst_n`` falls, and stay 0 until the reset has left them. Neither link moves a beat while the logic behind it is in reset. Nothing is reported for a shot that ``rst_n`` cuts short.
+
+The link reset takes the lane's link down at once. The core side holds its request until the converter-clock side acknowledges it through a synchronizer, then drops it, and leaves its own reset only when it sees the acknowledgement fall. Both pointers therefore restart together, and no stale word is read. A converter clock that is stopped, or that starts only after ``rst_n`` has ended, leaves the link down until the clock runs. The link is up from the cycle the core side leaves reset.
+
+The handshake needs the converter clock running and crosses the clocks four times, twice into each domain, and a two-flop synchronizer takes two or three cycles of the receiving clock. It takes four to six converter-clock periods plus four to six core cycles, which is 4 x 4.25 + 4 = 21 to 6 x 4.25 + 6 = 32 core cycles at 250 MHz. The core side latches the request, and a request needs no minimum length. A one-cycle ``upd_link_reset`` is enough. The converter side stays in reset from the request's arrival until it sees the request fall, at least two converter-clock periods, which clears its write pointer. The capture flops have no reset and are refilled at each edge.
+
+While the link is down the lane sees no windows. A running shot is abandoned and reported with ``ABANDONED``, each queued command is flushed with ``COMMAND_FLUSHED`` and a ``SHOT`` for the lane is rejected with ``COMMAND_REJECTED`` (cause 1). The slice and the coefficient file stay out of reset. The command link keeps taking configuration packets, and the update bus keeps working.
+
+The watchdog runs while the link is up and the deframer is aligned. When no elastic-buffer word arrives for 16 core cycles, about four sample periods, it declares the converter clock lost. A running shot is then abandoned (cause 1, clock lost) and the link reset is requested.
+
+Floorplan
+---------
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane's size follows from its flops. The plan counts 4,458 flops, of which the coefficient file holds 2,048, and about 21,500 other cells, about 26,000 cells in all. The lane is sized at 58% utilization with an aspect of about 2.5:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 4,458 flops as ``SDFHx1`` scan flops (1.35 x 0.27 um, 0.3645 um2 each)
+     - 1,625
+   * - about 21,500 other cells at about 0.085 um2
+     - 1,830
+   * - cell area
+     - 3,455
+   * - outline at 58% utilization
+     - 5,960
+   * - outline 122 x 49 um
+     - 5,978
+
+The outline is fixed from the first synthesis (cell area / 0.58 at an aspect of 2.5, snapped to the 0.27 um row height and the M5 and M6 pitches) and joins the limits at RTL freeze.
+
+Lane pins
+~~~~~~~~~
+
+The lane is drawn with its outer edge at the bottom. ASAP7 routes M5 vertically and M6 horizontally, so signal pins on the top and bottom edges are on M5, and only the supply pins use M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Placement
+   * - bottom (outer)
+     - ``conv_fclk``, ``conv_data[11:0]``, ``conv_frame``
+     - M5
+     - grouped at the middle with ``conv_fclk`` at the centre
+   * - top (inner), left half
+     - ``ref_*``, ``grad_*``, ``upd_*``, ``dec_*``
+     - M5
+     - grouped by bus in data-flow order
+   * - top (inner), centre
+     - ``core_clk``, with ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` beside it
+     - M5
+     - ``core_clk`` at the centre
+   * - supply
+     - ``VDD``, ``VSS``
+     - M6
+     - on the M6 straps
+
+The converter pins sit at the middle so that the capture flops, placed next to them, and the small converter-clock tree are compact and symmetric. The spine side has 239 bus pins and 6 clock, reset and scan pins at 8 tones. In the 61 um of the left half that is one pin per 0.25 um, about every fifth M5 track.
+
+Die
+~~~
+
+The die is about 530 x 215 um. Its width is four lanes and three 10 um channels, 4 x 122 + 3 x 10 = 518 um, plus about 6 um at each side. Its height is two lane rows and the spine, 49 + 100 + 49 = 198 um, plus about 8 um at the top and bottom. Lanes 0 to 3 form the bottom row, left to right, with their converter pins on the die's bottom edge. Lanes 4 to 7 form the top row, turned by 180 degrees, with their converter pins on the top edge. The channels are 10 um wide, within the 12 um allowed.
+
+The spine runs between the rows. Its height of about 100 um is set by the 84 um trace RAM and its halos. Each spine column ``k`` serves lanes ``k`` and ``k + 4``. Its two trace RAMs stand upright back to back in the middle of the column with their pins facing out (one of them is mirrored, because the pins are on the left edge of the macro), and the two regfiles stand beside them, about 50 um of macros in the 132 um column. Slice ``k`` sits to the left of the macros and slice ``k + 4`` to the right. A lower lane's spine pins lie in the left half of its inner edge, so after the turn an upper lane's lie in the right half, and each bus runs straight across to its slice. The command decoder, LMS control and result arbiter sit at the right end of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top pins
+     - Edge
+   * - ``conv0_*`` to ``conv3_*``
+     - bottom, in line with the converter pins of lanes 0 to 3
+   * - ``conv4_*`` to ``conv7_*``
+     - top, in line with the converter pins of lanes 4 to 7
+   * - ``cmd_*``, ``res_*``
+     - right
+   * - ``core_clk``
+     - lower-left corner
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - left, near ``core_clk``
+
+The same layer rule holds at the top. Pins on the top and bottom edges use a vertical layer and pins on the right and left edges a horizontal one.
+
+``core_clk`` enters at the lower-left corner. A trunk runs to the middle of the spine, and a balanced tree branches from there to the four column centres. Each leaf feeds lane ``k``, lane ``k + 4`` and the two slices of the column. The lane's ``core_clk`` pin is at the centre of its inner edge, so both lanes of a column are the same distance from the leaf.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The lane routes signals on M1 to M6. Its power grid has the M1 and M2 rails along the rows and straps on M5 and M6, and its supply pins are on M6. The top routes signals on M1 to M7, and M8 and M9 carry only the power mesh. M7 straps join the mesh to the lanes' M6 supply pins, and a grid over each macro joins its M4 supply pins. The supply is fed through bumps on M9 at a regular pitch.
+
+Static IR drop may be 3% per rail. The drop inside a lane adds to the drop at the top, and we share the limit out between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.63 V (SS)
+   * - lane
+     - 0.8%
+     - 5.0 mV
+   * - top
+     - 2.2%
+     - 13.9 mV
+   * - block
+     - 3.0%
+     - 18.9 mV
+
+The 16 macros draw 8 x 4 + 8 x 2 = 48 mW from the spine's part of the grid.
+
+Test
+----
+
+The block has full scan, with one chain inside each lane and eight chains at the top, where chain ``k`` runs from ``scan_in[k]`` through lane ``k`` and slice ``k`` to ``scan_out[k]``. In the flow the flops are swapped to ``SDFH`` (rising edge) and ``SDFL`` (falling edge) scan flops and stitched by location. Lockup latches are inserted where a chain moves between the branch behind the lane's test clock mux and the core tree. No chain ends on the first stage of a synchronizer, which keeps that stage's output on a single short load. The scan ports stand in the RTL with their outputs tied low and are listed as inserted. A chain holds a lane's 4,458 flops and its slice's, about 6,000 in all by the plan's estimate, so a full shift takes about 60 us at 100 MHz.
+
+Measured figures
+----------------
+
+The figures in this document are planned. Measured figures are kept in the run table and the run records under runs/, and a figure quoted here from a run names that run. Figures that rest on the macros' typical-only timing are estimates.
