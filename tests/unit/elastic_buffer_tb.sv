@@ -1,4 +1,4 @@
-// Unit testbench of the elastic buffer: ordering, resets, stopped and late converter clocks
+// Elastic buffer unit testbench
 `timescale 1ps / 1ps
 
 module elastic_buffer_tb;
@@ -65,9 +65,9 @@ module elastic_buffer_tb;
   endtask
 
   // clocks, each half period drawn around its nominal value
-  integer converter_half;
-  integer core_half;
-  logic   converter_running;
+  integer converter_half = CONVERTER_HALF_PS;
+  integer core_half = CORE_HALF_PS;
+  logic   converter_running = 1'b0;
 
   initial begin
     converter_clock = 1'b0;
@@ -112,6 +112,9 @@ module elastic_buffer_tb;
   logic   link_seen;
   integer link_up_edges;
   integer stale_floor;
+  integer stale_floor_previous;
+  real    floor_time;
+  integer floor;
   logic   overflow_allowed;
   integer dropped;
   integer overflow_pulses;
@@ -171,8 +174,8 @@ module elastic_buffer_tb;
       end
     end
 
-    // words
-    if (read_valid) begin
+    // words, once the first core edges have cleared the power-up state
+    if (read_valid && core_cycles > 2) begin
       received = received + 1;
       if (received == break_word) begin
         $display("NOTE word %0d left out of the check on purpose", read_data);
@@ -180,8 +183,14 @@ module elastic_buffer_tb;
         fail(1, 0, 0);
       end else if (expect_first) begin
         expect_first = 1'b0;
-        if (int'(read_data) < stale_floor) begin
-          fail(2, int'(read_data), stale_floor);
+        // a request raised after the edge that read this word does not apply to it
+        if (floor_time > last_core_edge) begin
+          floor = stale_floor_previous;
+        end else begin
+          floor = stale_floor;
+        end
+        if (int'(read_data) < floor) begin
+          fail(2, int'(read_data), floor);
         end
         if (int'(read_data) + 3 < link_up_edges || int'(read_data) > link_up_edges) begin
           fail(3, int'(read_data), link_up_edges);
@@ -225,7 +234,9 @@ module elastic_buffer_tb;
     @(posedge core_clock);
     #1;
     core_reset_request = 1'b1;
+    stale_floor_previous = stale_floor;
     stale_floor = converter_edges;
+    floor_time = $realtime;
     request_cycle = core_cycles;
     waiting_link = 1'b0;
     repeat (length) begin
@@ -283,6 +294,8 @@ module elastic_buffer_tb;
     link_seen = 1'b0;
     link_up_edges = 0;
     stale_floor = 0;
+    stale_floor_previous = 0;
+    floor_time = 0.0;
     overflow_allowed = 1'b0;
     dropped = 0;
     overflow_pulses = 0;

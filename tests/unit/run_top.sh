@@ -14,7 +14,7 @@ sources="rtl/xtc_pkg.sv rtl/top/result_queue.sv rtl/top/shot_queue.sv rtl/top/re
 sources="$sources rtl/top/accumulator.sv rtl/top/update_sequencer.sv rtl/top/spine_slice.sv"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module spine_slice_tb \
-  -Mdir "$work/obj" $sources $memories tests/unit/spine_slice_tb.sv > "$work/build.log"
+  -Mdir "$work/obj" $sources $memories tests/unit/clock_gate_model.sv tests/unit/spine_slice_tb.sv > "$work/build.log"
 
 cd "$work"
 ./obj/Vspine_slice_tb | tee run.log

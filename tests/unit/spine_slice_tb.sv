@@ -59,6 +59,8 @@ module spine_slice_tb;
   int checks = 0;
   int cycle = 0;
 
+  logic scan_en = 1'b0;
+
   spine_slice dut (.*);
 
   always #5 clock = !clock;

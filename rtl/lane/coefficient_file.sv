@@ -1,0 +1,103 @@
+// Crosstalk matrix C, held in flops.
+// The multipliers read the two coefficients of rows 2k and 2k+1 in column j every cycle.
+// The update port takes one write per cycle: a delta added with a clamp, a load, or a read
+// whose answer leaves on a register. Each coefficient sits behind its own clock gate, so a
+// write clocks only the 32 flops it changes, and a read in the cycle of a write sees the old value.
+module coefficient_file
+  import xtc_pkg::*;
+(
+  input  logic        clock,
+  input  logic        reset_n,
+  input  logic        scan_enable,
+
+  input  logic [1:0]  read_pair,
+  input  logic [2:0]  read_column,
+  output logic [31:0] read_even,
+  output logic [31:0] read_odd,
+
+  input  logic        write_valid,
+  input  logic        write_load,
+  input  logic        answer_request,
+  input  logic [5:0]  address,
+  input  logic [31:0] write_data,
+
+  output logic        answer_valid,
+  output logic [31:0] answer_data
+);
+
+  // {I[31:16], Q[15:0]} of C[row][column]
+  logic [31:0] coefficient [TONES][TONES];
+
+  // multiplier ports
+  assign read_even = coefficient[{read_pair, 1'b0}][read_column];
+  assign read_odd = coefficient[{read_pair, 1'b1}][read_column];
+
+  // update read
+  logic [31:0] current;
+  assign current = coefficient[address[5:3]][address[2:0]];
+
+  // delta add, clamped per part
+  function automatic logic [15:0] clamped_sum(input logic [15:0] value, input logic [15:0] delta);
+    logic [16:0] sum;
+    sum = {value[15], value} + {delta[15], delta};
+    if (sum[16] != sum[15]) begin
+      return sum[16] ? 16'h8000 : 16'h7fff;
+    end
+    return sum[15:0];
+  endfunction
+
+  logic [31:0] next_value;
+  always_comb begin
+    if (write_load) begin
+      next_value = write_data;
+    end else begin
+      next_value = {clamped_sum(current[31:16], write_data[31:16]),
+                    clamped_sum(current[15:0], write_data[15:0])};
+    end
+  end
+
+  // storage, one clock gate per coefficient
+  for (genvar row = 0; row < TONES; row++) begin : g_row
+    for (genvar column = 0; column < TONES; column++) begin : g_column
+      logic enable;
+      logic gated_clock;
+      logic [31:0] word;
+
+      // reset must reach the flops through the gate
+      assign enable = !reset_n || (write_valid && address == 6'(row * 8 + column));
+
+      clock_gate u_gate (
+        .clock(clock),
+        .enable(enable),
+        .scan_enable(scan_enable),
+        .gated_clock(gated_clock)
+      );
+
+      always_ff @(posedge gated_clock) begin
+        if (!reset_n) begin
+          word <= '0;
+        end else begin
+          word <= next_value;
+        end
+      end
+
+      assign coefficient[row][column] = word;
+    end
+  end
+
+  // read answer
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= answer_request;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (answer_request) begin
+      answer_data <= current;
+    end
+  end
+
+endmodule

@@ -1,0 +1,96 @@
+// Result arbiter: round robin over the eight lane queues and the status queue.
+// res_valid and res_data come straight from flops, and res_ready only selects between holding
+// them and loading the winner. The pop to a queue is registered, so a queue that was just
+// served is left out for one cycle while its head moves up.
+module result_arbiter (
+  input  logic        clock,
+  input  logic        reset_n,
+
+  input  logic [7:0]  lane_valid,
+  input  logic [28:0] lane_word [8],
+  output logic [7:0]  lane_pop,
+  input  logic        status_valid,
+  input  logic [31:0] status_word,
+  output logic        status_pop,
+
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [31:0] res_data
+);
+
+  localparam int QUEUES = 9;
+
+  logic [QUEUES-1:0] pop;
+  logic [QUEUES-1:0] request;
+  logic [QUEUES-1:0] last;
+  logic [QUEUES-1:0] after_last;
+  logic [QUEUES-1:0] grant;
+  logic [31:0]       word [QUEUES];
+  logic [31:0]       grant_word;
+  logic              load;
+
+  assign request = {status_valid, lane_valid} & ~pop;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      word[k] = {lane_word[k][28:25], 3'(k), lane_word[k][24:0]};
+    end
+    word[8] = status_word;
+  end
+
+  // first request after the last grant, else the first request
+  always_comb begin
+    after_last = '0;
+    for (int k = 1; k < QUEUES; k++) begin
+      after_last[k] = after_last[k - 1] || last[k - 1];
+    end
+  end
+
+  always_comb begin
+    grant = '0;
+    for (int k = QUEUES - 1; k >= 0; k--) begin
+      if (request[k]) begin
+        grant = '0;
+        grant[k] = 1'b1;
+      end
+    end
+    for (int k = QUEUES - 1; k >= 0; k--) begin
+      if (request[k] && after_last[k]) begin
+        grant = '0;
+        grant[k] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    grant_word = '0;
+    for (int k = 0; k < QUEUES; k++) begin
+      grant_word = grant_word | (word[k] & {32{grant[k]}});
+    end
+  end
+
+  // output register
+  assign load = !res_valid || res_ready;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      res_valid <= 1'b0;
+      res_data <= '0;
+      pop <= '0;
+      last <= '0;
+    end else if (load) begin
+      res_valid <= (request != '0);
+      res_data <= grant_word;
+      pop <= grant;
+      if (request != '0) begin
+        last <= grant;
+      end
+    end else begin
+      pop <= '0;
+    end
+  end
+
+  assign lane_pop = pop[7:0];
+  assign status_pop = pop[8];
+
+endmodule

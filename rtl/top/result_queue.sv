@@ -1,0 +1,235 @@
+// Result words of one lane: five sources, each holding one word, feed a queue of two.
+// Every cycle the highest-priority word, held or new, goes to the queue or is lost when the
+// queue is full. Lost words are counted and the count goes into the next word that enters.
+module result_queue (
+  input  logic        clock,
+  input  logic        reset_n,
+
+  input  logic        decision_valid,
+  input  logic [25:0] decision_word,
+  input  logic        window_valid,
+  input  logic [25:0] window_word,
+  input  logic        flush_valid,
+  input  logic [25:0] flush_word,
+  output logic        flush_free,
+  input  logic        command_valid,
+  input  logic [25:0] command_word,
+
+  input  logic        read_issue,
+  input  logic [5:0]  read_address,
+  input  logic        read_lost,
+  output logic        read_free,
+  input  logic        read_answer_valid,
+  input  logic [31:0] read_answer_data,
+
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [28:0] head_word
+);
+
+  import xtc_pkg::RES_READ_I;
+  import xtc_pkg::RES_READ_Q;
+
+  // single-word sources in entry order, the read answer goes between 2 and 3
+  localparam int SOURCES = 4;
+
+  typedef enum logic [1:0] {
+    READ_IDLE,
+    READ_PENDING,
+    READ_HOLD_I,
+    READ_HOLD_Q
+  } read_state_t;
+
+  logic [SOURCES-1:0] new_valid;
+  logic [25:0]        new_word [SOURCES];
+  logic [SOURCES-1:0] held_valid;
+  logic [25:0]        held_word [SOURCES];
+  logic [SOURCES-1:0] offer_valid;
+  logic [25:0]        offer_word [SOURCES];
+  logic [SOURCES-1:0] selected;
+  logic               read_selected;
+  logic               select_valid;
+  logic [25:0]        select_word;
+
+  read_state_t read_state;
+  logic [31:0] read_value;
+  logic [5:0]  read_held_address;
+  logic        read_answer_taken;
+  logic        read_offer_valid;
+  logic [25:0] read_offer_word;
+  logic [31:0] read_offer_value;
+  logic        read_offer_q;
+
+  logic [1:0]  count;
+  logic [28:0] entry [2];
+  logic [2:0]  lost;
+  logic        accept;
+  logic [3:0]  lost_now;
+  logic [3:0]  lost_total;
+
+  assign new_valid = {command_valid, flush_valid, window_valid, decision_valid};
+  assign new_word[0] = decision_word;
+  assign new_word[1] = window_word;
+  assign new_word[2] = flush_word;
+  assign new_word[3] = command_word;
+
+  always_comb begin
+    for (int k = 0; k < SOURCES; k++) begin
+      offer_valid[k] = held_valid[k] || new_valid[k];
+      offer_word[k] = held_valid[k] ? held_word[k] : new_word[k];
+    end
+  end
+
+  // read answer, offered as READ_I then READ_Q
+  assign read_answer_taken = (read_state == READ_PENDING) && read_answer_valid;
+  assign read_offer_value = read_answer_taken ? read_answer_data : read_value;
+  assign read_offer_q = (read_state == READ_HOLD_Q);
+  assign read_offer_valid = read_answer_taken || (read_state == READ_HOLD_I) || read_offer_q;
+
+  always_comb begin
+    read_offer_word = '0;
+    read_offer_word[25:22] = read_offer_q ? RES_READ_Q : RES_READ_I;
+    read_offer_word[21:16] = read_held_address;
+    read_offer_word[15:0] = read_offer_q ? read_offer_value[15:0] : read_offer_value[31:16];
+  end
+
+  // fixed priority
+  always_comb begin
+    selected = '0;
+    read_selected = 1'b0;
+    select_valid = 1'b1;
+    select_word = '0;
+    if (offer_valid[0]) begin
+      selected[0] = 1'b1;
+      select_word = offer_word[0];
+    end else if (offer_valid[1]) begin
+      selected[1] = 1'b1;
+      select_word = offer_word[1];
+    end else if (offer_valid[2]) begin
+      selected[2] = 1'b1;
+      select_word = offer_word[2];
+    end else if (read_offer_valid) begin
+      read_selected = 1'b1;
+      select_word = read_offer_word;
+    end else if (offer_valid[3]) begin
+      selected[3] = 1'b1;
+      select_word = offer_word[3];
+    end else begin
+      select_valid = 1'b0;
+    end
+  end
+
+  // words lost at a busy source or at a full queue
+  assign accept = select_valid && ((count != 2'd2) || pop);
+
+  always_comb begin
+    lost_now = '0;
+    for (int k = 0; k < SOURCES; k++) begin
+      if (held_valid[k] && !selected[k] && new_valid[k]) begin
+        lost_now = lost_now + 4'd1;
+      end
+    end
+    if (read_lost) begin
+      lost_now = lost_now + 4'd2;
+    end
+    if (select_valid && !accept) begin
+      lost_now = lost_now + 4'd1;
+    end
+  end
+
+  assign lost_total = {1'b0, lost} + lost_now;
+
+  // holding registers
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      held_valid <= '0;
+    end else begin
+      for (int k = 0; k < SOURCES; k++) begin
+        if (held_valid[k] == selected[k]) begin
+          held_valid[k] <= new_valid[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < SOURCES; k++) begin
+      if (new_valid[k] && held_valid[k] == selected[k]) begin
+        held_word[k] <= new_word[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      read_state <= READ_IDLE;
+    end else begin
+      case (read_state)
+        READ_IDLE: begin
+          if (read_issue) begin
+            read_state <= READ_PENDING;
+          end
+        end
+        READ_PENDING: begin
+          if (read_answer_valid) begin
+            read_state <= read_selected ? READ_HOLD_Q : READ_HOLD_I;
+          end
+        end
+        READ_HOLD_I: begin
+          if (read_selected) begin
+            read_state <= READ_HOLD_Q;
+          end
+        end
+        default: begin
+          if (read_selected) begin
+            read_state <= READ_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_issue && read_state == READ_IDLE) begin
+      read_held_address <= read_address;
+    end
+    if (read_answer_taken) begin
+      read_value <= read_answer_data;
+    end
+  end
+
+  assign read_free = (read_state == READ_IDLE);
+  assign flush_free = !held_valid[2];
+
+  // queue of two, head in entry 0
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      count <= '0;
+      lost <= '0;
+    end else begin
+      count <= count - {1'b0, pop} + {1'b0, accept};
+      if (accept) begin
+        lost <= (lost_now > 4'd7) ? 3'd7 : lost_now[2:0];
+      end else begin
+        lost <= (lost_total > 4'd7) ? 3'd7 : lost_total[2:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (pop) begin
+      entry[0] <= entry[1];
+    end
+    if (accept) begin
+      if (count == 2'd0 || (count == 2'd1 && pop)) begin
+        entry[0] <= {select_word[25:22], lost, select_word[21:0]};
+      end else begin
+        entry[1] <= {select_word[25:22], lost, select_word[21:0]};
+      end
+    end
+  end
+
+  assign head_valid = (count != 2'd0);
+  assign head_word = entry[0];
+
+endmodule
