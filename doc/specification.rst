@@ -39,7 +39,7 @@ After the last column the subtract forms ``y``. The integrator has two real-part
 
 The 16 real multipliers and the coefficient file are the bulk of the lane. Each multiplier has two pipeline stages, which is what a 12 x 16 product needs at 941 ps.
 
-``TONES`` is planned at 8 and may be 6 or 7. The table shows how the schedule scales, with 4.25 cycles per tone in every case.
+``TONES`` may be 6, 7 or 8, and this design uses 6. The plan had 8, but the first synthesis of the lane gave 34,674 cells at 8 tones, 34,514 at 7 and 32,637 at 6 (record 01-tones of the lane runs), and 6 comes nearest the planned 26,000. The table shows how the schedule scales, with 4.25 cycles per tone in every case. The sections below derive the figures at 8 tones, as the plan did, and give those at 6 where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +464,7 @@ Each flop has a synchronous reset or none, because ASAP7 scan flops have no asyn
 
 The link reset takes the lane's link down at once. The core side holds its request until the converter-clock side acknowledges it through a synchronizer, then drops it, and leaves its own reset only when it sees the acknowledgement fall. Both pointers therefore restart together, and no stale word is read. A converter clock that is stopped, or that starts only after ``rst_n`` has ended, leaves the link down until the clock runs. The link is up from the cycle the core side leaves reset.
 
-The handshake needs the converter clock running and crosses the clocks four times, twice into each domain, and a two-flop synchronizer takes two or three cycles of the receiving clock. It takes four to six converter-clock periods plus four to six core cycles, which is 4 x 4.25 + 4 = 21 to 6 x 4.25 + 6 = 32 core cycles at 250 MHz. The core side latches the request, and a request needs no minimum length. A one-cycle ``upd_link_reset`` is enough. The converter side stays in reset from the request's arrival until it sees the request fall, at least two converter-clock periods, which clears its write pointer. The capture flops have no reset and are refilled at each edge.
+The handshake needs the converter clock running and crosses the clocks four times, twice into each domain, and a two-flop synchronizer takes two or three cycles of the receiving clock. The core side also waits until it has seen five converter-clock edges since it raised the request, counted through a synchronized toggle of the converter clock. Without that wait, a converter clock that starts after ``rst_n`` from a random power-up state could show an old acknowledgement, and the buffer would be cleared while it runs. The handshake therefore takes about nine converter-clock periods plus a few core cycles. The elastic buffer's unit test measured about 38 core cycles from the end of a request to ``link_up``, and the bound is about 43. The core side latches the request, and a request needs no minimum length. A one-cycle ``upd_link_reset`` is enough. The converter side stays in reset from the request's arrival until it sees the request fall, at least two converter-clock periods, which clears its write pointer. The capture flops have no reset and are refilled at each edge.
 
 While the link is down the lane sees no windows. A running shot is abandoned and reported with ``ABANDONED``, each queued command is flushed with ``COMMAND_FLUSHED`` and a ``SHOT`` for the lane is rejected with ``COMMAND_REJECTED`` (cause 1). The slice and the coefficient file stay out of reset. The command link keeps taking configuration packets, and the update bus keeps working.
 

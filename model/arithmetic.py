@@ -6,14 +6,22 @@ checked against its stated width so that a format the hardware cannot hold
 shows up here first.
 """
 
-TONES = 8
-SHOT_VECTORS = 64
+from .package import VALUES, PackageError
+
+TONES = VALUES["TONES"]
+SHOT_VECTORS = VALUES["SHOT_VECTORS"]
+TRACE_WORDS = VALUES["TRACE_WORDS"]
 GRADIENT_STRIDE = 4
 STATES = 2
 
 SAT16_LIMIT = 32767
 COEFFICIENT_MIN = -32768
 COEFFICIENT_MAX = 32767
+
+
+if not 6 <= TONES <= 8 or SHOT_VECTORS != 64 or TRACE_WORDS != (TONES + 1) // 2:
+    raise PackageError(f"RTL package gives TONES = {TONES}, SHOT_VECTORS = {SHOT_VECTORS}, "
+                       f"TRACE_WORDS = {TRACE_WORDS}, which the model does not cover")
 
 
 class WidthError(ArithmeticError):

@@ -12,6 +12,7 @@ import os
 
 from . import commands as cmd
 from .arithmetic import TONES, SHOT_VECTORS
+from .commands import MIN_GAP
 
 SAMPLE_NS = 4.0
 CORE_NS = 0.9412
@@ -24,7 +25,10 @@ FULL_MASK = 0xFFFFFFFF
 # event ranges after the sample edge or command that causes them, in ns
 WINDOW_SEEN = (4.0, 14.0)
 SHOT_END = (12.0, 24.0)
-UPDATE_END = (70.0, 132.0)
+# The update sends TONES^2 deltas after the decision at the earliest, and it
+# must be over before a window at MIN_GAP is seen.
+UPDATE_END = (round(SHOT_END[0] + TONES ** 2 * CORE_NS - 2.0),
+              MIN_GAP * SAMPLE_NS * TONES + WINDOW_SEEN[0])
 LINK_UP = (15.0, 70.0)
 CLOCK_LOST = (10.0, 40.0)
 READ_ANSWER_NS = 4.0
@@ -471,6 +475,11 @@ class CaseRunner:
             for boundary in boundaries:
                 if boundary.kind not in ("shot_end", "decision", "link_down"):
                     continue
+                if boundary.kind == "link_down":
+                    for end in (event for event in boundaries
+                                if event.kind in ("shot_end", "decision")):
+                        if boundary.distance(end) < MARGIN_NS:
+                            raise MarginError(f"{boundary.label} is too close to {end.label}")
                 for reset in (event for event in boundaries if event.kind == "reset"):
                     if boundary.distance(reset) < MARGIN_NS:
                         raise MarginError(f"{boundary.label} is too close to {reset.label}")

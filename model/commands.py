@@ -11,9 +11,13 @@ from collections import deque
 
 from . import arithmetic
 from .arithmetic import TONES, SHOT_VECTORS
+from .package import VALUES, PackageError
 
 LANES = 8
 MIN_GAP = 4 if TONES == 8 else 3
+if VALUES["MIN_GAP"] != MIN_GAP:
+    raise PackageError(f"RTL package MIN_GAP = {VALUES['MIN_GAP']}, expected {MIN_GAP} "
+                       f"at {TONES} tones")
 QUEUE_DEPTH = 2
 RESULT_QUEUE_DEPTH = 2
 
@@ -256,8 +260,8 @@ class LaneState:
     def __init__(self, lane, tones=TONES):
         self.lane = lane
         self.tones = tones
-        self.coefficients = [[(0, 0)] * 8 for _ in range(8)]
-        self.thresholds = [0] * 8
+        self.coefficients = [[(0, 0)] * self.tones for _ in range(self.tones)]
+        self.thresholds = [0] * self.tones
         self.lms_control = 0
         self.trace = [0] * 256
         self.queue = deque()
@@ -272,8 +276,8 @@ class LaneState:
         """rst_n: everything but the trace RAM, and nothing is reported."""
         if self.running is not None:
             self.shots[-1].abandoned = True
-        self.coefficients = [[(0, 0)] * 8 for _ in range(8)]
-        self.thresholds = [0] * 8
+        self.coefficients = [[(0, 0)] * self.tones for _ in range(self.tones)]
+        self.thresholds = [0] * self.tones
         self.lms_control = 0
         self.queue.clear()
         self.running = None
@@ -287,7 +291,7 @@ class LaneState:
         return self.running is not None or bool(self.queue) or self.update_running
 
     def write_register(self, address, value):
-        if address < 8:
+        if address < self.tones:
             self.thresholds[address] = arithmetic.to_signed(value, 32)
         elif address == REG_LMS_CONTROL:
             self.lms_control = value & 0x11F
@@ -303,7 +307,9 @@ class LaneState:
             elif space == SPACE_COEFFICIENT:
                 beat = data[item]
                 value = (arithmetic.to_signed(beat >> 16, 16), arithmetic.to_signed(beat, 16))
-                self.coefficients[address >> 3][address & 7] = value
+                row, column = address >> 3, address & 7
+                if row < self.tones and column < self.tones:
+                    self.coefficients[row][column] = value
             elif space == SPACE_TRACE:
                 low = data[2 * item] & ((1 << 64) - 1)
                 high = data[2 * item + 1] & ((1 << 64) - 1)
@@ -319,7 +325,14 @@ class LaneState:
         if self.busy() or command.space != SPACE_COEFFICIENT:
             return [discarded_word(self.lane, command.space, command.address, 1)]
         address = command.address & 0x3F
-        return read_words(self.lane, address, self.coefficients[address >> 3][address & 7])
+        return read_words(self.lane, address, self.coefficient(address))
+
+    def coefficient(self, address):
+        """C[i][j] at address {i, j}, and 0 for a tone that does not exist."""
+        row, column = address >> 3, address & 7
+        if row < self.tones and column < self.tones:
+            return self.coefficients[row][column]
+        return (0, 0)
 
     # shot commands
 
@@ -396,7 +409,7 @@ class LaneState:
         step = self.lms_control & 0x1F
         chosen = arithmetic.hypotheses(shot.command.mode, shot.command.labels,
                                        shot.result.decisions, self.tones)
-        matrix = [row[:self.tones] for row in self.coefficients[:self.tones]]
+        matrix = [row[:] for row in self.coefficients]
         new_matrix, deltas = arithmetic.lms_update(matrix, shot.result.gradient_sums,
                                                    chosen, step, self.tones)
         for i in range(self.tones):

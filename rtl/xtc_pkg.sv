@@ -2,7 +2,7 @@
 package xtc_pkg;
 
   // tones per feedline, 6 to 8; never overridden at an instance
-  localparam int TONES = 8;
+  localparam int TONES = 6;
 
   localparam int SHOT_VECTORS = 64;
   localparam int GRAD_VECTORS = SHOT_VECTORS / 4;

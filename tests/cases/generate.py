@@ -16,7 +16,7 @@ from model import arithmetic  # noqa: E402
 from model import commands as cmd  # noqa: E402
 from model.arithmetic import TONES, SHOT_VECTORS  # noqa: E402
 from model.case import (CaseRunner, Timeline, write_case, CORE_NS, PERIOD_SPREAD,  # noqa: E402
-                        MARGIN_NS)
+                        MARGIN_NS, SHOT_END, UPDATE_END, CLOCK_LOST)
 
 CASES_DIR = os.path.dirname(os.path.abspath(__file__))
 LANES = cmd.LANES
@@ -28,7 +28,7 @@ WINDOW_PITCH = SHOT_VECTORS + MIN_GAP
 # Signals
 
 class Plant:
-    """Reference traces and crosstalk of one lane's eight tones."""
+    """Reference traces and crosstalk of one lane's tones."""
 
     def __init__(self, rng, amplitude=(500.0, 800.0), coupling=(0.02, 0.08), noise=12.0):
         self.rng = rng
@@ -131,15 +131,40 @@ class Link:
         return late
 
 
+def coefficient_exists(address):
+    return (address >> 3) < TONES and (address & 7) < TONES
+
+
+def spare_rng(lane):
+    return random.Random(9000 + lane)
+
+
+def trace_word(row, w, spare):
+    """Trace word w of one sample, with random bits in the halves of missing tones."""
+    word = cmd.trace_word(row, w)
+    for half in range(2):
+        if 2 * w + half >= TONES:
+            word |= spare.getrandbits(64) << (64 * half)
+    return word
+
+
 def setup_packets(lane, coefficients=None, references=None, thresholds=None, lms_control=None):
+    """Full-space loads. Addresses of missing tones get random items, which the lane must ignore."""
     packets = []
+    spare = spare_rng(lane)
     if coefficients is not None:
-        items = [cmd.coefficient_item(coefficients[a >> 3][a & 7]) for a in range(64)]
+        items = []
+        for address in range(64):
+            if coefficient_exists(address):
+                value = coefficients[address >> 3][address & 7]
+            else:
+                value = (spare.randrange(-32768, 32768), spare.randrange(-32768, 32768))
+            items.append(cmd.coefficient_item(value))
         packets.append(cmd.config_packet(lane, cmd.SPACE_COEFFICIENT, 0, items))
     if references is not None:
         items = []
         for address in range(256):
-            items += cmd.trace_items(cmd.trace_word(references[address >> 2], address & 3))
+            items += cmd.trace_items(trace_word(references[address >> 2], address & 3, spare))
         packets.append(cmd.config_packet(lane, cmd.SPACE_TRACE, 0, items))
     if thresholds is not None:
         packets.append(cmd.config_packet(lane, cmd.SPACE_REGISTER, cmd.REG_THRESHOLD,
@@ -223,9 +248,9 @@ class CaseBuilder:
         self.link.add(time_ns, [cmd.shot_beat(lane, mode, labels, tag)])
 
     def read_all(self, time_ns, lanes, spacing_ns=4.0):
-        """READ of every coefficient, lanes interleaved, one lane every 32 ns."""
+        """READ of every coefficient of the existing tones, lanes interleaved, one lane every 32 ns."""
         index = 0
-        for address in range(64):
+        for address in filter(coefficient_exists, range(64)):
             for lane in lanes:
                 self.link.add(time_ns + index * spacing_ns, [cmd.read_beat(lane, address)])
                 index += 1
@@ -242,7 +267,7 @@ class CaseBuilder:
         runner = self.runner(streams, beats)
         outcome = runner.run()
         self.check_tuning(first, outcome)
-        summary = self.summary(outcome)
+        summary = [f"TONES {TONES}, MIN_GAP {MIN_GAP}"] + self.summary(outcome)
         folder = os.path.join(CASES_DIR, self.name)
         write_case(folder, runner, outcome, latency_vectors,
                    info.strip() + "\n\n" + "\n".join(self.notes + summary))
@@ -354,7 +379,7 @@ def case_workload():
     for lane in lanes:
         builder.link.add(read_time + 4.0 * lane, [cmd.read_beat(lane, 9)])
     for lane in lanes:
-        builder.link.add(read_time + 32.0 + 4.0 * lane, [cmd.read_beat(lane, 54)])
+        builder.link.add(read_time + 32.0 + 4.0 * lane, [cmd.read_beat(lane, (TONES - 2) * 9)])
     shot_time = read_time + 2 * 32.0 + MARGIN_NS
 
     modes = [0, 0, 1, 1]
@@ -373,7 +398,7 @@ def case_workload():
             builder.add_window(lane, vector, states)
 
     last_vector = first + (len(modes) - 1) * WINDOW_PITCH
-    builder.read_all(last_fall(last_vector) + 132.0 + MARGIN_NS + 8.0, lanes)
+    builder.read_all(last_fall(last_vector) + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
     info = """Sustained workload on all eight lanes.
 Coefficients, traces, thresholds and LMS control are loaded on every lane, two
 coefficients are read back, then each lane runs two calibration and two tracking
@@ -450,7 +475,7 @@ def case_gap():
             builder.add_window(lane, vector, states)
         span_end = max(span_end, last_fall(vector))
 
-    builder.read_all(span_end + 132.0 + MARGIN_NS + 8.0, lanes)
+    builder.read_all(span_end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
     builder.notes.append(f"windows dropped as too soon: {expected_drops}")
     info = """Window gaps against MIN_GAP in calibration and tracking shots.
 Every lane runs its own sequence of window gaps, counted in vector slots from the
@@ -503,13 +528,15 @@ def case_config():
     link.add(begin + 900.0, [cmd.read_beat(0, 5)])
     link.add(begin + 1400.0, cmd.config_packet(0, cmd.SPACE_TRACE, 0x10,
                                                [rng.getrandbits(64), rng.getrandbits(64)]))
-    idle = last_fall(vector) + 132.0 + MARGIN_NS + 8.0
+    idle = last_fall(vector) + UPDATE_END[1] + MARGIN_NS + 8.0
     link.add(idle, [cmd.read_beat(0, 5)])
     link.add(idle + 40.0, cmd.config_packet(0, cmd.SPACE_COEFFICIENT, 62, spare_coefficients(rng)))
-    for offset, address in enumerate((62, 63, 0, 1)):
+    # at fewer than 8 tones 62, 63 and the last two addresses belong to missing tones
+    missing = ((2 << 3) | (TONES & 7), ((TONES & 7) << 3) | 2)
+    for offset, address in enumerate((62, 63, 0, 1) + missing):
         link.add(idle + 80.0 + 32.0 * offset, [cmd.read_beat(0, address)])
-    second = vector_at_or_after(idle + 300.0)
-    window(0, second, shot(idle + 240.0, 0, 1))
+    second = vector_at_or_after(idle + 360.0)
+    window(0, second, shot(idle + 300.0, 0, 1))
 
     # lane 1: behind one and two queued shots, then a SHOT to the full queue
     vector = first + 3
@@ -522,13 +549,13 @@ def case_config():
     window(1, vector, states_a)
     window(1, vector + WINDOW_PITCH, states_b)
 
-    # lane 2: configuration and a read while the update runs
+    # lane 2: configuration and a read in the last sample of a shot with the update on
     vector = first + 1
     window(2, vector, shot(start, 2, 0))
     window(2, vector + WINDOW_PITCH, shot(start + 2.0, 2, 1))
-    link.add(last_fall(vector) + 28.0, cmd.config_packet(2, cmd.SPACE_COEFFICIENT, 0,
-                                                          spare_coefficients(rng)[:1]))
-    link.add(last_fall(vector + WINDOW_PITCH) + 28.0, [cmd.read_beat(2, 0)])
+    link.add(last_fall(vector) - 4.0, cmd.config_packet(2, cmd.SPACE_COEFFICIENT, 0,
+                                                         spare_coefficients(rng)[:1]))
+    link.add(last_fall(vector + WINDOW_PITCH) - 4.0, [cmd.read_beat(2, 0)])
 
     # lane 3: windows with no command, the first one before any shot
     builder.idle_until(3, first - 4)
@@ -545,7 +572,7 @@ def case_config():
     decoy = [cmd.shot_beat(4, 1, 0xFF, 0xEE), 0xF000000000000000, cmd.read_beat(4, 3)]
     link.add(start, cmd.config_packet(4, cmd.SPACE_NONE, 0x33, decoy))
     link.add(start + 40.0, [cmd.config_header(4, cmd.SPACE_COEFFICIENT, 7, 0)])
-    link.add(start + 80.0, cmd.config_packet(4, cmd.SPACE_REGISTER, 0x06,
+    link.add(start + 80.0, cmd.config_packet(4, cmd.SPACE_REGISTER, TONES - 2,
                                              [0x00000100, 0xFFFFF000, 0x12345678, 0x0BADF00D]))
     link.add(start + 120.0, cmd.config_packet(4, cmd.SPACE_REGISTER, 0x0F,
                                               [0x1234, lms_word(11), 0x5]))
@@ -560,7 +587,7 @@ def case_config():
     # lane 5: trace words rewritten between shots, with the address wrapping
     vector = first + 4
     window(5, vector, shot(start, 5, 0))
-    idle = last_fall(vector) + 132.0 + MARGIN_NS + 8.0
+    idle = last_fall(vector) + UPDATE_END[1] + MARGIN_NS + 8.0
     plant = builder.plants[5]
     for s in range(SHOT_VECTORS):
         for i in range(TONES):
@@ -568,7 +595,7 @@ def case_config():
     table = plant.references()
     items = []
     for address in (254, 255, 0, 1, 2, 3):
-        items += cmd.trace_items(cmd.trace_word(table[address >> 2], address & 3))
+        items += cmd.trace_items(trace_word(table[address >> 2], address & 3, spare_rng(5)))
     link.add(idle, cmd.config_packet(5, cmd.SPACE_TRACE, 254, items))
     second = vector_at_or_after(idle + 200.0)
     window(5, second, shot(idle + 100.0, 5, 1))
@@ -585,21 +612,24 @@ def case_config():
 
     builder.notes.append("lane 3 has two windows without a command")
     end = max(last_fall(max(builder.windows[lane])) for lane in lanes)
-    builder.read_all(end + 132.0 + MARGIN_NS + 8.0, lanes)
+    builder.read_all(end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
     info = """Configuration and reads against busy lanes, full shot queues, bad beats and
 windows without a command, while other lanes keep running.
 Lane 0 gets a coefficient write, a read and a trace write during a running shot
-(all discarded), then reads and a wrapping coefficient write once idle. Lane 1
-gets a threshold write behind one queued shot, an LMS_CONTROL write and a read
-behind two, then a third SHOT, which is rejected as the queue is full. Lane 4's
-first SHOT follows it on the link 40 ns before lane 4's window, so a link that
-waited for lane 1 would leave that window unarmed. Lane 2
-gets a coefficient write and a read during its updates. Lane 3 sees a window
-before any command and one after its shot, both unarmed. Lane 4 gets a packet for
-space 3 whose data beats look like commands, headers with a count of 0 on an idle
-and a busy lane, and register writes that run past the thresholds and past
-LMS_CONTROL. Lane 5 has trace words rewritten between shots with the address
-wrapping. Beats with invalid opcodes go to the status queue. Every coefficient is
+(all discarded), then reads and a wrapping coefficient write once idle. Four of
+these reads (addresses 0x3e, 0x3f and, at 6 tones, 0x16 and 0x32) name a tone
+that does not exist and answer 0, although the setup and the wrapping write sent
+nonzero items to them. Lane 1 gets a threshold write behind one queued shot, an
+LMS_CONTROL write and a read behind two, then a third SHOT, which is rejected as
+the queue is full. Lane 4's first SHOT follows it on the link 40 ns before lane
+4's window, so a link that waited for lane 1 would leave that window unarmed.
+Lane 2 gets a coefficient write and a read in the last sample of its two shots,
+with the update on, and both are discarded. Lane 3 sees a window before any
+command and one after its shot, both unarmed. Lane 4 gets a packet for space 3
+whose data beats look like commands, headers with a count of 0 on an idle and a
+busy lane, and register writes that run past the last threshold, over the unused
+threshold addresses of missing tones, and past LMS_CONTROL. Lane 5 has trace
+words rewritten between shots with the address wrapping. Beats with invalid opcodes go to the status queue. Every coefficient is
 read at the end."""
     return builder.run(info=info)
 
@@ -680,7 +710,7 @@ def case_clipped():
             builder.add_window(lane, vector, 0, clipped_vectors(lane))
 
     end = last_fall(first + 1 + (len(modes) - 1) * WINDOW_PITCH)
-    builder.read_all(end + 132.0 + MARGIN_NS + 8.0, lanes)
+    builder.read_all(end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
     info = """Clipped samples and full-scale references with the LMS update on.
 Lane 0 is the case of a sample of -2048 on every tone against a reference of
 32767: each gradient term is 134,213,632 after the error saturates, and the
@@ -689,7 +719,9 @@ carries the sum past 2^31, which needs the 33-bit shift. Lane 1 is the same at
 +2047. Lanes 2 and 6 to 7 use clipped tones with references that change sign,
 lane 3 starts near the coefficient limits with a step of 0, so the deltas
 saturate and the coefficients clamp at -32768, lane 4 uses a step of 31, and
-lane 5 starts at the coefficient limits so that the outputs saturate. Every
+lane 5 starts at the coefficient limits. The updates of lane 6 drive its outputs
+to the largest magnitude that the tones allow, 2048 + TONES x 4095. That is
+26,618 at 6 tones, so the output saturation is reached only at 8 tones. Every
 coefficient is read at the end."""
     return builder.run(info=info)
 
@@ -721,7 +753,7 @@ def case_backpressure():
         lane_shots(builder, lane, vectors, modes, sends)
 
     # more words while the queues are full
-    idle = last_fall(first + LANES - 1 + 2 * WINDOW_PITCH) + 132.0 + MARGIN_NS + 8.0
+    idle = last_fall(first + LANES - 1 + 2 * WINDOW_PITCH) + UPDATE_END[1] + MARGIN_NS + 8.0
     reads = {0: 4, 1: 1, 2: 1, 3: 1}
     for lane, count in reads.items():
         for index in range(count):
@@ -734,7 +766,7 @@ def case_backpressure():
 
     after = high_at + 120.0
     for lane in lanes:
-        link.add(after + 4.0 * lane, [cmd.read_beat(lane, 63)])
+        link.add(after + 4.0 * lane, [cmd.read_beat(lane, (TONES - 1) * 9)])
     link.add(after + 60.0, [0x0 << 60])
     builder.read_all(after + 200.0, lanes)
     info = """res_ready held low over three shots on every lane.
@@ -793,8 +825,8 @@ def case_link_reset():
 
     # lane 3: link reset while the update runs, which goes on
     lane_shots(builder, 3, [first + 3], [0], [shot_time + 5.0])
-    link.add(last_fall(first + 3) + 24.0 + MARGIN_NS + 4.0, [cmd.link_reset_beat(3)])
-    lane_shots(builder, 3, [first + 3 + SHOT_VECTORS + 8], [1],
+    link.add(last_fall(first + 3) + SHOT_END[1] + MARGIN_NS + 4.0, [cmd.link_reset_beat(3)])
+    lane_shots(builder, 3, [first + 3 + SHOT_VECTORS + 12], [1],
                [last_fall(first + 3) + 180.0], tag_base=1)
 
     # lanes 4 to 7 keep running
@@ -805,7 +837,7 @@ def case_link_reset():
         lane_shots(builder, lane, vectors, (0, 1, 1), sends)
 
     end = max(last_fall(max(builder.windows[lane])) for lane in lanes)
-    builder.read_all(end + 132.0 + MARGIN_NS + 8.0, lanes)
+    builder.read_all(end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
     info = """LINK_RESET against running and queued shots, while other lanes run.
 Lane 0 gets a burst of link resets in vector 30 of a shot with one command
 queued: ABANDONED cause 0 and COMMAND_FLUSHED, and a SHOT in the middle of the
@@ -813,8 +845,8 @@ burst is rejected with cause 1. Lane 1 holds two queued commands and its
 converter sends no window mark, and a LINK_RESET flushes both. Lane 2 gets 100
 link resets back to back, which hold its link down across a window mark, so the
 window is never seen and gives no word (its queued command was flushed by the
-first reset). Lane 3 gets a LINK_RESET after its DECISION while its update runs,
-and the update completes. Each lane then runs shots normally, the first one with
+first reset). Lane 3 gets a LINK_RESET a vector slot after its DECISION, while its
+update runs or just after it has ended at 6 tones, and the update completes. Each lane then runs shots normally, the first one with
 no gap needed. Every coefficient is read at the end."""
     return builder.run(info=info)
 
@@ -858,7 +890,9 @@ def case_clocks():
     lane_shots(builder, 1, [first + 1], [0], [shot_time + 2.0])
     builder.shot(shot_time + 3.0, 1, 1, 0x44, 0x1E)
     fall_1 = lane_fall(1, first + 1)
-    stop_index = (first + 1 + SHOT_VECTORS) * TONES + 15
+    stop_index = (first + 1 + SHOT_VECTORS) * TONES
+    while clocks[1].rise(stop_index) < fall_1 + SHOT_END[1] + MARGIN_NS - CLOCK_LOST[0]:
+        stop_index += 1
     restart_1 = int(fall_1) + 700
     clocks[1].stop_before(stop_index, restart_1)
     after_1 = first_vector_after(1, restart_1 + 400.0)
@@ -879,7 +913,7 @@ def case_clocks():
     end = 0.0
     for lane in lanes:
         end = max(end, lane_fall(lane, max(builder.windows[lane])))
-    builder.read_all(end + 132.0 + MARGIN_NS + 8.0, lanes)
+    builder.read_all(end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
     builder.notes.append(f"lane 0 clock stopped {stop_0:.0f} to {restart} ns, lane 1 "
                          f"{clocks[1].stops[0][0]:.0f} to {restart_1} ns, lane 2 starts at "
                          f"{late_start} ns")
@@ -887,8 +921,8 @@ def case_clocks():
 Lane 0's clock stops in vector 20 of a shot with one command queued. The watchdog
 abandons the shot (ABANDONED cause 1) and flushes the command, and a SHOT sent
 while the clock is stopped is rejected with cause 1. Lane 1's clock stops after
-its DECISION while its update runs, so only the queued command is flushed, and
-the update completes. Both clocks restart and the lanes run a shot each with no
+its DECISION, before or (at 6 tones) near the end of its update, so only the
+queued command is flushed, and the update completes. Both clocks restart and the lanes run a shot each with no
 gap needed. Lane 2's clock starts only after the reset has ended and the setup is
 done: a SHOT before it is rejected with cause 1, and the lane then works
 normally. Lanes 3 and 5 run at 3.96 ns and lanes 4 and 6 at 4.04 ns per sample,
@@ -934,12 +968,13 @@ def case_resets():
                    [resume + 200.0, resume + 201.0], tag_base=4)
 
     end = max(last_fall(max(builder.windows[lane])) for lane in lanes)
-    builder.read_all(end + 132.0 + MARGIN_NS + 8.0, lanes)
+    builder.read_all(end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
     builder.notes.append(f"rst_n low at {cut} ns for 16 core cycles")
     info = """rst_n in mid-traffic at its minimum length of 16 core cycles.
 Lanes 0 to 5 and 7 run one shot before the reset. When rst_n falls, lanes 0 to 3 are in
-the middle of a second shot, lanes 4 and 5 hold a queued command and lane 6 is in
-its coefficient update, and none of this is reported. Beats sent while rst_n is
+the middle of a second shot, lanes 4 and 5 hold a queued command and lane 6 is at
+the end of its coefficient update (76 ns after its last sample, which at 6 tones
+is just after the update), and none of this is reported. Beats sent while rst_n is
 low must wait for cmd_ready and move in its first cycle: two READ commands, which
 return coefficients of 0, then LMS_CONTROL and thresholds on every lane. Two SHOT
 commands per lane follow once the links are up again, because a SHOT that meets
