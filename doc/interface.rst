@@ -139,7 +139,7 @@ A ``CONFIG`` packet writes ``count`` items starting at the start address. The ad
 
 A packet for a lane is applied only when that lane has no running shot, no queued shot command and no coefficient update. Otherwise the whole packet, header and data beats, is taken from the link and discarded, and one ``CONFIG_DISCARDED`` word goes to that lane's result queue. ``READ`` follows the same rule. The decision is made on the header beat and holds for the whole packet.
 
-A trace word holds tones ``2w`` and ``2w + 1`` of sample ``s``: bits ``[63:0]`` for tone ``2w`` and ``[127:64]`` for tone ``2w + 1``. Each tone's 64 bits are its two reference values, ``[15:0]`` I and ``[31:16]`` Q of state 0, ``[47:32]`` I and ``[63:48]`` Q of state 1, each a signed 16-bit value. At 6 tones the words with ``w`` = 3 are not read.
+A trace word holds tones ``2w`` and ``2w + 1`` of sample ``s``: bits ``[63:0]`` for tone ``2w`` and ``[127:64]`` for tone ``2w + 1``. Each tone's 64 bits are its two reference values, ``[15:0]`` I and ``[31:16]`` Q of state 0, ``[47:32]`` I and ``[63:48]`` Q of state 1, each a signed 16-bit value. This design has 6 tones (``TONES`` = 6 in the RTL package), so the words with ``w`` = 3 are written but never read, and at 7 tones the upper half of ``w`` = 3 is never read.
 
 Shot commands
 ~~~~~~~~~~~~~
@@ -192,7 +192,9 @@ Registers are written through space 0. They are reset by ``rst_n`` only.
      - 0
      - Step of the coefficient update and whether the update runs at shot end.
 
-Writes to other addresses have no effect. The crosstalk coefficients reset to 0, so after reset ``y`` equals ``x``.
+Writes to other addresses have no effect, and so do writes to ``THRESHOLD_i`` for a tone ``i`` that the design does not have (``i`` of ``TONES`` or more). The crosstalk coefficients reset to 0, so after reset ``y`` equals ``x``.
+
+Coefficient addresses are ``{i[2:0], j[2:0]}`` at every tone count, so space 1 spans 64 addresses. An item for ``i`` or ``j`` of ``TONES`` or more is taken from the link and ignored, and a ``READ`` of such an address answers 0 in both ``READ_I`` and ``READ_Q``.
 
 Result link
 -----------
@@ -250,7 +252,7 @@ Every result word has the same header. Each lane has its own queue of two words,
      - ``BAD_COMMAND``
      - ``[21:18]`` the opcode received. The lane field is the beat's lane bits. Status queue only.
 
-Unused payload bits are 0. At fewer than 8 tones the decision bits of the missing tones are 0.
+Unused payload bits are 0. At fewer than 8 tones the decision bits of the missing tones are 0 and their label bits in ``SHOT`` are ignored.
 
 A word that finds its queue full is lost. The lost count is kept per queue and is written into the next word that enters that queue, so the gap shows between the last word kept and that word, and a word already queued is never changed. The count then restarts from 0.
 
