@@ -5,7 +5,6 @@ package xtc_pkg;
   localparam int TONES = 6;
 
   localparam int SHOT_VECTORS = 64;
-  localparam int GRAD_VECTORS = SHOT_VECTORS / 4;
   localparam int TRACE_WORDS = (TONES + 1) / 2;
 
   // whole vector slots between two shot windows

@@ -1,8 +1,9 @@
 // Crosstalk matrix C, held in flops.
 // The multipliers read the two coefficients of rows 2k and 2k+1 in column j every cycle.
 // The update port takes one write per cycle: a delta added with a clamp, a load, or a read
-// whose answer leaves on a register. Each coefficient sits behind its own clock gate, so a
-// write clocks only the 32 flops it changes, and a read in the cycle of a write sees the old value.
+// whose answer leaves on a register. An add or a read takes over the multiplier read port for
+// its cycle (read_share), while the MAC holds its issue. Each coefficient sits behind its own
+// clock gate, so a write clocks only the 32 flops it changes.
 module coefficient_file
   import xtc_pkg::*;
 (
@@ -14,6 +15,7 @@ module coefficient_file
   input  logic [2:0]  read_column,
   output logic [31:0] read_even,
   output logic [31:0] read_odd,
+  input  logic        read_share,
 
   input  logic        write_valid,
   input  logic        write_load,
@@ -28,13 +30,24 @@ module coefficient_file
   // {I[31:16], Q[15:0]} of C[row][column]
   logic [31:0] coefficient [TONES][TONES];
 
-  // multiplier ports
-  assign read_even = coefficient[{read_pair, 1'b0}][read_column];
-  assign read_odd = coefficient[{read_pair, 1'b1}][read_column];
+  // read ports, shared with the update
+  // The window rule keeps updates out of a shot, so the MAC waits at most for the last
+  // one or two operations still on their way from the spine.
+  logic [1:0] port_pair;
+  logic [2:0] port_column;
+
+  assign port_pair = read_share ? address[5:4] : read_pair;
+  assign port_column = read_share ? address[2:0] : read_column;
+  assign read_even = coefficient[{port_pair, 1'b0}][port_column];
+  assign read_odd = coefficient[{port_pair, 1'b1}][port_column];
 
   // update read
+  // Addresses keep the 8-tone layout, so a row or column of TONES or more has no
+  // coefficient. It reads as 0 and its writes match no word below.
+  logic address_valid;
   logic [31:0] current;
-  assign current = coefficient[address[5:3]][address[2:0]];
+  assign address_valid = int'(address[5:3]) < TONES && int'(address[2:0]) < TONES;
+  assign current = !address_valid ? '0 : address[3] ? read_odd : read_even;
 
   // delta add, clamped per part
   function automatic logic [15:0] clamped_sum(input logic [15:0] value, input logic [15:0] delta);

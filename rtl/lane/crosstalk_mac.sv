@@ -25,6 +25,7 @@ module crosstalk_mac
   output logic [2:0]  coefficient_column,
   input  logic [31:0] coefficient_even,
   input  logic [31:0] coefficient_odd,
+  input  logic        coefficient_hold,
 
   output logic        output_valid,
   output logic [1:0]  output_pair,
@@ -104,7 +105,7 @@ module crosstalk_mac
   logic [11:0] issue_q;
 
   assign head = queue[0];
-  assign issue_valid = queue_count != 0;
+  assign issue_valid = queue_count != 0 && !coefficient_hold;
   assign completing = head.close && !closed;
   assign last_slot = slot == 2'(PAIRS - 1);
   assign pop = issue_valid && last_slot && (!completing || head.close_only);

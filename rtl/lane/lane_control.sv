@@ -14,6 +14,7 @@ module lane_control
   output logic        coefficient_write,
   output logic        coefficient_load,
   output logic        coefficient_answer,
+  output logic        coefficient_share,
   output logic [5:0]  update_address,
   output logic [31:0] update_data,
   output logic        threshold_write,
@@ -54,9 +55,11 @@ module lane_control
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       update_valid <= 1'b0;
+      coefficient_share <= 1'b0;
       link_reset <= 1'b0;
     end else begin
       update_valid <= upd_valid;
+      coefficient_share <= upd_valid && (upd_op == UPD_ADD || upd_op == UPD_READ);
       link_reset <= upd_link_reset;
     end
   end

@@ -135,6 +135,7 @@ module xtc_lane
   logic [2:0] coefficient_column;
   logic [31:0] coefficient_even;
   logic [31:0] coefficient_odd;
+  logic coefficient_share;
   logic y_valid;
   logic [1:0] y_pair;
   logic [5:0] y_vector;
@@ -159,6 +160,7 @@ module xtc_lane
     .coefficient_column(coefficient_column),
     .coefficient_even(coefficient_even),
     .coefficient_odd(coefficient_odd),
+    .coefficient_hold(coefficient_share),
     .output_valid(y_valid),
     .output_pair(y_pair),
     .output_vector(y_vector),
@@ -183,6 +185,7 @@ module xtc_lane
     .read_column(coefficient_column),
     .read_even(coefficient_even),
     .read_odd(coefficient_odd),
+    .read_share(coefficient_share),
     .write_valid(coefficient_write),
     .write_load(coefficient_load),
     .answer_request(coefficient_answer),
@@ -257,6 +260,7 @@ module xtc_lane
     .coefficient_write(coefficient_write),
     .coefficient_load(coefficient_load),
     .coefficient_answer(coefficient_answer),
+    .coefficient_share(coefficient_share),
     .update_address(update_address),
     .update_data(update_data),
     .threshold_write(threshold_write),

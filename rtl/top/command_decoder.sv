@@ -1,5 +1,5 @@
 // Command decoder: splits the command link into headers and data beats for the slices.
-// Every beat is taken into an input register and cmd_ready comes from a flop, so nothing on the
+// Every beat is taken into an input register and cmd_ready comes from flops, so nothing on the
 // link waits for a lane. Each beat leaves on the slice broadcast one cycle later with its lane
 // select, its kind and, for data beats, the packet's space and running address.
 // Unknown opcodes go to the status queue as BAD_COMMAND.
@@ -29,6 +29,7 @@ module command_decoder (
 
   import xtc_pkg::*;
 
+  logic        ready;
   logic        beat_offered;
   logic        beat_ready;
   logic        beat_valid;
@@ -58,15 +59,19 @@ module command_decoder (
   // input register, no logic in front
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      cmd_ready <= 1'b0;
+      ready <= 1'b0;
       beat_offered <= 1'b0;
       beat_ready <= 1'b0;
     end else begin
-      cmd_ready <= 1'b1;
+      ready <= 1'b1;
       beat_offered <= cmd_valid;
       beat_ready <= cmd_ready;
     end
   end
+
+  // The ready flop itself clears only at the edge that ends the first reset cycle, so it is
+  // masked by the reset flop to refuse the beat of that cycle, which the reset would drop.
+  assign cmd_ready = ready && reset_n;
 
   always_ff @(posedge clock) begin
     beat_data <= cmd_data;

@@ -1,7 +1,7 @@
 // Result arbiter: round robin over the eight lane queues and the status queue.
-// res_valid and res_data come straight from flops, and res_ready only selects between holding
-// them and loading the winner. The pop to a queue is registered, so a queue that was just
-// served is left out for one cycle while its head moves up.
+// res_data is a flop that holds a copy of the winning queue's head, which stays in its queue
+// until the transfer, so a queue of two holds that word and one more. The pop follows the
+// transfer by one cycle, and the queue on res_data is left out until its head has moved up.
 module result_arbiter (
   input  logic        clock,
   input  logic        reset_n,
@@ -28,8 +28,9 @@ module result_arbiter (
   logic [31:0]       word [QUEUES];
   logic [31:0]       grant_word;
   logic              load;
+  logic              output_valid;
 
-  assign request = {status_valid, lane_valid} & ~pop;
+  assign request = {status_valid, lane_valid} & ~pop & ~(last & {QUEUES{res_valid}});
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -70,23 +71,26 @@ module result_arbiter (
   end
 
   // output register
+  // res_valid is masked by the reset flop, as cmd_ready is, so no word moves in the first
+  // cycle of a reset.
+  assign res_valid = output_valid && reset_n;
   assign load = !res_valid || res_ready;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      res_valid <= 1'b0;
+      output_valid <= 1'b0;
       res_data <= '0;
       pop <= '0;
       last <= '0;
-    end else if (load) begin
-      res_valid <= (request != '0);
-      res_data <= grant_word;
-      pop <= grant;
-      if (request != '0) begin
-        last <= grant;
-      end
     end else begin
-      pop <= '0;
+      pop <= last & {QUEUES{res_valid && res_ready}};
+      if (load) begin
+        output_valid <= (request != '0);
+        res_data <= grant_word;
+        if (request != '0) begin
+          last <= grant;
+        end
+      end
     end
   end
 

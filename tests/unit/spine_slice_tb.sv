@@ -4,7 +4,13 @@ module spine_slice_tb;
   import xtc_pkg::*;
 
   localparam int SHOTS = 5;
-  localparam int TERMS = 16 * 128;
+  localparam int VECTOR_TERMS = 2 * TONES * TONES;
+  localparam int TERMS = 16 * VECTOR_TERMS;
+  localparam int DELTAS = TONES * TONES;
+
+  // four vector slots of 4.25 cycles per tone
+  localparam int GRADIENT_SPACING = 17 * TONES;
+  localparam logic [7:0] TONE_MASK = 8'((1 << TONES) - 1);
 
   logic clock = 1'b0;
   logic reset_n = 1'b0;
@@ -52,7 +58,7 @@ module spine_slice_tb;
 
   logic [63:0]  terms [SHOTS * TERMS];
   logic [31:0]  params [SHOTS];
-  logic [31:0]  deltas [SHOTS * 64];
+  logic [31:0]  deltas [SHOTS * DELTAS];
   logic [127:0] trace [256];
 
   int errors = 0;
@@ -203,19 +209,19 @@ module spine_slice_tb;
     pulse(dec_start);
     expect_equal({63'd0, upd_arm}, 64'd0, "upd_arm after dec_start");
 
-    // 16 gradient vectors, 128 terms each, 136 cycles apart
+    // 16 gradient vectors, four vector slots apart
     term = 0;
     for (int vector = 0; vector < 16; vector++) begin
-      for (int t = 0; t < 128; t++) begin
+      for (int t = 0; t < VECTOR_TERMS; t++) begin
         @(negedge clock);
         grad_valid = 1'b1;
         grad_first = (vector == 0);
-        grad_last = (vector == 15) && (t == 127);
-        grad_index = {1'(t % 2), 3'(t / 16), 3'((t / 2) % 8)};
+        grad_last = (vector == 15) && (t == VECTOR_TERMS - 1);
+        grad_index = {1'(t % 2), 3'(t / (2 * TONES)), 3'((t / 2) % TONES)};
         grad_data = terms[number * TERMS + term];
         term++;
         // the decision leaves the lane before the last terms drain
-        dec_valid = (vector == 15) && (t == 100);
+        dec_valid = (vector == 15) && (t == VECTOR_TERMS - 28);
         dec_bits = bits;
       end
       @(negedge clock);
@@ -226,11 +232,11 @@ module spine_slice_tb;
       if (vector == 15) begin
         grad_last_cycle = cycle;
       end else begin
-        repeat (7) @(negedge clock);
+        repeat (GRADIENT_SPACING - VECTOR_TERMS - 1) @(negedge clock);
       end
     end
 
-    take_word(RES_DECISION, 3'd0, {tag, bits, mode, 5'd0}, "DECISION word");
+    take_word(RES_DECISION, 3'd0, {tag, bits & TONE_MASK, mode, 5'd0}, "DECISION word");
     expect_equal({63'd0, upd_busy}, 64'd1, "upd_busy during the update");
 
     // a configuration packet against the running update is discarded whole
@@ -243,15 +249,17 @@ module spine_slice_tb;
       @(negedge clock);
     end
     repeat (3) @(negedge clock);
-    expect_equal(64'(delta_count), 64'(64 * (number + 1)), "delta count");
-    for (int k = 0; k < 64; k++) begin
-      expect_equal({32'd0, seen_delta[k]}, {32'd0, deltas[number * 64 + k]},
-                   $sformatf("shot %0d delta %0d", number, k));
+    expect_equal(64'(delta_count), 64'(DELTAS * (number + 1)), "delta count");
+    for (int i = 0; i < TONES; i++) begin
+      for (int j = 0; j < TONES; j++) begin
+        expect_equal({32'd0, seen_delta[{3'(i), 3'(j)}]}, {32'd0, deltas[number * DELTAS + i * TONES + j]},
+                     $sformatf("shot %0d delta %0d %0d", number, i, j));
+      end
     end
     $display("shot %0d step %0d mode %0d: last delta %0d cycles after the last gradient term",
              number, step, mode, last_delta_cycle - grad_last_cycle);
     checks++;
-    if (last_delta_cycle - grad_last_cycle > 80) begin
+    if (last_delta_cycle - grad_last_cycle > DELTAS + 16) begin
       fail("update too slow");
     end
   endtask
@@ -398,7 +406,7 @@ module spine_slice_tb;
     command_select = 1'b0;
     command_shot = 1'b0;
     dec_link_up = 1'b1;
-    take_word(RES_DECISION, 3'd0, {8'h90, 8'hC3, 1'b0, 1'b1, 4'd0}, "same cycle: DECISION");
+    take_word(RES_DECISION, 3'd0, {8'h90, 8'hC3 & TONE_MASK, 1'b0, 1'b1, 4'd0}, "same cycle: DECISION");
     take_word(RES_WINDOW_UNARMED, 3'd0, 22'd0, "same cycle: WINDOW_UNARMED");
     take_word(RES_COMMAND_REJECTED, 3'd0, {8'h91, 13'd0, 1'b1}, "same cycle: COMMAND_REJECTED");
 
