@@ -273,7 +273,7 @@ Requests that meet
    * - ``LINK_RESET`` against anything
      - Always taken. A running shot is abandoned, queued commands are flushed.
    * - Coefficient update against multiplier reads
-     - A read in the cycle of a write to the same coefficient gets the old value. The window rule keeps every update out of a shot.
+     - An add or a read on the update bus takes the coefficient file's read ports for one cycle, and the MAC holds its issue in that cycle. The window rule keeps every update out of a shot, so the hold only matters for the last deltas.
    * - Coefficient load (space 1) against multiplier reads
      - Loads are taken only on an idle lane, so no shot reads them.
    * - Trace RAM write against reference reads

@@ -82,7 +82,7 @@ The elastic buffer (``elastic_buffer``) is an asynchronous FIFO of 8 words of 26
 
 The deframer (``deframer``) aligns the tone counter to the rising-edge frame bit and counts the vectors of a shot. A falling-edge frame bit on tone 0 starts a shot window, which the deframer accepts, drops or reports as unarmed by the rules in the Interface document, under Shot commands. It ends the shot after vector 63, flags framing errors and runs the watchdog.
 
-The crosstalk MAC (``crosstalk_mac``) and the coefficient file (``coefficient_file``) form ``y = x - C x`` as described above. The coefficient file holds the 64 coefficients in 2,048 flops. It has two read ports for the column in use and takes one write per cycle from the update bus, and a read in the cycle of a write to the same coefficient gets the old value. Clock gates on the coefficient words cut the power of a file that is written only between shots.
+The crosstalk MAC (``crosstalk_mac``) and the coefficient file (``coefficient_file``) form ``y = x - C x`` as described above. The coefficient file holds the 64 coefficients in 2,048 flops. It has two read ports for the column in use and takes one write per cycle from the update bus. An add or a read from the update bus borrows the read ports for one cycle, and the MAC holds its issue in that cycle, so the update needs no read port of its own. Clock gates on the coefficient words cut the power of a file that is written only between shots.
 
 The integrator (``integrator``) holds the current sample's references in a 512-bit buffer, computes ``Re(y_i conj(k_i))`` for two tones per cycle and keeps eight 40-bit integrals and the eight thresholds. At shot end it makes the decisions. On the gradient vectors it also forms the 16 errors ``e_ih`` and hands them with ``x`` to the gradient unit.
 
@@ -105,7 +105,7 @@ The shot queue holds two shot commands per lane besides the running shot. ``upd_
 
 The result queue holds two words per lane, fed from one holding register per source in the fixed order of the Interface document, under Result link, and counts the words that it loses.
 
-The command decoder takes every beat into an input register and drives ``cmd_ready`` from a flop. It parses shot commands, configuration packets, reads and link resets, and decides on the header beat whether a packet is applied or discarded. Its view of a lane's state includes the commands still inside its own pipeline, so a ``SHOT`` followed at once by a ``CONFIG`` for the same lane still discards the ``CONFIG``.
+The command decoder takes every beat into an input register and drives ``cmd_ready`` from a flop, gated by the decoder's own reset flop so that it is 0 in every cycle in reset. It splits the link into headers and data beats and passes them to every slice. Each slice applies its own lane's commands in order, one per cycle, and decides on the header beat whether a packet is applied or discarded, so a ``SHOT`` followed at once by a ``CONFIG`` for the same lane still discards the ``CONFIG``. The slice also holds the shot queue and the LMS settings of its lane.
 
 The result arbiter serves the eight lane queues and the status queue round robin and drives ``res_valid`` and ``res_data`` straight from flops.
 
@@ -271,7 +271,7 @@ Each lane connects to its spine slice by the buses below. All are synchronous to
      - out
      - Answer to an op 3 read, ``[31:16]`` I and ``[15:0]`` Q.
 
-The slice sends the delta of ``C_ij`` as op 0 and may skip a delta of 0. The lane applies a write at the clock edge that takes it, so a multiplier read in the same cycle gets the old value.
+The slice sends the delta of ``C_ij`` as op 0 and may skip a delta of 0. The lane registers the update bus and applies a write one cycle after it takes it. An add or a read borrows the MAC's coefficient read ports for that cycle.
 
 Timing budgets
 --------------
