@@ -89,6 +89,9 @@
   "model": "model/",
   "macros": [
     {
+      "name": "xtc_lane"
+    },
+    {
       "name": "fakeram_256x128",
       "model": [
         "sim/fakeram_256x128.sv"

@@ -58,8 +58,12 @@ module crosstalk_mac
   logic push;
   logic pop;
 
-  assign incoming = '{close: column_close, close_only: column_close_only, vector: column_vector,
-                      tone: column_tone, q: column_q, i: column_i};
+  assign incoming.close = column_close;
+  assign incoming.close_only = column_close_only;
+  assign incoming.vector = column_vector;
+  assign incoming.tone = column_tone;
+  assign incoming.q = column_q;
+  assign incoming.i = column_i;
   assign push = column_valid && (queue_count != 2'(QUEUE_DEPTH) || pop);
   assign column_overflow = column_valid && !push;
   assign write_position = queue_count - 2'(pop);
@@ -79,8 +83,10 @@ module crosstalk_mac
   end
 
   always_ff @(posedge clock) begin
-    if (push || pop) begin
-      queue <= queue_next;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (push || pop) begin
+        queue[entry] <= queue_next[entry];
+      end
     end
   end
 

@@ -67,7 +67,9 @@ module gradient_unit
   );
 
   always_ff @(posedge sample_clock) begin
-    sample_held <= samples;
+    for (int tone = 0; tone < TONES; tone++) begin
+      sample_held[tone] <= samples[tone];
+    end
   end
 
   // term counters

@@ -172,7 +172,11 @@ module result_queue (
         end
         READ_PENDING: begin
           if (read_answer_valid) begin
-            read_state <= read_selected ? READ_HOLD_Q : READ_HOLD_I;
+            if (read_selected) begin
+              read_state <= READ_HOLD_Q;
+            end else begin
+              read_state <= READ_HOLD_I;
+            end
           end
         end
         READ_HOLD_I: begin
