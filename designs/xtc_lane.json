@@ -69,8 +69,11 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "flow/xtc_lane/config.mk",
+    "sdc": [
+      "constraints/xtc_lane.func.sdc",
+      "constraints/xtc_lane.shift.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_vector_cycles",

@@ -106,8 +106,11 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "flow/xtc_top/config.mk",
+    "sdc": [
+      "constraints/xtc_top.func.sdc",
+      "constraints/xtc_top.shift.sdc"
+    ]
   },
   "goal": {
     "figure": "bench_vector_cycles",

@@ -1,0 +1,111 @@
+# Lanes, spine macros, slice regions and pins of xtc_top, sourced by ORFS as FOOTPRINT_TCL
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+set row_height 0.27
+set track 0.048
+set channel 10.0
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  return $found
+}
+
+# lane index k of a flat instance name under g_lane[k]
+proc index_of {inst} {
+  if {![regexp {^g_lane\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    error "no lane index in [$inst getName]"
+  }
+  return $index
+}
+
+proc place_fixed {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# lanes
+# Lanes 0 to 3 sit on the bottom edge with their converter pins down. Lanes 4 to 7 are
+# turned by 180 degrees on the top edge, so their spine pins face down into the spine.
+set lanes [instances_of $block xtc_lane]
+if {[llength $lanes] != 8} { error "expected 8 lanes, found [llength $lanes]" }
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
+set lane_pitch [snap [expr {$lane_width + $channel}] $track]
+set upper_y [expr {$core_bottom + floor(($core_top - $core_bottom - $lane_height) / $row_height) * $row_height}]
+
+set lane_x {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend lane_x [snap [expr {$core_left + $column * $lane_pitch}] $track]
+}
+if {[lindex $lane_x 3] + $lane_width > $core_right} { error "lanes do not fit the core width" }
+
+foreach lane $lanes {
+  set index [index_of $lane]
+  set column [expr {$index % 4}]
+  if {$index < 4} {
+    place_fixed $lane [lindex $lane_x $column] $core_bottom R0
+  } else {
+    place_fixed $lane [lindex $lane_x $column] $upper_y R180
+  }
+}
+
+# spine
+set spine_bottom [expr {$core_bottom + $lane_height}]
+set spine_top $upper_y
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+
+# Each column's two trace RAMs stand back to back at its centre. The RAM pins are on the
+# left edge, so the right RAM is mirrored and both face out to their slices. The
+# regfiles stand 10 um further out, facing out too, and the gap carries the RAM pins.
+set ram_gap 10.0
+foreach ram [instances_of $block fakeram_256x128] {
+  set index [index_of $ram]
+  set column [expr {$index % 4}]
+  set centre [snap [expr {[lindex $lane_x $column] + $lane_width / 2}] $track]
+  set ram_width [expr {[[$ram getMaster] getWidth] / double($dbu)}]
+  set ram_height [expr {[[$ram getMaster] getHeight] / double($dbu)}]
+  set y [snap [expr {$spine_middle - $ram_height / 2}] $row_height]
+  if {$index < 4} {
+    place_fixed $ram [expr {$centre - $ram_width}] $y R0
+  } else {
+    place_fixed $ram $centre $y MY
+  }
+}
+
+set ram_width [expr {[[[ord::get_db] findMaster fakeram_256x128] getWidth] / double($dbu)}]
+foreach regfile [instances_of $block fakeregfile_128x64] {
+  set index [index_of $regfile]
+  set column [expr {$index % 4}]
+  set centre [snap [expr {[lindex $lane_x $column] + $lane_width / 2}] $track]
+  set regfile_width [expr {[[$regfile getMaster] getWidth] / double($dbu)}]
+  set regfile_height [expr {[[$regfile getMaster] getHeight] / double($dbu)}]
+  set y [snap [expr {$spine_middle - $regfile_height / 2}] $row_height]
+  set offset [snap [expr {$ram_width + $ram_gap}] $track]
+  if {$index < 4} {
+    place_fixed $regfile [expr {$centre - $offset - $regfile_width}] $y R0
+  } else {
+    place_fixed $regfile [expr {$centre + $offset}] $y MY
+  }
+}
+
+source [file join [file dirname [info script]] pins.tcl]

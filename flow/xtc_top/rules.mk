@@ -1,0 +1,87 @@
+# xtc_top stages, included by the root Makefile after flow/common.mk
+
+TOP_DIR := $(PROJECT_ROOT)/flow/xtc_top
+TOP_BUILD := $(PROJECT_ROOT)/build/xtc_top
+TOP_RESULTS := $(TOP_BUILD)/results
+TOP_THREADS ?= 6
+
+# lane views
+# The lane flow's views are used once they exist. Until then a stand-in of the planned
+# outline is generated, and every figure that rests on it is an estimate.
+TOP_LANE_VIEWS ?= $(PROJECT_ROOT)/build/xtc_lane/views
+TOP_PLACEHOLDER := $(TOP_BUILD)/lane_placeholder
+ifneq ($(wildcard $(TOP_LANE_VIEWS)/xtc_lane.lef),)
+TOP_LANE_LEF := $(TOP_LANE_VIEWS)/xtc_lane.lef
+TOP_LANE_LIB := $(TOP_LANE_VIEWS)/xtc_lane_SS.lib
+else
+TOP_LANE_LEF := $(TOP_PLACEHOLDER)/xtc_lane.lef
+TOP_LANE_LIB := $(TOP_PLACEHOLDER)/xtc_lane_SS.lib
+endif
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+# DONT_USE_CELLS goes on make's command line, because the platform overwrites the value
+# that config.mk would set. DFFHQx4 and DFFLQx4 have no scan twin. Synthesis maps to LVT
+# alone, so SLVT comes in only where repair needs it.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) *_ASAP7_75t_SL
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_DIR)/config.mk NUM_CORES=$(TOP_THREADS) \
+  LOG_DIR=$(TOP_BUILD)/logs OBJECTS_DIR=$(TOP_BUILD)/objects \
+  REPORTS_DIR=$(TOP_BUILD)/reports RESULTS_DIR=$(TOP_RESULTS) \
+  LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB)
+
+TOP_SYNTH_INPUTS = rtl/xtc_pkg.sv $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/top/*.sv) constraints/xtc_top.func.sdc \
+  flow/xtc_top/config.mk flow/xtc_top/scan_flops.v flow/xtc_top/scan_flops.tcl \
+  flow/xtc_top/lane_placeholder.tcl
+TOP_FLOORPLAN_INPUTS = flow/xtc_top/floorplan.tcl flow/xtc_top/pins.tcl \
+  flow/xtc_top/pdn.tcl flow/xtc_top/tapcell.tcl
+TOP_PLACE_INPUTS = flow/xtc_top/regions.tcl flow/xtc_top/release_regions.tcl \
+  flow/xtc_top/place_report.tcl
+
+.PHONY: top-synth top-floorplan top-place top-early top-lane-placeholder
+
+top-lane-placeholder: $(TOP_PLACEHOLDER)/xtc_lane.lef
+
+$(TOP_PLACEHOLDER)/xtc_lane.lef: $(call content_stamp,top-placeholder,rtl/lane/xtc_lane.sv flow/xtc_top/lane_placeholder.tcl)
+	tclsh $(TOP_DIR)/lane_placeholder.tcl $(PROJECT_ROOT)/rtl/lane/xtc_lane.sv $(TOP_PLACEHOLDER) 122.112 48.87
+
+# synthesis
+# ORFS maps to plain flops, scan_flops.tcl swaps them for SDFH/SDFL in place of the netlist,
+# and only then is the netlist read into the database.
+top-synth: $(TOP_BUILD)/synth.done
+
+$(TOP_BUILD)/synth.done: $(call content_stamp,top-synth,$(TOP_SYNTH_INPUTS)) $(TOP_LANE_LEF)
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
+	mv $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys_plain.v
+	cd $(PROJECT_ROOT) && DESIGN_NAME=xtc_top \
+	  SCAN_LIBERTY="$(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_*) $(TOP_LANE_LIB) $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
+	  TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_L L" \
+	  SCAN_NETLIST_IN=$(TOP_RESULTS)/1_2_yosys_plain.v SCAN_NETLIST_OUT=$(TOP_RESULTS)/1_2_yosys.v \
+	  yosys -q -l $(TOP_BUILD)/logs/1_3_scan_flops.log -c $(TOP_DIR)/scan_flops.tcl
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-1_synth
+	touch $@
+
+# floorplan, macros, taps and power grid
+top-floorplan: $(TOP_BUILD)/floorplan.done
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.done $(call content_stamp,top-floorplan,$(TOP_FLOORPLAN_INPUTS))
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-floorplan
+	touch $@
+
+# global placement, detailed placement, then setup repair on the placed design
+top-place: $(TOP_BUILD)/place.done
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done $(call content_stamp,top-place,$(TOP_PLACE_INPUTS))
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	  RUN_SCRIPT=$(TOP_DIR)/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+	touch $@
+
+# constraints and taps of the placed top, before routing
+top-early: $(TOP_BUILD)/place.done
+	cd $(PROJECT_ROOT) && signoff run signoff/xtc_top.toml --early $(TOP_BUILD)/placed.odb \
+	  $(if $(wildcard $(TOP_LANE_VIEWS)/xtc_lane.lef),,-D lane_views=build/xtc_top/lane_placeholder) \
+	  --out $(PROJECT_ROOT)/build/signoff_early_top

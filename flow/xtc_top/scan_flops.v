@@ -1,0 +1,25 @@
+// Plain flops to the kit's scan flops of the same drive, with the scan input tied low
+
+module DFFHQNx1_ASAP7_75t_L (input CLK, input D, output QN);
+  SDFHx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(CLK), .D(D), .SE(1'b0), .SI(1'b0), .QN(QN));
+endmodule
+
+module DFFHQNx2_ASAP7_75t_L (input CLK, input D, output QN);
+  SDFHx2_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(CLK), .D(D), .SE(1'b0), .SI(1'b0), .QN(QN));
+endmodule
+
+module DFFHQNx3_ASAP7_75t_L (input CLK, input D, output QN);
+  SDFHx3_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(CLK), .D(D), .SE(1'b0), .SI(1'b0), .QN(QN));
+endmodule
+
+module DFFLQNx1_ASAP7_75t_L (input CLK, input D, output QN);
+  SDFLx1_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(CLK), .D(D), .SE(1'b0), .SI(1'b0), .QN(QN));
+endmodule
+
+module DFFLQNx2_ASAP7_75t_L (input CLK, input D, output QN);
+  SDFLx2_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(CLK), .D(D), .SE(1'b0), .SI(1'b0), .QN(QN));
+endmodule
+
+module DFFLQNx3_ASAP7_75t_L (input CLK, input D, output QN);
+  SDFLx3_ASAP7_75t_L _TECHMAP_REPLACE_ (.CLK(CLK), .D(D), .SE(1'b0), .SI(1'b0), .QN(QN));
+endmodule
