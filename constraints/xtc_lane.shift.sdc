@@ -1,0 +1,43 @@
+# xtc_lane, scan shift mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# scan clock on the core clock pin
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# test controls
+# The test clock mux puts the converter-side flops on scan_clk, and every
+# scan flop takes its SI input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drive and load
+if {![info exists ::xtc_timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# scan ports
+# The chain continues in the spine slice, which shifts on the same clock.
+# Half a shift cycle is left on each side of the lane boundary.
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 5000 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# spine and converter interfaces
+# Flop outputs still toggle while the chain shifts, so every port keeps a
+# bound against the scan clock.
+set other_inputs [get_ports {rst_n ref_valid ref_data[*] upd_* conv_data[*] conv_frame}]
+set other_outputs [get_ports {ref_req ref_index[*] grad_* dec_*}]
+set_input_delay {*}$outside -max 5000 $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set_output_delay {*}$outside -max 5000 $other_outputs
+set_output_delay {*}$outside -min 0 $other_outputs

@@ -1,0 +1,51 @@
+# xtc_lane settings for the ORFS engine, by stage
+
+export LANE_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+export PROJECT_ROOT := $(abspath $(LANE_FLOW)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = xtc_lane
+export DESIGN_NICKNAME = xtc_lane
+export FLOW_VARIANT = base
+
+# libraries
+# LVT is the main flavour (flops, clock and hold buffers, ties). SLVT is
+# loaded so that timing repair can use it, and synthesis is kept off it.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+
+# synthesis
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/xtc_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_SCRIPT = $(LANE_FLOW)/synth.tcl
+export SCAN_FLOP_MAP = $(LANE_FLOW)/scan_flops.v
+export ABC_CLOCK_PERIOD_IN_PS = 941
+# The kit's adder map builds ripple chains of FAx1 cells, which made the
+# gradient multiplier 1.18 ns deep. ABC maps the adders itself instead.
+export ADDER_MAP_FILE =
+export SDC_FILE = $(LANE_FLOW)/flow.sdc
+
+# floorplan
+# Outline from the first synthesis: cell area / 0.58 at an aspect of 2.5,
+# width on the 0.432 um grid of sites and M5 tracks, height in row pairs.
+export DIE_AREA = 0 0 141.696 57.24
+export CORE_AREA = 0.432 0.54 141.264 56.7
+export FOOTPRINT_TCL = $(LANE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LANE_FLOW)/capture_region.tcl
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_chain.tcl
+
+# reports
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,74 @@
+# xtc_lane stages: synthesis, floorplan, placement and the views for the top
+
+LANE_BUILD := $(PROJECT_ROOT)/build/xtc_lane
+LANE_RESULTS := $(LANE_BUILD)/results/asap7/xtc_lane/base
+LANE_REPORTS := $(LANE_BUILD)/reports/asap7/xtc_lane/base
+LANE_FLOW_DIR := $(PROJECT_ROOT)/flow/xtc_lane
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 and DFFLQx4 have no scan twin. Synthesis also stays off SLVT.
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LANE_FLOW_DIR)/config.mk WORK_HOME=$(LANE_BUILD) NUM_CORES=8
+
+# content stamps
+LANE_SYNTH_STAMP := $(call content_stamp,xtc_lane.synth,rtl/xtc_pkg.sv rtl/common/*.sv rtl/lane/*.sv \
+  constraints/xtc_lane.func.sdc flow/xtc_lane/flow.sdc flow/xtc_lane/config.mk \
+  flow/xtc_lane/synth.tcl flow/xtc_lane/scan_flops.v)
+LANE_FLOORPLAN_STAMP := $(call content_stamp,xtc_lane.floorplan,flow/xtc_lane/config.mk \
+  flow/xtc_lane/floorplan.tcl flow/xtc_lane/pins.tcl flow/xtc_lane/scan_chain.tcl \
+  flow/xtc_lane/capture_region.tcl flow/xtc_lane/pdn.tcl)
+LANE_PLACE_STAMP := $(call content_stamp,xtc_lane.place,flow/xtc_lane/config.mk \
+  flow/xtc_lane/scan_chain.tcl flow/xtc_lane/report.tcl)
+LANE_VIEWS_STAMP := $(call content_stamp,xtc_lane.views,flow/xtc_lane/views.tcl \
+  constraints/xtc_lane.func.sdc)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check lane-early lane-image
+
+lane-synth: $(LANE_BUILD)/synth.done
+lane-floorplan: $(LANE_BUILD)/floorplan.done
+lane-place: $(LANE_BUILD)/place.done
+lane-views: $(LANE_BUILD)/views.done
+
+$(LANE_BUILD)/synth.done: $(LANE_SYNTH_STAMP)
+	$(LANE_ORFS) DONT_USE_CELLS='$(LANE_DONT_USE) *_ASAP7_75t_SL' \
+	  do-yosys-canonicalize do-yosys do-1_synth
+	grep -E "Number of cells|Chip area" $(LANE_REPORTS)/synth_stat.txt | tail -2
+	touch $@
+
+$(LANE_BUILD)/floorplan.done: $(LANE_BUILD)/synth.done $(LANE_FLOORPLAN_STAMP)
+	$(LANE_ORFS) DONT_USE_CELLS='$(LANE_DONT_USE)' do-floorplan
+	touch $@
+
+# Global placement is timing driven, then repair_design, detailed placement
+# and one round of repair_timing, with the report at the slow corner.
+$(LANE_BUILD)/place.done: $(LANE_BUILD)/floorplan.done $(LANE_PLACE_STAMP)
+	$(LANE_ORFS) DONT_USE_CELLS='$(LANE_DONT_USE)' do-place do-3_6_place_repair_timing
+	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_BUILD)/placed.odb
+	cd $(PROJECT_ROOT) && openroad -exit -no_init -threads 2 $(LANE_FLOW_DIR)/report.tcl \
+	  | tee $(LANE_BUILD)/placed_timing.txt
+	touch $@
+
+# floorplan targets of the placed lane
+lane-check: $(LANE_BUILD)/place.done
+	cd $(PROJECT_ROOT) && scripts/flow/check_floorplan xtc_lane $(LANE_BUILD)/placed.odb
+
+lane-early: $(LANE_BUILD)/place.done
+	cd $(PROJECT_ROOT) && signoff run signoff/xtc_lane.toml --early $(LANE_BUILD)/placed.odb \
+	  --out $(PROJECT_ROOT)/build/signoff_early_lane
+
+# Each corner's Liberty is written in a session of its own, because with
+# several corners loaded every view gets the slow clock-to-output.
+$(LANE_BUILD)/views.done: $(LANE_BUILD)/place.done $(LANE_VIEWS_STAMP)
+	mkdir -p $(LANE_BUILD)/views
+	cd $(PROJECT_ROOT) && for corner in SS TT FF; do \
+	  LANE_VIEW_CORNER=$$corner openroad -exit -no_init -threads 2 $(LANE_FLOW_DIR)/views.tcl \
+	    > $(LANE_BUILD)/views/views_$$corner.log || exit 1; \
+	done
+	touch $@
+
+# picture of the placed lane
+lane-image: $(LANE_BUILD)/place.done
+	echo 'read_db $(LANE_BUILD)/placed.odb; write_def $(LANE_BUILD)/placed.def' > $(LANE_BUILD)/write_def.tcl
+	openroad -exit -no_init $(LANE_BUILD)/write_def.tcl
+	LANE_DEF=$(LANE_BUILD)/placed.def LANE_PNG=$(LANE_BUILD)/placed.png klayout -zz -r $(LANE_FLOW_DIR)/layout_image.py
