@@ -6,17 +6,19 @@ TOP_RESULTS := $(TOP_BUILD)/results
 TOP_THREADS ?= 6
 
 # lane views
-# The lane flow's views are used once they exist. Until then a stand-in of the planned
-# outline is generated, and every figure that rests on it is an estimate.
-TOP_LANE_VIEWS ?= $(PROJECT_ROOT)/build/xtc_lane/views
+# The lane flow's views are built first where its views rule exists. Without the lane flow,
+# a stand-in of the planned outline is generated, and every figure on it is an estimate.
 TOP_PLACEHOLDER := $(TOP_BUILD)/lane_placeholder
-ifneq ($(wildcard $(TOP_LANE_VIEWS)/xtc_lane.lef),)
+# TOP_STANDIN=1 keeps the stand-in even where the lane flow exists, for the CI's early check.
+ifneq ($(and $(LANE_VIEWS_STAMP),$(if $(TOP_STANDIN),,yes)),)
+TOP_LANE_VIEWS := $(LANE_BUILD)/views
+TOP_LANE_DONE := $(LANE_BUILD)/views.done
+else
+TOP_LANE_VIEWS := $(TOP_PLACEHOLDER)
+TOP_LANE_DONE := $(TOP_PLACEHOLDER)/xtc_lane.lef
+endif
 TOP_LANE_LEF := $(TOP_LANE_VIEWS)/xtc_lane.lef
 TOP_LANE_LIB := $(TOP_LANE_VIEWS)/xtc_lane_SS.lib
-else
-TOP_LANE_LEF := $(TOP_PLACEHOLDER)/xtc_lane.lef
-TOP_LANE_LIB := $(TOP_PLACEHOLDER)/xtc_lane_SS.lib
-endif
 
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -33,14 +35,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LANE_LEF=$(TOP_LANE_LEF) LANE_LIB=$(TOP_LANE_LIB)
 
 TOP_SYNTH_INPUTS = rtl/xtc_pkg.sv $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/top/*.sv) constraints/xtc_top.func.sdc \
-  flow/xtc_top/config.mk flow/xtc_top/scan_flops.v flow/xtc_top/scan_flops.tcl \
-  flow/xtc_top/lane_placeholder.tcl
+  flow/xtc_top/flow.sdc flow/xtc_top/config.mk flow/xtc_top/scan_flops.v flow/xtc_top/scan_flops.tcl
 TOP_FLOORPLAN_INPUTS = flow/xtc_top/floorplan.tcl flow/xtc_top/pins.tcl \
   flow/xtc_top/pdn.tcl flow/xtc_top/tapcell.tcl
 TOP_PLACE_INPUTS = flow/xtc_top/regions.tcl flow/xtc_top/release_regions.tcl \
   flow/xtc_top/place_report.tcl
 
-.PHONY: top-synth top-floorplan top-place top-early top-lane-placeholder
+.PHONY: top-synth top-floorplan top-place top-early top-image top-lane-placeholder
 
 top-lane-placeholder: $(TOP_PLACEHOLDER)/xtc_lane.lef
 
@@ -52,7 +53,7 @@ $(TOP_PLACEHOLDER)/xtc_lane.lef: $(call content_stamp,top-placeholder,rtl/lane/x
 # and only then is the netlist read into the database.
 top-synth: $(TOP_BUILD)/synth.done
 
-$(TOP_BUILD)/synth.done: $(call content_stamp,top-synth,$(TOP_SYNTH_INPUTS)) $(TOP_LANE_LEF)
+$(TOP_BUILD)/synth.done: $(call content_stamp,top-synth,$(TOP_SYNTH_INPUTS)) $(TOP_LANE_DONE)
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 	mv $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys_plain.v
 	cd $(PROJECT_ROOT) && DESIGN_NAME=xtc_top \
@@ -83,5 +84,10 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done $(call content_stamp,top-pl
 # constraints and taps of the placed top, before routing
 top-early: $(TOP_BUILD)/place.done
 	cd $(PROJECT_ROOT) && signoff run signoff/xtc_top.toml --early $(TOP_BUILD)/placed.odb \
-	  $(if $(wildcard $(TOP_LANE_VIEWS)/xtc_lane.lef),,-D lane_views=build/xtc_top/lane_placeholder) \
+	  $(if $(LANE_VIEWS_STAMP),,-D lane_views=build/xtc_top/lane_placeholder) \
 	  --out $(PROJECT_ROOT)/build/signoff_early_top
+
+# picture of the placed top for the run records
+top-image: $(TOP_BUILD)/place.done
+	cd $(PROJECT_ROOT) && TOP_ODB=$(TOP_BUILD)/placed.odb TOP_PNG=$(TOP_BUILD)/placed.png \
+	  xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -exit $(TOP_DIR)/layout_image.tcl
