@@ -1,7 +1,7 @@
 // Result arbiter: round robin over the eight lane queues and the status queue.
-// res_data is a flop that holds a copy of the winning queue's head, which stays in its queue
-// until the transfer, so a queue of two holds that word and one more. The pop follows the
-// transfer by one cycle, and the queue on res_data is left out until its head has moved up.
+// The lane queues sit up to a spine length away, so every head is copied into a flop here
+// before the choice, and every pop leaves from a flop. A head stays in its queue until its
+// transfer, and its queue is left out of the round robin until the copy shows the next head.
 module result_arbiter (
   input  logic        clock,
   input  logic        reset_n,
@@ -20,7 +20,13 @@ module result_arbiter (
 
   localparam int QUEUES = 9;
 
+  logic [QUEUES-1:0] copy_valid;
+  logic [28:0]       copy_lane_word [8];
+  logic [31:0]       copy_status_word;
   logic [QUEUES-1:0] pop;
+  logic [QUEUES-1:0] pop_sent;
+  logic [QUEUES-1:0] pop_settled;
+  logic [QUEUES-1:0] waiting;
   logic [QUEUES-1:0] request;
   logic [QUEUES-1:0] last;
   logic [QUEUES-1:0] after_last;
@@ -30,14 +36,33 @@ module result_arbiter (
   logic              load;
   logic              output_valid;
 
-  assign request = {status_valid, lane_valid} & ~pop & ~(last & {QUEUES{res_valid}});
+  // copies of the queue heads
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      copy_valid <= '0;
+    end else begin
+      copy_valid <= {status_valid, lane_valid};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < 8; k++) begin
+      copy_lane_word[k] <= lane_word[k];
+    end
+    copy_status_word <= status_word;
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      word[k] = {lane_word[k][28:25], 3'(k), lane_word[k][24:0]};
+      word[k] = {copy_lane_word[k][28:25], 3'(k), copy_lane_word[k][24:0]};
     end
-    word[8] = status_word;
+    word[8] = copy_status_word;
   end
+
+  // A popped lane queue moves its head one cycle after the pop arrives, and the copy follows
+  // a cycle later, so the queue waits three cycles after its transfer.
+  assign waiting = last & {QUEUES{res_valid}};
+  assign request = copy_valid & ~waiting & ~pop & ~pop_sent & ~pop_settled;
 
   // first request after the last grant, else the first request
   always_comb begin
@@ -81,9 +106,13 @@ module result_arbiter (
       output_valid <= 1'b0;
       res_data <= '0;
       pop <= '0;
+      pop_sent <= '0;
+      pop_settled <= '0;
       last <= '0;
     end else begin
       pop <= last & {QUEUES{res_valid && res_ready}};
+      pop_sent <= pop;
+      pop_settled <= pop_sent;
       if (load) begin
         output_valid <= (request != '0);
         res_data <= grant_word;

@@ -1,6 +1,8 @@
 // Result words of one lane: five sources, each holding one word, feed a queue of two.
 // Every cycle the highest-priority word, held or new, goes to the queue or is lost when the
 // queue is full. Lost words are counted and the count goes into the next word that enters.
+// The head, its valid bit and the arbiter's pop are held in flops at this boundary because
+// the arbiter sits at the far end of the spine. A pop moves the head one cycle after it arrives.
 module result_queue (
   input  logic        clock,
   input  logic        reset_n,
@@ -60,12 +62,16 @@ module result_queue (
   logic [31:0] read_offer_value;
   logic        read_offer_q;
 
-  logic [1:0]  count;
+  logic        pop_registered;
+  logic [1:0]  entry_valid;
   logic [28:0] entry [2];
-  logic [2:0]  lost;
   logic        accept;
-  logic [3:0]  lost_now;
-  logic [3:0]  lost_total;
+  logic        fill_slot;
+  logic [2:0]  lost_now;
+  logic [2:0]  lost_earlier;
+  logic [2:0]  lost_last;
+  logic [3:0]  lost_sum;
+  logic [2:0]  lost;
 
   assign new_valid = {command_valid, flush_valid, window_valid, decision_valid};
   assign new_word[0] = decision_word;
@@ -120,24 +126,22 @@ module result_queue (
   end
 
   // words lost at a busy source or at a full queue
-  assign accept = select_valid && ((count != 2'd2) || pop);
+  assign accept = select_valid && (!entry_valid[1] || pop_registered);
 
   always_comb begin
     lost_now = '0;
     for (int k = 0; k < SOURCES; k++) begin
       if (held_valid[k] && !selected[k] && new_valid[k]) begin
-        lost_now = lost_now + 4'd1;
+        lost_now = lost_now + 3'd1;
       end
     end
     if (read_lost) begin
-      lost_now = lost_now + 4'd2;
+      lost_now = lost_now + 3'd2;
     end
     if (select_valid && !accept) begin
-      lost_now = lost_now + 4'd1;
+      lost_now = lost_now + 3'd1;
     end
   end
-
-  assign lost_total = {1'b0, lost} + lost_now;
 
   // holding registers
   always_ff @(posedge clock) begin
@@ -205,35 +209,61 @@ module result_queue (
   assign read_free = (read_state == READ_IDLE);
   assign flush_free = !held_valid[2];
 
+  // lost count
+  // The losses of a cycle are only added up in the next one, which keeps the count out of
+  // the select path. A word that enters takes the losses of every earlier cycle, and those of
+  // its own cycle start the next count.
+  assign lost_sum = {1'b0, lost_earlier} + {1'b0, lost_last};
+  assign lost = lost_sum[3] ? 3'd7 : lost_sum[2:0];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      lost_earlier <= '0;
+      lost_last <= '0;
+    end else begin
+      lost_last <= lost_now;
+      if (accept) begin
+        lost_earlier <= '0;
+      end else begin
+        lost_earlier <= lost;
+      end
+    end
+  end
+
   // queue of two, head in entry 0
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      count <= '0;
-      lost <= '0;
+      pop_registered <= 1'b0;
     end else begin
-      count <= count - {1'b0, pop} + {1'b0, accept};
+      pop_registered <= pop;
+    end
+  end
+
+  assign fill_slot = pop_registered ? entry_valid[1] : entry_valid[0];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      entry_valid <= '0;
+    end else begin
+      if (pop_registered) begin
+        entry_valid <= {1'b0, entry_valid[1]};
+      end
       if (accept) begin
-        lost <= (lost_now > 4'd7) ? 3'd7 : lost_now[2:0];
-      end else begin
-        lost <= (lost_total > 4'd7) ? 3'd7 : lost_total[2:0];
+        entry_valid[fill_slot] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clock) begin
-    if (pop) begin
+    if (pop_registered) begin
       entry[0] <= entry[1];
     end
     if (accept) begin
-      if (count == 2'd0 || (count == 2'd1 && pop)) begin
-        entry[0] <= {select_word[25:22], lost, select_word[21:0]};
-      end else begin
-        entry[1] <= {select_word[25:22], lost, select_word[21:0]};
-      end
+      entry[fill_slot] <= {select_word[25:22], lost, select_word[21:0]};
     end
   end
 
-  assign head_valid = (count != 2'd0);
+  assign head_valid = entry_valid[0];
   assign head_word = entry[0];
 
 endmodule

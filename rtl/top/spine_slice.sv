@@ -58,8 +58,14 @@ module spine_slice (
 
   localparam logic [7:0] TONE_MASK = 8'((1 << TONES) - 1);
 
+  logic         beat_clock;
+  logic [1:0]   beat_space;
+  logic [7:0]   beat_address;
+  logic         beat_second;
+  logic [63:0]  beat_data;
   logic         shot;
   logic         header;
+  logic         data_beat;
   logic         item;
   logic         link_reset;
   logic         read;
@@ -127,17 +133,46 @@ module spine_slice (
   logic [6:0]   sum_write_address;
   logic [63:0]  sum_write_data;
 
+  // decoder broadcast, registered on arrival
+  // Every beat is taken into flops here before any decode, because the decoder sits at the
+  // far end of the spine. Only this lane's beats load the payload.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      shot <= 1'b0;
+      header <= 1'b0;
+      data_beat <= 1'b0;
+      link_reset <= 1'b0;
+      read <= 1'b0;
+    end else begin
+      shot <= command_select && command_shot;
+      header <= command_select && command_config;
+      data_beat <= command_select && command_item;
+      link_reset <= command_select && command_link_reset;
+      read <= command_select && command_read;
+    end
+  end
+
+  clock_gate #(.DRIVE(4)) u_beat_gate (
+    .clock       (clock),
+    .enable      (command_select),
+    .scan_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_space <= command_space;
+    beat_address <= command_address;
+    beat_second <= command_second;
+    beat_data <= command_data;
+  end
+
   // command decode
-  assign shot = command_select && command_shot;
-  assign header = command_select && command_config;
-  assign item = command_select && command_item && config_accepted;
-  assign link_reset = command_select && command_link_reset;
-  assign read = command_select && command_read;
+  assign item = data_beat && config_accepted;
   assign busy = queue_busy || update_busy;
 
-  assign read_allowed = !busy && (command_space == SPACE_COEFFICIENT);
+  assign read_allowed = !busy && (beat_space == SPACE_COEFFICIENT);
   assign discard_read = read && !read_allowed;
-  assign discard = (header && (busy || command_space == 2'd3)) || discard_read;
+  assign discard = (header && (busy || beat_space == 2'd3)) || discard_read;
   assign read_issue = read && read_allowed && read_free;
   assign read_lost = read && read_allowed && !read_free;
 
@@ -145,22 +180,22 @@ module spine_slice (
     if (!reset_n) begin
       config_accepted <= 1'b0;
     end else if (header) begin
-      config_accepted <= !busy && (command_space != 2'd3);
+      config_accepted <= !busy && (beat_space != 2'd3);
     end
   end
 
-  assign register_write = item && (command_space == SPACE_REGISTER);
-  assign coefficient_write = item && (command_space == SPACE_COEFFICIENT);
-  assign trace_write = item && (command_space == SPACE_TRACE) && command_second;
+  assign register_write = item && (beat_space == SPACE_REGISTER);
+  assign coefficient_write = item && (beat_space == SPACE_COEFFICIENT);
+  assign trace_write = item && (beat_space == SPACE_TRACE) && beat_second;
 
   // registers kept in the slice
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       update_enable <= 1'b0;
       update_step <= '0;
-    end else if (register_write && command_address == REG_LMS_CONTROL) begin
-      update_enable <= command_data[8];
-      update_step <= command_data[4:0];
+    end else if (register_write && beat_address == REG_LMS_CONTROL) begin
+      update_enable <= beat_data[8];
+      update_step <= beat_data[4:0];
     end
   end
 
@@ -178,7 +213,7 @@ module spine_slice (
       upd_valid <= 1'b0;
     end else begin
       upd_valid <= delta_valid || coefficient_write || read_issue
-                   || (register_write && command_address[7:3] == REG_THRESHOLD[7:3]);
+                   || (register_write && beat_address[7:3] == REG_THRESHOLD[7:3]);
     end
   end
 
@@ -197,13 +232,13 @@ module spine_slice (
       upd_addr <= delta_address;
       upd_data <= delta_data;
     end else begin
-      upd_data <= command_data[31:0];
+      upd_data <= beat_data[31:0];
       if (register_write) begin
         upd_op <= UPD_REGISTER;
-        upd_addr <= {3'd0, command_address[2:0]};
+        upd_addr <= {3'd0, beat_address[2:0]};
       end else begin
         upd_op <= coefficient_write ? UPD_LOAD : UPD_READ;
-        upd_addr <= command_address[5:0];
+        upd_addr <= beat_address[5:0];
       end
     end
   end
@@ -213,9 +248,9 @@ module spine_slice (
     .clock          (clock),
     .reset_n        (reset_n),
     .shot_valid     (shot),
-    .shot_mode      (command_data[56]),
-    .shot_labels    (command_data[55:48]),
-    .shot_tag       (command_data[47:40]),
+    .shot_mode      (beat_data[56]),
+    .shot_labels    (beat_data[55:48]),
+    .shot_tag       (beat_data[47:40]),
     .link_reset     (link_reset),
     .lane_link_up   (dec_link_up),
     .window_start   (dec_start),
@@ -260,8 +295,8 @@ module spine_slice (
     if (discard) begin
       command_word = '0;
       command_word[25:22] = RES_CONFIG_DISCARDED;
-      command_word[21:20] = command_space;
-      command_word[19:12] = command_address;
+      command_word[21:20] = beat_space;
+      command_word[19:12] = beat_address;
       command_word[0] = discard_read;
     end
   end
@@ -279,7 +314,7 @@ module spine_slice (
     .command_valid     (command_word_valid),
     .command_word      (command_word),
     .read_issue        (read_issue),
-    .read_address      (command_address[5:0]),
+    .read_address      (beat_address[5:0]),
     .read_lost         (read_lost),
     .read_free         (read_free),
     .read_answer_valid (dec_read_valid),
@@ -290,7 +325,7 @@ module spine_slice (
   );
 
   // trace RAM, written in two beats, low half first
-  assign trace_low_write = item && (command_space == SPACE_TRACE) && !command_second;
+  assign trace_low_write = item && (beat_space == SPACE_TRACE) && !beat_second;
 
   clock_gate #(.DRIVE(4)) u_trace_low_gate (
     .clock       (clock),
@@ -300,7 +335,7 @@ module spine_slice (
   );
 
   always_ff @(posedge trace_low_clock) begin
-    trace_low <= command_data;
+    trace_low <= beat_data;
   end
 
   reference_reader u_reader (
@@ -317,7 +352,7 @@ module spine_slice (
   );
 
   assign trace_enable = trace_write || reader_enable;
-  assign trace_address = trace_write ? command_address : reader_address;
+  assign trace_address = trace_write ? beat_address : reader_address;
 
   trace_ram u_trace_ram (
     .clock        (clock),
@@ -325,7 +360,7 @@ module spine_slice (
     .enable       (trace_enable),
     .write_enable (trace_write),
     .address      (trace_address),
-    .write_data   ({command_data, trace_low}),
+    .write_data   ({beat_data, trace_low}),
     .read_data    (trace_read_data)
   );
 

@@ -88,6 +88,7 @@ module spine_slice_tb;
   endtask
 
   // decoder broadcast, one beat per cycle, driven on the falling edge
+  // The slice registers every beat on arrival, so a beat acts one cycle after it is driven.
   task automatic beat(input string kind, input logic [1:0] space, input logic [7:0] address,
                       input logic second, input logic [63:0] data);
     @(negedge clock);
@@ -126,6 +127,7 @@ module spine_slice_tb;
   endtask
 
   // the arbiter side: take the head, pop with a registered pulse
+  // The slice registers the pop too, so the head moves one cycle after the pulse ends.
   task automatic take_word(input logic [3:0] kind, input logic [2:0] lost, input logic [21:0] payload,
                            input string what);
     int waited = 0;
@@ -138,6 +140,7 @@ module spine_slice_tb;
     result_pop = 1'b1;
     @(negedge clock);
     result_pop = 1'b0;
+    @(negedge clock);
   endtask
 
   task automatic expect_no_word(input string what);
@@ -275,14 +278,14 @@ module spine_slice_tb;
     // threshold and coefficient writes go to the lane
     header(SPACE_REGISTER, 8'h03, 1);
     beat("item", SPACE_REGISTER, 8'h03, 1'b0, 64'hFFFF_FFFF_8000_0001);
-    @(negedge clock);
+    repeat (2) @(negedge clock);
     expect_equal({last_op, last_addr, last_data}, {UPD_REGISTER, 6'd3, 32'h8000_0001}, "threshold write");
     header(SPACE_COEFFICIENT, 8'h3F, 2);
     beat("item", SPACE_COEFFICIENT, 8'h3F, 1'b0, 64'h0000_0000_7FFF_8000);
-    @(negedge clock);
+    repeat (2) @(negedge clock);
     expect_equal({last_op, last_addr, last_data}, {UPD_LOAD, 6'h3F, 32'h7FFF_8000}, "coefficient load");
     beat("item", SPACE_COEFFICIENT, 8'h40, 1'b0, 64'h0000_0000_0001_0002);
-    @(negedge clock);
+    repeat (2) @(negedge clock);
     expect_equal({last_op, last_addr, last_data}, {UPD_LOAD, 6'h00, 32'h0001_0002}, "coefficient load wraps");
 
     // trace words of sample 5 and 6, then a reference request
@@ -313,7 +316,7 @@ module spine_slice_tb;
 
     // coefficient read answered by the lane
     beat("read", SPACE_COEFFICIENT, 8'h2A, 1'b0, {4'h4, 3'd0, 1'b0, 2'b00, SPACE_COEFFICIENT, 4'd0, 8'h2A, 40'd0});
-    @(negedge clock);
+    repeat (2) @(negedge clock);
     expect_equal({last_op, last_addr}, {UPD_READ, 6'h2A}, "read request");
     repeat (2) @(negedge clock);
     dec_read_valid = 1'b1;
@@ -347,6 +350,7 @@ module spine_slice_tb;
     pulse(dec_start);
     shot(1'b0, 8'h00, 8'h84);
     beat("link_reset", 2'd0, 8'd0, 1'b0, 64'd0);
+    @(negedge clock);
     checks++;
     if (!upd_link_reset) begin
       fail("upd_link_reset pulse");
@@ -388,27 +392,48 @@ module spine_slice_tb;
     take_word(RES_WINDOW_UNARMED, 3'd7, 22'd0, "lost count saturates");
 
     // same-cycle words enter in order, decision then window then command
+    // The beat leads the lane's pulses by a cycle, so that all three reach the sources together.
     shot(1'b0, 8'h00, 8'h90);
     pulse(dec_start);
     @(negedge clock);
+    command_select = 1'b1;
+    command_shot = 1'b1;
+    command_data = {4'h1, 3'd0, 1'b0, 8'h00, 8'h91, 40'd0};
+    @(negedge clock);
+    command_select = 1'b0;
+    command_shot = 1'b0;
     dec_valid = 1'b1;
     dec_unarmed = 1'b1;
     dec_bits = 8'hC3;
     dec_flags = 3'b100;
-    command_select = 1'b1;
-    command_shot = 1'b1;
-    command_data = {4'h1, 3'd0, 1'b0, 8'h00, 8'h91, 40'd0};
     dec_link_up = 1'b0;
     @(negedge clock);
     dec_valid = 1'b0;
     dec_unarmed = 1'b0;
     dec_flags = 3'b000;
-    command_select = 1'b0;
-    command_shot = 1'b0;
     dec_link_up = 1'b1;
     take_word(RES_DECISION, 3'd0, {8'h90, 8'hC3 & TONE_MASK, 1'b0, 1'b1, 4'd0}, "same cycle: DECISION");
     take_word(RES_WINDOW_UNARMED, 3'd0, 22'd0, "same cycle: WINDOW_UNARMED");
-    take_word(RES_COMMAND_REJECTED, 3'd0, {8'h91, 13'd0, 1'b1}, "same cycle: COMMAND_REJECTED");
+    // The third word is offered before any pop can reach the queue, so it finds it full.
+    expect_no_word("same cycle: third word lost");
+    pulse(dec_unarmed);
+    take_word(RES_WINDOW_UNARMED, 3'd1, 22'd0, "same cycle: third word counted");
+
+    // two words in one cycle both fit, window then command
+    @(negedge clock);
+    command_select = 1'b1;
+    command_shot = 1'b1;
+    command_data = {4'h1, 3'd0, 1'b0, 8'h00, 8'h92, 40'd0};
+    @(negedge clock);
+    command_select = 1'b0;
+    command_shot = 1'b0;
+    dec_unarmed = 1'b1;
+    dec_link_up = 1'b0;
+    @(negedge clock);
+    dec_unarmed = 1'b0;
+    dec_link_up = 1'b1;
+    take_word(RES_WINDOW_UNARMED, 3'd0, 22'd0, "same cycle: WINDOW_UNARMED");
+    take_word(RES_COMMAND_REJECTED, 3'd0, {8'h92, 13'd0, 1'b1}, "same cycle: COMMAND_REJECTED");
 
     repeat (10) @(negedge clock);
     if (errors == 0 && checks > 0) begin
