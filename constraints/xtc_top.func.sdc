@@ -59,6 +59,13 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# Each chain enters its lane on a converter-clock flop, so in this mode scan_in to the lane is
+# a crossing from core_clk into that lane's fclk. It is bounded to one core period like the
+# lane's own crossings, and has no hold check because the clocks have no phase relation. In
+# shift mode both ends run on scan_clk.
+set_max_delay 941.2 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks {fclk*}]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks {fclk*}]
+
 # converter links, center-aligned DDR at the pins
 foreach lane {0 1 2 3 4 5 6 7} {
   set converter_inputs [get_ports "conv${lane}_data[*] conv${lane}_frame"]

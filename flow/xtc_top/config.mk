@@ -1,7 +1,7 @@
 # xtc_top on ASAP7, read by the ORFS Makefile as DESIGN_CONFIG
 
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+export PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 
 export DESIGN_NAME = xtc_top
 export DESIGN_NICKNAME = xtc_top
@@ -33,22 +33,34 @@ export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.* xtc_lane
 export SYNTH_HDL_FRONTEND = slang
 
 # Modules of over 1,000 gate equivalents keep their boundary, so that every cell of a slice
-# carries its g_lane[k].u_slice name and floorplan.tcl can put it in the slice's region.
+# carries its g_lane[k].u_slice name for the reports and the layout picture.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/xtc_pkg.sv \
                        $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv) \
                        $(wildcard $(PROJECT_ROOT)/rtl/mem/*.sv) \
                        $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)
-export SDC_FILE = $(PROJECT_ROOT)/constraints/xtc_top.func.sdc
+export SDC_FILE = $(TOP_FLOW_DIR)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE :=
 export ABC_AREA = 0
 
 # floorplan
-export DIE_AREA = 0 0 530.064 215.1
-export CORE_AREA = 1.08 1.08 528.984 214.02
+# The die follows the lane outline: four lanes and three 10 um channels across, and two
+# lanes with the 100.44 um spine between them up (the trace RAM is 84 um tall). The lane
+# pitch and the lanes' x are rounded to the M5 track as floorplan.tcl rounds them, and the
+# core's right edge up to the next 0.054 um site.
+CORE_MARGIN = 1.08
+export CORE_AREA := $(shell awk -v margin=$(CORE_MARGIN) '$$1 == "SIZE" { \
+  pitch = int(($$2 + 10.0) / 0.048 + 0.5) * 0.048; \
+  last = int((margin + 3 * pitch) / 0.048 + 0.5) * 0.048; \
+  sites = int((last + $$2 - margin) / 0.054 + 0.999); \
+  printf "%.3f %.3f %.3f %.3f", margin, margin, margin + sites * 0.054, margin + 2 * $$4 + 100.44; \
+  exit }' $(LANE_LEF))
+export DIE_AREA := $(shell echo $(CORE_AREA) | awk -v margin=$(CORE_MARGIN) '{ \
+  printf "0 0 %.3f %.3f", $$3 + margin, $$4 + margin }')
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
@@ -60,13 +72,9 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 5 2
 
 # placement
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_regions.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
-# Routability-driven placement diverged with the slice regions (GPL-0307) and the spine is far
-# from full, so placement is timing-driven only.
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TNS_END_PERCENT = 100

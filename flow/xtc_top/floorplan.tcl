@@ -1,4 +1,4 @@
-# Lanes, spine macros, slice regions and pins of xtc_top, sourced by ORFS as FOOTPRINT_TCL
+# Lanes, spine macros and pins of xtc_top, sourced by ORFS as FOOTPRINT_TCL
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,13 +51,14 @@ set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set lane_pitch [snap [expr {$lane_width + $channel}] $track]
-set upper_y [expr {$core_bottom + floor(($core_top - $core_bottom - $lane_height) / $row_height) * $row_height}]
+# The small term keeps floor() from losing a whole row to rounding when the lanes fill the core.
+set upper_y [expr {$core_bottom + floor(($core_top - $core_bottom - $lane_height) / $row_height + 1e-6) * $row_height}]
 
 set lane_x {}
 for {set column 0} {$column < 4} {incr column} {
   lappend lane_x [snap [expr {$core_left + $column * $lane_pitch}] $track]
 }
-if {[lindex $lane_x 3] + $lane_width > $core_right} { error "lanes do not fit the core width" }
+if {[lindex $lane_x 3] + $lane_width > $core_right + 0.001} { error "lanes do not fit the core width" }
 
 foreach lane $lanes {
   set index [index_of $lane]

@@ -38,8 +38,7 @@ TOP_SYNTH_INPUTS = rtl/xtc_pkg.sv $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/to
   flow/xtc_top/flow.sdc flow/xtc_top/config.mk flow/xtc_top/scan_flops.v flow/xtc_top/scan_flops.tcl
 TOP_FLOORPLAN_INPUTS = flow/xtc_top/floorplan.tcl flow/xtc_top/pins.tcl \
   flow/xtc_top/pdn.tcl flow/xtc_top/tapcell.tcl
-TOP_PLACE_INPUTS = flow/xtc_top/regions.tcl flow/xtc_top/release_regions.tcl \
-  flow/xtc_top/place_report.tcl
+TOP_PLACE_INPUTS = flow/xtc_top/place_report.tcl flow/xtc_top/congestion.tcl
 
 .PHONY: top-synth top-floorplan top-place top-early top-image top-lane-placeholder
 
@@ -71,7 +70,7 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/synth.done $(call content_stamp,top-fl
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-floorplan
 	touch $@
 
-# global placement, detailed placement, then setup repair on the placed design
+# global placement, detailed placement, setup repair, then a global route for congestion
 top-place: $(TOP_BUILD)/place.done
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done $(call content_stamp,top-place,$(TOP_PLACE_INPUTS))
@@ -79,6 +78,9 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done $(call content_stamp,top-pl
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/placed.odb
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	  RUN_SCRIPT=$(TOP_DIR)/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+	cd $(PROJECT_ROOT) && TOP_ODB=$(TOP_BUILD)/placed.odb TOP_CONGESTION=$(TOP_BUILD)/reports/3_7_congestion.rpt \
+	  openroad -exit -no_init -threads 2 $(TOP_DIR)/congestion.tcl > $(TOP_BUILD)/logs/3_7_congestion.log
+	grep -A12 "Final congestion report" $(TOP_BUILD)/logs/3_7_congestion.log
 	touch $@
 
 # constraints and taps of the placed top, before routing

@@ -1,0 +1,18 @@
+# Flow constraints of xtc_top: functional mode with the test controls left free, so that
+# repair buffers the scan enable and test mode nets and sees the paths they start
+
+# ORFS reads a copy of this file from its results folder, so the path comes from the
+# environment.
+source $::env(PROJECT_ROOT)/constraints/xtc_top.func.sdc
+
+# test controls
+# Timed on core_clk with nothing outside, which makes their trees fit a core cycle, far
+# tighter than the 10 ns scan cycle that they serve.
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -max 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+
+# slew into the lanes
+# The lane's Liberty model carries no max_transition, so the cells' own 320 ps limit is set
+# on the whole design, and repair buffers the long nets into the lane pins as well.
+set_max_transition 320 [current_design]
