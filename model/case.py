@@ -21,6 +21,8 @@ MARGIN_NS = 32.0
 ORDER_NS = 4.0
 TAIL_NS = 1000.0
 FULL_MASK = 0xFFFFFFFF
+# the interface leaves the arithmetic of a realigned vector open
+FRAMING_MASK = FULL_MASK & ~(0xFF << 6)
 
 # event ranges after the sample edge or command that causes them, in ns
 WINDOW_SEEN = (4.0, 14.0)
@@ -180,10 +182,12 @@ class Outcome:
 class CaseRunner:
     """Plays the streams and the command link of one case through the lane rules."""
 
-    def __init__(self, streams, windows, beats, tones=TONES, allowed_close=(), timeline=None):
+    def __init__(self, streams, windows, beats, tones=TONES, allowed_close=(), timeline=None,
+                 misframes=None):
         self.tones = tones
         self.streams = streams
         self.windows = windows
+        self.misframes = misframes or [{} for _ in range(cmd.LANES)]
         self.beats = beats
         self.allowed_close = set(allowed_close)
         self.timeline = timeline or Timeline()
@@ -196,6 +200,23 @@ class CaseRunner:
 
     def last_fall(self, lane, first_vector):
         return self.sample_edge(lane, first_vector + SHOT_VECTORS - 1, self.tones - 1, True)
+
+    def misframed_fall(self, lane, first_vector):
+        """Sample that ends a shot with a framing error, which the lane ends a vector early.
+
+        A frame bit in one of the first 62 vectors splits it in two, so the
+        window's last vector is left over. One in vector 62 splits it too, and
+        the next tone 0 then cuts vector 63 short. One in vector 63 cuts the shot
+        at once. A cut is closed by the sample that carries it."""
+        misframe = self.misframes[lane][first_vector]
+        end = (first_vector + SHOT_VECTORS - 1) * self.tones
+        if misframe >= end:
+            last = misframe
+        elif misframe >= end - self.tones:
+            last = end
+        else:
+            last = end - 1
+        return self.sample_edge(lane, last // self.tones, last % self.tones, True)
 
     def blocked(self):
         """Times in which no beat moves: every rst_n pulse and the exit after it."""
@@ -278,9 +299,12 @@ class CaseRunner:
             push(fall, "reset", (None, (fall, fall + 3 * CORE_NS), rise))
 
         produced = []
+        self.word_masks = {}
 
-        def emit(time, lane_key, words, event):
+        def emit(time, lane_key, words, event, mask=FULL_MASK):
             for word in words:
+                if mask != FULL_MASK:
+                    self.word_masks[len(produced)] = mask
                 produced.append((time, cmd.SOURCE_RANK[word >> 28], len(produced), lane_key,
                                  word, event))
 
@@ -329,16 +353,21 @@ class CaseRunner:
                     event.gap = first_vector - state.previous_window_end - 1
                 if state.running is not None and event.gap >= cmd.MIN_GAP:
                     raise MarginError(f"{event.label} would start before the last shot ended")
-                words, started = state.window(first_vector, vectors)
+                framing_error = first_vector in self.misframes[lane]
+                words, started = state.window(first_vector, vectors, framing_error)
                 emit(time, lane, words, event)
                 if started:
-                    last_fall = self.last_fall(lane, first_vector)
+                    if framing_error:
+                        last_fall = self.misframed_fall(lane, first_vector)
+                    else:
+                        last_fall = self.last_fall(lane, first_vector)
                     end = (last_fall + SHOT_END[0], last_fall + SHOT_END[1])
                     push(nominal(end), "shot_end", (lane, end, last_fall))
 
             elif kind == "shot_end":
                 lane, window, last_fall = payload
                 state = lanes[lane]
+                framing_error = state.running.framing_error
                 words, updating = state.shot_end()
                 if updating:
                     end = (last_fall + UPDATE_END[0], last_fall + UPDATE_END[1])
@@ -347,7 +376,7 @@ class CaseRunner:
                 else:
                     event = Event(lane, "shot_end", window[0], window[1], f"shot end lane {lane}")
                 outcome.events.append(event)
-                emit(time, lane, words, event)
+                emit(time, lane, words, event, FRAMING_MASK if framing_error else FULL_MASK)
 
             elif kind == "update_end":
                 lane, window = payload
@@ -402,7 +431,7 @@ class CaseRunner:
         periods = self.timeline.ready_low_periods()
         lost = {}
         entered = {}
-        for time, _, _, key, word, event in produced:
+        for time, _, sequence, key, word, event in produced:
             period = next((p for p in periods if p[0] - MARGIN_NS <= time <= p[1] + DRAIN_NS
                            + MARGIN_NS), None)
             if period is not None:
@@ -419,7 +448,7 @@ class CaseRunner:
             word |= min(lost.get(key, 0), 7) << 22
             lost[key] = 0
             outcome.queues[key].append(word)
-            outcome.masks[key].append(FULL_MASK)
+            outcome.masks[key].append(self.word_masks.get(sequence, FULL_MASK))
 
     # checks
 
@@ -541,12 +570,12 @@ class CaseRunner:
 
 # Files
 
-def stream_lines(vectors, windows, tones):
+def stream_lines(vectors, windows, tones, extra_frames=()):
     lines = []
     for vector, samples in enumerate(vectors):
         for tone in range(tones):
             sample_i, sample_q = samples[tone]
-            frame_rise = 1 if tone == 0 else 0
+            frame_rise = 1 if tone == 0 or vector * tones + tone in extra_frames else 0
             frame_fall = 1 if tone == 0 and vector in windows else 0
             value = ((frame_rise << 25) | (frame_fall << 24)
                      | ((sample_i & 0xFFF) << 12) | (sample_q & 0xFFF))
@@ -566,7 +595,8 @@ def write_case(folder, runner, outcome, latency_vectors=None, info=""):
     counts = []
 
     for lane in range(cmd.LANES):
-        lines = stream_lines(runner.streams[lane], runner.windows[lane], tones)
+        extra_frames = set(runner.misframes[lane].values())
+        lines = stream_lines(runner.streams[lane], runner.windows[lane], tones, extra_frames)
         counts.append(write_lines(os.path.join(folder, f"conv{lane}.hex"), lines))
 
     lines = []

@@ -234,10 +234,11 @@ class ShotCommand:
 
 
 class RunningShot:
-    def __init__(self, command, first_vector, result):
+    def __init__(self, command, first_vector, result, framing_error=False):
         self.command = command
         self.first_vector = first_vector
         self.result = result
+        self.framing_error = framing_error
 
 
 class ShotRecord:
@@ -252,6 +253,7 @@ class ShotRecord:
         self.deltas = None
         self.depends_on_thresholds = False
         self.abandoned = False
+        self.framing_error = False
 
 
 class LaneState:
@@ -374,8 +376,12 @@ class LaneState:
             table.append(row)
         return table
 
-    def window(self, first_vector, vectors):
-        """A window starts at first_vector. Returns (words, shot started)."""
+    def window(self, first_vector, vectors, framing_error=False):
+        """A window starts at first_vector. Returns (words, shot started).
+
+        A shot with a framing error ends a vector early, because the lane either
+        realigns one vector into two or cuts the last one short. Its decisions
+        are not modelled."""
         if not self.queue:
             return [result_word(WINDOW_UNARMED, self.lane)], False
         too_soon = (self.previous_window_end is not None
@@ -391,11 +397,12 @@ class LaneState:
         matrix = [row[:] for row in self.coefficients]
         result = arithmetic.run_shot(matrix, vectors, self.references(),
                                      self.thresholds, self.tones)
-        self.running = RunningShot(command, first_vector, result)
+        self.running = RunningShot(command, first_vector, result, framing_error)
         record = ShotRecord(self.lane, command, first_vector, result, matrix)
         record.depends_on_thresholds = self.tracking_updates > 0
+        record.framing_error = framing_error
         self.shots.append(record)
-        self.previous_window_end = first_vector + SHOT_VECTORS - 1
+        self.previous_window_end = first_vector + SHOT_VECTORS - 1 - int(framing_error)
         return [], True
 
     def shot_end(self):
@@ -403,9 +410,13 @@ class LaneState:
         shot = self.running
         self.running = None
         bits = shot.result.decision_bits()
-        words = [decision_word(self.lane, shot.command.tag, bits, shot.command.mode)]
+        words = [decision_word(self.lane, shot.command.tag, bits, shot.command.mode,
+                               int(shot.framing_error))]
         if not (self.lms_control >> 8) & 1:
             return words, False
+        if shot.framing_error:
+            raise ValueError(f"lane {self.lane}: the update after a shot with a framing error "
+                             "is not modelled, so LMS_CONTROL must disable it")
         step = self.lms_control & 0x1F
         chosen = arithmetic.hypotheses(shot.command.mode, shot.command.labels,
                                        shot.result.decisions, self.tones)

@@ -201,6 +201,7 @@ class CaseBuilder:
         self.plants = [Plant(random.Random(seed * 100 + lane)) for lane in range(LANES)]
         self.segments = [[] for _ in range(LANES)]
         self.windows = [set() for _ in range(LANES)]
+        self.misframes = [{} for _ in range(LANES)]
         self.link = Link()
         self.threshold_slots = {}
         self.notes = []
@@ -219,9 +220,15 @@ class CaseBuilder:
         if missing:
             self.segments[lane].append(self.plants[lane].idle_vectors(missing))
 
-    def add_window(self, lane, first_vector, states, vectors=None):
+    def add_window(self, lane, first_vector, states, vectors=None, misframe=None):
+        """misframe (s, tone) puts a rising-edge frame bit on that tone of vector s."""
         self.idle_until(lane, first_vector)
         self.windows[lane].add(first_vector)
+        if misframe is not None:
+            vector, tone = misframe
+            if not 0 < tone < TONES or not 0 <= vector < SHOT_VECTORS:
+                raise ValueError("a misframe must fall on a tone other than 0 inside the window")
+            self.misframes[lane][first_vector] = (first_vector + vector) * TONES + tone
         if vectors is None:
             vectors = self.plants[lane].shot_vectors(states)
         self.segments[lane].append(vectors)
@@ -275,13 +282,13 @@ class CaseBuilder:
 
     def runner(self, streams, beats):
         return CaseRunner(streams, self.windows, beats, allowed_close=self.allowed_close,
-                          timeline=self.timeline)
+                          timeline=self.timeline, misframes=self.misframes)
 
     def tune_thresholds(self, outcome):
         """Puts each tone's threshold on one integral so that an off-by-one flips it."""
         for lane, packets in self.threshold_slots.items():
             shots = [shot for shot in outcome.lanes[lane].shots
-                     if not shot.depends_on_thresholds]
+                     if not shot.depends_on_thresholds and not shot.framing_error]
             if not shots:
                 continue
             values = []
@@ -348,12 +355,21 @@ class CaseBuilder:
 
 
 def setup_all(builder, lanes, time_ns=0.0, coefficients=True, lms_control=None, references=None):
-    """Loads every lane's coefficients, traces, thresholds and LMS control, back to back."""
+    """Loads every lane's coefficients, traces, thresholds and LMS control, back to back.
+
+    coefficients is True for the plant's estimate, a matrix for every lane, or a
+    function of the lane."""
     for lane in lanes:
         plant = builder.plants[lane]
+        if coefficients is True:
+            matrix = plant.coefficient_estimate()
+        elif callable(coefficients):
+            matrix = coefficients(lane)
+        else:
+            matrix = coefficients
         packets = setup_packets(
             lane,
-            coefficients=plant.coefficient_estimate() if coefficients is True else coefficients,
+            coefficients=matrix,
             references=references[lane] if references else plant.references())
         for packet in packets:
             builder.link.add(time_ns, packet)
@@ -443,10 +459,20 @@ GAP_PATTERNS = [
 ]
 
 
+def tie_coefficients(rng):
+    """Parts of 0 or plus or minus 0.5, so that an odd sum of the weighted samples of a row
+    puts that output exactly halfway between two values."""
+    half = 1 << 14
+    return [[(rng.choice((-half, 0, half)), rng.choice((-half, 0, half))) for _ in range(TONES)]
+            for _ in range(TONES)]
+
+
 def case_gap():
     builder = CaseBuilder("gap", seed=37)
     lanes = range(LANES)
-    setup_end = setup_all(builder, lanes, lms_control=[lms_word(12)] * LANES)
+    ties = random.Random(3700)
+    setup_end = setup_all(builder, lanes, coefficients=lambda lane: tie_coefficients(ties),
+                          lms_control=[lms_word(12)] * LANES)
     shot_time = setup_end + MARGIN_NS
     first = first_window_after(shot_time + 16.0)
 
@@ -490,7 +516,11 @@ window too soon after a shot is reported with cause 0 even while that shot's
 update still runs. Cause 1 is not provoked here. With MIN_GAP kept, the update
 ends before the next window can start, and the only other way (a link reset
 between the DECISION and the end of the update, then a SHOT and a window before
-the update ends) leaves no vector slot of margin."""
+the update ends) leaves no vector slot of margin.
+The coefficients loaded at the start have parts of 0 and plus or minus 16384
+(0.5), so in the first shot of every lane about half of the outputs fall exactly
+on a rounding tie. An error of a few units anywhere in the products then moves
+those outputs, and the deltas of that shot show it in the final read-back."""
     return builder.run(info=info)
 
 
@@ -610,6 +640,11 @@ def case_config():
         beat = (opcode << 60) | ((index * 3 % 8) << 57) | rng.getrandbits(56)
         link.add(window_time(first) + 600.0 + 300.0 * index, [beat])
 
+    # lanes 6 and 7: busy with the last shot running and nothing queued
+    middle = window_time(first + 5 + 2 * WINDOW_PITCH + SHOT_VECTORS // 2)
+    link.add(middle, cmd.config_packet(6, cmd.SPACE_COEFFICIENT, 9, spare_coefficients(rng)[:1]))
+    link.add(middle + 40.0, [cmd.read_beat(7, 9)])
+
     builder.notes.append("lane 3 has two windows without a command")
     end = max(last_fall(max(builder.windows[lane])) for lane in lanes)
     builder.read_all(end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
@@ -629,8 +664,11 @@ command and one after its shot, both unarmed. Lane 4 gets a packet for space 3
 whose data beats look like commands, headers with a count of 0 on an idle and a
 busy lane, and register writes that run past the last threshold, over the unused
 threshold addresses of missing tones, and past LMS_CONTROL. Lane 5 has trace
-words rewritten between shots with the address wrapping. Beats with invalid opcodes go to the status queue. Every coefficient is
-read at the end."""
+words rewritten between shots with the address wrapping. In the middle of the
+last shot of lanes 6 and 7, with nothing queued behind it, lane 6 gets a
+coefficient write and lane 7 a read, and both are discarded because a running
+shot alone keeps a lane busy. Beats with invalid opcodes go to the status
+queue. Every coefficient is read at the end."""
     return builder.run(info=info)
 
 
@@ -910,6 +948,24 @@ def case_clocks():
         lane_shots(builder, lane, [vector, vector + WINDOW_PITCH], [0, 1],
                    [shot_time + 2.0 * lane, shot_time + 2.0 * lane + 1])
 
+    # lane 1: a framing error in a shot without update, then a clean shot with it
+    idle_1 = lane_fall(1, after_1) + UPDATE_END[1] + MARGIN_NS + 8.0
+    builder.link.add(idle_1, setup_packets(1, lms_control=lms_word(12, enable=False))[0])
+    builder.shot(idle_1 + 40.0, 1, 0, 0x35, 0x1C)
+    misframed = first_vector_after(1, idle_1 + 200.0)
+    builder.add_window(1, misframed, 0x35, misframe=(20, 2))
+    idle_1 = lane_fall(1, misframed - 1) + SHOT_END[1] + MARGIN_NS + 8.0
+    builder.link.add(idle_1, setup_packets(1, lms_control=lms_word(12))[0])
+    clean = first_vector_after(1, idle_1 + 200.0)
+    lane_shots(builder, 1, [clean], [0], [idle_1 + 40.0], tag_base=13)
+
+    # lane 1: a frame bit in the last vector cuts the shot short
+    idle_1 = lane_fall(1, clean) + UPDATE_END[1] + MARGIN_NS + 8.0
+    builder.link.add(idle_1, setup_packets(1, lms_control=lms_word(12, enable=False))[0])
+    builder.shot(idle_1 + 40.0, 1, 1, 0xCA, 0x1E)
+    cut = first_vector_after(1, idle_1 + 200.0)
+    builder.add_window(1, cut, 0xCA, misframe=(SHOT_VECTORS - 1, 3))
+
     end = 0.0
     for lane in lanes:
         end = max(end, lane_fall(lane, max(builder.windows[lane])))
@@ -917,7 +973,7 @@ def case_clocks():
     builder.notes.append(f"lane 0 clock stopped {stop_0:.0f} to {restart} ns, lane 1 "
                          f"{clocks[1].stops[0][0]:.0f} to {restart_1} ns, lane 2 starts at "
                          f"{late_start} ns")
-    info = """Converter clocks that stop, start late or run 1% off.
+    info = """Converter clocks that stop, start late or run 1% off, and a framing error.
 Lane 0's clock stops in vector 20 of a shot with one command queued. The watchdog
 abandons the shot (ABANDONED cause 1) and flushes the command, and a SHOT sent
 while the clock is stopped is rejected with cause 1. Lane 1's clock stops after
@@ -926,7 +982,16 @@ queued command is flushed, and the update completes. Both clocks restart and the
 gap needed. Lane 2's clock starts only after the reset has ended and the setup is
 done: a SHOT before it is rejected with cause 1, and the lane then works
 normally. Lanes 3 and 5 run at 3.96 ns and lanes 4 and 6 at 4.04 ns per sample,
-with two shots each. Every coefficient is read at the end."""
+with two shots each. Lane 1 then runs a shot with the update off in which the
+converter sends a rising-edge frame bit on tone 2 of vector 20. The lane
+realigns, so vector 20 is closed after two tones, and its last four samples
+form vector 21, which the next tone 0 closes in turn. The shot therefore ends a
+vector early, with the framing-error flag set.
+Its decision bits are masked, because the interface leaves the outputs of a
+realigned vector open. A clean calibration shot with the update on follows,
+and then a tracking shot with the update off whose last vector carries a frame
+bit on tone 3, which ends the shot at that sample. Every coefficient is read at
+the end."""
     return builder.run(info=info)
 
 
