@@ -18,7 +18,7 @@ proc draw_layout {} {
     select -type Inst -name "g_lane?\\\[$slice?\\\].u_slice.*" -highlight $slice
   }
 
-  # shared logic at the right end as the selection
+  # decoder, arbiter and reset control as the selection
   select -type Inst -name "u_*"
 
   gui::fit

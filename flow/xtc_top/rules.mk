@@ -20,6 +20,11 @@ endif
 TOP_LANE_LEF := $(TOP_LANE_VIEWS)/xtc_lane.lef
 TOP_LANE_LIB := $(TOP_LANE_VIEWS)/xtc_lane_SS.lib
 
+# The synthesized database holds the lane master it was built with, so a switch between the
+# stand-in and the lane's views must redo synthesis. This file changes only on such a switch.
+TOP_VIEWS_CHOICE := $(strip $(shell mkdir -p $(STAMP_DIR); file=$(STAMP_DIR)/top-lane-views.txt; \
+  [ "$$(cat $$file 2>/dev/null)" = "$(TOP_LANE_VIEWS)" ] || echo "$(TOP_LANE_VIEWS)" > $$file; echo $$file))
+
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 
 # DONT_USE_CELLS goes on make's command line, because the platform overwrites the value
@@ -52,7 +57,7 @@ $(TOP_PLACEHOLDER)/xtc_lane.lef: $(call content_stamp,top-placeholder,rtl/lane/x
 # and only then is the netlist read into the database.
 top-synth: $(TOP_BUILD)/synth.done
 
-$(TOP_BUILD)/synth.done: $(call content_stamp,top-synth,$(TOP_SYNTH_INPUTS)) $(TOP_LANE_DONE)
+$(TOP_BUILD)/synth.done: $(call content_stamp,top-synth,$(TOP_SYNTH_INPUTS)) $(TOP_LANE_DONE) $(TOP_VIEWS_CHOICE)
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
 	mv $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys_plain.v
 	cd $(PROJECT_ROOT) && DESIGN_NAME=xtc_top \

@@ -12,7 +12,7 @@ The RTL was the working tree while the result path was being registered (the arb
 Slice regions
 -------------
 
-The picture shows each slice in its own colour and the shared logic as the selection (yellow outlines). Without any region, every slice stays in its own half column, beside its lane's spine pins and its two macros. Slice ``k`` lies left of the column centre and slice ``k+4`` right of it, and they hardly mix. The pull of the fixed lane pins and RAM pins is enough to do what the regions did, so regions add nothing here. They only confined the repair buffers and made the routability mode diverge (GPL-0307). With routability on and no regions, global placement ended normally::
+The picture shows each slice in its own colour, and the command decoder, result arbiter and reset control as the selection (yellow outlines). Without any region, every slice stays in its own half column, beside its lane's spine pins and its two macros. Slice ``k`` lies left of the column centre and slice ``k+4`` right of it, and they hardly mix. The pull of the fixed lane pins and RAM pins is enough to do what the regions did, so regions add nothing here. They only confined the repair buffers and made the routability mode diverge (GPL-0307). With routability on and no regions, global placement ended normally::
 
     [INFO GPL-0050] Weighted routing congestion is lower than target routing congestion(1.0100), end routability optimization.
     [INFO GPL-1005] Routability final weighted congestion: 1.0048
