@@ -16,76 +16,76 @@ Before design work started, the plan was reviewed against the requirements by wo
      - Shot windows back to back. The last gradient terms drain about 40 cycles and the last delta lands about 110 cycles after the shot's last sample, while the next window's first column reaches the multipliers about 10 cycles after its first sample. Vectors 0 to 2 of the next shot run on a partly updated matrix, and its first gradient vector overwrites sums that the update is still reading.
      - serious
      - Windows must be ``MIN_GAP`` vector slots apart, 4 (136 cycles) at 8 tones and 3 at 6 or 7 tones, as derived in the specification under Shot window gap. A window that comes sooner or during an update is dropped and reported with ``WINDOW_DROPPED`` (see row 11).
-     - Bench run gap, with gaps of 0, ``MIN_GAP`` - 1 and ``MIN_GAP`` slots in calibration and tracking shots. Planned (not run).
+     - Bench run gap, with gaps of 0, ``MIN_GAP`` - 1 and ``MIN_GAP`` slots in calibration and tracking shots. Passes in the top-level testbench (signoff bench group, commit 2ead489).
    * - 2
      - A threshold write to a lane in mid-shot held ``cmd_ready`` low for about 2,190 cycles, and the other lanes lost shot commands and dropped windows. A trace reload sent behind a queued shot was applied when the lane went idle and split across the next shot, which ran on half old and half new references.
      - serious
      - Order is kept within a lane and free across lanes. A configuration packet is applied only to a lane with no queued or running shot and no update, and is otherwise taken and discarded with ``CONFIG_DISCARDED``. ``cmd_ready`` does not wait on any lane.
-     - Bench run config, with packets to a busy lane behind one and two queued shots while the other lanes run. Planned (not run).
+     - Bench run config, with packets to a busy lane behind one and two queued shots while the other lanes run. Passes in the top-level testbench (signoff bench group, commit 2ead489).
    * - 3
      - ``conv3_fclk`` stops in vector 20. The deframer waits for ever, the link reset cannot act on a domain without a clock, and only ``rst_n`` clears the lane, which stops all lanes. A converter clock that starts after ``rst_n`` has ended leaves its domain unreset.
      - serious
      - A core-side watchdog declares the clock lost after 16 core cycles without a buffer word. The link reset acts on the core side at once and holds its request until the converter side acknowledges it, and the lane comes back when the clock returns.
-     - Bench runs clocks and resets, with a clock stopped and restarted in mid-shot and during an update, and one started only after ``rst_n``. Planned (not run).
+     - Bench runs clocks and resets, with a clock stopped and restarted in mid-shot and during an update, and one started only after ``rst_n``. Passes in the top-level testbench (signoff bench group, commit 2ead489).
    * - 4
      - The first lane outline, 112 x 45 um at 58%, leaves 2,923 um2 for cells. The 4,458 flops take 1,625 um2 as ``SDFHx1``, and the other 21,500 cells would have to average 0.06 um2, less than the multipliers' XOR and MAJ cells. At a realistic 0.085 um2 the lane needs about 3,450 um2 of cells.
      - serious
      - Lane about 122 x 49 um (about 6,000 um2) and die about 530 x 215 um, both fixed from the first synthesis.
-     - Cell count and area of the first synthesis, and the placed lane's utilization in the floorplan check script. Planned (not run).
+     - Cell count and area of the first synthesis, and the placed lane's utilization in the floorplan check script. Run: 34,674 cells at 8 tones and 32,637 at 6 at the first synthesis (lane record 01-tones). The placed lane is still above 58% utilization, so the outline is derived again from each synthesis.
    * - 5
      - One ``x`` register feeds both the subtract and the gradient unit. The next vector's tone 0 overwrites ``x_0`` while the 128 gradient terms still run, up to about 166 cycles into the slot, and about 16 terms use a later vector's ``x``.
      - moderate
      - The gradient unit keeps its own copy of ``x``, loaded with the errors and held for all 128 terms.
-     - Bench run workload, which reads every coefficient back after four updates and compares it bit-exact with the reference model. Planned (not run).
+     - Bench run workload, which reads every coefficient back after four updates and compares it bit-exact with the reference model. Passes in the top-level testbench (signoff bench group, commit 2ead489).
    * - 6
      - Samples clipped at -2048 on every tone against references of 32767 give gradient terms of 142,602,240. Sixteen of them wrap a 32-bit sum to a negative value, and the delta comes out at full scale with the wrong sign.
      - moderate
      - Errors saturate to plus or minus 32767 before the multiply, and 16 terms then fit in 32 bits (specification, Why the widths hold). The rounding is done in 33 bits and the coefficient add clamps.
-     - Bench run clipped, checked against the reference model, and the model's arithmetic tests. Planned (not run).
+     - Bench run clipped, checked against the reference model, and the model's arithmetic tests. Passes in the top-level testbench (signoff bench group, commit 2ead489). The model's arithmetic tests pass.
    * - 7
      - ``res_ready`` is held low for 5,000 cycles while every lane produces a second result, and a single holding register per lane has no rule for it.
      - moderate
      - A result queue of two words per lane. The oldest words are kept, a word that finds the queue full is lost and counted, and the count goes out in a later word (see row 14). The tracking hypothesis comes from ``dec_bits``, not from this queue.
-     - Bench run backpressure, with ``res_ready`` low over three shots on all lanes. Planned (not run).
+     - Bench run backpressure, with ``res_ready`` low over three shots on all lanes. Passes in the top-level testbench (signoff bench group, commit 2ead489).
    * - 8
      - With 520 ps outside on both ``cmd_data`` and ``cmd_ready``, a path from ``cmd_data`` to ``cmd_ready`` has 941 - 1,040 ps, which is negative.
      - moderate
      - Every command beat goes into an input register, and ``cmd_ready`` comes from a flop.
-     - Port timing in every mode and corner at sign-off. Planned (not run).
+     - Port timing in every mode and corner at sign-off. Not run yet: no routed database.
    * - 9
      - An ``ICGx1`` reaches the 60 ps clock-pin slew limit at about ten flops and gives about 140 ps into a 32-flop word. The lane's insertion comes to 200 to 210 ps against the 180 ps then planned.
      - moderate
      - Clock gates are sized for their fanout with the tree buffered behind them. Insertion is split anew as 350 ps at the top and 250 ps in the lane.
-     - Clock slew at sign-off, and the project's insertion and skew script on the flat design. Planned (not run).
+     - Clock slew at sign-off, and the project's insertion and skew script on the flat design. Not run yet: no clock tree.
    * - 10
      - The installed OpenSTA has no ``set_max_delay -datapath_only``. The SDC stops at that line, and the 941 ps bound on the Gray pointers is not applied.
      - moderate
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` on the same endpoints.
-     - ``signoff run --early`` in CI on every level. Planned (not run).
+     - ``signoff run --early`` in CI on every level. Runs in CI on the lane's global placement and the top's netlist; passes on the placed databases of both levels (lane records 04 and 05, top records 02 to 05).
    * - 11
      - A dropped window, or one that the lane did not see because its link was down, left its shot command queued. The next window took that command, and later shots ran with the labels and tag of an earlier one.
      - serious
      - A dropped window consumes the head command and reports it with ``WINDOW_DROPPED``. While the link is down, queued commands are flushed with ``COMMAND_FLUSHED`` and new ones are rejected with ``COMMAND_REJECTED`` (cause 1).
-     - Bench runs gap and link_reset. Planned (not run).
+     - Bench runs gap and link_reset. Passes in the top-level testbench (signoff bench group, commit 2ead489).
    * - 12
      - The link reset was a bit in a lane register, written by a configuration packet, and configuration is discarded while a shot is queued or running. A lane with a queued shot whose converter sent no window marks could not be reset without ``rst_n``.
      - serious
      - ``LINK_RESET`` is a command of its own, accepted in any state of the lane, and reaches the lane on its own wire (``upd_link_reset``).
-     - Bench run link_reset. Planned (not run).
+     - Bench run link_reset. Passes in the top-level testbench (signoff bench group, commit 2ead489).
    * - 13
      - A ``SHOT`` for a lane whose queue was full had no stated outcome, and holding it with ``cmd_ready`` low would stop the command link for every lane.
      - serious
      - The command is taken, discarded and reported with ``COMMAND_REJECTED`` (cause 0). ``cmd_ready`` does not wait on any lane.
-     - Bench run config. Planned (not run).
+     - Bench run config. Passes in the top-level testbench (signoff bench group, commit 2ead489).
    * - 14
      - A lane's queue holds two results and a third is lost. The count was to go out with the next word sent, which is the oldest word in the queue, so it marked a gap before a result older than the loss.
      - moderate
      - The count is stored in the first word accepted into that queue after the loss. A word already in the queue does not change.
-     - Bench run backpressure, with the lost fields checked. Planned (not run).
+     - Bench run backpressure, with the lost fields checked. Passes in the top-level testbench (signoff bench group, commit 2ead489).
    * - 15
      - The lane's signal pins were planned on M6 on its top and bottom edges. ASAP7 routes M6 horizontally, so a pin on a horizontal edge cannot be reached along the layer's direction.
      - moderate
      - Signal pins on the top and bottom edges are on M5, which is vertical, and only the supply pins are on M6.
-     - Floorplan check script (pin sides and layers). Planned (not run).
+     - Floorplan check script (pin sides and layers). Run on the placed lane: pin sides and layers pass (lane records 02 to 05).
 
 The first review also recomputed the following and found them sound: the 34-cycle vector slot and the 94% multiplier load, the memory organisation against the bus widths, the reference fetch timing, the shot-end latency (about 21 to 22.5 of 24 cycles), the elastic buffer occupancy, the capture window and spread, the SRAM paths with the derated clock-to-output, and the scan shift time (about 60 us at 100 MHz). The result outputs keep 538 ps inside the block, because the port budgets count from the mean clock arrival at the port registers. The kit's simulation models of both macros OR a write into the old word, and the regfile model has a single address, so the wrappers have their own models.
