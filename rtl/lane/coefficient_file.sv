@@ -45,9 +45,17 @@ module coefficient_file
   // Addresses keep the 8-tone layout, so a row or column of TONES or more has no
   // coefficient. It reads as 0 and its writes match no word below.
   logic address_valid;
+  logic [31:0] stored;
   logic [31:0] current;
+  logic pending_valid;
+  logic [5:0] pending_address;
+  logic [31:0] pending_value;
+
   assign address_valid = int'(address[5:3]) < TONES && int'(address[2:0]) < TONES;
-  assign current = !address_valid ? '0 : address[3] ? read_odd : read_even;
+  assign stored = !address_valid ? '0 : address[3] ? read_odd : read_even;
+
+  // a word still waiting for its write is read from the write register
+  assign current = (pending_valid && pending_address == address) ? pending_value : stored;
 
   // delta add, clamped per part
   function automatic logic [15:0] clamped_sum(input logic [15:0] value, input logic [15:0] delta);
@@ -69,6 +77,24 @@ module coefficient_file
     end
   end
 
+  // write register
+  // The new value is written a cycle after the read and add, which keeps the fanout to the
+  // coefficient words out of that path. Only words that exist are written.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= write_valid && address_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_valid) begin
+      pending_address <= address;
+      pending_value <= next_value;
+    end
+  end
+
   // storage, one clock gate per coefficient
   for (genvar row = 0; row < TONES; row++) begin : g_row
     for (genvar column = 0; column < TONES; column++) begin : g_column
@@ -77,7 +103,7 @@ module coefficient_file
       logic [31:0] word;
 
       // reset must reach the flops through the gate
-      assign enable = !reset_n || (write_valid && address == 6'(row * 8 + column));
+      assign enable = !reset_n || (pending_valid && pending_address == 6'(row * 8 + column));
 
       clock_gate u_gate (
         .clock(clock),
@@ -90,7 +116,7 @@ module coefficient_file
         if (!reset_n) begin
           word <= '0;
         end else begin
-          word <= next_value;
+          word <= pending_value;
         end
       end
 

@@ -215,11 +215,10 @@ module crosstalk_mac
     end
   end
 
-  // stage M1: half products, coefficient split at bit 8
+  // stage M1: product trees with the accumulator, ending on carry-save pairs
   logic m1_valid;
   logic [1:0] m1_pair;
   logic [5:0] m1_vector;
-  logic m1_first;
   logic m1_last;
   logic m1_clock;
 
@@ -241,7 +240,6 @@ module crosstalk_mac
   always_ff @(posedge m1_clock) begin
     m1_pair <= a_pair;
     m1_vector <= a_vector;
-    m1_first <= a_first;
     m1_last <= a_last;
   end
 
@@ -251,38 +249,60 @@ module crosstalk_mac
   logic signed [31:0] accumulator_q [TONES];
 
   for (genvar port = 0; port < 2; port++) begin : g_multiply
-    logic signed [8:0] real_high;
-    logic signed [8:0] real_low;
-    logic signed [7:0] imag_high;
-    logic signed [8:0] imag_low;
+    // The trees form Q - p directly, with -pI = CQ xQ - CI xI and -pQ = -CQ xI - CI xQ.
+    // They read the accumulator a stage ahead of its write, which is safe because a row
+    // pair comes back only after PAIRS issue cycles, and its last write lands before that.
+    logic [31:0] base_i;
+    logic [31:0] base_q;
+    logic [31:0] real_sum;
+    logic [31:0] real_carry;
+    logic [31:0] imag_sum;
+    logic [31:0] imag_carry;
 
-    assign real_high = a_real[port][16:8];
-    assign real_low = $signed({1'b0, a_real[port][7:0]});
-    assign imag_high = a_imag[port][15:8];
-    assign imag_low = $signed({1'b0, a_imag[port][7:0]});
+    assign base_i = a_first ? ROUNDING : accumulator_i[{a_pair, 1'(port)}];
+    assign base_q = a_first ? ROUNDING : accumulator_q[{a_pair, 1'(port)}];
 
-    // pI = CI xI - CQ xQ and pQ = CI xQ + CQ xI, high and low coefficient halves
-    logic signed [21:0] real_part_high;
-    logic signed [21:0] real_part_low;
-    logic signed [21:0] imag_part_high;
-    logic signed [21:0] imag_part_low;
+    carry_save_products #(
+      .MULTIPLIER_WIDTH(12),
+      .MULTIPLICAND_WIDTH(17),
+      .WIDTH(32),
+      .NEGATE(2'b01)
+    ) u_real (
+      .multiplier({a_q, a_i}),
+      .multiplicand({17'(a_imag[port]), a_real[port]}),
+      .addend(base_i),
+      .sum(real_sum),
+      .carry(real_carry)
+    );
+
+    carry_save_products #(
+      .MULTIPLIER_WIDTH(12),
+      .MULTIPLICAND_WIDTH(17),
+      .WIDTH(32),
+      .NEGATE(2'b11)
+    ) u_imag (
+      .multiplier({a_i, a_q}),
+      .multiplicand({17'(a_imag[port]), a_real[port]}),
+      .addend(base_q),
+      .sum(imag_sum),
+      .carry(imag_carry)
+    );
+
+    logic [31:0] m1_real_sum;
+    logic [31:0] m1_real_carry;
+    logic [31:0] m1_imag_sum;
+    logic [31:0] m1_imag_carry;
 
     always_ff @(posedge m1_clock) begin
-      real_part_high <= a_i * real_high - a_q * imag_high;
-      real_part_low <= a_i * real_low - a_q * imag_low;
-      imag_part_high <= a_q * real_high + a_i * imag_high;
-      imag_part_low <= a_q * real_low + a_i * imag_low;
+      m1_real_sum <= real_sum;
+      m1_real_carry <= real_carry;
+      m1_imag_sum <= imag_sum;
+      m1_imag_carry <= imag_carry;
     end
 
-    // stage M2: Q - p
-    logic signed [31:0] base_i;
-    logic signed [31:0] base_q;
-
-    assign base_i = m1_first ? ROUNDING : accumulator_i[{m1_pair, 1'(port)}];
-    assign base_q = m1_first ? ROUNDING : accumulator_q[{m1_pair, 1'(port)}];
-
-    assign sum_i[port] = base_i - (32'(real_part_high) <<< 8) - 32'(real_part_low);
-    assign sum_q[port] = base_q - (32'(imag_part_high) <<< 8) - 32'(imag_part_low);
+    // stage M2: final add
+    assign sum_i[port] = m1_real_sum + m1_real_carry;
+    assign sum_q[port] = m1_imag_sum + m1_imag_carry;
   end
 
   // accumulators, one clock gate per row

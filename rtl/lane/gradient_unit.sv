@@ -154,27 +154,50 @@ module gradient_unit
     g0_sample_q <= selected_sample[23:12];
   end
 
-  // stage G1: half products, error split at bit 8
+  // stage G1: product trees, ending on carry-save pairs
+  // The errors are saturated to +-32767, so a term is at most 2 x 32767 x 2048 in magnitude
+  // and fits 28 bits. The trees and the final add therefore work modulo 2^28.
   logic g1_valid;
   logic g1_first;
   logic g1_last;
   logic [6:0] g1_index;
   logic g1_clock;
-  logic signed [7:0] error_i_high;
-  logic signed [8:0] error_i_low;
-  logic signed [7:0] error_q_high;
-  logic signed [8:0] error_q_low;
+  logic [27:0] real_sum;
+  logic [27:0] real_carry;
+  logic [27:0] imag_sum;
+  logic [27:0] imag_carry;
+  logic [27:0] g1_real_sum;
+  logic [27:0] g1_real_carry;
+  logic [27:0] g1_imag_sum;
+  logic [27:0] g1_imag_carry;
 
-  assign error_i_high = g0_error_i[15:8];
-  assign error_i_low = $signed({1'b0, g0_error_i[7:0]});
-  assign error_q_high = g0_error_q[15:8];
-  assign error_q_low = $signed({1'b0, g0_error_q[7:0]});
+  // gI = eI xI + eQ xQ
+  carry_save_products #(
+    .MULTIPLIER_WIDTH(12),
+    .MULTIPLICAND_WIDTH(16),
+    .WIDTH(28),
+    .NEGATE(2'b00)
+  ) u_real (
+    .multiplier({g0_sample_q, g0_sample_i}),
+    .multiplicand({g0_error_q, g0_error_i}),
+    .addend('0),
+    .sum(real_sum),
+    .carry(real_carry)
+  );
 
-  // gI = eI xI + eQ xQ and gQ = eQ xI - eI xQ, high and low error halves
-  logic signed [20:0] real_high;
-  logic signed [21:0] real_low;
-  logic signed [20:0] imag_high;
-  logic signed [21:0] imag_low;
+  // gQ = eQ xI - eI xQ
+  carry_save_products #(
+    .MULTIPLIER_WIDTH(12),
+    .MULTIPLICAND_WIDTH(16),
+    .WIDTH(28),
+    .NEGATE(2'b10)
+  ) u_imag (
+    .multiplier({g0_sample_q, g0_sample_i}),
+    .multiplicand({g0_error_i, g0_error_q}),
+    .addend('0),
+    .sum(imag_sum),
+    .carry(imag_carry)
+  );
 
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
@@ -195,18 +218,18 @@ module gradient_unit
     g1_first <= g0_first;
     g1_last <= g0_last;
     g1_index <= g0_index;
-    real_high <= g0_sample_i * error_i_high + g0_sample_q * error_q_high;
-    real_low <= g0_sample_i * error_i_low + g0_sample_q * error_q_low;
-    imag_high <= g0_sample_i * error_q_high - g0_sample_q * error_i_high;
-    imag_low <= g0_sample_i * error_q_low - g0_sample_q * error_i_low;
+    g1_real_sum <= real_sum;
+    g1_real_carry <= real_carry;
+    g1_imag_sum <= imag_sum;
+    g1_imag_carry <= imag_carry;
   end
 
-  // stage G2: halves joined
-  logic signed [31:0] term_i;
-  logic signed [31:0] term_q;
+  // stage G2: final add
+  logic signed [27:0] term_i;
+  logic signed [27:0] term_q;
 
-  assign term_i = (32'(real_high) <<< 8) + 32'(real_low);
-  assign term_q = (32'(imag_high) <<< 8) + 32'(imag_low);
+  assign term_i = g1_real_sum + g1_real_carry;
+  assign term_q = g1_imag_sum + g1_imag_carry;
 
   always_ff @(posedge clock) begin
     if (!reset_n || flush) begin
@@ -230,7 +253,7 @@ module gradient_unit
 
   always_ff @(posedge clock) begin
     if (g1_valid) begin
-      grad_data <= {term_i, term_q};
+      grad_data <= {32'(term_i), 32'(term_q)};
     end
   end
 

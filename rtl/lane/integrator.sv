@@ -2,7 +2,8 @@
 // The references of the running vector wait in a buffer that the reference bus fills one tone
 // per beat. For each pair we form k_i = r_i1 - r_i0, add Re(y_i conj(k_i)) to the 40-bit
 // integral over two pipelined real-part units, and after vector 63 compare A_i >>> 8 with the
-// threshold. On gradient vectors the errors against both states go straight to the gradient unit.
+// threshold. On gradient vectors the errors against both states go to the gradient unit a cycle
+// after y, from the registered y and the buffer.
 module integrator
   import xtc_pkg::*;
 (
@@ -148,8 +149,6 @@ module integrator
     for (genvar state = 0; state < 2; state++) begin : g_state
       assign reference_i[state] = 17'($signed(pair_reference[32 * state +: 16]));
       assign reference_q[state] = 17'($signed(pair_reference[32 * state + 16 +: 16]));
-      assign errors[port][state] = {saturate(17'(y_i) - reference_i[state]),
-                                    saturate(17'(y_q) - reference_q[state])};
     end
 
     always_ff @(posedge i0_clock) begin
@@ -160,20 +159,40 @@ module integrator
     end
   end
 
-  assign error_valid = y_valid && y_vector[1:0] == 2'd0;
-  assign error_pair = y_pair;
-  assign error_vector = y_vector;
+  // stage E: errors of a gradient vector, one cycle after y
+  // The errors read the buffer a cycle after references_used has released it. The next
+  // sample's first beat can land at the end of that cycle at the earliest, and it writes
+  // tone 0, so the last pair is still intact when it is read here.
+  for (genvar port = 0; port < 2; port++) begin : g_error
+    logic [63:0] pair_reference;
+
+    assign pair_reference = reference[{i0_pair, 1'(port)}];
+
+    for (genvar state = 0; state < 2; state++) begin : g_state
+      logic signed [16:0] reference_i;
+      logic signed [16:0] reference_q;
+
+      assign reference_i = 17'($signed(pair_reference[32 * state +: 16]));
+      assign reference_q = 17'($signed(pair_reference[32 * state + 16 +: 16]));
+      assign errors[port][state] = {saturate(17'(i0_y_i[port]) - reference_i),
+                                    saturate(17'(i0_y_q[port]) - reference_q)};
+    end
+  end
+
+  assign error_valid = i0_valid && i0_vector[1:0] == 2'd0;
+  assign error_pair = i0_pair;
+  assign error_vector = i0_vector;
 
   // the buffer is free for the next vector once its last pair has been read
   assign references_used = y_valid && y_pair == 2'(PAIRS - 1);
   assign references_vector = y_vector;
 
-  // stage IM1: half products, y split at bit 8
+  // stage IM1: product trees and the integral, restarted at s = 0
   logic im1_valid;
   logic [1:0] im1_pair;
   logic [5:0] im1_vector;
-  logic signed [25:0] term_high [2];
-  logic signed [26:0] term_low [2];
+  logic [39:0] term_sum [2];
+  logic [39:0] term_carry [2];
   logic im1_clock;
 
   always_ff @(posedge clock) begin
@@ -196,32 +215,36 @@ module integrator
     im1_vector <= i0_vector;
   end
 
-  for (genvar port = 0; port < 2; port++) begin : g_product
-    logic signed [7:0] y_i_high;
-    logic signed [8:0] y_i_low;
-    logic signed [7:0] y_q_high;
-    logic signed [8:0] y_q_low;
-
-    assign y_i_high = i0_y_i[port][15:8];
-    assign y_i_low = $signed({1'b0, i0_y_i[port][7:0]});
-    assign y_q_high = i0_y_q[port][15:8];
-    assign y_q_low = $signed({1'b0, i0_y_q[port][7:0]});
-
-    always_ff @(posedge im1_clock) begin
-      term_high[port] <= i0_k_i[port] * y_i_high + i0_k_q[port] * y_q_high;
-      term_low[port] <= i0_k_i[port] * y_i_low + i0_k_q[port] * y_q_low;
-    end
-  end
-
-  // stage IM2: integrals, restarted at s = 0
   logic signed [39:0] integral [TONES];
   logic signed [39:0] sum [2];
 
-  for (genvar port = 0; port < 2; port++) begin : g_sum
-    logic signed [39:0] base;
+  for (genvar port = 0; port < 2; port++) begin : g_product
+    logic [39:0] base;
+    logic [39:0] product_sum;
+    logic [39:0] product_carry;
 
-    assign base = (im1_vector == 6'd0) ? '0 : integral[{im1_pair, 1'(port)}];
-    assign sum[port] = base + (40'(term_high[port]) <<< 8) + 40'(term_low[port]);
+    assign base = (i0_vector == 6'd0) ? '0 : integral[{i0_pair, 1'(port)}];
+
+    carry_save_products #(
+      .MULTIPLIER_WIDTH(16),
+      .MULTIPLICAND_WIDTH(17),
+      .WIDTH(40),
+      .NEGATE(2'b00)
+    ) u_term (
+      .multiplier({i0_y_q[port], i0_y_i[port]}),
+      .multiplicand({i0_k_q[port], i0_k_i[port]}),
+      .addend(base),
+      .sum(product_sum),
+      .carry(product_carry)
+    );
+
+    always_ff @(posedge im1_clock) begin
+      term_sum[port] <= product_sum;
+      term_carry[port] <= product_carry;
+    end
+
+    // stage IM2: final add
+    assign sum[port] = term_sum[port] + term_carry[port];
   end
 
   for (genvar tone = 0; tone < TONES; tone++) begin : g_integral
