@@ -57,17 +57,17 @@ set_output_delay {*}$outside -min 0 $spine_outputs
 # elastic buffer take data from the other clock. Each such path is bounded to
 # one core period regardless of clock latency, which also keeps the Gray
 # pointer bits within a cycle of each other, and its hold check is dropped
-# because the two clocks have no phase relation. Paths from a register's own
-# clock (its synchronous reset) keep their normal checks.
+# because the two clocks have no phase relation. The exceptions end on the D
+# pins and start from the other clock only, so the scan input of the same
+# register and its own synchronous reset keep their normal checks.
 #
-# The scan chain passes between the two clocks twice. The falling-edge scan
-# flop keeps a setup check on SI whatever scan_en is, so those two scan
-# inputs are timed in this mode and are bounded the same way. In shift mode
-# both ends run on scan_clk.
+# The scan chain passes between the two clocks twice. The scan flops keep a
+# setup check on SI whatever scan_en is, so the two scan inputs where the
+# chain changes clock are timed in this mode and are bounded the same way,
+# again from the other clock only. In shift mode both ends run on scan_clk.
 set crossing_names {*stage_first* *u_elastic_buffer.read_data*}
-set converter_registers [all_registers -clock fclk -cells]
 set converter_names {}
-foreach cell $converter_registers {
+foreach cell [all_registers -clock fclk -cells] {
   dict set converter_names [get_full_name $cell] 1
 }
 
@@ -81,45 +81,50 @@ proc split_pin {pin} {
   return [list [string range $name 0 [expr {$slash - 1}]] [string range $name [expr {$slash + 1}] end]]
 }
 
-set scan_junctions {}
-foreach cell $converter_registers {
+# Register names hold brackets, which get_pins reads as a pattern, so the
+# pins are picked from the cell.
+proc register_pin {cell wanted} {
   foreach pin [get_pins -of_objects $cell] {
-    lassign [split_pin $pin] owner pin_name
-    if {$pin_name eq "SI"} {
-      foreach start [get_fanin -to $pin -startpoints_only -flat] {
-        if {![dict exists $converter_names [lindex [split_pin $start] 0]]} {
-          lappend scan_junctions $pin
-        }
-      }
-    } elseif {$pin_name eq "QN"} {
-      foreach end [get_fanout -from $pin -endpoints_only -flat] {
-        lassign [split_pin $end] end_owner end_pin
-        if {$end_pin eq "SI" && $end_owner ne "" && ![dict exists $converter_names $end_owner]} {
-          lappend scan_junctions $end
-        }
-      }
+    if {[lindex [split_pin $pin] 1] eq $wanted} {
+      return $pin
+    }
+  }
+  return {}
+}
+
+# crossing endpoints by the clock that captures them
+set crossing_endpoints(fclk) {}
+set crossing_endpoints(core_clk) {}
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  foreach pattern $crossing_names {
+    if {[string match $pattern $name]} {
+      set capture [expr {[dict exists $converter_names $name] ? "fclk" : "core_clk"}]
+      lappend crossing_endpoints($capture) [register_pin $cell D]
+      break
+    }
+  }
+}
+
+# scan junctions
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  set scan_input [register_pin $cell SI]
+  if {$scan_input eq {}} {
+    continue
+  }
+  set own_side [dict exists $converter_names $name]
+  foreach start [get_fanin -to $scan_input -startpoints_only -flat] {
+    if {[dict exists $converter_names [lindex [split_pin $start] 0]] != $own_side} {
+      lappend crossing_endpoints([expr {$own_side ? "fclk" : "core_clk"}]) $scan_input
+      break
     }
   }
 }
 
 foreach {launch capture} {fclk core_clk core_clk fclk} {
-  set endpoints {}
-  foreach cell [all_registers -clock $capture -cells] {
-    set name [get_full_name $cell]
-    foreach pattern $crossing_names {
-      if {[string match $pattern $name]} {
-        lappend endpoints $cell
-        break
-      }
-    }
-  }
-  foreach pin $scan_junctions {
-    if {[dict exists $converter_names [lindex [split_pin $pin] 0]] == ($capture eq "fclk")} {
-      lappend endpoints $pin
-    }
-  }
   # crossing bound, one core period
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $launch] -to $endpoints
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $launch] -to $crossing_endpoints($capture)
   # no hold check between unrelated clocks
-  set_false_path -hold -from [get_clocks $launch] -to $endpoints
+  set_false_path -hold -from [get_clocks $launch] -to $crossing_endpoints($capture)
 }

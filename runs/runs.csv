@@ -5,3 +5,9 @@ xtc_top/01-first-place,2026-12-22,0e453c2,xtc_top,place,-0.470,-61.674,0.018,,,,
 xtc_top/01-first-place-regions,2026-12-22,0e453c2,xtc_top,place,-2.351,-1487.451,0.025,,,53062,68369,"estimate on the lane stand-in; slice regions in global placement; repair_timing; worst path slice 0 result queue to the arbiter across the die; scan_en unbuffered"
 xtc_lane/04-rtl-update,2026-12-22,39bc440,xtc_lane,place,-0.183,-236.030,0.021,0.194,,49076,6178.0,"RTL of the working tree after coefficient-file and MAC edits; error subtract and saturation 1.06 ns; early sign-off PARTIAL, all judged checks pass; utilization 78%"
 xtc_lane/05-views,2026-12-22,39bc440,xtc_lane,place,-0.211,-252.945,0.025,0.194,,49261,6207.1,"rebuilt for further RTL edits; views for the top written from this database"
+xtc_top/02-lane-views,2026-12-22,c84ccc1,xtc_top,place,-0.913,-5.710,0.012,0,,49418,84314,"lane views 141.7 x 57.2 um, die 599.0 x 217.1 um; flow SDC with scan_en free; no slice regions, routability on; RTL working tree mid-change; only scan_in into the lanes' fclk fails, core_clk +9 ps"
+xtc_top/03-rtl-result-path,2026-12-22,2ead489,xtc_top,place,0.014,0.000,0.013,0,,49398,84312,"registered slice-to-arbiter path; scan_in crossings bounded; worst cmd_ready from the single merged reset flop; SLVT 7 cells; spine utilization 16.4%"
+xtc_top/04-slew-limit,2026-12-22,2ead489,xtc_top,place,0.020,0.000,0.013,0,,49277,84304,"320 ps max_transition in the flow SDC buffers the nets into lane pins; worst converter capture +19.6 ps, core_clk +37.3 ps; no SLVT"
+xtc_top/05-clean-build,2026-12-22,2ead489,xtc_top,place,0.016,0.000,0.015,0,,49878,95181,"make top-place from an empty build in 17 min 33 s, lane views first; working-tree lane 153.8 x 61.6 um, die 647.4 x 225.7 um; upper lanes flush with the core; no SLVT; spine utilization 14.5%"
+xtc_lane/06-pipelined,2026-12-22,working tree,xtc_lane,place,-0.002,-0.007,0.024,,,35008,5099.8,"pipelined RTL; ABC adders kept (kit's map -449 ps unplaced); interim outline 153.792 x 61.56; utilization 55.1%"
+xtc_lane/07-outline,2026-12-22,working tree,xtc_lane,place,-0.002,-0.003,0.024,,,34685,5076.1,"outline 149.904 x 59.94 from the placed area at 58%; utilization 57.9%; floorplan checks and early sign-off pass after global placement and placed; views written"

@@ -29,10 +29,10 @@ export ADDER_MAP_FILE =
 export SDC_FILE = $(LANE_FLOW)/flow.sdc
 
 # floorplan
-# Outline from the first synthesis: cell area / 0.58 at an aspect of 2.5,
-# width on the 0.432 um grid of sites and M5 tracks, height in row pairs.
-export DIE_AREA = 0 0 141.696 57.24
-export CORE_AREA = 0.432 0.54 141.264 56.7
+# Outline from the pipelined lane: 5,100 um2 of placed cells at 58%, aspect
+# 2.5, width on the 0.432 um grid of sites and M5 tracks, height in row pairs.
+export DIE_AREA = 0 0 149.904 59.94
+export CORE_AREA = 0.432 0.54 149.472 59.4
 export FOOTPRINT_TCL = $(LANE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/capture_region.tcl
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
@@ -46,6 +46,19 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_chain.tcl
+
+# clock tree
+# Repair waits for the built tree, so that the port budgets are measured from
+# its mean arrival.
+export PRE_CTS_TCL = $(LANE_FLOW)/clock_gates.tcl
+# Leaf clusters of 16 flops within 20 um, and the clock gates in fours. The
+# stock clusters of 30 within 50 um gave leaf buffers of up to 98 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LANE_FLOW)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
 
 # reports
 export SKIP_REPORT_METRICS = 0

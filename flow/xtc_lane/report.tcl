@@ -1,6 +1,10 @@
 # Placed lane at the slow corner: slack, cells, area, utilization and SLVT share
 
 set lane_build build/xtc_lane
+set database $lane_build/placed.odb
+if {[info exists ::env(LANE_REPORT_DB)]} {
+  set database $::env(LANE_REPORT_DB)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # slow corner libraries
@@ -9,7 +13,11 @@ foreach flavour {LVT SLVT} {
     read_liberty $lib
   }
 }
-read_db $lane_build/placed.odb
+read_db $database
+
+# With a built tree the clocks are propagated and the port budgets count
+# from its mean arrival.
+set ::clock_tree_built [expr {[llength [get_nets -quiet clknet_*]] > 0}]
 read_sdc constraints/xtc_lane.func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
@@ -21,6 +29,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {$::clock_tree_built} {
+  report_clock_skew -setup -digits 1
+  report_clock_min_period
+  report_clock_latency -digits 1
+}
 
 # cells and flavours
 set block [ord::get_db_block]

@@ -18,17 +18,25 @@ LANE_SYNTH_STAMP := $(call content_stamp,xtc_lane.synth,rtl/xtc_pkg.sv rtl/commo
 LANE_FLOORPLAN_STAMP := $(call content_stamp,xtc_lane.floorplan,flow/xtc_lane/config.mk \
   flow/xtc_lane/floorplan.tcl flow/xtc_lane/pins.tcl flow/xtc_lane/scan_chain.tcl \
   flow/xtc_lane/capture_region.tcl flow/xtc_lane/pdn.tcl)
+LANE_GPL_STAMP := $(call content_stamp,xtc_lane.gpl,flow/xtc_lane/config.mk \
+  flow/xtc_lane/scan_chain.tcl)
 LANE_PLACE_STAMP := $(call content_stamp,xtc_lane.place,flow/xtc_lane/config.mk \
-  flow/xtc_lane/scan_chain.tcl flow/xtc_lane/report.tcl)
+  flow/xtc_lane/report.tcl)
+LANE_CTS_STAMP := $(call content_stamp,xtc_lane.cts,flow/xtc_lane/config.mk \
+  flow/xtc_lane/clock_gates.tcl flow/xtc_lane/cts_repair.tcl flow/xtc_lane/flow.sdc)
 LANE_VIEWS_STAMP := $(call content_stamp,xtc_lane.views,flow/xtc_lane/views.tcl \
   constraints/xtc_lane.func.sdc)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-check lane-early lane-image
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-views lane-check lane-early lane-image
+.PHONY: lane-check-gpl lane-early-gpl lane-cts lane-grt
 
 lane-synth: $(LANE_BUILD)/synth.done
 lane-floorplan: $(LANE_BUILD)/floorplan.done
+lane-gpl: $(LANE_BUILD)/gpl.done
 lane-place: $(LANE_BUILD)/place.done
 lane-views: $(LANE_BUILD)/views.done
+lane-cts: $(LANE_BUILD)/cts.done
+lane-grt: $(LANE_BUILD)/grt.done
 
 $(LANE_BUILD)/synth.done: $(LANE_SYNTH_STAMP)
 	$(LANE_ORFS) DONT_USE_CELLS='$(LANE_DONT_USE) *_ASAP7_75t_SL' \
@@ -40,22 +48,55 @@ $(LANE_BUILD)/floorplan.done: $(LANE_BUILD)/synth.done $(LANE_FLOORPLAN_STAMP)
 	$(LANE_ORFS) DONT_USE_CELLS='$(LANE_DONT_USE)' do-floorplan
 	touch $@
 
-# Global placement is timing driven, then repair_design, detailed placement
-# and one round of repair_timing, with the report at the slow corner.
-$(LANE_BUILD)/place.done: $(LANE_BUILD)/floorplan.done $(LANE_PLACE_STAMP)
-	$(LANE_ORFS) DONT_USE_CELLS='$(LANE_DONT_USE)' do-place do-3_6_place_repair_timing
+# Global placement is timing driven, and the scan chain is stitched by
+# location after it. CI stops here.
+$(LANE_BUILD)/gpl.done: $(LANE_BUILD)/floorplan.done $(LANE_GPL_STAMP)
+	$(LANE_ORFS) DONT_USE_CELLS='$(LANE_DONT_USE)' \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_BUILD)/gpl.odb
+	touch $@
+
+# Then repair_design, detailed placement and one round of repair_timing,
+# with the report at the slow corner.
+$(LANE_BUILD)/place.done: $(LANE_BUILD)/gpl.done $(LANE_PLACE_STAMP)
+	$(LANE_ORFS) DONT_USE_CELLS='$(LANE_DONT_USE)' \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_BUILD)/placed.odb
 	cd $(PROJECT_ROOT) && openroad -exit -no_init -threads 2 $(LANE_FLOW_DIR)/report.tcl \
 	  | tee $(LANE_BUILD)/placed_timing.txt
 	touch $@
 
-# floorplan targets of the placed lane
+# Clock tree, then timing repair on it. ORFS hands the tree builder the
+# database from before the placement's timing repair, so the repaired one is
+# put in its place first.
+$(LANE_BUILD)/cts.done: $(LANE_BUILD)/place.done $(LANE_CTS_STAMP)
+	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
+	$(LANE_ORFS) DONT_USE_CELLS='$(LANE_DONT_USE)' do-4_1_cts do-4_cts
+	cp $(LANE_RESULTS)/4_cts.odb $(LANE_BUILD)/cts.odb
+	cd $(PROJECT_ROOT) && LANE_REPORT_DB=$(LANE_BUILD)/cts.odb \
+	  openroad -exit -no_init -threads 2 $(LANE_FLOW_DIR)/report.tcl | tee $(LANE_BUILD)/cts_timing.txt
+	touch $@
+
+# global route
+$(LANE_BUILD)/grt.done: $(LANE_BUILD)/cts.done
+	$(LANE_ORFS) DONT_USE_CELLS='$(LANE_DONT_USE)' do-5_1_grt
+	cp $(LANE_RESULTS)/5_1_grt.odb $(LANE_BUILD)/grt.odb
+	touch $@
+
+# floorplan targets and early sign-off, after global placement and placed
+lane-check-gpl: $(LANE_BUILD)/gpl.done
+	cd $(PROJECT_ROOT) && scripts/flow/check_floorplan xtc_lane $(LANE_BUILD)/gpl.odb
+
+lane-early-gpl: $(LANE_BUILD)/gpl.done
+	cd $(PROJECT_ROOT) && signoff run signoff/xtc_lane.toml --early $(LANE_BUILD)/gpl.odb \
+	  --out $(LANE_BUILD)/early_gpl
+
 lane-check: $(LANE_BUILD)/place.done
 	cd $(PROJECT_ROOT) && scripts/flow/check_floorplan xtc_lane $(LANE_BUILD)/placed.odb
 
 lane-early: $(LANE_BUILD)/place.done
 	cd $(PROJECT_ROOT) && signoff run signoff/xtc_lane.toml --early $(LANE_BUILD)/placed.odb \
-	  --out $(PROJECT_ROOT)/build/signoff_early_lane
+	  --out $(LANE_BUILD)/early
 
 # Each corner's Liberty is written in a session of its own, because with
 # several corners loaded every view gets the slow clock-to-output.
@@ -69,6 +110,5 @@ $(LANE_BUILD)/views.done: $(LANE_BUILD)/place.done $(LANE_VIEWS_STAMP)
 
 # picture of the placed lane
 lane-image: $(LANE_BUILD)/place.done
-	echo 'read_db $(LANE_BUILD)/placed.odb; write_def $(LANE_BUILD)/placed.def' > $(LANE_BUILD)/write_def.tcl
-	openroad -exit -no_init $(LANE_BUILD)/write_def.tcl
-	LANE_DEF=$(LANE_BUILD)/placed.def LANE_PNG=$(LANE_BUILD)/placed.png klayout -zz -r $(LANE_FLOW_DIR)/layout_image.py
+	cd $(PROJECT_ROOT) && LANE_ODB=$(LANE_BUILD)/placed.odb LANE_PNG=$(LANE_BUILD)/placed.png \
+	  xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -exit $(LANE_FLOW_DIR)/layout_image.tcl

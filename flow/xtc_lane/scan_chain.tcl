@@ -83,19 +83,14 @@ proc stitch_scan_chain {key} {
 
   # scan_out driver
   # The RTL ties scan_out low. The port moves to a net of its own, driven by
-  # a buffer from the last flop. Timing-driven global placement removes
-  # buffers, so the buffer is made again when it is gone.
-  set port [$block findBTerm scan_out]
+  # a buffer from the last flop. The buffer is kept from every repair, because
+  # once it was removed the last flop took over the port's net and the next
+  # stitch tied the buffer's input to its own output.
   set driver [$block findInst scan_out_driver]
-  if {$driver eq "NULL" || [[$driver findITerm Y] getNet] ne [$port getNet]} {
-    if {$driver ne "NULL"} {
-      odb::dbInst_destroy $driver
-    }
+  if {$driver eq "NULL"} {
+    set port [$block findBTerm scan_out]
     set old_net [$port getNet]
-    set out_net [$block findNet scan_out_chain]
-    if {$out_net eq "NULL"} {
-      set out_net [odb::dbNet_create $block scan_out_chain]
-    }
+    set out_net [odb::dbNet_create $block scan_out_chain]
     $port connect $out_net
     foreach iterm [$old_net getITerms] {
       set inst [$iterm getInst]
@@ -104,6 +99,7 @@ proc stitch_scan_chain {key} {
       }
     }
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_driver]
+    $driver setDoNotTouch 1
     [$driver findITerm Y] connect $out_net
   } else {
     [$driver findITerm A] disconnect
