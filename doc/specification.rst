@@ -294,12 +294,12 @@ The requirement allows 24 core cycles from the last sample at a lane's pins to i
      - 8
    * - integration, threshold and the lane's output register
      - 5
-   * - spine capture and result register
-     - 2
+   * - spine capture, registered queue head and result register
+     - 3
    * - total
-     - 21.1
+     - 22.1
 
-This leaves 2.9 cycles of margin. The lane's share ends at ``dec_valid`` after 19.1 cycles. The testbench measures the whole path at the ports, in runs without contention only, and reports it as ``shot_latency_cycles``.
+This leaves 1.9 cycles of margin. The spine takes three cycles rather than two because every signal between a slice and the arbiter starts and ends at a flop, which the first placement of the top showed to be needed (top record 01). The testbench measured 19 cycles on every lane at commit ec04aff, where the lane's pipelined multipliers and error stage are in, because the buffer read and the last column take less than their budget at 6 tones. The lane's share ends at ``dec_valid`` after 19.1 cycles. The testbench measures the whole path at the ports, in runs without contention only, and reports it as ``shot_latency_cycles``.
 
 Shot window gap
 ~~~~~~~~~~~~~~~
@@ -494,7 +494,7 @@ The lane's size follows from its flops. The plan counts 4,458 flops, of which th
    * - outline 122 x 49 um
      - 5,978
 
-The outline is fixed from the first synthesis (cell area / 0.58 at an aspect of 2.5, snapped to the 0.27 um row height and the M5 and M6 pitches) and joins the limits at RTL freeze.
+The outline is derived from the lane's placed cell area (area / 0.58 at an aspect of 2.5, width on the 0.432 um grid of sites and M5 tracks, height in row pairs) and joins the limits at RTL freeze. The plan's estimate above was too small. The pipelined lane at 6 tones places 34,685 cells in 5,076 um2, so the outline is 149.904 x 59.94 um (8,985 um2) at 57.9% utilization (lane record 07-outline). The top's die is derived from the lane's LEF in the same way as below, which gives about 632 x 222 um for this outline.
 
 Lane pins
 ~~~~~~~~~
