@@ -99,12 +99,13 @@ proc stitch_scan_chain {key} {
       }
     }
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_driver]
-    $driver setDoNotTouch 1
     [$driver findITerm Y] connect $out_net
   } else {
+    $driver setDoNotTouch 0
     [$driver findITerm A] disconnect
   }
   [$driver findITerm A] connect $previous
+  $driver setDoNotTouch 1
   if {[$driver isPlaced] == 0 && $key ne "name"} {
     lassign [[lindex $chain end] getLocation] x y
     $driver setLocation $x $y

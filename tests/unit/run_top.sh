@@ -18,4 +18,6 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module sp
 
 cd "$work"
 ./obj/Vspine_slice_tb | tee run.log
-tail -n 1 run.log | grep -q '^PASS'
+# Verilator prints its own report after the bench's verdict
+! grep -q '^FAIL' run.log
+grep -q '^PASS spine_slice' run.log
