@@ -271,7 +271,7 @@ Each lane connects to its spine slice by the buses below. All are synchronous to
      - out
      - Answer to an op 3 read, ``[31:16]`` I and ``[15:0]`` Q.
 
-The slice sends the delta of ``C_ij`` as op 0 and may skip a delta of 0. The lane registers the update bus and applies a write one cycle after it takes it. An add or a read borrows the MAC's coefficient read ports for that cycle.
+The slice sends the delta of ``C_ij`` as op 0 and may skip a delta of 0. The lane registers the update bus, borrows the MAC's coefficient read ports for an add or a read in the next cycle, and writes the new value into the word one cycle after that through a write register. An add or a read of the same word in the cycle between gets the write register's value, so back-to-back operations on one word see each other.
 
 Timing budgets
 --------------
