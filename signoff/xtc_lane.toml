@@ -60,3 +60,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "synthesis"
 reason = "synthesis swaps every flop for its scan twin with SE on scan_en, and the flow stitches SI from scan_in to scan_out by location"
+
+# the spine's SRAMs, which the lane's bench simulates around it
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
