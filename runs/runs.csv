@@ -11,3 +11,5 @@ xtc_top/04-slew-limit,2026-12-22,2ead489,xtc_top,place,0.020,0.000,0.013,0,,4927
 xtc_top/05-clean-build,2026-12-22,2ead489,xtc_top,place,0.016,0.000,0.015,0,,49878,95181,"make top-place from an empty build in 17 min 33 s, lane views first; working-tree lane 153.8 x 61.6 um, die 647.4 x 225.7 um; upper lanes flush with the core; no SLVT; spine utilization 14.5%"
 xtc_lane/06-pipelined,2026-12-22,working tree,xtc_lane,place,-0.002,-0.007,0.024,,,35008,5099.8,"pipelined RTL; ABC adders kept (kit's map -449 ps unplaced); interim outline 153.792 x 61.56; utilization 55.1%"
 xtc_lane/07-outline,2026-12-22,working tree,xtc_lane,place,-0.002,-0.003,0.024,,,34685,5076.1,"outline 149.904 x 59.94 from the placed area at 58%; utilization 57.9%; floorplan checks and early sign-off pass after global placement and placed; views written"
+xtc_lane/08-clock-tree,2026-12-23,working tree,xtc_lane,global route,0.000,0.000,0.008,0,,36511,5478.6,"scan_out driver kept from repair (net with two drivers since run 03); placed 58.0% WNS 0; tree core_clk 186.8 to 281.5 ps skew 94.6 (misses 250 and 60/80); 540+96 hold buffers; global route no overflow"
+xtc_top/06-pipelined-lane,2026-12-23,9bc58dc,xtc_top,place,0.019,0.000,0.018,0,,49843,,"make top-place from an empty build in 16 min 13 s on the pipelined lane (149.904 x 59.94 um, WNS 0.0); die 631.8 x 222.48 um; no SLVT"

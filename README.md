@@ -2,28 +2,41 @@
 
 This block cancels the crosstalk between the readout tones of a multiplexed qubit readout receiver and decides each qubit's state at the end of a shot. It takes eight converter streams, subtracts a complex crosstalk matrix from every sample vector, integrates each tone against its matched-filter kernel, and adapts the matrix by LMS between shots. It is built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C) as two levels: `xtc_lane`, a hardened partition placed eight times, and `xtc_top`, which holds the lanes, a spine with 16 SRAM macros and the command and result links. The design has 6 tones per lane (`TONES` in `rtl/xtc_pkg.sv`).
 
-![xtc_top after placement](runs/xtc_top/01-first-place.png)
+![xtc_top after placement](runs/xtc_top/06-pipelined-lane.png)
 
-The picture is the top after its first placement, on a stand-in of the lane outline (run xtc_top/01-first-place).
+The picture is the top after placement (run xtc_top/06-pipelined-lane): the eight lanes in two rows with the top row turned, and the spine with each column's two trace RAMs back to back, the regfiles beside them and the slices' cells around them.
 
 ## Status
 
-The block is **not signed off**. The RTL passes its top-level testbench, and both levels have been placed at full size, but neither level has a clock tree, routing or GDS yet, and placed timing misses the target at both levels. The open items stand in `signoff/pending` with their figures.
+The block is **not signed off**. The RTL passes its top-level testbench, and both levels are placed at full size on their designed floorplans within the placement target at SS, but neither level has a clock tree, routing or GDS yet, so `signoff` has not been run in full. The open items stand in `signoff/pending` with their figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Vector throughput per lane | 34 core cycles | 25.5 (6 tones) | `signoff --only bench`, 0e453c2 |
-| Shot-end latency, no contention | 24 core cycles | 18 | `signoff --only bench`, 0e453c2 |
-| Testbench runs | all pass | 12 of 12 (23 of 23 items) | `signoff --only bench`, 0e453c2 |
-| Mutants caught, all modules | 85% of 30 | 76.7% (23 of 30) | `signoff --only mutants`, 0e453c2 |
-| Mutants caught, control logic | 70% of 20 | passed | `signoff --only mutants`, 0e453c2 |
-| No unknown control output after reset | 0 cycles | 0 of 4,592 | `scripts/signoff/xstate.sh`, 0e453c2 |
-| Lane cells (planned 26,000) | 78,000 at most (1.5 x 52,000) | 39,804 synthesized, 49,261 placed | xtc_lane/05-views |
-| Lane placed WNS at SS | about -47 ps | -211 ps | xtc_lane/05-views |
-| Lane utilization | 58% | 78.5% | xtc_lane/05-views |
-| Top placed WNS at SS (lane stand-in) | about -47 ps | -2,351 ps | xtc_top/01-first-place |
-| SLVT share | 28% at most | 4.5% lane, 4.5% top | xtc_lane/05-views, xtc_top/01-first-place |
-| Clock insertion, skew, IR, DRC, LVS | see the specification | not run | |
+| Vector throughput per lane | 34 core cycles | 25.5 (6 tones) | signoff bench group, ec04aff |
+| Shot-end latency, no contention | 24 core cycles | 19 on every lane | signoff bench group, ec04aff |
+| Testbench runs | all pass | 12 of 12 (23 of 23 items) | signoff bench group, ec04aff |
+| Mutants caught, all modules | 85% of 30 | 83.3% (25 of 30) | signoff mutants group, 487cc18 |
+| Mutants caught, control logic | 70% of 20 | 85% (17 of 20) | signoff mutants group, 487cc18 |
+| No unknown control output after reset | 0 cycles | 0 of 4,592 | `scripts/signoff/xstate.sh`, ec04aff |
+| Lane cells (planned 26,000) | 78,000 at most (1.5 x 52,000) | 34,849 synthesized, 34,685 placed | xtc_lane/07-outline, ec04aff |
+| Lane placed WNS at SS, 5% OCV | about -47 ps | -1.8 ps | xtc_lane/07-outline, ec04aff |
+| Lane utilization | 58% | 57.9% (149.904 x 59.94 um) | xtc_lane/07-outline, ec04aff |
+| Top placed WNS at SS, 5% OCV | about -47 ps | +18.8 ps (die 631.8 x 222.48 um) | xtc_top/06-pipelined-lane, 9bc58dc |
+| Global-route overflow, top | 0 | 0 | xtc_top/06-pipelined-lane, 9bc58dc |
+| SLVT share | 28% at most | 0.1% lane, 0% top | xtc_lane/07-outline, xtc_top/06-pipelined-lane |
+| Capture spread, Gray pointer skew, clock insertion and skew, IR, DRC, LVS | see the specification | not run (no clock tree or routing) | |
+
+Figures from placement use ideal clocks and placement parasitics. The top is timed with the lane's Liberty views written from its placed database, so its figures are estimates until the lane is routed.
+
+## Open items and known weaknesses
+
+- Clock trees, routing, GDS, the hand-off views of a routed lane and a whole `signoff` run at both levels are not done yet.
+- Five mutants survive. Each is argued in `signoff/pending` as invisible at the ports at 6 tones. No test was forced for them.
+- The coefficient file's write register forwards a new value to an operation on the same word in the next cycle. The top-level bench does not exercise that case, so removing the forwarding would go unseen.
+- No case produces `WINDOW_DROPPED` with cause 1 (a window during an update), because the window rule keeps updates out of legal window spacing. It is reachable only through a link reset that lands within about 10 ns of the update's end.
+- The flat timing script (`scripts/signoff/flat_timing.sh`) has run only on synthesized netlists, to check its own logic. Its figures will mean something once both levels are routed.
+- `reset_control` writes one reset register per lane and slice, but synthesis merges them into one flop, which then drives the whole die. Placement still meets timing, but the flow should keep the registers apart.
+- The limits file plans 52,000 cells for the lane and 32,000 for the top, twice the requirements' estimates of 26,000 and 16,000.
 
 ## Layout of the repository
 
