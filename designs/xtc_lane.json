@@ -71,8 +71,7 @@
   "flow": {
     "config": "flow/xtc_lane/config.mk",
     "sdc": [
-      "constraints/xtc_lane.func.sdc",
-      "constraints/xtc_lane.shift.sdc"
+      "constraints/xtc_lane.func.sdc"
     ]
   },
   "goal": {

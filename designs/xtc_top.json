@@ -108,8 +108,7 @@
   "flow": {
     "config": "flow/xtc_top/config.mk",
     "sdc": [
-      "constraints/xtc_top.func.sdc",
-      "constraints/xtc_top.shift.sdc"
+      "constraints/xtc_top.func.sdc"
     ]
   },
   "goal": {

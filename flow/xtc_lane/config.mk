@@ -23,8 +23,10 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_SCRIPT = $(LANE_FLOW)/synth.tcl
 export SCAN_FLOP_MAP = $(LANE_FLOW)/scan_flops.v
 export ABC_CLOCK_PERIOD_IN_PS = 941
-# The kit's adder map builds ripple chains of FAx1 cells, which made the
-# gradient multiplier 1.18 ns deep. ABC maps the adders itself instead.
+# The kit's adder map turns even the Kogge-Stone carry trees into ripples of
+# FAx1 and HAxp5 cells. On the pipelined lane that left the integrator's
+# accumulate 449 ps short before placement, so ABC maps the adders itself,
+# for 20% more cell area.
 export ADDER_MAP_FILE =
 export SDC_FILE = $(LANE_FLOW)/flow.sdc
 

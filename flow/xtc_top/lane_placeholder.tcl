@@ -188,6 +188,11 @@ proc arcs {name direction launch setup hold} {
     set clock conv_fclk
     set edges {rising falling}
   }
+
+  # the lane's chain starts on a capture flop, so scan_in is timed on the converter clock
+  if {$name eq "scan_in"} {
+    set clock conv_fclk
+  }
   if {$direction eq "output"} {
     return "      max_capacitance : 40.0;
       timing () {

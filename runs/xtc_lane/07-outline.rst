@@ -33,7 +33,7 @@ The previous outline (141.696 x 57.24 um) came from the first synthesis before p
 Placement
 ---------
 
-Two runs were made at this outline. The first used the same RTL as the previous record. The second picked up an edit of the coefficient file that arrived during the run, and is the database of record, with the views for the top written from it::
+Two runs were made at this outline. The first used the same RTL as the previous record. The second picked up an edit of the coefficient file that arrived during the run. The views for the top were written from it, but its ``scan_out`` was wrongly connected (see the next record)::
 
     tns max -2.9
     wns max -1.8
