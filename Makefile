@@ -34,3 +34,8 @@ signoff:
 	$(MAKE) top-place
 	signoff run signoff/xtc_lane.toml
 	signoff run signoff/xtc_top.toml
+	scripts/signoff/xstate.sh
+	scripts/signoff/bench_figures.sh
+	scripts/signoff/flat_timing.sh
+	DESIGN=build/xtc_lane/placed.odb openroad -exit -no_init -threads 2 scripts/signoff/slvt_share.tcl
+	DESIGN=build/xtc_top/placed.odb openroad -exit -no_init -threads 2 scripts/signoff/slvt_share.tcl

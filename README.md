@@ -8,7 +8,7 @@ The picture is the top after placement (run xtc_top/06-pipelined-lane): the eigh
 
 ## Status
 
-The block is **not signed off**. The RTL passes its top-level testbench, and both levels are placed at full size on their designed floorplans within the placement target at SS, but neither level has a clock tree, routing or GDS yet, so `signoff` has not been run in full. The open items stand in `signoff/pending` with their figures.
+The block is **not signed off**. The RTL passes its top-level testbench, and both levels are placed at full size on their designed floorplans within the placement target at SS, but only the lane has a clock tree and a global route, neither level is routed or has a GDS, so `signoff` has not been run in full. The open items stand in `signoff/pending` with their figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -24,7 +24,9 @@ The block is **not signed off**. The RTL passes its top-level testbench, and bot
 | Top placed WNS at SS, 5% OCV | about -47 ps | +18.8 ps (die 631.8 x 222.48 um) | xtc_top/06-pipelined-lane, 9bc58dc |
 | Global-route overflow, top | 0 | 0 | xtc_top/06-pipelined-lane, 9bc58dc |
 | SLVT share | 28% at most | 0.1% lane, 0% top | xtc_lane/07-outline, xtc_top/06-pipelined-lane |
-| Capture spread, Gray pointer skew, clock insertion and skew, IR, DRC, LVS | see the specification | not run (no clock tree or routing) | |
+| Lane clock tree, core_clk | 250 ps insertion, 80 ps skew | 186.8 to 281.5 ps, 94.6 ps skew (missed) | xtc_lane/08-clock-tree, working tree after 9bc58dc |
+| Lane setup after clock tree and global route | about -47 ps | +0.1 ps, no overflow | xtc_lane/08-clock-tree, working tree after 9bc58dc |
+| Capture spread, Gray pointer skew, block skew, IR, DRC, LVS | see the specification | not run (no routing) | |
 
 Figures from placement use ideal clocks and placement parasitics. The top is timed with the lane's Liberty views written from its placed database, so its figures are estimates until the lane is routed.
 
