@@ -21,7 +21,7 @@ module result_arbiter (
   localparam int QUEUES = 9;
 
   logic [QUEUES-1:0] copy_valid;
-  logic [28:0]       copy_lane_word [8];
+  logic [7:0][28:0]  copy_lane_word;
   logic [31:0]       copy_status_word;
   logic [QUEUES-1:0] pop;
   logic [QUEUES-1:0] pop_sent;
