@@ -9,8 +9,9 @@ LANE_FLOW_DIR := $(PROJECT_ROOT)/flow/xtc_lane
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
 # DFFHQx4 and DFFLQx4 have no scan twin. Synthesis also stays off SLVT.
 LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+LANE_THREADS ?= 8
 LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LANE_FLOW_DIR)/config.mk WORK_HOME=$(LANE_BUILD) NUM_CORES=8
+  DESIGN_CONFIG=$(LANE_FLOW_DIR)/config.mk WORK_HOME=$(LANE_BUILD) NUM_CORES=$(LANE_THREADS)
 
 # content stamps
 LANE_SYNTH_STAMP := $(call content_stamp,xtc_lane.synth,rtl/xtc_pkg.sv rtl/common/*.sv rtl/lane/*.sv \
