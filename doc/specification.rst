@@ -587,7 +587,7 @@ The block has full scan, with one chain inside each lane and eight chains at the
 RTL freeze
 ----------
 
-The RTL is frozen at its state in commit ec04aff, which pipelined the lane for 941 ps. The first routed runs of both levels, the coverage and mutant runs and the scan shift simulation called for no further RTL change. The reset controller's destination registers, which synthesis had merged into one flop, are kept apart by the top's synthesis script, not by the RTL. One change has followed the freeze. The arbiter's copies of the lane queue heads became a packed array, because synthesis had taken the unpacked array for a memory and named its flops after merged words, which the sign-off's RTL comparison pairs by name (top record 11). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message and in the run record that shows it. The lane's integration notes hold from the freeze on.
+The RTL is frozen at its state in commit ec04aff, which pipelined the lane for 941 ps. The first routed runs of both levels, the coverage and mutant runs and the scan shift simulation called for no further RTL change. The reset controller's destination registers, which synthesis had merged into one flop, are kept apart by the top's synthesis script, not by the RTL. One change has followed the freeze. The arbiter's copies of the lane queue heads became a packed array, because synthesis had taken the unpacked array for a memory and named its flops after merged words, which the sign-off's RTL comparison pairs by name (top record 11). The arbiter's output words are then taken from that array in a generate loop, because Icarus Verilog refuses a part-select of a packed array whose index is a loop variable, and the four-state reset simulation failed to compile (top record 12). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message and in the run record that shows it. The lane's integration notes hold from the freeze on.
 
 Measured figures
 ----------------

@@ -52,12 +52,10 @@ module result_arbiter (
     copy_status_word <= status_word;
   end
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      word[k] = {copy_lane_word[k][28:25], 3'(k), copy_lane_word[k][24:0]};
-    end
-    word[8] = copy_status_word;
+  for (genvar k = 0; k < 8; k++) begin : g_word
+    assign word[k] = {copy_lane_word[k][28:25], 3'(k), copy_lane_word[k][24:0]};
   end
+  assign word[8] = copy_status_word;
 
   // A popped lane queue moves its head one cycle after the pop arrives, and the copy follows
   // a cycle later, so the queue waits three cycles after its transfer.
