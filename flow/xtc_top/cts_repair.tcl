@@ -1,4 +1,124 @@
-# SRAM clock pins onto the register tree, then timing repair, sourced as POST_CTS_TCL
+# Column roots delayed to the lanes' flops, SRAM clock pins onto the register tree, then
+# timing repair, sourced as POST_CTS_TCL
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# lanes' own insertion
+# The lane's Liberty model gives the clock tree inside the lane from its core_clk pin to its
+# earliest and latest flop (the first table, which is the rising edge). The top's flops aim
+# at the middle of that range.
+proc lane_clock_tree {liberty} {
+  set text [read [set file [open $liberty]]]
+  close $file
+  if {![regexp -indices {pin\s*\(\s*"?core_clk"?\s*\)} $text where]} { error "no core_clk pin in $liberty" }
+  set start [lindex $where 0]
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type" $text $start]
+    if {$at < 0} { error "no $type on core_clk in $liberty" }
+    regexp -start $at {values\s*\(\s*"([^"]*)"} $text -> row
+    set values [split [string map {" " ""} $row] ,]
+    lappend delays [::tcl::mathfunc::max {*}$values]
+  }
+  return $delays
+}
+
+# Sinks below a net, through buffers and, where asked, clock gates.
+proc clock_sinks {net through_gates} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match CLKBUF* $master]} {
+      # The builder's dummy loads are buffers without an output net.
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[clock_sinks $output $through_gates]
+      }
+    } elseif {[string match ICG* $master]} {
+      if {$through_gates && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet] 1]
+      }
+    } else {
+      lappend sinks [$iterm getName]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach name $pins {
+    set sum [expr {$sum + [get_property [sta::get_pin $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+lassign [lane_clock_tree $::env(LANE_LIB)] lane_earliest lane_latest
+set lane_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "xtc_lane"} { lappend lane_pins "[$inst getName]/core_clk" }
+}
+set lane_pin_arrival [mean_arrival $lane_pins]
+set target [expr {$lane_pin_arrival + ($lane_earliest + $lane_latest) / 2}]
+puts [format "lane pins %.1f ps, lane flops %.1f to %.1f ps inside, target for the top's flops %.1f ps" \
+  $lane_pin_arrival $lane_earliest $lane_latest $target]
+
+# delay buffers at the column roots
+# Every root gets one buffer ahead of it, which gives its step, then as many more as bring
+# its flops' mean late arrival to the target. A third round corrects by one where needed.
+set pad_master BUFx4_ASAP7_75t_L
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach root $::clock_roots {
+  lassign $root kind column net
+  set key $kind$column
+  set sinks($key) [clock_sinks $net [expr {$kind eq "gates"}]]
+  set arrival($key) [mean_arrival $sinks($key)]
+  set pads($key) 0
+  set step($key) 0.0
+}
+for {set round 0} {$round < 3} {incr round} {
+  set inserted 0
+  foreach root $::clock_roots {
+    lassign $root kind column net
+    set key $kind$column
+    set missing [expr {$target - $arrival($key)}]
+    if {$round == 0} {
+      set count [expr {$missing > 0 ? 1 : 0}]
+    } else {
+      set count [expr {$step($key) > 0 ? round($missing / $step($key)) : 0}]
+    }
+    set buffer [[$net getFirstOutput] getInst]
+    lassign [$buffer getLocation] x y
+    for {set pad 0} {$pad < $count} {incr pad} {
+      insert_buffer -buffer_cell $pad_master -load_pins [sta::get_pin "[$buffer getName]/A"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_${kind}_${column}_delay -net_name clock_${kind}_${column}_delay
+    }
+    set added($key) [expr {max($count, 0)}]
+    incr inserted $added($key)
+  }
+  if {!$inserted} break
+  estimate_parasitics -placement
+  foreach root $::clock_roots {
+    lassign $root kind column net
+    set key $kind$column
+    set before $arrival($key)
+    set arrival($key) [mean_arrival $sinks($key)]
+    if {$added($key)} {
+      set step($key) [expr {($arrival($key) - $before) / $added($key)}]
+      incr pads($key) $added($key)
+    }
+  }
+}
+foreach root $::clock_roots {
+  lassign $root kind column net
+  set key $kind$column
+  puts [format "column %d %s: %d flops, %d delay buffers of %.1f ps, mean arrival %.1f ps" \
+    $column $kind [llength $sinks($key)] $pads($key) $step($key) $arrival($key)]
+}
 
 # leaves of the ungated register tree
 # A leaf is a tree buffer that drives flops and reaches core_clk through buffers alone.
@@ -35,9 +155,11 @@ foreach inst [$block getInsts] {
 puts "ungated register tree leaves: [llength $leaves]"
 if {![llength $leaves]} { error "no leaf of the register tree found for the SRAM clock pins" }
 
-# Each SRAM gets a buffer of its own beside the nearest leaf, fed from that leaf's input, so
-# it sees the leaf's arrival without loading the leaf's flops with its large clock pins.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Each SRAM gets a buffer of its own, fed from the nearest leaf's input, so it sees the
+# leaf's arrival without loading the leaf's flops with its clock pins (25 fF each). The
+# buffer stands halfway to the macro's pins. A BUFx4 beside the leaf clocked the SRAMs up
+# to 140 ps after the flops.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set srams [dict create]
 foreach iterm $::sram_clock_pins {
@@ -66,7 +188,7 @@ dict for {name iterms} $srams {
     $iterm connect $net
   }
   lassign [$best getLocation] leaf_x leaf_y
-  $buffer setLocation $leaf_x $leaf_y
+  $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
   $buffer setPlacementStatus PLACED
   puts [format "%s clocked beside %s, %.1f um away" $name [$best getName] [expr {$best_gap / double($dbu)}]]
   incr count
