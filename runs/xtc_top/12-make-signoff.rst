@@ -25,7 +25,7 @@ The interrupted run also showed that ``scripts/signoff/xstate.sh`` no longer com
     rtl/top/result_arbiter.sv:57: error: A reference to a net or variable (`k') is not allowed in a constant expression.
     XSTATE FAIL
 
-Commit e3ab39c takes the output words from the copies in a generate loop. The four-state simulation then passes again (0 unknown control outputs in 4,592 cycles), and ``signoff`` lock, design, bench and coverage pass on the top. The resumed steps here run the clone's RTL of 88b24f3, on which the flow built the netlist, so its four-state simulation fails as above.
+Commit e3ab39c takes the output words from the copies in a generate loop. The four-state simulation then passes again (0 unknown control outputs in 4,592 cycles), and ``signoff`` lock, design, bench, coverage and mutants pass on the top (the mutants 26 of 30 and 18 of 20, as before). The resumed steps here run the clone's RTL of 88b24f3, on which the flow built the netlist, so its four-state simulation fails as above.
 
 Not done
 --------
