@@ -113,6 +113,22 @@ The balancing pass held slew to 60 ps at SS on the placement estimate, but the r
 
 Both fixes were tried at the tree stage, on the placed lane in a session without the repair that follows: eight ``BUFx2`` from the root ahead of the mux, and a slew limit of 45 ps in the balancing pass. The ``scan_in`` path then reads +52.5 ps at SS in shift mode, where the routed tree above read -71.6 ps at the same stage, and ``core_clk`` reads 214.9 ps of insertion and 37.1 ps of skew with clock wires on M5. Neither fix has been routed or signed off, and until they are, the lane keeps the stock tree and its miss in the pending list.
 
+Second run with both fixes
+--------------------------
+
+The tip of that work, with eight ``BUFx2`` from the root ahead of the test clock mux and leaf slew held to 45 ps, was then built on the same placed lane with ``make lane-views LANE_THREADS=4`` and signed off with ``-j 3``. Detailed routing converged in seven passes (8,885, 1,210, 807, 21, 2, 2 and 0 violations), and hold repair after the tree inserted 400 buffers. The flow's report on the extracted lane reads::
+
+    corner SS: worst slack max 4.8, worst slack min 27.5, core_clk insertion 203.2 ps, skew 37.1 ps
+    corner FF: worst slack max 279.5, worst slack min 8.5, core_clk insertion 130.8 ps, skew 32.6 ps
+    cells 35489, utilization_pct 59.0
+
+The tree meets the lane's budget with margin, and the clock slew and the scan path at SS and TT now pass. Sign-off still failed two checks::
+
+    fail setup/shift/FF: -0.002744 ns (at least 0), scan_in to u_capture.sample_q[9]$_DFF_N_/SI; 1 of 9157 endpoints miss
+    fail slew/func/SS: 19 pins over; worst u_coefficients.g_row[3].g_column[4].word[4]$_DFF_P_/SE 0.3311 ns (at most 0.32)
+
+The first is the same half-cycle path, now 2.7 ps short at FF only, where the mux's own chain is fastest against the core flops. The second is the scan enable's net in the coefficient file, whose buffering placement repair left at 331 ps slew at SS on 19 flops. It is not a clock matter, but the new placement of the tree's buffers moved it over the limit. The sign-off run was stopped after those verdicts, so its ir, drc, power, gatesim, bench and mutants checks did not run. The flow keeps the stock tree. The work is kept on the branch ``lane-clock-tree`` of the repository.
+
 Not checked
 -----------
 
