@@ -27,6 +27,65 @@ The interrupted run also showed that ``scripts/signoff/xstate.sh`` no longer com
 
 Commit e3ab39c takes the output words from the copies in a generate loop. The four-state simulation then passes again (0 unknown control outputs in 4,592 cycles), and ``signoff`` lock, design, bench, coverage and mutants pass on the top (the mutants 26 of 30 and 18 of 20, as before). The resumed steps here run the clone's RTL of 88b24f3, on which the flow built the netlist, so its four-state simulation fails as above.
 
+The router's own run was not disturbed. It converged in seven passes and ended at 16:42::
+
+    Number of violations = 16526, 2139, 1757, 61, 14, 14, 0
+
+The rest of the route stage and ``make top-final`` took until 16:51, and ``signoff run signoff/xtc_top.toml -j 10``, with drc, until 17:56. The lane's part was not run again.
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF FAIL xtc_top (not signed off): 22 passed; failed: record; open: equiv, rtl, ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+drc passed on 295 of the die's 1,472 windows (no violation outside the rules that stock blocks break), and lvs, routing, levels, gatesim, power and the mutants passed. ``record`` compares with runs/signoff.csv, which holds run 10, and this placement at 8 threads differs from run 10's at 6 in cell area, hold slack and wire length. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 10
+     - This run
+   * - Setup slack at SS / FF (ps)
+     - +52.8 / +221.9
+     - +52.1 / +214.7
+   * - Hold slack at SS / FF (ps)
+     - +12.5 / -3.7
+     - -26.6 / -22.3, ``scan_in[5]`` to ``g_lane[5].u_slice.u_reader.high_data[18]`` SI
+   * - Port skew (ps)
+     - 47.6 against 47.1
+     - 57.9 against 47.1, the same register
+   * - Clock slew at TT (ps)
+     - 76.9 on 37 pins
+     - 69.3 on 11 pins
+   * - Converter input slew at SS (ps)
+     - 443
+     - 438 on 72 pins
+   * - IR drop, VSS
+     - 3.91%
+     - 2.39% (16.8 mV) at ``clkbuf_leaf_110_core_clk_regs``
+   * - rtl, registers
+     - 29 bits of ``copy_lane_word[1]``
+     - 48 bits 25 to 27 of the slices' result entries
+   * - Clock latency, skew (signoff, top registers)
+     - 644 ps, 227 ps
+     - 641 ps, 246 ps
+   * - Placed cells, utilization
+     - 56,443
+     - 58,682, 67.0%
+   * - Power at the workload
+     - 187.9 mW
+     - 188.1 mW
+
+The hold miss is a scan input entering a slice flop whose clock comes late on the stock tree, and the same register carries the port skew miss. The arbiter's copies now pass rtl, as a packed array. What remains in rtl is the three upper bits of the slices' result entries, which synthesis drops and the proof leaves unmatched, while equiv passes every register against the synthesized netlist. equiv and rtl still refuse the rewired lane ``scan_in`` pins, as the pending list states.
+
+Scripts
+-------
+
+The floorplan check passed at both levels (lane 58.0% placed at 2.50:1, channels 9.984 um). The scan shift passed on the lane's chain (4,540 flops) and on all eight top chains (5,477 to 5,647 flops, 11 latches each). The bench gave a shot-end latency of 19 core cycles and 25.5 core cycles per vector on every lane. The SLVT share is 0.6% in the lane and 0.4% at the top. The four-state simulation failed to compile on this RTL, as above, and passes on commit e3ab39c.
+
 Not done
 --------
 
