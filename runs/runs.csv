@@ -20,7 +20,7 @@ xtc_top/08-regfile-tracks,2026-12-23,working tree on 18fe0f8,xtc_top,detailed ro
 xtc_lane/10-clean-build,2026-12-23,8422622,xtc_lane,final (eco),0.000,0.000,0.006,0,0,36644,5479.6,"empty build of the committed flow, make lane-views 70 min at 8 threads; chain by clock gate: 837 hold buffers after the tree; setup +13.0 ps SS, hold +6.3 ps FF extracted; utilization 62.5%; core_clk insertion 297.5 ps (misses 250), skew 78.4; IR 0.41%; SIGNOFF PASS (lock not compared in the clone)"
 xtc_top/09-routed,2026-12-23,96f3e63,xtc_top,final,0.000,0.000,-0.011,0,0,57672,,"routed lane views of run xtc_lane/09-routed; detailed route 7 passes to 0; GDS_ALLOW_EMPTY fixed (one regex); signoff: setup +36.0 ps SS, hold -11.3 ps SS on scan_in[2], FF +0.25; clock latency 644 ps skew 227; IR VSS 2.33%; converter input slew 457 ps; clock slew 68 ps; equiv and rtl fail on the rewired lane scan_in pins, rtl also on copy_lane_word[1]; levels fails (lane GDS not signed off); power 135.1 mW"
 xtc_top/10-clean-build,2026-12-23,1e1b426,xtc_top,final,0.000,0.000,-0.004,0,,56443,,"make top-final from an empty top build on the signed-off lane of xtc_lane/10-clean-build, 1 h 43 min at 6 threads; signoff without drc: levels pass, setup +52.8 ps SS, hold -3.7 ps FF on 4 SRAM pins, IR VSS 3.91%, clock slew 76.9 ps, port skew 47.6 ps, converter input slew 443 ps; equiv/rtl on rewired lane scan_in, rtl on copy_lane_word[1]; power 187.9 mW"
-xtc_lane/12-clock-budget,2026-12-23,5acc065,xtc_lane,final (eco),-0.063,-0.063,0.003,0,0,35465,5182.7,"core tree of our own from the pin to the flops, make lane-views at 3 threads on the placed lane of 88b24f3; core_clk insertion 211.0 ps, skew 40.7 at SS extracted (297.5 and 78.4 before); 385 hold buffers after the tree; sign-off fails shift setup scan_in to the first capture flop -62.9 ps and clock slew 64.0 ps at TT on 17 flops; func setup +12.4 SS, hold +2.7 FF; flow left unchanged"
+xtc_lane/12-clock-budget,2026-12-23,working tree on 88b24f3 (not on main),xtc_lane,final (eco),-0.063,-0.063,0.003,0,0,35465,5182.7,"core tree of our own from the pin to the flops, make lane-views at 3 threads on the placed lane of 88b24f3; core_clk insertion 211.0 ps, skew 40.7 at SS extracted (297.5 and 78.4 before); 385 hold buffers after the tree; sign-off fails shift setup scan_in to the first capture flop -62.9 ps and clock slew 64.0 ps at TT on 17 flops; func setup +12.4 SS, hold +2.7 FF; flow left unchanged"
 xtc_top/13-planned-tree,2026-12-23,working tree on 88b24f3 (first version),xtc_top,global route,0.0038,0.000,0.0146,0,,54245,,"trunk from the pin to the spine centre, a buffer per half to each column pair, lane pins and column roots at taps beside the macros; roots delayed to the lane flops from the lane Liberty; SS at global route: lane pins 323 to 331 ps, top flops 512 to 658 (stock tree 691 to 878 at the tree stage), flat about 658 ps and 160 ps skew (misses 600 and 100); 8,577 hold buffers after the tree (stock 18,913) and 550 at global route"
 xtc_top/13-planned-tree-lane-buffers,2026-12-23,working tree on 88b24f3,xtc_top,global route,0.0036,0.000,0.0148,0,,53761,,"as xtc_top/13-planned-tree with a buffer for each lane pin; SS at global route: lane pins 320 to 346 ps (spread 26 against 25), top flops 515 to 634, flat about 634 ps and 139 ps skew (misses 600 and 100); 8,233 hold buffers after the tree and 300 at global route"
-xtc_lane/12-clock-budget-fixes,2026-12-23,1425d61 (branch lane-clock-tree),xtc_lane,final (eco),0.000,0.000,0.0085,0,0,35489,,"as xtc_lane/12-clock-budget with eight BUFx2 ahead of the test clock mux and leaf slew held to 45 ps; make lane-views at 4 threads on the placed lane of 88b24f3; core_clk insertion 203.2 ps, skew 37.1 at SS extracted; 400 hold buffers; sign-off fails shift setup scan_in to the first capture flop -2.7 ps at FF and scan enable slew 331 ps against 320 on 19 coefficient flops; run stopped after those verdicts; flow left unchanged"
+xtc_lane/12-clock-budget-fixes,2026-12-23,working tree on 88b24f3 (not on main),xtc_lane,final (eco),0.000,0.000,0.0085,0,0,35489,,"as xtc_lane/12-clock-budget with eight BUFx2 ahead of the test clock mux and leaf slew held to 45 ps; make lane-views at 4 threads on the placed lane of 88b24f3; core_clk insertion 203.2 ps, skew 37.1 at SS extracted; 400 hold buffers; sign-off fails shift setup scan_in to the first capture flop -2.7 ps at FF and scan enable slew 331 ps against 320 on 19 coefficient flops; run stopped after those verdicts; flow left unchanged"

@@ -127,7 +127,7 @@ The tree meets the lane's budget with margin, and the clock slew and the scan pa
     fail setup/shift/FF: -0.002744 ns (at least 0), scan_in to u_capture.sample_q[9]$_DFF_N_/SI; 1 of 9157 endpoints miss
     fail slew/func/SS: 19 pins over; worst u_coefficients.g_row[3].g_column[4].word[4]$_DFF_P_/SE 0.3311 ns (at most 0.32)
 
-The first is the same half-cycle path, now 2.7 ps short at FF only, where the mux's own chain is fastest against the core flops. The second is the scan enable's net in the coefficient file, whose buffering placement repair left at 331 ps slew at SS on 19 flops. It is not a clock matter, but the new placement of the tree's buffers moved it over the limit. The sign-off run was stopped after those verdicts, so its ir, drc, power, gatesim, bench and mutants checks did not run. The flow keeps the stock tree. The work is kept on the branch ``lane-clock-tree`` of the repository.
+The first is the same half-cycle path, now 2.7 ps short at FF only, where the mux's own chain is fastest against the core flops. The second is the scan enable's net in the coefficient file, whose buffering placement repair left at 331 ps slew at SS on 19 flops. It is not a clock matter, but the new placement of the tree's buffers moved it over the limit. The sign-off run was stopped after those verdicts, so its ir, drc, power, gatesim, bench and mutants checks did not run. The flow keeps the stock tree. The tree's script was not taken into the flow.
 
 Not checked
 -----------
