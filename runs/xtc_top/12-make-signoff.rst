@@ -86,7 +86,25 @@ Scripts
 
 The floorplan check passed at both levels (lane 58.0% placed at 2.50:1, channels 9.984 um). The scan shift passed on the lane's chain (4,540 flops) and on all eight top chains (5,477 to 5,647 flops, 11 latches each). The bench gave a shot-end latency of 19 core cycles and 25.5 core cycles per vector on every lane. The SLVT share is 0.6% in the lane and 0.4% at the top. The four-state simulation failed to compile on this RTL, as above, and passes on commit e3ab39c.
 
+Flat timing ran after the sign-off on its netlists and parasitics. ``scripts/signoff/flat_timing.sh`` took 14 minutes for its first session (func at SS), so the other three sessions were run side by side with the same Tcl, each in a folder of its own::
+
+    flat setup func SS: WNS 13.5 ps, TNS 0.0 ps, limit 0 pass
+    flat hold func SS: WNS -90.6 ps, TNS -3169.3 ps, limit 0 FAIL
+    flat core_clk insertion SS: 786.8 ps at g_lane[1].u_slice.u_accumulator.write_data[25]$_DFF_P_/CLK (42317 flops), limit 600 FAIL
+    flat core_clk skew block SS: 254.1 ps, limit 100 FAIL
+    flat setup func FF: WNS 198.6 ps, TNS 0.0 ps, limit 0 pass
+    flat hold func FF: WNS -54.2 ps, TNS -5833.1 ps, limit 0 FAIL
+    flat core_clk insertion FF: 491.9 ps, limit 600 pass
+    flat core_clk skew block FF: 152.0 ps, limit 100 FAIL
+    flat setup shift SS: WNS 874.6 ps, TNS 0.0 ps, limit 0 pass
+    flat hold shift SS: WNS -78.6 ps, TNS -3101.4 ps, limit 0 FAIL
+    flat setup shift FF: WNS 907.3 ps, TNS 0.0 ps, limit 0 pass
+    flat hold shift FF: WNS -49.7 ps, TNS -5544.2 ps, limit 0 FAIL
+
+The worst hold paths start at ``scan_in[5]``, ``scan_in[1]`` and ``scan_in[2]`` and end on slice and arbiter flops that the stock tree clocks late, and in shift mode at FF from the lanes' ``ref_index`` flops into the slices, as in run 10. Lane skew (78.4 ps at SS), capture spread (at most 114.8 ps) and Gray pointer skew (at most 15.3 ps) pass.
+
 Not done
 --------
 
 * ``make signoff`` end to end without interruption.
+* The planned top tree of run xtc_top/13-planned-tree, landed after 88b24f3, is not in this build.

@@ -43,7 +43,7 @@ The lane's figures come from `make signoff` on a fresh clone of commit 88b24f3 w
 - In shift mode the tree builder put eleven delay buffers ahead of the lane's test clock mux, so the converter-side flops are clocked about 380 ps after the core flops while the chain shifts. The shift constraints drop the D-pin hold checks between flops for that reason, which the scan shift simulation backs with random inputs.
 - Four top mutants survive (all modules, two in control) and are argued in the record of the mutants run. The all-modules draw sits exactly at the 26 bar.
 - No case produces `WINDOW_DROPPED` with cause 1, because no input fixes the expected words (see tests/cases/README.rst).
-- Flat timing of the routed top with its eight lanes (`scripts/signoff/flat_timing.tcl`, run xtc_top/10-clean-build) meets setup in both modes (+13.2 ps at SS) but misses hold between the levels, -43.1 ps at SS and -32.0 ps at FF, from the lanes' `ref_index` flops and from `scan_in` into the slices, because the top's flops are clocked up to 777 ps after the pin against the lanes' earlier flops. Flat core_clk insertion is 777.4 ps at SS against 600 and block skew 239.7 ps against 100. Capture spread (120.1 ps at most against 150), Gray pointer skew (15.3 ps against 200) and lane skew (78.4 ps against 80) pass.
+- Flat timing of the routed top with its eight lanes (`scripts/signoff/flat_timing.tcl`, run xtc_top/12-make-signoff) meets setup in both modes (+13.5 ps at SS) but misses hold between the levels, -90.6 ps at SS and -54.2 ps at FF, from `scan_in` into slice and arbiter flops that the stock tree clocks late and from the lanes' `ref_index` flops into the slices. Flat core_clk insertion is 786.8 ps at SS against 600 and block skew 254.1 ps against 100. Capture spread (114.8 ps at most against 150), Gray pointer skew (15.3 ps against 200) and lane skew (78.4 ps against 80) pass.
 - The limits file plans 52,000 cells for the lane and 32,000 for the top, twice the requirements' estimates of 26,000 and 16,000.
 
 ## Layout of the repository
