@@ -24,3 +24,5 @@ xtc_lane/12-clock-budget,2026-12-23,working tree on 88b24f3 (not on main),xtc_la
 xtc_top/13-planned-tree,2026-12-23,working tree on 88b24f3 (first version),xtc_top,global route,0.0038,0.000,0.0146,0,,54245,,"trunk from the pin to the spine centre, a buffer per half to each column pair, lane pins and column roots at taps beside the macros; roots delayed to the lane flops from the lane Liberty; SS at global route: lane pins 323 to 331 ps, top flops 512 to 658 (stock tree 691 to 878 at the tree stage), flat about 658 ps and 160 ps skew (misses 600 and 100); 8,577 hold buffers after the tree (stock 18,913) and 550 at global route"
 xtc_top/13-planned-tree-lane-buffers,2026-12-23,working tree on 88b24f3,xtc_top,global route,0.0036,0.000,0.0148,0,,53761,,"as xtc_top/13-planned-tree with a buffer for each lane pin; SS at global route: lane pins 320 to 346 ps (spread 26 against 25), top flops 515 to 634, flat about 634 ps and 139 ps skew (misses 600 and 100); 8,233 hold buffers after the tree and 300 at global route"
 xtc_lane/12-clock-budget-fixes,2026-12-23,working tree on 88b24f3 (not on main),xtc_lane,final (eco),0.000,0.000,0.0085,0,0,35489,,"as xtc_lane/12-clock-budget with eight BUFx2 ahead of the test clock mux and leaf slew held to 45 ps; make lane-views at 4 threads on the placed lane of 88b24f3; core_clk insertion 203.2 ps, skew 37.1 at SS extracted; 400 hold buffers; sign-off fails shift setup scan_in to the first capture flop -2.7 ps at FF and scan enable slew 331 ps against 320 on 19 coefficient flops; run stopped after those verdicts; flow left unchanged"
+xtc_lane/11-make-signoff,2026-12-23,88b24f3,xtc_lane,final (eco),0.013,0.000,0.006,0,0,36647,5479.6,"lane part of make signoff from a fresh clone with an empty build folder at 8 threads; identical to xtc_lane/10-clean-build in every figure; SIGNOFF PASS 26 checks; core_clk insertion 297.5 ps (misses 250)"
+xtc_top/12-make-signoff,2026-12-23,88b24f3,xtc_top,final,0.052,0.000,-0.027,0,0,58682,7421.6,"top part of the same make signoff; make processes ended from outside during detailed route, the router finished, the rest run with the Makefile's commands; signoff 22 pass, drc pass; open: hold -26.6 ps SS on scan_in[5], port skew 57.9 ps, clock slew 69.3 ps, converter input slew 438 ps, IR VSS 2.39%, rtl result entry bits, tool rows; record fails (csv holds run 10); flat hold -90.6 ps SS, insertion 786.8 ps, block skew 254.1 ps; power 188.1 mW"
