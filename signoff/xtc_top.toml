@@ -58,10 +58,12 @@ reason = "synthesis swaps every flop for its scan twin with SE on scan_en and SI
 
 # Supply bumps on the M9 straps. Each rail has a bump on every other strap of its own, in
 # rows 43.2 um apart, and the VSS array sits half a pitch off the VDD one. A bump's 16 um
-# pad feeds its strap at five points.
+# pad feeds its strap at five points. The rows stand 3.24 um higher than on the die without
+# the converter strips, half of the 6.48 um that the strips add, so they keep their place
+# against the die's centre.
 [power]
-sources.VDD = [["M9", 7.480, 13.600], ["M9", 7.480, 17.600], ["M9", 7.480, 21.600], ["M9", 7.480, 25.600], ["M9", 7.480, 29.600], ["M9", 50.680, 13.600], ["M9", 50.680, 17.600], ["M9", 50.680, 21.600], ["M9", 50.680, 25.600], ["M9", 50.680, 29.600], ["M9", 93.880, 13.600], ["M9", 93.880, 17.600], ["M9", 93.880, 21.600], ["M9", 93.880, 25.600], ["M9", 93.880, 29.600], ["M9", 137.080, 13.600], ["M9", 137.080, 17.600], ["M9", 137.080, 21.600], ["M9", 137.080, 25.600], ["M9", 137.080, 29.600], ["M9", 180.280, 13.600], ["M9", 180.280, 17.600], ["M9", 180.280, 21.600], ["M9", 180.280, 25.600], ["M9", 180.280, 29.600], ["M9", 223.480, 13.600], ["M9", 223.480, 17.600], ["M9", 223.480, 21.600], ["M9", 223.480, 25.600], ["M9", 223.480, 29.600], ["M9", 266.680, 13.600], ["M9", 266.680, 17.600], ["M9", 266.680, 21.600], ["M9", 266.680, 25.600], ["M9", 266.680, 29.600], ["M9", 309.880, 13.600], ["M9", 309.880, 17.600], ["M9", 309.880, 21.600], ["M9", 309.880, 25.600], ["M9", 309.880, 29.600], ["M9", 353.080, 13.600], ["M9", 353.080, 17.600], ["M9", 353.080, 21.600], ["M9", 353.080, 25.600], ["M9", 353.080, 29.600], ["M9", 396.280, 13.600], ["M9", 396.280, 17.600], ["M9", 396.280, 21.600], ["M9", 396.280, 25.600], ["M9", 396.280, 29.600], ["M9", 439.480, 13.600], ["M9", 439.480, 17.600], ["M9", 439.480, 21.600], ["M9", 439.480, 25.600], ["M9", 439.480, 29.600], ["M9", 482.680, 13.600], ["M9", 482.680, 17.600], ["M9", 482.680, 21.600], ["M9", 482.680, 25.600], ["M9", 482.680, 29.600], ["M9", 525.880, 13.600], ["M9", 525.880, 17.600], ["M9", 525.880, 21.600], ["M9", 525.880, 25.600], ["M9", 525.880, 29.600], ["M9", 569.080, 13.600], ["M9", 569.080, 17.600], ["M9", 569.080, 21.600], ["M9", 569.080, 25.600], ["M9", 569.080, 29.600], ["M9", 612.280, 13.600], ["M9", 612.280, 17.600], ["M9", 612.280, 21.600], ["M9", 612.280, 25.600], ["M9", 612.280, 29.600], ["M9", 7.480, 56.800], ["M9", 7.480, 60.800], ["M9", 7.480, 64.800], ["M9", 7.480, 68.800], ["M9", 7.480, 72.800], ["M9", 50.680, 56.800], ["M9", 50.680, 60.800], ["M9", 50.680, 64.800], ["M9", 50.680, 68.800], ["M9", 50.680, 72.800], ["M9", 93.880, 56.800], ["M9", 93.880, 60.800], ["M9", 93.880, 64.800], ["M9", 93.880, 68.800], ["M9", 93.880, 72.800], ["M9", 137.080, 56.800], ["M9", 137.080, 60.800], ["M9", 137.080, 64.800], ["M9", 137.080, 68.800], ["M9", 137.080, 72.800], ["M9", 180.280, 56.800], ["M9", 180.280, 60.800], ["M9", 180.280, 64.800], ["M9", 180.280, 68.800], ["M9", 180.280, 72.800], ["M9", 223.480, 56.800], ["M9", 223.480, 60.800], ["M9", 223.480, 64.800], ["M9", 223.480, 68.800], ["M9", 223.480, 72.800], ["M9", 266.680, 56.800], ["M9", 266.680, 60.800], ["M9", 266.680, 64.800], ["M9", 266.680, 68.800], ["M9", 266.680, 72.800], ["M9", 309.880, 56.800], ["M9", 309.880, 60.800], ["M9", 309.880, 64.800], ["M9", 309.880, 68.800], ["M9", 309.880, 72.800], ["M9", 353.080, 56.800], ["M9", 353.080, 60.800], ["M9", 353.080, 64.800], ["M9", 353.080, 68.800], ["M9", 353.080, 72.800], ["M9", 396.280, 56.800], ["M9", 396.280, 60.800], ["M9", 396.280, 64.800], ["M9", 396.280, 68.800], ["M9", 396.280, 72.800], ["M9", 439.480, 56.800], ["M9", 439.480, 60.800], ["M9", 439.480, 64.800], ["M9", 439.480, 68.800], ["M9", 439.480, 72.800], ["M9", 482.680, 56.800], ["M9", 482.680, 60.800], ["M9", 482.680, 64.800], ["M9", 482.680, 68.800], ["M9", 482.680, 72.800], ["M9", 525.880, 56.800], ["M9", 525.880, 60.800], ["M9", 525.880, 64.800], ["M9", 525.880, 68.800], ["M9", 525.880, 72.800], ["M9", 569.080, 56.800], ["M9", 569.080, 60.800], ["M9", 569.080, 64.800], ["M9", 569.080, 68.800], ["M9", 569.080, 72.800], ["M9", 612.280, 56.800], ["M9", 612.280, 60.800], ["M9", 612.280, 64.800], ["M9", 612.280, 68.800], ["M9", 612.280, 72.800], ["M9", 7.480, 100.000], ["M9", 7.480, 104.000], ["M9", 7.480, 108.000], ["M9", 7.480, 112.000], ["M9", 7.480, 116.000], ["M9", 50.680, 100.000], ["M9", 50.680, 104.000], ["M9", 50.680, 108.000], ["M9", 50.680, 112.000], ["M9", 50.680, 116.000], ["M9", 93.880, 100.000], ["M9", 93.880, 104.000], ["M9", 93.880, 108.000], ["M9", 93.880, 112.000], ["M9", 93.880, 116.000], ["M9", 137.080, 100.000], ["M9", 137.080, 104.000], ["M9", 137.080, 108.000], ["M9", 137.080, 112.000], ["M9", 137.080, 116.000], ["M9", 180.280, 100.000], ["M9", 180.280, 104.000], ["M9", 180.280, 108.000], ["M9", 180.280, 112.000], ["M9", 180.280, 116.000], ["M9", 223.480, 100.000], ["M9", 223.480, 104.000], ["M9", 223.480, 108.000], ["M9", 223.480, 112.000], ["M9", 223.480, 116.000], ["M9", 266.680, 100.000], ["M9", 266.680, 104.000], ["M9", 266.680, 108.000], ["M9", 266.680, 112.000], ["M9", 266.680, 116.000], ["M9", 309.880, 100.000], ["M9", 309.880, 104.000], ["M9", 309.880, 108.000], ["M9", 309.880, 112.000], ["M9", 309.880, 116.000], ["M9", 353.080, 100.000], ["M9", 353.080, 104.000], ["M9", 353.080, 108.000], ["M9", 353.080, 112.000], ["M9", 353.080, 116.000], ["M9", 396.280, 100.000], ["M9", 396.280, 104.000], ["M9", 396.280, 108.000], ["M9", 396.280, 112.000], ["M9", 396.280, 116.000], ["M9", 439.480, 100.000], ["M9", 439.480, 104.000], ["M9", 439.480, 108.000], ["M9", 439.480, 112.000], ["M9", 439.480, 116.000], ["M9", 482.680, 100.000], ["M9", 482.680, 104.000], ["M9", 482.680, 108.000], ["M9", 482.680, 112.000], ["M9", 482.680, 116.000], ["M9", 525.880, 100.000], ["M9", 525.880, 104.000], ["M9", 525.880, 108.000], ["M9", 525.880, 112.000], ["M9", 525.880, 116.000], ["M9", 569.080, 100.000], ["M9", 569.080, 104.000], ["M9", 569.080, 108.000], ["M9", 569.080, 112.000], ["M9", 569.080, 116.000], ["M9", 612.280, 100.000], ["M9", 612.280, 104.000], ["M9", 612.280, 108.000], ["M9", 612.280, 112.000], ["M9", 612.280, 116.000], ["M9", 7.480, 143.200], ["M9", 7.480, 147.200], ["M9", 7.480, 151.200], ["M9", 7.480, 155.200], ["M9", 7.480, 159.200], ["M9", 50.680, 143.200], ["M9", 50.680, 147.200], ["M9", 50.680, 151.200], ["M9", 50.680, 155.200], ["M9", 50.680, 159.200], ["M9", 93.880, 143.200], ["M9", 93.880, 147.200], ["M9", 93.880, 151.200], ["M9", 93.880, 155.200], ["M9", 93.880, 159.200], ["M9", 137.080, 143.200], ["M9", 137.080, 147.200], ["M9", 137.080, 151.200], ["M9", 137.080, 155.200], ["M9", 137.080, 159.200], ["M9", 180.280, 143.200], ["M9", 180.280, 147.200], ["M9", 180.280, 151.200], ["M9", 180.280, 155.200], ["M9", 180.280, 159.200], ["M9", 223.480, 143.200], ["M9", 223.480, 147.200], ["M9", 223.480, 151.200], ["M9", 223.480, 155.200], ["M9", 223.480, 159.200], ["M9", 266.680, 143.200], ["M9", 266.680, 147.200], ["M9", 266.680, 151.200], ["M9", 266.680, 155.200], ["M9", 266.680, 159.200], ["M9", 309.880, 143.200], ["M9", 309.880, 147.200], ["M9", 309.880, 151.200], ["M9", 309.880, 155.200], ["M9", 309.880, 159.200], ["M9", 353.080, 143.200], ["M9", 353.080, 147.200], ["M9", 353.080, 151.200], ["M9", 353.080, 155.200], ["M9", 353.080, 159.200], ["M9", 396.280, 143.200], ["M9", 396.280, 147.200], ["M9", 396.280, 151.200], ["M9", 396.280, 155.200], ["M9", 396.280, 159.200], ["M9", 439.480, 143.200], ["M9", 439.480, 147.200], ["M9", 439.480, 151.200], ["M9", 439.480, 155.200], ["M9", 439.480, 159.200], ["M9", 482.680, 143.200], ["M9", 482.680, 147.200], ["M9", 482.680, 151.200], ["M9", 482.680, 155.200], ["M9", 482.680, 159.200], ["M9", 525.880, 143.200], ["M9", 525.880, 147.200], ["M9", 525.880, 151.200], ["M9", 525.880, 155.200], ["M9", 525.880, 159.200], ["M9", 569.080, 143.200], ["M9", 569.080, 147.200], ["M9", 569.080, 151.200], ["M9", 569.080, 155.200], ["M9", 569.080, 159.200], ["M9", 612.280, 143.200], ["M9", 612.280, 147.200], ["M9", 612.280, 151.200], ["M9", 612.280, 155.200], ["M9", 612.280, 159.200], ["M9", 7.480, 186.400], ["M9", 7.480, 190.400], ["M9", 7.480, 194.400], ["M9", 7.480, 198.400], ["M9", 7.480, 202.400], ["M9", 50.680, 186.400], ["M9", 50.680, 190.400], ["M9", 50.680, 194.400], ["M9", 50.680, 198.400], ["M9", 50.680, 202.400], ["M9", 93.880, 186.400], ["M9", 93.880, 190.400], ["M9", 93.880, 194.400], ["M9", 93.880, 198.400], ["M9", 93.880, 202.400], ["M9", 137.080, 186.400], ["M9", 137.080, 190.400], ["M9", 137.080, 194.400], ["M9", 137.080, 198.400], ["M9", 137.080, 202.400], ["M9", 180.280, 186.400], ["M9", 180.280, 190.400], ["M9", 180.280, 194.400], ["M9", 180.280, 198.400], ["M9", 180.280, 202.400], ["M9", 223.480, 186.400], ["M9", 223.480, 190.400], ["M9", 223.480, 194.400], ["M9", 223.480, 198.400], ["M9", 223.480, 202.400], ["M9", 266.680, 186.400], ["M9", 266.680, 190.400], ["M9", 266.680, 194.400], ["M9", 266.680, 198.400], ["M9", 266.680, 202.400], ["M9", 309.880, 186.400], ["M9", 309.880, 190.400], ["M9", 309.880, 194.400], ["M9", 309.880, 198.400], ["M9", 309.880, 202.400], ["M9", 353.080, 186.400], ["M9", 353.080, 190.400], ["M9", 353.080, 194.400], ["M9", 353.080, 198.400], ["M9", 353.080, 202.400], ["M9", 396.280, 186.400], ["M9", 396.280, 190.400], ["M9", 396.280, 194.400], ["M9", 396.280, 198.400], ["M9", 396.280, 202.400], ["M9", 439.480, 186.400], ["M9", 439.480, 190.400], ["M9", 439.480, 194.400], ["M9", 439.480, 198.400], ["M9", 439.480, 202.400], ["M9", 482.680, 186.400], ["M9", 482.680, 190.400], ["M9", 482.680, 194.400], ["M9", 482.680, 198.400], ["M9", 482.680, 202.400], ["M9", 525.880, 186.400], ["M9", 525.880, 190.400], ["M9", 525.880, 194.400], ["M9", 525.880, 198.400], ["M9", 525.880, 202.400], ["M9", 569.080, 186.400], ["M9", 569.080, 190.400], ["M9", 569.080, 194.400], ["M9", 569.080, 198.400], ["M9", 569.080, 202.400], ["M9", 612.280, 186.400], ["M9", 612.280, 190.400], ["M9", 612.280, 194.400], ["M9", 612.280, 198.400], ["M9", 612.280, 202.400]]
-sources.VSS = [["M9", 26.680, 35.200], ["M9", 26.680, 39.200], ["M9", 26.680, 43.200], ["M9", 26.680, 47.200], ["M9", 26.680, 51.200], ["M9", 69.880, 35.200], ["M9", 69.880, 39.200], ["M9", 69.880, 43.200], ["M9", 69.880, 47.200], ["M9", 69.880, 51.200], ["M9", 113.080, 35.200], ["M9", 113.080, 39.200], ["M9", 113.080, 43.200], ["M9", 113.080, 47.200], ["M9", 113.080, 51.200], ["M9", 156.280, 35.200], ["M9", 156.280, 39.200], ["M9", 156.280, 43.200], ["M9", 156.280, 47.200], ["M9", 156.280, 51.200], ["M9", 199.480, 35.200], ["M9", 199.480, 39.200], ["M9", 199.480, 43.200], ["M9", 199.480, 47.200], ["M9", 199.480, 51.200], ["M9", 242.680, 35.200], ["M9", 242.680, 39.200], ["M9", 242.680, 43.200], ["M9", 242.680, 47.200], ["M9", 242.680, 51.200], ["M9", 285.880, 35.200], ["M9", 285.880, 39.200], ["M9", 285.880, 43.200], ["M9", 285.880, 47.200], ["M9", 285.880, 51.200], ["M9", 329.080, 35.200], ["M9", 329.080, 39.200], ["M9", 329.080, 43.200], ["M9", 329.080, 47.200], ["M9", 329.080, 51.200], ["M9", 372.280, 35.200], ["M9", 372.280, 39.200], ["M9", 372.280, 43.200], ["M9", 372.280, 47.200], ["M9", 372.280, 51.200], ["M9", 415.480, 35.200], ["M9", 415.480, 39.200], ["M9", 415.480, 43.200], ["M9", 415.480, 47.200], ["M9", 415.480, 51.200], ["M9", 458.680, 35.200], ["M9", 458.680, 39.200], ["M9", 458.680, 43.200], ["M9", 458.680, 47.200], ["M9", 458.680, 51.200], ["M9", 501.880, 35.200], ["M9", 501.880, 39.200], ["M9", 501.880, 43.200], ["M9", 501.880, 47.200], ["M9", 501.880, 51.200], ["M9", 545.080, 35.200], ["M9", 545.080, 39.200], ["M9", 545.080, 43.200], ["M9", 545.080, 47.200], ["M9", 545.080, 51.200], ["M9", 588.280, 35.200], ["M9", 588.280, 39.200], ["M9", 588.280, 43.200], ["M9", 588.280, 47.200], ["M9", 588.280, 51.200], ["M9", 26.680, 78.400], ["M9", 26.680, 82.400], ["M9", 26.680, 86.400], ["M9", 26.680, 90.400], ["M9", 26.680, 94.400], ["M9", 69.880, 78.400], ["M9", 69.880, 82.400], ["M9", 69.880, 86.400], ["M9", 69.880, 90.400], ["M9", 69.880, 94.400], ["M9", 113.080, 78.400], ["M9", 113.080, 82.400], ["M9", 113.080, 86.400], ["M9", 113.080, 90.400], ["M9", 113.080, 94.400], ["M9", 156.280, 78.400], ["M9", 156.280, 82.400], ["M9", 156.280, 86.400], ["M9", 156.280, 90.400], ["M9", 156.280, 94.400], ["M9", 199.480, 78.400], ["M9", 199.480, 82.400], ["M9", 199.480, 86.400], ["M9", 199.480, 90.400], ["M9", 199.480, 94.400], ["M9", 242.680, 78.400], ["M9", 242.680, 82.400], ["M9", 242.680, 86.400], ["M9", 242.680, 90.400], ["M9", 242.680, 94.400], ["M9", 285.880, 78.400], ["M9", 285.880, 82.400], ["M9", 285.880, 86.400], ["M9", 285.880, 90.400], ["M9", 285.880, 94.400], ["M9", 329.080, 78.400], ["M9", 329.080, 82.400], ["M9", 329.080, 86.400], ["M9", 329.080, 90.400], ["M9", 329.080, 94.400], ["M9", 372.280, 78.400], ["M9", 372.280, 82.400], ["M9", 372.280, 86.400], ["M9", 372.280, 90.400], ["M9", 372.280, 94.400], ["M9", 415.480, 78.400], ["M9", 415.480, 82.400], ["M9", 415.480, 86.400], ["M9", 415.480, 90.400], ["M9", 415.480, 94.400], ["M9", 458.680, 78.400], ["M9", 458.680, 82.400], ["M9", 458.680, 86.400], ["M9", 458.680, 90.400], ["M9", 458.680, 94.400], ["M9", 501.880, 78.400], ["M9", 501.880, 82.400], ["M9", 501.880, 86.400], ["M9", 501.880, 90.400], ["M9", 501.880, 94.400], ["M9", 545.080, 78.400], ["M9", 545.080, 82.400], ["M9", 545.080, 86.400], ["M9", 545.080, 90.400], ["M9", 545.080, 94.400], ["M9", 588.280, 78.400], ["M9", 588.280, 82.400], ["M9", 588.280, 86.400], ["M9", 588.280, 90.400], ["M9", 588.280, 94.400], ["M9", 26.680, 121.600], ["M9", 26.680, 125.600], ["M9", 26.680, 129.600], ["M9", 26.680, 133.600], ["M9", 26.680, 137.600], ["M9", 69.880, 121.600], ["M9", 69.880, 125.600], ["M9", 69.880, 129.600], ["M9", 69.880, 133.600], ["M9", 69.880, 137.600], ["M9", 113.080, 121.600], ["M9", 113.080, 125.600], ["M9", 113.080, 129.600], ["M9", 113.080, 133.600], ["M9", 113.080, 137.600], ["M9", 156.280, 121.600], ["M9", 156.280, 125.600], ["M9", 156.280, 129.600], ["M9", 156.280, 133.600], ["M9", 156.280, 137.600], ["M9", 199.480, 121.600], ["M9", 199.480, 125.600], ["M9", 199.480, 129.600], ["M9", 199.480, 133.600], ["M9", 199.480, 137.600], ["M9", 242.680, 121.600], ["M9", 242.680, 125.600], ["M9", 242.680, 129.600], ["M9", 242.680, 133.600], ["M9", 242.680, 137.600], ["M9", 285.880, 121.600], ["M9", 285.880, 125.600], ["M9", 285.880, 129.600], ["M9", 285.880, 133.600], ["M9", 285.880, 137.600], ["M9", 329.080, 121.600], ["M9", 329.080, 125.600], ["M9", 329.080, 129.600], ["M9", 329.080, 133.600], ["M9", 329.080, 137.600], ["M9", 372.280, 121.600], ["M9", 372.280, 125.600], ["M9", 372.280, 129.600], ["M9", 372.280, 133.600], ["M9", 372.280, 137.600], ["M9", 415.480, 121.600], ["M9", 415.480, 125.600], ["M9", 415.480, 129.600], ["M9", 415.480, 133.600], ["M9", 415.480, 137.600], ["M9", 458.680, 121.600], ["M9", 458.680, 125.600], ["M9", 458.680, 129.600], ["M9", 458.680, 133.600], ["M9", 458.680, 137.600], ["M9", 501.880, 121.600], ["M9", 501.880, 125.600], ["M9", 501.880, 129.600], ["M9", 501.880, 133.600], ["M9", 501.880, 137.600], ["M9", 545.080, 121.600], ["M9", 545.080, 125.600], ["M9", 545.080, 129.600], ["M9", 545.080, 133.600], ["M9", 545.080, 137.600], ["M9", 588.280, 121.600], ["M9", 588.280, 125.600], ["M9", 588.280, 129.600], ["M9", 588.280, 133.600], ["M9", 588.280, 137.600], ["M9", 26.680, 164.800], ["M9", 26.680, 168.800], ["M9", 26.680, 172.800], ["M9", 26.680, 176.800], ["M9", 26.680, 180.800], ["M9", 69.880, 164.800], ["M9", 69.880, 168.800], ["M9", 69.880, 172.800], ["M9", 69.880, 176.800], ["M9", 69.880, 180.800], ["M9", 113.080, 164.800], ["M9", 113.080, 168.800], ["M9", 113.080, 172.800], ["M9", 113.080, 176.800], ["M9", 113.080, 180.800], ["M9", 156.280, 164.800], ["M9", 156.280, 168.800], ["M9", 156.280, 172.800], ["M9", 156.280, 176.800], ["M9", 156.280, 180.800], ["M9", 199.480, 164.800], ["M9", 199.480, 168.800], ["M9", 199.480, 172.800], ["M9", 199.480, 176.800], ["M9", 199.480, 180.800], ["M9", 242.680, 164.800], ["M9", 242.680, 168.800], ["M9", 242.680, 172.800], ["M9", 242.680, 176.800], ["M9", 242.680, 180.800], ["M9", 285.880, 164.800], ["M9", 285.880, 168.800], ["M9", 285.880, 172.800], ["M9", 285.880, 176.800], ["M9", 285.880, 180.800], ["M9", 329.080, 164.800], ["M9", 329.080, 168.800], ["M9", 329.080, 172.800], ["M9", 329.080, 176.800], ["M9", 329.080, 180.800], ["M9", 372.280, 164.800], ["M9", 372.280, 168.800], ["M9", 372.280, 172.800], ["M9", 372.280, 176.800], ["M9", 372.280, 180.800], ["M9", 415.480, 164.800], ["M9", 415.480, 168.800], ["M9", 415.480, 172.800], ["M9", 415.480, 176.800], ["M9", 415.480, 180.800], ["M9", 458.680, 164.800], ["M9", 458.680, 168.800], ["M9", 458.680, 172.800], ["M9", 458.680, 176.800], ["M9", 458.680, 180.800], ["M9", 501.880, 164.800], ["M9", 501.880, 168.800], ["M9", 501.880, 172.800], ["M9", 501.880, 176.800], ["M9", 501.880, 180.800], ["M9", 545.080, 164.800], ["M9", 545.080, 168.800], ["M9", 545.080, 172.800], ["M9", 545.080, 176.800], ["M9", 545.080, 180.800], ["M9", 588.280, 164.800], ["M9", 588.280, 168.800], ["M9", 588.280, 172.800], ["M9", 588.280, 176.800], ["M9", 588.280, 180.800]]
+sources.VDD = [["M9", 7.480, 16.840], ["M9", 7.480, 20.840], ["M9", 7.480, 24.840], ["M9", 7.480, 28.840], ["M9", 7.480, 32.840], ["M9", 50.680, 16.840], ["M9", 50.680, 20.840], ["M9", 50.680, 24.840], ["M9", 50.680, 28.840], ["M9", 50.680, 32.840], ["M9", 93.880, 16.840], ["M9", 93.880, 20.840], ["M9", 93.880, 24.840], ["M9", 93.880, 28.840], ["M9", 93.880, 32.840], ["M9", 137.080, 16.840], ["M9", 137.080, 20.840], ["M9", 137.080, 24.840], ["M9", 137.080, 28.840], ["M9", 137.080, 32.840], ["M9", 180.280, 16.840], ["M9", 180.280, 20.840], ["M9", 180.280, 24.840], ["M9", 180.280, 28.840], ["M9", 180.280, 32.840], ["M9", 223.480, 16.840], ["M9", 223.480, 20.840], ["M9", 223.480, 24.840], ["M9", 223.480, 28.840], ["M9", 223.480, 32.840], ["M9", 266.680, 16.840], ["M9", 266.680, 20.840], ["M9", 266.680, 24.840], ["M9", 266.680, 28.840], ["M9", 266.680, 32.840], ["M9", 309.880, 16.840], ["M9", 309.880, 20.840], ["M9", 309.880, 24.840], ["M9", 309.880, 28.840], ["M9", 309.880, 32.840], ["M9", 353.080, 16.840], ["M9", 353.080, 20.840], ["M9", 353.080, 24.840], ["M9", 353.080, 28.840], ["M9", 353.080, 32.840], ["M9", 396.280, 16.840], ["M9", 396.280, 20.840], ["M9", 396.280, 24.840], ["M9", 396.280, 28.840], ["M9", 396.280, 32.840], ["M9", 439.480, 16.840], ["M9", 439.480, 20.840], ["M9", 439.480, 24.840], ["M9", 439.480, 28.840], ["M9", 439.480, 32.840], ["M9", 482.680, 16.840], ["M9", 482.680, 20.840], ["M9", 482.680, 24.840], ["M9", 482.680, 28.840], ["M9", 482.680, 32.840], ["M9", 525.880, 16.840], ["M9", 525.880, 20.840], ["M9", 525.880, 24.840], ["M9", 525.880, 28.840], ["M9", 525.880, 32.840], ["M9", 569.080, 16.840], ["M9", 569.080, 20.840], ["M9", 569.080, 24.840], ["M9", 569.080, 28.840], ["M9", 569.080, 32.840], ["M9", 612.280, 16.840], ["M9", 612.280, 20.840], ["M9", 612.280, 24.840], ["M9", 612.280, 28.840], ["M9", 612.280, 32.840], ["M9", 7.480, 60.040], ["M9", 7.480, 64.040], ["M9", 7.480, 68.040], ["M9", 7.480, 72.040], ["M9", 7.480, 76.040], ["M9", 50.680, 60.040], ["M9", 50.680, 64.040], ["M9", 50.680, 68.040], ["M9", 50.680, 72.040], ["M9", 50.680, 76.040], ["M9", 93.880, 60.040], ["M9", 93.880, 64.040], ["M9", 93.880, 68.040], ["M9", 93.880, 72.040], ["M9", 93.880, 76.040], ["M9", 137.080, 60.040], ["M9", 137.080, 64.040], ["M9", 137.080, 68.040], ["M9", 137.080, 72.040], ["M9", 137.080, 76.040], ["M9", 180.280, 60.040], ["M9", 180.280, 64.040], ["M9", 180.280, 68.040], ["M9", 180.280, 72.040], ["M9", 180.280, 76.040], ["M9", 223.480, 60.040], ["M9", 223.480, 64.040], ["M9", 223.480, 68.040], ["M9", 223.480, 72.040], ["M9", 223.480, 76.040], ["M9", 266.680, 60.040], ["M9", 266.680, 64.040], ["M9", 266.680, 68.040], ["M9", 266.680, 72.040], ["M9", 266.680, 76.040], ["M9", 309.880, 60.040], ["M9", 309.880, 64.040], ["M9", 309.880, 68.040], ["M9", 309.880, 72.040], ["M9", 309.880, 76.040], ["M9", 353.080, 60.040], ["M9", 353.080, 64.040], ["M9", 353.080, 68.040], ["M9", 353.080, 72.040], ["M9", 353.080, 76.040], ["M9", 396.280, 60.040], ["M9", 396.280, 64.040], ["M9", 396.280, 68.040], ["M9", 396.280, 72.040], ["M9", 396.280, 76.040], ["M9", 439.480, 60.040], ["M9", 439.480, 64.040], ["M9", 439.480, 68.040], ["M9", 439.480, 72.040], ["M9", 439.480, 76.040], ["M9", 482.680, 60.040], ["M9", 482.680, 64.040], ["M9", 482.680, 68.040], ["M9", 482.680, 72.040], ["M9", 482.680, 76.040], ["M9", 525.880, 60.040], ["M9", 525.880, 64.040], ["M9", 525.880, 68.040], ["M9", 525.880, 72.040], ["M9", 525.880, 76.040], ["M9", 569.080, 60.040], ["M9", 569.080, 64.040], ["M9", 569.080, 68.040], ["M9", 569.080, 72.040], ["M9", 569.080, 76.040], ["M9", 612.280, 60.040], ["M9", 612.280, 64.040], ["M9", 612.280, 68.040], ["M9", 612.280, 72.040], ["M9", 612.280, 76.040], ["M9", 7.480, 103.240], ["M9", 7.480, 107.240], ["M9", 7.480, 111.240], ["M9", 7.480, 115.240], ["M9", 7.480, 119.240], ["M9", 50.680, 103.240], ["M9", 50.680, 107.240], ["M9", 50.680, 111.240], ["M9", 50.680, 115.240], ["M9", 50.680, 119.240], ["M9", 93.880, 103.240], ["M9", 93.880, 107.240], ["M9", 93.880, 111.240], ["M9", 93.880, 115.240], ["M9", 93.880, 119.240], ["M9", 137.080, 103.240], ["M9", 137.080, 107.240], ["M9", 137.080, 111.240], ["M9", 137.080, 115.240], ["M9", 137.080, 119.240], ["M9", 180.280, 103.240], ["M9", 180.280, 107.240], ["M9", 180.280, 111.240], ["M9", 180.280, 115.240], ["M9", 180.280, 119.240], ["M9", 223.480, 103.240], ["M9", 223.480, 107.240], ["M9", 223.480, 111.240], ["M9", 223.480, 115.240], ["M9", 223.480, 119.240], ["M9", 266.680, 103.240], ["M9", 266.680, 107.240], ["M9", 266.680, 111.240], ["M9", 266.680, 115.240], ["M9", 266.680, 119.240], ["M9", 309.880, 103.240], ["M9", 309.880, 107.240], ["M9", 309.880, 111.240], ["M9", 309.880, 115.240], ["M9", 309.880, 119.240], ["M9", 353.080, 103.240], ["M9", 353.080, 107.240], ["M9", 353.080, 111.240], ["M9", 353.080, 115.240], ["M9", 353.080, 119.240], ["M9", 396.280, 103.240], ["M9", 396.280, 107.240], ["M9", 396.280, 111.240], ["M9", 396.280, 115.240], ["M9", 396.280, 119.240], ["M9", 439.480, 103.240], ["M9", 439.480, 107.240], ["M9", 439.480, 111.240], ["M9", 439.480, 115.240], ["M9", 439.480, 119.240], ["M9", 482.680, 103.240], ["M9", 482.680, 107.240], ["M9", 482.680, 111.240], ["M9", 482.680, 115.240], ["M9", 482.680, 119.240], ["M9", 525.880, 103.240], ["M9", 525.880, 107.240], ["M9", 525.880, 111.240], ["M9", 525.880, 115.240], ["M9", 525.880, 119.240], ["M9", 569.080, 103.240], ["M9", 569.080, 107.240], ["M9", 569.080, 111.240], ["M9", 569.080, 115.240], ["M9", 569.080, 119.240], ["M9", 612.280, 103.240], ["M9", 612.280, 107.240], ["M9", 612.280, 111.240], ["M9", 612.280, 115.240], ["M9", 612.280, 119.240], ["M9", 7.480, 146.440], ["M9", 7.480, 150.440], ["M9", 7.480, 154.440], ["M9", 7.480, 158.440], ["M9", 7.480, 162.440], ["M9", 50.680, 146.440], ["M9", 50.680, 150.440], ["M9", 50.680, 154.440], ["M9", 50.680, 158.440], ["M9", 50.680, 162.440], ["M9", 93.880, 146.440], ["M9", 93.880, 150.440], ["M9", 93.880, 154.440], ["M9", 93.880, 158.440], ["M9", 93.880, 162.440], ["M9", 137.080, 146.440], ["M9", 137.080, 150.440], ["M9", 137.080, 154.440], ["M9", 137.080, 158.440], ["M9", 137.080, 162.440], ["M9", 180.280, 146.440], ["M9", 180.280, 150.440], ["M9", 180.280, 154.440], ["M9", 180.280, 158.440], ["M9", 180.280, 162.440], ["M9", 223.480, 146.440], ["M9", 223.480, 150.440], ["M9", 223.480, 154.440], ["M9", 223.480, 158.440], ["M9", 223.480, 162.440], ["M9", 266.680, 146.440], ["M9", 266.680, 150.440], ["M9", 266.680, 154.440], ["M9", 266.680, 158.440], ["M9", 266.680, 162.440], ["M9", 309.880, 146.440], ["M9", 309.880, 150.440], ["M9", 309.880, 154.440], ["M9", 309.880, 158.440], ["M9", 309.880, 162.440], ["M9", 353.080, 146.440], ["M9", 353.080, 150.440], ["M9", 353.080, 154.440], ["M9", 353.080, 158.440], ["M9", 353.080, 162.440], ["M9", 396.280, 146.440], ["M9", 396.280, 150.440], ["M9", 396.280, 154.440], ["M9", 396.280, 158.440], ["M9", 396.280, 162.440], ["M9", 439.480, 146.440], ["M9", 439.480, 150.440], ["M9", 439.480, 154.440], ["M9", 439.480, 158.440], ["M9", 439.480, 162.440], ["M9", 482.680, 146.440], ["M9", 482.680, 150.440], ["M9", 482.680, 154.440], ["M9", 482.680, 158.440], ["M9", 482.680, 162.440], ["M9", 525.880, 146.440], ["M9", 525.880, 150.440], ["M9", 525.880, 154.440], ["M9", 525.880, 158.440], ["M9", 525.880, 162.440], ["M9", 569.080, 146.440], ["M9", 569.080, 150.440], ["M9", 569.080, 154.440], ["M9", 569.080, 158.440], ["M9", 569.080, 162.440], ["M9", 612.280, 146.440], ["M9", 612.280, 150.440], ["M9", 612.280, 154.440], ["M9", 612.280, 158.440], ["M9", 612.280, 162.440], ["M9", 7.480, 189.640], ["M9", 7.480, 193.640], ["M9", 7.480, 197.640], ["M9", 7.480, 201.640], ["M9", 7.480, 205.640], ["M9", 50.680, 189.640], ["M9", 50.680, 193.640], ["M9", 50.680, 197.640], ["M9", 50.680, 201.640], ["M9", 50.680, 205.640], ["M9", 93.880, 189.640], ["M9", 93.880, 193.640], ["M9", 93.880, 197.640], ["M9", 93.880, 201.640], ["M9", 93.880, 205.640], ["M9", 137.080, 189.640], ["M9", 137.080, 193.640], ["M9", 137.080, 197.640], ["M9", 137.080, 201.640], ["M9", 137.080, 205.640], ["M9", 180.280, 189.640], ["M9", 180.280, 193.640], ["M9", 180.280, 197.640], ["M9", 180.280, 201.640], ["M9", 180.280, 205.640], ["M9", 223.480, 189.640], ["M9", 223.480, 193.640], ["M9", 223.480, 197.640], ["M9", 223.480, 201.640], ["M9", 223.480, 205.640], ["M9", 266.680, 189.640], ["M9", 266.680, 193.640], ["M9", 266.680, 197.640], ["M9", 266.680, 201.640], ["M9", 266.680, 205.640], ["M9", 309.880, 189.640], ["M9", 309.880, 193.640], ["M9", 309.880, 197.640], ["M9", 309.880, 201.640], ["M9", 309.880, 205.640], ["M9", 353.080, 189.640], ["M9", 353.080, 193.640], ["M9", 353.080, 197.640], ["M9", 353.080, 201.640], ["M9", 353.080, 205.640], ["M9", 396.280, 189.640], ["M9", 396.280, 193.640], ["M9", 396.280, 197.640], ["M9", 396.280, 201.640], ["M9", 396.280, 205.640], ["M9", 439.480, 189.640], ["M9", 439.480, 193.640], ["M9", 439.480, 197.640], ["M9", 439.480, 201.640], ["M9", 439.480, 205.640], ["M9", 482.680, 189.640], ["M9", 482.680, 193.640], ["M9", 482.680, 197.640], ["M9", 482.680, 201.640], ["M9", 482.680, 205.640], ["M9", 525.880, 189.640], ["M9", 525.880, 193.640], ["M9", 525.880, 197.640], ["M9", 525.880, 201.640], ["M9", 525.880, 205.640], ["M9", 569.080, 189.640], ["M9", 569.080, 193.640], ["M9", 569.080, 197.640], ["M9", 569.080, 201.640], ["M9", 569.080, 205.640], ["M9", 612.280, 189.640], ["M9", 612.280, 193.640], ["M9", 612.280, 197.640], ["M9", 612.280, 201.640], ["M9", 612.280, 205.640]]
+sources.VSS = [["M9", 26.680, 38.440], ["M9", 26.680, 42.440], ["M9", 26.680, 46.440], ["M9", 26.680, 50.440], ["M9", 26.680, 54.440], ["M9", 69.880, 38.440], ["M9", 69.880, 42.440], ["M9", 69.880, 46.440], ["M9", 69.880, 50.440], ["M9", 69.880, 54.440], ["M9", 113.080, 38.440], ["M9", 113.080, 42.440], ["M9", 113.080, 46.440], ["M9", 113.080, 50.440], ["M9", 113.080, 54.440], ["M9", 156.280, 38.440], ["M9", 156.280, 42.440], ["M9", 156.280, 46.440], ["M9", 156.280, 50.440], ["M9", 156.280, 54.440], ["M9", 199.480, 38.440], ["M9", 199.480, 42.440], ["M9", 199.480, 46.440], ["M9", 199.480, 50.440], ["M9", 199.480, 54.440], ["M9", 242.680, 38.440], ["M9", 242.680, 42.440], ["M9", 242.680, 46.440], ["M9", 242.680, 50.440], ["M9", 242.680, 54.440], ["M9", 285.880, 38.440], ["M9", 285.880, 42.440], ["M9", 285.880, 46.440], ["M9", 285.880, 50.440], ["M9", 285.880, 54.440], ["M9", 329.080, 38.440], ["M9", 329.080, 42.440], ["M9", 329.080, 46.440], ["M9", 329.080, 50.440], ["M9", 329.080, 54.440], ["M9", 372.280, 38.440], ["M9", 372.280, 42.440], ["M9", 372.280, 46.440], ["M9", 372.280, 50.440], ["M9", 372.280, 54.440], ["M9", 415.480, 38.440], ["M9", 415.480, 42.440], ["M9", 415.480, 46.440], ["M9", 415.480, 50.440], ["M9", 415.480, 54.440], ["M9", 458.680, 38.440], ["M9", 458.680, 42.440], ["M9", 458.680, 46.440], ["M9", 458.680, 50.440], ["M9", 458.680, 54.440], ["M9", 501.880, 38.440], ["M9", 501.880, 42.440], ["M9", 501.880, 46.440], ["M9", 501.880, 50.440], ["M9", 501.880, 54.440], ["M9", 545.080, 38.440], ["M9", 545.080, 42.440], ["M9", 545.080, 46.440], ["M9", 545.080, 50.440], ["M9", 545.080, 54.440], ["M9", 588.280, 38.440], ["M9", 588.280, 42.440], ["M9", 588.280, 46.440], ["M9", 588.280, 50.440], ["M9", 588.280, 54.440], ["M9", 26.680, 81.640], ["M9", 26.680, 85.640], ["M9", 26.680, 89.640], ["M9", 26.680, 93.640], ["M9", 26.680, 97.640], ["M9", 69.880, 81.640], ["M9", 69.880, 85.640], ["M9", 69.880, 89.640], ["M9", 69.880, 93.640], ["M9", 69.880, 97.640], ["M9", 113.080, 81.640], ["M9", 113.080, 85.640], ["M9", 113.080, 89.640], ["M9", 113.080, 93.640], ["M9", 113.080, 97.640], ["M9", 156.280, 81.640], ["M9", 156.280, 85.640], ["M9", 156.280, 89.640], ["M9", 156.280, 93.640], ["M9", 156.280, 97.640], ["M9", 199.480, 81.640], ["M9", 199.480, 85.640], ["M9", 199.480, 89.640], ["M9", 199.480, 93.640], ["M9", 199.480, 97.640], ["M9", 242.680, 81.640], ["M9", 242.680, 85.640], ["M9", 242.680, 89.640], ["M9", 242.680, 93.640], ["M9", 242.680, 97.640], ["M9", 285.880, 81.640], ["M9", 285.880, 85.640], ["M9", 285.880, 89.640], ["M9", 285.880, 93.640], ["M9", 285.880, 97.640], ["M9", 329.080, 81.640], ["M9", 329.080, 85.640], ["M9", 329.080, 89.640], ["M9", 329.080, 93.640], ["M9", 329.080, 97.640], ["M9", 372.280, 81.640], ["M9", 372.280, 85.640], ["M9", 372.280, 89.640], ["M9", 372.280, 93.640], ["M9", 372.280, 97.640], ["M9", 415.480, 81.640], ["M9", 415.480, 85.640], ["M9", 415.480, 89.640], ["M9", 415.480, 93.640], ["M9", 415.480, 97.640], ["M9", 458.680, 81.640], ["M9", 458.680, 85.640], ["M9", 458.680, 89.640], ["M9", 458.680, 93.640], ["M9", 458.680, 97.640], ["M9", 501.880, 81.640], ["M9", 501.880, 85.640], ["M9", 501.880, 89.640], ["M9", 501.880, 93.640], ["M9", 501.880, 97.640], ["M9", 545.080, 81.640], ["M9", 545.080, 85.640], ["M9", 545.080, 89.640], ["M9", 545.080, 93.640], ["M9", 545.080, 97.640], ["M9", 588.280, 81.640], ["M9", 588.280, 85.640], ["M9", 588.280, 89.640], ["M9", 588.280, 93.640], ["M9", 588.280, 97.640], ["M9", 26.680, 124.840], ["M9", 26.680, 128.840], ["M9", 26.680, 132.840], ["M9", 26.680, 136.840], ["M9", 26.680, 140.840], ["M9", 69.880, 124.840], ["M9", 69.880, 128.840], ["M9", 69.880, 132.840], ["M9", 69.880, 136.840], ["M9", 69.880, 140.840], ["M9", 113.080, 124.840], ["M9", 113.080, 128.840], ["M9", 113.080, 132.840], ["M9", 113.080, 136.840], ["M9", 113.080, 140.840], ["M9", 156.280, 124.840], ["M9", 156.280, 128.840], ["M9", 156.280, 132.840], ["M9", 156.280, 136.840], ["M9", 156.280, 140.840], ["M9", 199.480, 124.840], ["M9", 199.480, 128.840], ["M9", 199.480, 132.840], ["M9", 199.480, 136.840], ["M9", 199.480, 140.840], ["M9", 242.680, 124.840], ["M9", 242.680, 128.840], ["M9", 242.680, 132.840], ["M9", 242.680, 136.840], ["M9", 242.680, 140.840], ["M9", 285.880, 124.840], ["M9", 285.880, 128.840], ["M9", 285.880, 132.840], ["M9", 285.880, 136.840], ["M9", 285.880, 140.840], ["M9", 329.080, 124.840], ["M9", 329.080, 128.840], ["M9", 329.080, 132.840], ["M9", 329.080, 136.840], ["M9", 329.080, 140.840], ["M9", 372.280, 124.840], ["M9", 372.280, 128.840], ["M9", 372.280, 132.840], ["M9", 372.280, 136.840], ["M9", 372.280, 140.840], ["M9", 415.480, 124.840], ["M9", 415.480, 128.840], ["M9", 415.480, 132.840], ["M9", 415.480, 136.840], ["M9", 415.480, 140.840], ["M9", 458.680, 124.840], ["M9", 458.680, 128.840], ["M9", 458.680, 132.840], ["M9", 458.680, 136.840], ["M9", 458.680, 140.840], ["M9", 501.880, 124.840], ["M9", 501.880, 128.840], ["M9", 501.880, 132.840], ["M9", 501.880, 136.840], ["M9", 501.880, 140.840], ["M9", 545.080, 124.840], ["M9", 545.080, 128.840], ["M9", 545.080, 132.840], ["M9", 545.080, 136.840], ["M9", 545.080, 140.840], ["M9", 588.280, 124.840], ["M9", 588.280, 128.840], ["M9", 588.280, 132.840], ["M9", 588.280, 136.840], ["M9", 588.280, 140.840], ["M9", 26.680, 168.040], ["M9", 26.680, 172.040], ["M9", 26.680, 176.040], ["M9", 26.680, 180.040], ["M9", 26.680, 184.040], ["M9", 69.880, 168.040], ["M9", 69.880, 172.040], ["M9", 69.880, 176.040], ["M9", 69.880, 180.040], ["M9", 69.880, 184.040], ["M9", 113.080, 168.040], ["M9", 113.080, 172.040], ["M9", 113.080, 176.040], ["M9", 113.080, 180.040], ["M9", 113.080, 184.040], ["M9", 156.280, 168.040], ["M9", 156.280, 172.040], ["M9", 156.280, 176.040], ["M9", 156.280, 180.040], ["M9", 156.280, 184.040], ["M9", 199.480, 168.040], ["M9", 199.480, 172.040], ["M9", 199.480, 176.040], ["M9", 199.480, 180.040], ["M9", 199.480, 184.040], ["M9", 242.680, 168.040], ["M9", 242.680, 172.040], ["M9", 242.680, 176.040], ["M9", 242.680, 180.040], ["M9", 242.680, 184.040], ["M9", 285.880, 168.040], ["M9", 285.880, 172.040], ["M9", 285.880, 176.040], ["M9", 285.880, 180.040], ["M9", 285.880, 184.040], ["M9", 329.080, 168.040], ["M9", 329.080, 172.040], ["M9", 329.080, 176.040], ["M9", 329.080, 180.040], ["M9", 329.080, 184.040], ["M9", 372.280, 168.040], ["M9", 372.280, 172.040], ["M9", 372.280, 176.040], ["M9", 372.280, 180.040], ["M9", 372.280, 184.040], ["M9", 415.480, 168.040], ["M9", 415.480, 172.040], ["M9", 415.480, 176.040], ["M9", 415.480, 180.040], ["M9", 415.480, 184.040], ["M9", 458.680, 168.040], ["M9", 458.680, 172.040], ["M9", 458.680, 176.040], ["M9", 458.680, 180.040], ["M9", 458.680, 184.040], ["M9", 501.880, 168.040], ["M9", 501.880, 172.040], ["M9", 501.880, 176.040], ["M9", 501.880, 180.040], ["M9", 501.880, 184.040], ["M9", 545.080, 168.040], ["M9", 545.080, 172.040], ["M9", 545.080, 176.040], ["M9", 545.080, 180.040], ["M9", 545.080, 184.040], ["M9", 588.280, 168.040], ["M9", 588.280, 172.040], ["M9", 588.280, 176.040], ["M9", 588.280, 180.040], ["M9", 588.280, 184.040]]
 
 # lockup latches of the scan chains, one where a chain moves to another clock branch
 [[allow]]

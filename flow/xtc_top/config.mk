@@ -70,12 +70,17 @@ export ABC_AREA = 0
 # lanes with the 100.44 um spine between them up (the trace RAM is 84 um tall). The lane
 # pitch and the lanes' x are rounded to the M5 track as floorplan.tcl rounds them, and the
 # core's right edge up to the next 0.054 um site.
+# Below the lower lanes and above the upper ones the core keeps a strip of 12 rows
+# (CONV_STRIP), of which the rows' 2 um halo round the lanes leaves four, so that the
+# converter ports' input buffers stand at the ports. Without it the buffers were placed
+# beyond the lanes and the ports' wires reached 438 ps of slew against 320 (top record 12).
 CORE_MARGIN = 1.08
-export CORE_AREA := $(shell awk -v margin=$(CORE_MARGIN) '$$1 == "SIZE" { \
+export CONV_STRIP = 3.24
+export CORE_AREA := $(shell awk -v margin=$(CORE_MARGIN) -v strip=$(CONV_STRIP) '$$1 == "SIZE" { \
   pitch = int(($$2 + 10.0) / 0.048 + 0.5) * 0.048; \
   last = int((margin + 3 * pitch) / 0.048 + 0.5) * 0.048; \
   sites = int((last + $$2 - margin) / 0.054 + 0.999); \
-  printf "%.3f %.3f %.3f %.3f", margin, margin, margin + sites * 0.054, margin + 2 * $$4 + 100.44; \
+  printf "%.3f %.3f %.3f %.3f", margin, margin, margin + sites * 0.054, margin + 2 * $$4 + 100.44 + 2 * strip; \
   exit }' $(LANE_LEF))
 export DIE_AREA := $(shell echo $(CORE_AREA) | awk -v margin=$(CORE_MARGIN) '{ \
   printf "0 0 %.3f %.3f", $$3 + margin, $$4 + margin }')

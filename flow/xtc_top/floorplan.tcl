@@ -14,6 +14,8 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set row_height 0.27
 set track 0.048
 set channel 10.0
+# rows kept between each lane row and the core's edge for the converter ports' buffers
+set strip $::env(CONV_STRIP)
 
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
@@ -52,7 +54,8 @@ set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set lane_pitch [snap [expr {$lane_width + $channel}] $track]
 # The small term keeps floor() from losing a whole row to rounding when the lanes fill the core.
-set upper_y [expr {$core_bottom + floor(($core_top - $core_bottom - $lane_height) / $row_height + 1e-6) * $row_height}]
+set lower_y [expr {$core_bottom + $strip}]
+set upper_y [expr {$core_bottom + floor(($core_top - $strip - $core_bottom - $lane_height) / $row_height + 1e-6) * $row_height}]
 
 set lane_x {}
 for {set column 0} {$column < 4} {incr column} {
@@ -80,7 +83,7 @@ foreach lane $lanes {
   set index [index_of $lane]
   set column [expr {$index % 4}]
   if {$index < 4} {
-    place_fixed $lane [lindex $lane_x $column] $core_bottom R0
+    place_fixed $lane [lindex $lane_x $column] $lower_y R0
   } else {
     place_fixed $lane [expr {[lindex $lane_x $column] + $turn_shift}] $upper_y R180
   }
@@ -119,7 +122,7 @@ proc spine_y {master centre} {
 }
 
 # spine
-set spine_bottom [expr {$core_bottom + $lane_height}]
+set spine_bottom [expr {$lower_y + $lane_height}]
 set spine_top $upper_y
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
