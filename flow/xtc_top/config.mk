@@ -95,6 +95,9 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACE_HALO = 5 2
 
 # placement
+# Repair keeps slews a quarter under the 320 ps limit. On the routed top the scan enable's
+# buffers, sized to the estimates, reached 383 ps at up to 86 flops each (top record 14).
+export SLEW_MARGIN = 25
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -33,11 +33,13 @@ proc centre_of {inst} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# A clock buffer at x, y (um) on the given input net, driving a new clock net of the same name.
+# A clock buffer at x, y (um) on the given input net, driving a new clock net of the given
+# name. The buffer is that name with _buffer: a cell and a net of one name are one Verilog
+# identifier, and the sign-off's Yosys and its parasitics refused the written netlist.
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
@@ -134,6 +136,22 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
+# The registers right of column 3's macros, the command decoder's and the arbiter's at the
+# block's right end, stand up to 100 um from column 3's tap on the macros' far side. Clocked
+# from that tap, the tree builder reached them through buffers 80 um away, with 80 to 183 ps
+# of clock slew and 75 ps of port skew on the command registers (top record 14). They get a
+# root of their own just right of the macros.
+set end_pins {}
+set kept {}
+foreach iterm $register_pins(3) {
+  if {[lindex [centre_of [$iterm getInst]] 0] > $macro_right(3)} {
+    lappend end_pins $iterm
+  } else {
+    lappend kept $iterm
+  }
+}
+set register_pins(3) $kept
+
 # trunk
 # It runs from the pin along the spine's lower edge, clear of the macros, to below the
 # spine's centre, where each half of the block is driven by a buffer of its own. The path
@@ -189,6 +207,22 @@ foreach column {0 1 2 3} {
   }
   puts [format "column %d tap at %.1f, %.1f um: %d lane pins, %d flops and latches, %d clock gates" \
     $column $tap_x($column) $spine_middle [llength $lane_pins($column)] [llength $register_pins($column)] [llength $gate_pins($column)]]
+}
+
+# right end
+# A buffer at column 3's tap drives across the macros to the end root, which counts as
+# root 4 of the registers and is delayed to the target like the others.
+if {[llength $end_pins]} {
+  set end_x [expr {$macro_right(3) + 2.0}]
+  set end_input [clock_buffer clock_end $trunk_master $tap_x(3) $spine_middle $half_net(1)]
+  set end_net [clock_buffer clock_registers_4 BUFx12f_ASAP7_75t_L $end_x $spine_middle $end_input]
+  foreach iterm $end_pins {
+    $iterm disconnect
+    $iterm connect $end_net
+  }
+  lappend tap_nets [$end_net getName]
+  lappend ::clock_roots [list registers 4 $end_net]
+  puts [format "right end root at %.1f, %.1f um: %d flops and latches" $end_x $spine_middle [llength $end_pins]]
 }
 if {[llength [$port_net getITerms]] != 1} {
   error "core_clk still drives [llength [$port_net getITerms]] pins besides the trunk"

@@ -92,10 +92,12 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set buffer [[$net getFirstOutput] getInst]
     lassign [$buffer getLocation] x y
+    # insert_buffer numbers buffers and nets from one counter, so a common stem gave a
+    # buffer the name of an earlier net; the stems differ for that reason.
     for {set pad 0} {$pad < $count} {incr pad} {
       insert_buffer -buffer_cell $pad_master -load_pins [sta::get_pin "[$buffer getName]/A"] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_${kind}_${column}_delay -net_name clock_${kind}_${column}_delay
+        -buffer_name clock_${kind}_${column}_pad -net_name clock_${kind}_${column}_padded
     }
     set added($key) [expr {max($count, 0)}]
     incr inserted $added($key)
