@@ -26,3 +26,5 @@ xtc_top/13-planned-tree-lane-buffers,2026-12-23,working tree on 88b24f3,xtc_top,
 xtc_lane/12-clock-budget-fixes,2026-12-23,working tree on 88b24f3 (not on main),xtc_lane,final (eco),0.000,0.000,0.0085,0,0,35489,,"as xtc_lane/12-clock-budget with eight BUFx2 ahead of the test clock mux and leaf slew held to 45 ps; make lane-views at 4 threads on the placed lane of 88b24f3; core_clk insertion 203.2 ps, skew 37.1 at SS extracted; 400 hold buffers; sign-off fails shift setup scan_in to the first capture flop -2.7 ps at FF and scan enable slew 331 ps against 320 on 19 coefficient flops; run stopped after those verdicts; flow left unchanged"
 xtc_lane/11-make-signoff,2026-12-23,88b24f3,xtc_lane,final (eco),0.013,0.000,0.006,0,0,36647,5479.6,"lane part of make signoff from a fresh clone with an empty build folder at 8 threads; identical to xtc_lane/10-clean-build in every figure; SIGNOFF PASS 26 checks; core_clk insertion 297.5 ps (misses 250)"
 xtc_top/12-make-signoff,2026-12-23,88b24f3,xtc_top,final,0.052,0.000,-0.027,0,0,58682,7421.6,"top part of the same make signoff; make processes ended from outside during detailed route, the router finished, the rest run with the Makefile's commands; signoff 22 pass, drc pass; open: hold -26.6 ps SS on scan_in[5], port skew 57.9 ps, clock slew 69.3 ps, converter input slew 438 ps, IR VSS 2.39%, rtl result entry bits, tool rows; record fails (csv holds run 10); flat hold -90.6 ps SS, insertion 786.8 ps, block skew 254.1 ps; power 188.1 mW"
+xtc_lane/13-make-signoff,2026-12-23,c93b0fa,xtc_lane,final (eco),0.013,0.000,0.006,0,0,36647,5479.6,"lane part of make signoff from a fresh clone with an empty build folder at 8 threads, uninterrupted; identical to xtc_lane/10 and 11 in every figure; SIGNOFF PASS 26 checks; lane-views 67 min"
+xtc_top/14-make-signoff,2026-12-23,c93b0fa,xtc_top,final,0.019,0.000,0.003,0,0,48552,6644.0,"top part of the same make signoff, end to end under one make (19:41 to 23:18); first routed planned tree; duplicated cell and net names of the hand-built clock buffers stop equiv, rtl, structure, crossings, power, ir, gatesim and the top's scan shift, 27 nets without parasitics; open: converter input slew 471 ps and scan enable slew, port skew 75.0 ps and clock slew 182.6 ps at the right end, record; flat: hold -6.4 ps FF (lane into regfile), insertion 456.4 ps SS (meets 600), block skew 146.3 ps"
