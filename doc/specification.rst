@@ -494,7 +494,7 @@ The lane's size follows from its flops. The plan counts 4,458 flops, of which th
    * - outline 122 x 49 um
      - 5,978
 
-The outline is derived from the lane's placed cell area (area / 0.58 at an aspect of 2.5, width on the 0.432 um grid of sites and M5 tracks, height in row pairs) and joins the limits at the RTL freeze. The plan's estimate above was too small. The pipelined lane at 6 tones places 34,685 cells in 5,076 um2, so the outline is 149.904 x 59.94 um (8,985 um2) at 57.9% utilization (lane record 07-outline). The top's die is derived from the lane's LEF in the same way as below, which gives about 632 x 222 um for this outline.
+The outline is derived from the lane's placed cell area (area / 0.58 at an aspect of 2.5, width on the 0.432 um grid of sites and M5 tracks, height in row pairs) and joins the limits at the RTL freeze. The plan's estimate above was too small. The pipelined lane at 6 tones places 34,685 cells in 5,076 um2, so the outline is 149.904 x 59.94 um (8,985 um2) at 57.9% utilization (lane record 07-outline). The top's die is derived from the lane's LEF in the same way as below, which gives 631.8 x 222.48 um for this outline, and 631.8 x 228.96 um with the converter strips described under Die.
 
 Lane pins
 ~~~~~~~~~
@@ -532,6 +532,8 @@ Die
 
 The die is about 530 x 215 um. Its width is four lanes and three 10 um channels, 4 x 122 + 3 x 10 = 518 um, plus about 6 um at each side. Its height is two lane rows and the spine, 49 + 100 + 49 = 198 um, plus about 8 um at the top and bottom. Lanes 0 to 3 form the bottom row, left to right, with their converter pins on the die's bottom edge. Lanes 4 to 7 form the top row, turned by 180 degrees, with their converter pins on the top edge. The channels are 10 um wide, within the 12 um allowed.
 
+Below the lower lane row and above the upper one the core keeps a strip of 12 rows (3.24 um). The rows' 2 um halo round the lanes leaves four rows of it along the whole width, where the converter ports' input buffers stand at the ports. Without the strip the lanes stood on the core's edge, the buffers were placed beyond them, and the ports' wires reached 471 ps of slew against the 320 ps limit (top record 14). The strips make the die 6.48 um taller, 631.8 x 228.96 um for the lane outline of the RTL freeze (top record 15).
+
 The spine runs between the rows. Its height of about 100 um is set by the 84 um trace RAM and its halos. Each spine column ``k`` serves lanes ``k`` and ``k + 4``. Its two trace RAMs stand upright back to back in the middle of the column with their pins facing out (one of them is mirrored, because the pins are on the left edge of the macro), and the two regfiles stand beside them, about 50 um of macros in the 132 um column. Slice ``k`` sits to the left of the macros and slice ``k + 4`` to the right. A lower lane's spine pins lie in the left half of its inner edge, so after the turn an upper lane's lie in the right half, and each bus runs straight across to its slice. The command decoder, LMS control and result arbiter sit at the right end of the spine.
 
 .. list-table::
@@ -552,7 +554,7 @@ The spine runs between the rows. Its height of about 100 um is set by the 84 um 
 
 The same layer rule holds at the top. Pins on the top and bottom edges use a vertical layer and pins on the right and left edges a horizontal one.
 
-``core_clk`` enters at the lower-left corner. A trunk runs to the middle of the spine, and a balanced tree branches from there to the four column centres. Each leaf feeds lane ``k``, lane ``k + 4`` and the two slices of the column. The lane's ``core_clk`` pin is at the centre of its inner edge, so both lanes of a column are the same distance from the leaf.
+``core_clk`` enters at the lower-left corner. A trunk runs to the middle of the spine, and a balanced tree branches from there to the four column centres. Each leaf feeds lane ``k``, lane ``k + 4`` and the two slices of the column. The lane's ``core_clk`` pin is at the centre of its inner edge, so both lanes of a column are the same distance from the leaf. The registers right of column 3's macros, those of the command decoder and the result arbiter at the right end, take a root of their own just right of those macros, fed across them from column 3's tap and delayed to the lanes' flops like the column roots (top record 15).
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~

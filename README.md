@@ -2,48 +2,54 @@
 
 This block cancels the crosstalk between the readout tones of a multiplexed qubit readout receiver and decides each qubit's state at the end of a shot. It takes eight converter streams, subtracts a complex crosstalk matrix from every sample vector, integrates each tone against its matched-filter kernel, and adapts the matrix by LMS between shots. It is built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C) as two levels: `xtc_lane`, a hardened partition placed eight times, and `xtc_top`, which holds the lanes, a spine with 16 SRAM macros and the command and result links. The design has 6 tones per lane (`TONES` in `rtl/xtc_pkg.sv`).
 
-![xtc_top routed](runs/xtc_top/12-make-signoff.png)
+![xtc_top routed](runs/xtc_top/15-right-end-root.png)
 
-The picture is the routed top of the `make signoff` build of commit 88b24f3 (run xtc_top/12-make-signoff): the eight lanes in two rows, the lower row unturned and the upper row turned by 180 degrees, and the spine between them with each column's two trace RAMs back to back, the regfiles beside them and each slice's cells in its own colour. The routed lane from an empty build is pictured in runs/xtc_lane/10-clean-build.png.
+The picture is the routed top of run xtc_top/15-right-end-root (commit ec0dc28): the eight lanes in two rows, the lower row unturned and the upper row turned by 180 degrees, the spine between them with each column's two trace RAMs back to back, the regfiles beside them and each slice's cells in its own colour, and the strips of rows for the converter ports' buffers along the top and bottom edges. The routed lane from an empty build is pictured in runs/xtc_lane/10-clean-build.png.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (see the specification, RTL freeze). `make signoff` ran on a fresh clone of commit 88b24f3 with an empty build folder. Its lane part gave SIGNOFF PASS on 26 checks, with the lane's clock insertion still over its budget (run xtc_lane/11-make-signoff). Its make processes were ended from outside while the top's detailed router ran, so the top's part did not run end to end under one make. The router ran on to its end, and the top's remaining steps were run with the Makefile's own commands on that database (run xtc_top/12-make-signoff). The top's sign-off there passes 22 checks, drc, lvs and levels among them, and leaves six open, each listed in `signoff/pending` with its figure: slack (hold -26.6 ps from one scan input), electrical (the converter ports' input slew), clocks (one port register's skew and clock slew on 11 pins), ir (VSS drop 2.39%), rtl (three upper bits of the slices' result entries), and equiv and rtl on the lanes' rewired scan inputs, which the tool cannot take as inserted. Its `record` check fails too, because runs/signoff.csv still holds the figures of run xtc_top/10-clean-build. The scan shift, floorplan, bench and SLVT scripts pass. The four-state simulation failed to compile on 88b24f3 and passes on commit e3ab39c. Commits after 88b24f3 change the top's clock tree and one arbiter statement, and have not yet been through `make signoff`.
+The block is **not signed off**. The RTL is frozen (see the specification, RTL freeze).
+
+`make signoff` ran end to end under one make on a fresh clone of commit c93b0fa, with an empty build folder and an empty HOME, in 3 hours 37 minutes (runs xtc_lane/13-make-signoff and xtc_top/14-make-signoff). The lane gave SIGNOFF PASS on 26 checks, identical in every figure to the two builds before it. The top's first routed build of the planned clock tree met every slack item and brought flat insertion within 600 ps, but the hand-built clock buffers shared their names with their nets: Yosys and Verilator refused the netlist, so equiv, rtl, structure, crossings, power, ir, gatesim and the top's scan shift simulation could not run on that build.
+
+The fix (commit ec0dc28) has not been through `make signoff`. Its top was built with `make top-final` on the lane views of that `make signoff` build and signed off in full (run xtc_top/15-right-end-root). There 22 checks pass, drc, lvs, levels, gatesim, structure, crossings and power among them, and six are open, each listed in `signoff/pending` with its figure: slack (hold -4.0 ps from one scan input), electrical (the scan enable's slew, 391 ps on 95 pins), clocks (clock slew 61.3 ps on 8 pins), ir (VSS drop 2.84%), rtl (three bits of the slices' result entries) and, as 'tool:' rows, equiv and rtl on the lanes' rewired scan inputs. runs/signoff.csv holds that run's figures. Flat timing misses hold between the levels and block skew (see below).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Vector throughput per lane | 34 core cycles | 25.5 (6 tones) on every lane | `scripts/signoff/bench_figures.sh` and signoff bench group, xtc_top/12-make-signoff, 88b24f3 |
-| Shot-end latency, no contention | 24 core cycles | 19 on every lane | `scripts/signoff/bench_figures.sh` and signoff bench group, xtc_top/12-make-signoff, 88b24f3 |
-| Testbench runs | all pass | 23 of 23 items at the top, 16 of 16 in the lane | signoff bench group, xtc_top/12-make-signoff, 88b24f3; xtc_lane/11-make-signoff, 88b24f3 |
-| Coverage, lines and branches | 90% | top 98.7% and 98.0%, lane 99.1% and 98.9% | signoff coverage group, xtc_top/12-make-signoff, 88b24f3; xtc_lane/11-make-signoff, 88b24f3 |
-| Mutants caught, all modules | 85% of 30 | top 86.7% (26 of 30), lane 93.3% (28 of 30) | signoff mutants group, xtc_top/12-make-signoff, 88b24f3; xtc_lane/11-make-signoff, 88b24f3 |
-| Mutants caught, control logic | 70% of 20 | top 90% (18 of 20), lane 90% (18 of 20) | signoff mutants group, xtc_top/12-make-signoff, 88b24f3; xtc_lane/11-make-signoff, 88b24f3 |
-| No unknown control output after reset | 0 cycles | 0 of 4,592 (fails to compile on 88b24f3) | `scripts/signoff/xstate.sh`, e3ab39c |
-| Scan shift, every chain | passes | lane 4,540 flops and 1 latch; top 8 chains of 5,477 to 5,647 flops and 11 latches; PASS | `scripts/signoff/scan_shift.sh`, xtc_top/12-make-signoff, 88b24f3 |
-| Lane cells (planned 26,000) | 78,000 at most (1.5 x 52,000) | 36,647 placed and routed | xtc_lane/11-make-signoff, 88b24f3 |
-| Lane setup and hold, extracted | 0 ps | +13.0 ps setup at SS, +6.3 ps hold at FF | xtc_lane/11-make-signoff, 88b24f3 |
-| Lane utilization | 58% placed | 58.0% placed, 62.8% routed (149.904 x 59.94 um) | xtc_lane/11-make-signoff, 88b24f3 |
-| Lane clock tree, core_clk | 250 ps insertion, 80 ps skew (60 target) | 297.5 ps, 78.4 ps skew at SS (missed) | xtc_lane/11-make-signoff, 88b24f3 |
-| Lane IR drop | 0.8% | 0.41% (2.85 mV) | xtc_lane/11-make-signoff, 88b24f3 |
-| Lane DRC, LVS | clean | pass, pass | xtc_lane/11-make-signoff, 88b24f3 |
-| SLVT share | 28% at most | 0.6% lane, 0.4% top | `scripts/signoff/slvt_share.tcl`, xtc_top/12-make-signoff, 88b24f3 |
-| Top setup and hold, extracted | 0 ps | +52.1 ps setup at SS; hold -26.6 ps at SS and -22.3 ps at FF (scan_in[5] into one slice flop, missed) | xtc_top/12-make-signoff, 88b24f3 |
-| Top clock, signoff's figures | 600 ps, 100 ps skew | 641 ps latency, 246 ps skew over the top's registers (missed) | xtc_top/12-make-signoff, 88b24f3 |
-| Top IR drop | 2.2% | 2.39% VSS (missed) | xtc_top/12-make-signoff, 88b24f3 |
-| Top DRC, LVS | clean | pass (295 of 1,472 windows drawn), pass | xtc_top/12-make-signoff, 88b24f3 |
-| Top cells, die | 48,000 at most (1.5 x 32,000) | 35,562 synthesized (size check passes); 58,682 placed with the tree and hold buffers; die 631.8 x 222.48 um | xtc_top/12-make-signoff, 88b24f3 |
-| Top power at the workload | none set | 188.1 mW | xtc_top/12-make-signoff, 88b24f3 |
+| Vector throughput per lane | 34 core cycles | 25.5 (6 tones) on every lane | `scripts/signoff/bench_figures.sh` and signoff bench group, xtc_top/14-make-signoff, c93b0fa |
+| Shot-end latency, no contention | 24 core cycles | 19 on every lane | `scripts/signoff/bench_figures.sh` and signoff bench group, xtc_top/14-make-signoff, c93b0fa |
+| Testbench runs | all pass | 23 of 23 items at the top, 16 of 16 in the lane | signoff bench group, xtc_top/14-make-signoff and xtc_lane/13-make-signoff, c93b0fa |
+| Coverage, lines and branches | 90% | top 98.6% and 98.0%, lane 99.1% and 98.9% | signoff coverage group, xtc_top/14-make-signoff and xtc_lane/13-make-signoff, c93b0fa |
+| Mutants caught, all modules | 85% of 30 | top 86.7% (26 of 30), lane 93.3% (28 of 30) | signoff mutants group, xtc_top/14-make-signoff and xtc_lane/13-make-signoff, c93b0fa |
+| Mutants caught, control logic | 70% of 20 | top 90% (18 of 20), lane 90% (18 of 20) | signoff mutants group, xtc_top/14-make-signoff and xtc_lane/13-make-signoff, c93b0fa |
+| No unknown control output after reset | 0 cycles | 0 of 4,592 | `scripts/signoff/xstate.sh`, xtc_top/14-make-signoff, c93b0fa |
+| Scan shift, every chain | passes | lane 4,540 flops and 1 latch; top 8 chains of 5,477 to 5,631 flops and 11 latches; PASS | `scripts/signoff/scan_shift.sh`, xtc_top/15-right-end-root, ec0dc28 (fails to compile on c93b0fa, xtc_top/14) |
+| Lane cells (planned 26,000) | 78,000 at most (1.5 x 52,000) | 36,647 placed and routed | xtc_lane/13-make-signoff, c93b0fa |
+| Lane setup and hold, extracted | 0 ps | +13.0 ps setup at SS, +6.3 ps hold at FF | xtc_lane/13-make-signoff, c93b0fa |
+| Lane utilization | 58% placed | 58.0% placed, 62.8% routed (149.904 x 59.94 um) | xtc_lane/13-make-signoff, c93b0fa |
+| Lane clock tree, core_clk | 250 ps insertion, 80 ps skew (60 target) | 297.5 ps, 78.4 ps skew at SS (missed) | xtc_lane/11-make-signoff, 88b24f3 (the lane of c93b0fa is identical) |
+| Lane IR drop | 0.8% | 0.41% (2.85 mV) | xtc_lane/13-make-signoff, c93b0fa |
+| Lane DRC, LVS | clean | pass, pass | xtc_lane/13-make-signoff, c93b0fa |
+| SLVT share | 28% at most | 0.6% lane, 0.6% top | `scripts/signoff/slvt_share.tcl`, xtc_top/14-make-signoff (c93b0fa) and xtc_top/15-right-end-root (ec0dc28) |
+| Top setup and hold, extracted | 0 ps | +64.1 ps setup at SS; hold -4.0 ps at SS and -0.2 ps at FF (scan inputs, missed) | xtc_top/15-right-end-root, ec0dc28 |
+| Top clock, flat | 600 ps insertion, 100 ps skew | 561.6 ps insertion, 117.5 ps skew at SS (skew missed) | `scripts/signoff/flat_timing.sh`, xtc_top/15-right-end-root, ec0dc28 |
+| Top IR drop | 2.2% | 2.84% VSS (missed) | xtc_top/15-right-end-root, ec0dc28 |
+| Top DRC, LVS | clean | pass (295 of 1,472 windows drawn), pass | xtc_top/15-right-end-root, ec0dc28 |
+| Top cells, die | 48,000 at most (1.5 x 32,000) | 35,161 synthesized (size check passes); 46,876 placed with the tree and hold buffers; die 631.8 x 228.96 um | xtc_top/15-right-end-root, ec0dc28 |
+| Top power at the workload | none set | 186.1 mW | xtc_top/15-right-end-root, ec0dc28 |
 
-The lane's figures come from `make signoff` on a fresh clone of commit 88b24f3 with an empty build folder (run xtc_lane/11-make-signoff), which reproduced run xtc_lane/10-clean-build of commit 8422622 in every figure.
+The lane in every run above is the same build: `make signoff` has given it identically three times at 8 threads (runs xtc_lane/10, 11 and 13).
 
 ## Open items and known weaknesses
 
-- The lane's core_clk insertion is 297.5 ps at SS against its 250 ps budget. The tree builder pads the free flops to the gated subtrees. A tree of our own from the pin through the clock gates to leaf buffers met the budget after routing (211.0 ps, 40.7 ps skew, run xtc_lane/12-clock-budget), but its sign-off failed one shift-mode setup path into the first scan flop and the clock slew limit at 17 flops, and a second run with both fixed still missed shift setup by 2.7 ps at FF and the scan enable's slew at 19 flops (203.2 ps insertion), so the flow still uses the stock tree.
-- The top's clock tree in the routed runs is the tool's stock tree. It misses the plan's budgets by far (lane pins about 400 ps, top flops up to about 800 ps, skew about 400 ps), and hold repair added about 18,000 buffers. Since commit 895d751 the flow builds the plan's trunk and column tree and delays the column roots to the lanes' flops (run xtc_top/13-planned-tree). At global route the lane pins are within 350 ps and hold repair needs 8,233 buffers, but flat insertion (about 634 ps) and block skew (about 139 ps) still miss, and this tree has not been detail-routed or signed off.
+- The lane's core_clk insertion is 297.5 ps at SS against its 250 ps budget. The tree builder pads the free flops to the gated subtrees. A tree of our own from the pin through the clock gates to leaf buffers met the budget after routing (211.0 ps, 40.7 ps skew, run xtc_lane/12-clock-budget), but its sign-off failed one shift-mode setup path into the first scan flop and the clock slew limit at 17 flops, and a second run with both fixed still missed shift setup by 2.7 ps at FF and the scan enable's slew at 19 flops (203.2 ps insertion), so the flow still uses the stock tree. The lane's own flop spread (88 ps in its Liberty model) is most of the block's flat skew.
+- The top's tree is the plan's trunk and column tree, with the top's flops delayed to the lanes' flops. Flat insertion meets 600 ps (561.6 ps at SS) and block skew misses 100 ps (117.5 ps at SS), run xtc_top/15-right-end-root.
+- Flat timing of the routed top with its eight lanes (`scripts/signoff/flat_timing.sh`, run xtc_top/15-right-end-root) misses hold between the levels: -14.4 ps at SS from `scan_in[1]` into an arbiter flop, and -24.6 ps at FF (TNS -919.9 ps) from the lanes' gradient flops into the regfiles' read enable and address, which the top's own sign-off, timing the lane by its Liberty, passes. Setup, insertion, lane skew, capture spread (22.7 ps at most) and Gray pointer skew (15.3 ps) pass.
+- The scan enable's nets in the slices reach 391 ps of slew against 320 after routing (95 pins), behind placement buffers with up to 86 flops each; a slew margin in repair did not reach them.
+- The top's VSS drop is 2.84% against 2.2%, at the column 3 tap where the hand-placed clock buffers stand together.
 - In shift mode the tree builder put eleven delay buffers ahead of the lane's test clock mux, so the converter-side flops are clocked about 380 ps after the core flops while the chain shifts. The shift constraints drop the D-pin hold checks between flops for that reason, which the scan shift simulation backs with random inputs.
-- Four top mutants survive (all modules, two in control) and are argued in the record of the mutants run. The all-modules draw sits exactly at the 26 bar.
+- Four top mutants survive (all modules, two in control) and are argued in the record of the mutants run. The all-modules draw sits exactly at the 26 bar. In the lane two of 30 and two of 20 survive (runs xtc_lane/13-make-signoff): an inverted bit of the read pointer's synchronizer, the gradient unit's reset and flush terms stuck at 0, and the elastic buffer's settle condition stuck at 1. No test has been added for them yet.
 - No case produces `WINDOW_DROPPED` with cause 1, because no input fixes the expected words (see tests/cases/README.rst).
-- Flat timing of the routed top with its eight lanes (`scripts/signoff/flat_timing.tcl`, run xtc_top/12-make-signoff) meets setup in both modes (+13.5 ps at SS) but misses hold between the levels, -90.6 ps at SS and -54.2 ps at FF, from `scan_in` into slice and arbiter flops that the stock tree clocks late and from the lanes' `ref_index` flops into the slices. Flat core_clk insertion is 786.8 ps at SS against 600 and block skew 254.1 ps against 100. Capture spread (114.8 ps at most against 150), Gray pointer skew (15.3 ps against 200) and lane skew (78.4 ps against 80) pass.
 - The limits file plans 52,000 cells for the lane and 32,000 for the top, twice the requirements' estimates of 26,000 and 16,000.
 
 ## Layout of the repository
