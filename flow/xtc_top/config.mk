@@ -117,7 +117,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export CTS_LANE_ARGS ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired with 25 ps to spare. At 15 ps, sign-off found scan_in paths 4 ps short
+# and flat timing a lane flop into a regfile address 6.4 ps short (top records 14 and 15).
+export HOLD_SLACK_MARGIN = 25
 export MIN_CLK_ROUTING_LAYER = M5
 
 # routing

@@ -16,3 +16,9 @@ set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
 # The lane's Liberty model carries no max_transition, so the cells' own 320 ps limit is set
 # on the whole design, and repair buffers the long nets into the lane pins as well.
 set_max_transition 320 [current_design]
+
+# fanout
+# Timing-driven placement buffered the scan enable into nets of up to 86 flops, which repair
+# sized to the estimates and which reached 391 ps of slew against 320 once routed (top
+# record 15). A fanout limit makes repair split such nets.
+set_max_fanout 24 [current_design]
