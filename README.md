@@ -12,7 +12,7 @@ The block is **not signed off**. The RTL is frozen (see the specification, RTL f
 
 `make signoff` ran end to end under one make on a fresh clone of commit c93b0fa, with an empty build folder and an empty HOME, in 3 hours 37 minutes (runs xtc_lane/13-make-signoff and xtc_top/14-make-signoff). The lane gave SIGNOFF PASS on 26 checks, identical in every figure to the two builds before it. The top's first routed build of the planned clock tree met every slack item and brought flat insertion within 600 ps, but the hand-built clock buffers shared their names with their nets: Yosys and Verilator refused the netlist, so equiv, rtl, structure, crossings, power, ir, gatesim and the top's scan shift simulation could not run on that build.
 
-The fix (commit ec0dc28) has not been through `make signoff`. Its top was built with `make top-final` on the lane views of that `make signoff` build and signed off in full (run xtc_top/15-right-end-root). There 22 checks pass, drc, lvs, levels, gatesim, structure, crossings and power among them, and six are open, each listed in `signoff/pending` with its figure: slack (hold -4.0 ps from one scan input), electrical (the scan enable's slew, 391 ps on 95 pins), clocks (clock slew 61.3 ps on 8 pins), ir (VSS drop 2.84%), rtl (three bits of the slices' result entries) and, as 'tool:' rows, equiv and rtl on the lanes' rewired scan inputs. runs/signoff.csv holds that run's figures. Flat timing misses hold between the levels and block skew (see below).
+The fixes after that run (commits 07d09c7, ec0dc28 and 30f3619) have not been through `make signoff`. Its top was built with `make top-final` on the lane views of that `make signoff` build and signed off in full (run xtc_top/15-right-end-root). There 22 checks pass, drc, lvs, levels, gatesim, structure, crossings and power among them, and six are open, each listed in `signoff/pending` with its figure: slack (hold -4.0 ps from one scan input), electrical (the scan enable's slew, 391 ps on 95 pins), clocks (clock slew 61.3 ps on 8 pins), ir (VSS drop 2.84%), rtl (three bits of the slices' result entries) and, as 'tool:' rows, equiv and rtl on the lanes' rewired scan inputs. A further run with 25 ps of hold margin and a fanout limit in the flow (run xtc_top/16-hold-fanout, commit b8d9ff0, on main as 30f3619) was judged by a part of the checks: there slack and electrical pass, clocks (116.4 ps of clock slew on 10 pins) and ir (VSS 2.94%) stay open, and drc, lvs, equiv, rtl, crossings, gatesim, bench, coverage and mutants were not run. runs/signoff.csv holds the figures of run 15, with those of placement, routing, power, slack and size renewed from run 16. Flat timing misses hold between the levels at FF and block skew at SS (see below).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -31,22 +31,22 @@ The fix (commit ec0dc28) has not been through `make signoff`. Its top was built 
 | Lane IR drop | 0.8% | 0.41% (2.85 mV) | xtc_lane/13-make-signoff, c93b0fa |
 | Lane DRC, LVS | clean | pass, pass | xtc_lane/13-make-signoff, c93b0fa |
 | SLVT share | 28% at most | 0.6% lane, 0.6% top | `scripts/signoff/slvt_share.tcl`, xtc_top/14-make-signoff (c93b0fa) and xtc_top/15-right-end-root (ec0dc28) |
-| Top setup and hold, extracted | 0 ps | +64.1 ps setup at SS; hold -4.0 ps at SS and -0.2 ps at FF (scan inputs, missed) | xtc_top/15-right-end-root, ec0dc28 |
-| Top clock, flat | 600 ps insertion, 100 ps skew | 561.6 ps insertion, 117.5 ps skew at SS (skew missed) | `scripts/signoff/flat_timing.sh`, xtc_top/15-right-end-root, ec0dc28 |
-| Top IR drop | 2.2% | 2.84% VSS (missed) | xtc_top/15-right-end-root, ec0dc28 |
+| Top setup and hold, extracted | 0 ps | +55.2 ps setup at SS; hold +22.7 ps at SS and +6.4 ps at FF | xtc_top/16-hold-fanout, b8d9ff0 |
+| Top clock, flat | 600 ps insertion, 100 ps skew | 569.1 ps insertion, 116.3 ps skew at SS (skew missed) | `scripts/signoff/flat_timing.sh`, xtc_top/16-hold-fanout, b8d9ff0 |
+| Top IR drop | 2.2% | 2.94% VSS (missed) | xtc_top/16-hold-fanout, b8d9ff0 |
 | Top DRC, LVS | clean | pass (295 of 1,472 windows drawn), pass | xtc_top/15-right-end-root, ec0dc28 |
-| Top cells, die | 48,000 at most (1.5 x 32,000) | 35,161 synthesized (size check passes); 46,876 placed with the tree and hold buffers; die 631.8 x 228.96 um | xtc_top/15-right-end-root, ec0dc28 |
-| Top power at the workload | none set | 186.1 mW | xtc_top/15-right-end-root, ec0dc28 |
+| Top cells, die | 48,000 at most (1.5 x 32,000) | 35,161 synthesized (size check passes); 55,318 placed with the tree, hold and fanout buffers; die 631.8 x 228.96 um | xtc_top/16-hold-fanout, b8d9ff0 |
+| Top power at the workload | none set | 186.2 mW | xtc_top/16-hold-fanout, b8d9ff0 |
 
 The lane in every run above is the same build: `make signoff` has given it identically three times at 8 threads (runs xtc_lane/10, 11 and 13).
 
 ## Open items and known weaknesses
 
 - The lane's core_clk insertion is 297.5 ps at SS against its 250 ps budget. The tree builder pads the free flops to the gated subtrees. A tree of our own from the pin through the clock gates to leaf buffers met the budget after routing (211.0 ps, 40.7 ps skew, run xtc_lane/12-clock-budget), but its sign-off failed one shift-mode setup path into the first scan flop and the clock slew limit at 17 flops, and a second run with both fixed still missed shift setup by 2.7 ps at FF and the scan enable's slew at 19 flops (203.2 ps insertion), so the flow still uses the stock tree. The lane's own flop spread (88 ps in its Liberty model) is most of the block's flat skew.
-- The top's tree is the plan's trunk and column tree, with the top's flops delayed to the lanes' flops. Flat insertion meets 600 ps (561.6 ps at SS) and block skew misses 100 ps (117.5 ps at SS), run xtc_top/15-right-end-root.
-- Flat timing of the routed top with its eight lanes (`scripts/signoff/flat_timing.sh`, run xtc_top/15-right-end-root) misses hold between the levels: -14.4 ps at SS from `scan_in[1]` into an arbiter flop, and -24.6 ps at FF (TNS -919.9 ps) from the lanes' gradient flops into the regfiles' read enable and address, which the top's own sign-off, timing the lane by its Liberty, passes. Setup, insertion, lane skew, capture spread (22.7 ps at most) and Gray pointer skew (15.3 ps) pass.
-- The scan enable's nets in the slices reach 391 ps of slew against 320 after routing (95 pins), behind placement buffers with up to 86 flops each; a slew margin in repair did not reach them.
-- The top's VSS drop is 2.84% against 2.2%, at the column 3 tap where the hand-placed clock buffers stand together.
+- The top's tree is the plan's trunk and column tree, with the top's flops delayed to the lanes' flops. Flat insertion meets 600 ps (569.1 ps at SS) and block skew misses 100 ps (116.3 ps at SS), run xtc_top/16-hold-fanout. Clock slew misses 60 ps on 10 pins (116.4 ps).
+- Flat timing of the routed top with its eight lanes (`scripts/signoff/flat_timing.sh`, run xtc_top/16-hold-fanout) misses hold between the levels at FF, -13.6 ps (TNS -64.6 ps) from the lanes' gradient flops into the regfiles' read enable and address, which the top's own sign-off, timing the lane by its Liberty, passes. Setup, hold at SS (+3.3 ps), insertion, lane skew, capture spread (22.7 ps at most) and Gray pointer skew (15.3 ps) pass.
+- The top's VSS drop is 2.94% against 2.2%, at the column 3 tap where the hand-placed clock buffers stand together.
+- The larger hold margin and the fanout limit cost 8,442 cells (+9% of cell area) against run xtc_top/15-right-end-root.
 - In shift mode the tree builder put eleven delay buffers ahead of the lane's test clock mux, so the converter-side flops are clocked about 380 ps after the core flops while the chain shifts. The shift constraints drop the D-pin hold checks between flops for that reason, which the scan shift simulation backs with random inputs.
 - Four top mutants survive (all modules, two in control) and are argued in the record of the mutants run. The all-modules draw sits exactly at the 26 bar. In the lane two of 30 and two of 20 survive (runs xtc_lane/13-make-signoff): an inverted bit of the read pointer's synchronizer, the gradient unit's reset and flush terms stuck at 0, and the elastic buffer's settle condition stuck at 1. No test has been added for them yet.
 - No case produces `WINDOW_DROPPED` with cause 1, because no input fixes the expected words (see tests/cases/README.rst).
