@@ -105,6 +105,15 @@ set tap_x(1) [expr {$macro_left(1) - $macro_clearance}]
 set tap_x(2) [expr {$macro_right(2) + $macro_clearance}]
 set tap_x(3) [expr {$macro_left(3) - $macro_clearance}]
 
+# The floorplan kept these sites free of logic (clock_sites.tcl); both must agree.
+source [file join $::env(PROJECT_ROOT) flow xtc_top clock_sites.tcl]
+set sites [clock_sites::sites]
+foreach column {0 1 2 3} {
+  if {abs([dict get $sites tap_x.$column] - $tap_x($column)) > 0.001} {
+    error "column $column tap at $tap_x($column) um, but the floorplan kept [dict get $sites tap_x.$column] um free"
+  }
+}
+
 # sinks of core_clk
 # The port drives every flop, latch, clock gate and lane pin at this point. Each goes to the
 # column nearest it, the right end's shared logic to column 3.
@@ -179,6 +188,10 @@ foreach half {0 1} {
 # far from it. One buffer for both pins put 57 ps of shared wire ahead of them. The column's
 # flops and clock gates hang on roots of their own, which the tree builder extends and
 # cts_repair.tcl delays to the lanes' own flops.
+# The tap's lane buffer drives the 90 um to an entry buffer beside the lane's core_clk pin.
+# Driving the pin itself, it reached it through 2.3 kohm of wire with 93 ps of slew at FF
+# (top record 16), which the lane's Liberty model turns into a later clock inside the lane,
+# and which flat timing, whose lane parasitics start at the pin, did not see.
 set ::clock_roots {}
 set tap_nets {}
 foreach column {0 1 2 3} {
@@ -186,8 +199,10 @@ foreach column {0 1 2 3} {
   foreach iterm $lane_pins($column) {
     regexp {^g_lane\\?\[(\d)\\?\]} [[$iterm getInst] getName] -> index
     set lane_net [clock_buffer clock_lane_$index $trunk_master $tap_x($column) $spine_middle $input]
+    lassign [dict get $sites entry.$index] entry_x entry_y
+    set entry_net [clock_buffer clock_entry_$index $trunk_master $entry_x $entry_y $lane_net]
     $iterm disconnect
-    $iterm connect $lane_net
+    $iterm connect $entry_net
   }
   set register_net [clock_buffer clock_registers_$column BUFx12f_ASAP7_75t_L $tap_x($column) $spine_middle $input]
   foreach iterm $register_pins($column) {

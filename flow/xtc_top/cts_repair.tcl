@@ -2,6 +2,89 @@
 # timing repair, sourced as POST_CTS_TCL
 
 set_propagated_clock [all_clocks]
+
+# far sinks
+# The tree builder hung some flops straight on an upper-level buffer up to 130 um away,
+# where they saw 116 ps of clock slew at TT against 60 (top record 16), while a leaf of the
+# same root stood beside them. Each such flop moves to the nearest leaf of its own root,
+# whose arrival is about that of the far buffer's wire end.
+set far_sink_distance 40.0
+set near_leaf_distance 20.0
+
+proc tree_root {inst} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+    if {[regexp {^clock_(registers|gates)_\d+$} [$net getName]]} { return [$net getName] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} { return "" }
+    set inst $driver
+  }
+  return ""
+}
+
+proc is_flop {inst} {
+  return [string match {SDF*} [[$inst getMaster] getName]]
+}
+
+proc flop_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [is_flop [$iterm getInst]]} { lappend pins $iterm }
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tree_leaves {}
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match {clkbuf_*} [$inst getName]] || ![string match {BUF*} [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set root [tree_root $inst]
+  if {$root eq ""} continue
+  lappend tree_buffers [list $inst $root]
+  if {[string match {clkbuf_leaf_*} [$inst getName]] && [llength [flop_clock_pins $output]]} {
+    lappend tree_leaves [list $inst $root]
+  }
+}
+set moved 0
+foreach entry $tree_buffers {
+  lassign $entry driver root
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [flop_clock_pins [[$driver findITerm Y] getNet]] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) <= $far_sink_distance} continue
+    set best ""
+    foreach candidate $tree_leaves {
+      lassign $candidate leaf leaf_root
+      if {$leaf_root ne $root || $leaf eq $driver} continue
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set gap [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $leaf
+        set best_gap $gap
+      }
+    }
+    if {$best eq "" || $best_gap > $near_leaf_distance} {
+      puts [format "far sink %s stays on %s: no leaf of %s within %.0f um" \
+        [[$iterm getInst] getName] [$driver getName] $root $near_leaf_distance]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "far sink %s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+      [$driver getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [$best getName] $best_gap]
+    incr moved
+  }
+}
+puts "far sinks moved to a near leaf: $moved"
+
 estimate_parasitics -placement
 
 # lanes' own insertion

@@ -158,4 +158,30 @@ foreach regfile [instances_of $block fakeregfile_128x64] {
   }
 }
 
+# clock sites
+# Global placement leaves the column taps and the lane entry sites free, so that the clock
+# buffers that cts_prepare.tcl puts there stay where they are placed. Legalized away from a
+# full tap, column 3's buffers stood together in a short row between a regfile and a RAM,
+# whose VSS rail is fed from one end, and the drop there reached 2.94% against 2.2% (top
+# record 16). The blockages are soft, so legalization and later repair may use them.
+source [file join [file dirname [info script]] clock_sites.tcl]
+set clock_sites [clock_sites::sites]
+proc soft_blockage {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setSoft
+}
+set tap_half 4.0
+for {set column 0} {$column < 4} {incr column} {
+  set x [dict get $clock_sites tap_x.$column]
+  set y [dict get $clock_sites spine_middle]
+  soft_blockage [expr {$x - $tap_half}] [expr {$y - $tap_half}] [expr {$x + $tap_half}] [expr {$y + $tap_half}]
+}
+for {set index 0} {$index < 8} {incr index} {
+  lassign [dict get $clock_sites entry.$index] x y
+  soft_blockage [expr {$x - 2.0}] [expr {$y - 0.54}] [expr {$x + 2.0}] [expr {$y + 0.81}]
+}
+
 source [file join [file dirname [info script]] pins.tcl]
