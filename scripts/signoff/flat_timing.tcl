@@ -84,11 +84,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # parasitics
+# The top's SPEF goes first. sta joins a net that crosses a lane's edge from both files only
+# in this order: with the lanes read first, the top's wire to a lane pin was dropped, and
+# the lanes' clock came 37.6 ps early at FF (top record 16, lane 7's core_clk, 2.3 kohm).
 if {$parasitics ne "none"} {
+  read_spef $top_spef
   foreach instance $lane_instances {
     read_spef -path $instance $lane_spef
   }
-  read_spef $top_spef
 }
 
 # constraints
