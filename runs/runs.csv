@@ -30,3 +30,6 @@ xtc_lane/13-make-signoff,2026-12-23,c93b0fa,xtc_lane,final (eco),0.013,0.000,0.0
 xtc_top/14-make-signoff,2026-12-23,c93b0fa,xtc_top,final,0.019,0.000,0.003,0,0,48552,6644.0,"top part of the same make signoff, end to end under one make (19:41 to 23:18); first routed planned tree; duplicated cell and net names of the hand-built clock buffers stop equiv, rtl, structure, crossings, power, ir, gatesim and the top's scan shift, 27 nets without parasitics; open: converter input slew 471 ps and scan enable slew, port skew 75.0 ps and clock slew 182.6 ps at the right end, record; flat: hold -6.4 ps FF (lane into regfile), insertion 456.4 ps SS (meets 600), block skew 146.3 ps"
 xtc_top/15-right-end-root,2026-12-24,ec0dc28,xtc_top,final,0.064,0.000,-0.004,0,0,46876,6504.8,"make top-final at 8 threads on the lane views of the c93b0fa make signoff build; clock buffer names apart from their nets, converter strips (die 631.8 x 228.96), a root for the right end's registers, SLEW_MARGIN 25; signoff --record: 22 pass incl. drc; open: hold -4.0 ps SS on scan_in[1], scan enable slew 391 ps, clock slew 61.3 ps on 8 pins, IR VSS 2.84%, rtl result entry bits, tool rows; flat: hold -14.4 SS / -24.6 FF, insertion 561.6 ps, block skew 117.5 ps; scan shift passes; power 186.1 mW"
 xtc_top/16-hold-fanout,2026-12-24,b8d9ff0,xtc_top,final,0.055,0.000,0.006,0,,55318,7097.0,"as xtc_top/15 with HOLD_SLACK_MARGIN 25 and set_max_fanout 24 in the flow SDC; signoff --only without drc, lvs, equiv, rtl, crossings, gatesim, bench, coverage, mutants: slack and electrical pass; open: clock slew 116.4 ps on 10 pins, IR VSS 2.94%; flat: hold +3.3 SS, -13.6 FF (lane into regfile), insertion 569.1 ps, block skew 116.3 ps SS; 11,741 hold buffers, 1,597 fanout buffers"
+xtc_lane/14-make-signoff,2026-12-24,3a8e31a,xtc_lane,final (eco),0.013,0.000,0.006,0,0,36647,5479.6,"lane part of make signoff from a fresh clone with an empty build folder at 8 threads, uninterrupted; identical to xtc_lane/10, 11 and 13 in every figure; SIGNOFF PASS 26 checks; lane-views 61 min"
+xtc_top/17-make-signoff,2026-12-24,3a8e31a,xtc_top,final,0.059,0.000,0.004,0,0,55318,7097.0,"top part of the same make signoff (02:01 start, one make, every check of both levels measured); SIGNOFF OPEN 25 passed; open: clock slew 114.2 ps on 12 pins, IR VSS 2.94%, rtl result entry bits, tool rows; scripts: xstate, bench figures, scan shift pass; flat as committed: insertion 569.5 ps, block skew 116.7 ps, hold -13.3 ps FF; flat with the top's SPEF read first (092c001): insertion 610.1 ps SS, block skew 148.7 ps, hold -10.0 ps FF (slice into lane)"
+xtc_top/18-lane-entry,2026-12-24,4b69983,xtc_top,final,0.075,0.000,0.001,0,0,55285,7097.9,"make top-final at 6 threads on the lane views of xtc_lane/13; entry buffer beside each lane clock pin, soft blockages at the taps and entry sites; full signoff: 24 pass incl. drc, lvs, gatesim; open: clock slew 90.9 ps on 10 pins, IR VSS 2.86%, rtl, tool rows; record fails on moved figures; flat (092c001): insertion 580.1 ps SS, hold +27.0 SS / +0.9 FF, block skew 116.5 ps SS, 87.2 FF"
