@@ -1,7 +1,7 @@
 Top in make signoff from a clean checkout, commit 3a8e31a
 =========================================================
 
-This is the top's part of the ``make signoff`` run whose lane part is run xtc_lane/14-make-signoff: a fresh clone of commit 3a8e31a, an empty build folder and an empty HOME, 8 threads (``make signoff TOP_THREADS=8 SIGNOFF_JOBS=8``). The run started at 02:01 UTC on 2026-12-24 and ran under one ``make`` without a break. ``make top-final`` took 69 minutes (detailed routing 46 minutes, 7 passes: 13,260, 1,464, 888, 22, 2, 2 and 0 violations, 18.3 GB) and the top's ``signoff run`` 49 minutes (drc 2,892 s of them). A second top flow and its sign-off (runs 18 and 19) shared the machine during most of the run.
+This is the top's part of the ``make signoff`` run whose lane part is run xtc_lane/14-make-signoff: a fresh clone of commit 3a8e31a, an empty build folder and an empty HOME, 8 threads (``make signoff TOP_THREADS=8 SIGNOFF_JOBS=8``). The run started at 02:01 UTC on 2026-12-24 and ran under one ``make`` without a break. ``make top-final`` took 69 minutes (detailed routing 46 minutes, 7 passes: 13,260, 1,464, 888, 22, 2, 2 and 0 violations, 18.3 GB) and the top's ``signoff run`` 49 minutes (drc 2,892 s of them). The scripts ended the run at 05:42 UTC, 3 hours 41 minutes after it began, with exit status 2, since the top's sign-off is open and flat timing failed. A second top flow and its sign-off (runs 18 and 19) shared the machine during most of the run.
 
 The design is that of run xtc_top/16-hold-fanout, now built with its own lane from the same ``make``. This is the first ``make signoff`` in which every check of both levels measured its figure.
 
@@ -68,6 +68,8 @@ Scripts
 * ``xstate.sh``: no control output unknown in 4,592 cycles after reset. PASS.
 * ``bench_figures.sh``: shot-end latency 19 core cycles and vector throughput 25.5 core cycles on every lane. PASS.
 * ``scan_shift.sh``: the lane's chain (4,540 flops, 1 latch) and the top's eight chains (5,475 to 5,686 flops, 11 latches each) shift through. PASS.
+* ``check_floorplan``: passes on both levels: the lane at 58.0% placed utilization and 2.50:1 (149.904 x 59.94 um), the top with channels of 9.984 um, a die of 631.8 x 228.96 um and no cell within 2 um of a macro.
+* ``slvt_share.tcl``: 0.6% of the lane's cells (226 of 36,647) and 0.5% of the top's (281 of 55,318). PASS.
 * ``flat_timing.sh``: see below.
 
 Flat timing

@@ -2,53 +2,58 @@
 
 This block cancels the crosstalk between the readout tones of a multiplexed qubit readout receiver and decides each qubit's state at the end of a shot. It takes eight converter streams, subtracts a complex crosstalk matrix from every sample vector, integrates each tone against its matched-filter kernel, and adapts the matrix by LMS between shots. It is built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C) as two levels: `xtc_lane`, a hardened partition placed eight times, and `xtc_top`, which holds the lanes, a spine with 16 SRAM macros and the command and result links. The design has 6 tones per lane (`TONES` in `rtl/xtc_pkg.sv`).
 
-![xtc_top routed](runs/xtc_top/15-right-end-root.png)
+![xtc_top routed](runs/xtc_top/18-lane-entry.png)
 
-The picture is the routed top of run xtc_top/15-right-end-root (commit ec0dc28): the eight lanes in two rows, the lower row unturned and the upper row turned by 180 degrees, the spine between them with each column's two trace RAMs back to back, the regfiles beside them and each slice's cells in its own colour, and the strips of rows for the converter ports' buffers along the top and bottom edges. The routed lane from an empty build is pictured in runs/xtc_lane/10-clean-build.png.
+The picture is the routed top of run xtc_top/18-lane-entry (commit 4b69983): the eight lanes in two rows, the lower row unturned and the upper row turned by 180 degrees, the spine between them with each column's two trace RAMs back to back, the regfiles beside them and each slice's cells in its own colour, and the strips of rows for the converter ports' buffers along the top and bottom edges. The routed lane from an empty build is pictured in runs/xtc_lane/10-clean-build.png.
 
 ## Status
 
 The block is **not signed off**. The RTL is frozen (see the specification, RTL freeze).
 
-`make signoff` ran end to end under one make on a fresh clone of commit c93b0fa, with an empty build folder and an empty HOME, in 3 hours 37 minutes (runs xtc_lane/13-make-signoff and xtc_top/14-make-signoff). The lane gave SIGNOFF PASS on 26 checks, identical in every figure to the two builds before it. The top's first routed build of the planned clock tree met every slack item and brought flat insertion within 600 ps, but the hand-built clock buffers shared their names with their nets: Yosys and Verilator refused the netlist, so equiv, rtl, structure, crossings, power, ir, gatesim and the top's scan shift simulation could not run on that build.
+`make signoff` ran end to end under one make on a fresh clone of commit 3a8e31a, with an empty build folder and an empty HOME, and every check of both levels measured its figure (runs xtc_lane/14-make-signoff and xtc_top/17-make-signoff). The lane gave SIGNOFF PASS on 26 checks, identical in every figure to the three builds before it. The top gave SIGNOFF OPEN: 25 checks pass, drc, lvs, slack, electrical, gatesim, structure, crossings and power among them, and four are open, each listed in `signoff/pending` with its figure: clocks (clock slew 114.2 ps on 12 pins), ir (VSS drop 2.94%), rtl (three bits of the slices' result entries) and, as 'tool:' rows, equiv and rtl on the lanes' rewired scan inputs. The scan shift simulation, the four-state reset check and the bench figures pass.
 
-The fixes after that run (commits 07d09c7, ec0dc28 and 30f3619) have not been through `make signoff`. Its top was built with `make top-final` on the lane views of that `make signoff` build and signed off in full (run xtc_top/15-right-end-root). There 22 checks pass, drc, lvs, levels, gatesim, structure, crossings and power among them, and six are open, each listed in `signoff/pending` with its figure: slack (hold -4.0 ps from one scan input), electrical (the scan enable's slew, 391 ps on 95 pins), clocks (clock slew 61.3 ps on 8 pins), ir (VSS drop 2.84%), rtl (three bits of the slices' result entries) and, as 'tool:' rows, equiv and rtl on the lanes' rewired scan inputs. A further run with 25 ps of hold margin and a fanout limit in the flow (run xtc_top/16-hold-fanout, commit b8d9ff0, on main as 30f3619) was judged by a part of the checks: there slack and electrical pass, clocks (116.4 ps of clock slew on 10 pins) and ir (VSS 2.94%) stay open, and drc, lvs, equiv, rtl, crossings, gatesim, bench, coverage and mutants were not run. runs/signoff.csv holds the figures of run 15, with those of placement, routing, power, slack and size renewed from run 16. Flat timing misses hold between the levels at FF and block skew at SS (see below).
+Reading that build's flat timing showed a fault in `scripts/signoff/flat_timing.sh`: it read the lanes' parasitics before the top's, and sta then dropped the top's wire into each lane pin, so the lanes' clock came 37.6 ps early at FF. Commit 092c001 reads the top's first. On the `make signoff` build the corrected script misses insertion (610.1 ps at SS), block skew (148.7 ps) and hold at FF (-10.0 ps, slices into lanes). The cause was the top's 90 um wire from each column tap to the lane pin, with 93 ps of slew at the pin.
+
+HEAD buffers each lane clock pin where it stands (commit 4b69983). That change has not been through `make signoff`. Its top was built with `make top-final` on the lane views of the earlier `make signoff` build (whose lane is identical) and signed off in full (run xtc_top/18-lane-entry): the same 24 checks pass and the same four are open, with clock slew at 90.9 ps and VSS drop at 2.86%; `record` fails because the figures moved, and runs/signoff.csv carries this run's cell area, wire length, power and slack (a `signoff run --only` with `--record` on the same build). Flat timing with the corrected script passes everything but block skew there (116.5 ps at SS, see below).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Vector throughput per lane | 34 core cycles | 25.5 (6 tones) on every lane | `scripts/signoff/bench_figures.sh` and signoff bench group, xtc_top/14-make-signoff, c93b0fa |
-| Shot-end latency, no contention | 24 core cycles | 19 on every lane | `scripts/signoff/bench_figures.sh` and signoff bench group, xtc_top/14-make-signoff, c93b0fa |
-| Testbench runs | all pass | 23 of 23 items at the top, 16 of 16 in the lane | signoff bench group, xtc_top/14-make-signoff and xtc_lane/13-make-signoff, c93b0fa |
-| Coverage, lines and branches | 90% | top 98.6% and 98.0%, lane 99.1% and 98.9% | signoff coverage group, xtc_top/14-make-signoff and xtc_lane/13-make-signoff, c93b0fa |
-| Mutants caught, all modules | 85% of 30 | top 86.7% (26 of 30), lane 93.3% (28 of 30) | signoff mutants group, xtc_top/14-make-signoff and xtc_lane/13-make-signoff, c93b0fa |
-| Mutants caught, control logic | 70% of 20 | top 90% (18 of 20), lane 90% (18 of 20) | signoff mutants group, xtc_top/14-make-signoff and xtc_lane/13-make-signoff, c93b0fa |
-| No unknown control output after reset | 0 cycles | 0 of 4,592 | `scripts/signoff/xstate.sh`, xtc_top/14-make-signoff, c93b0fa |
-| Scan shift, every chain | passes | lane 4,540 flops and 1 latch; top 8 chains of 5,477 to 5,631 flops and 11 latches; PASS | `scripts/signoff/scan_shift.sh`, xtc_top/15-right-end-root, ec0dc28 (fails to compile on c93b0fa, xtc_top/14) |
-| Lane cells (planned 26,000) | 78,000 at most (1.5 x 52,000) | 36,647 placed and routed | xtc_lane/13-make-signoff, c93b0fa |
-| Lane setup and hold, extracted | 0 ps | +13.0 ps setup at SS, +6.3 ps hold at FF | xtc_lane/13-make-signoff, c93b0fa |
-| Lane utilization | 58% placed | 58.0% placed, 62.8% routed (149.904 x 59.94 um) | xtc_lane/13-make-signoff, c93b0fa |
-| Lane clock tree, core_clk | 250 ps insertion, 80 ps skew (60 target) | 297.5 ps, 78.4 ps skew at SS (missed) | xtc_lane/11-make-signoff, 88b24f3 (the lane of c93b0fa is identical) |
-| Lane IR drop | 0.8% | 0.41% (2.85 mV) | xtc_lane/13-make-signoff, c93b0fa |
-| Lane DRC, LVS | clean | pass, pass | xtc_lane/13-make-signoff, c93b0fa |
-| SLVT share | 28% at most | 0.6% lane, 0.6% top | `scripts/signoff/slvt_share.tcl`, xtc_top/14-make-signoff (c93b0fa) and xtc_top/15-right-end-root (ec0dc28) |
-| Top setup and hold, extracted | 0 ps | +55.2 ps setup at SS; hold +22.7 ps at SS and +6.4 ps at FF | xtc_top/16-hold-fanout, b8d9ff0 |
-| Top clock, flat | 600 ps insertion, 100 ps skew | 569.1 ps insertion, 116.3 ps skew at SS (skew missed) | `scripts/signoff/flat_timing.sh`, xtc_top/16-hold-fanout, b8d9ff0 |
-| Top IR drop | 2.2% | 2.94% VSS (missed) | xtc_top/16-hold-fanout, b8d9ff0 |
-| Top DRC, LVS | clean | pass (295 of 1,472 windows drawn), pass | xtc_top/15-right-end-root, ec0dc28 |
-| Top cells, die | 48,000 at most (1.5 x 32,000) | 35,161 synthesized (size check passes); 55,318 placed with the tree, hold and fanout buffers; die 631.8 x 228.96 um | xtc_top/16-hold-fanout, b8d9ff0 |
-| Top power at the workload | none set | 186.2 mW | xtc_top/16-hold-fanout, b8d9ff0 |
+| Vector throughput per lane | 34 core cycles | 25.5 (6 tones) on every lane | `scripts/signoff/bench_figures.sh` and signoff bench group, xtc_top/17-make-signoff, 3a8e31a |
+| Shot-end latency, no contention | 24 core cycles | 19 on every lane | `scripts/signoff/bench_figures.sh` and signoff bench group, xtc_top/17-make-signoff, 3a8e31a |
+| Testbench runs | all pass | 23 of 23 items at the top, 16 of 16 in the lane | signoff bench group, xtc_top/17-make-signoff and xtc_lane/14-make-signoff, 3a8e31a |
+| Coverage, lines and branches | 90% | top 98.6% and 98.0%, lane 99.1% and 98.9% | signoff coverage group, xtc_top/17-make-signoff and xtc_lane/14-make-signoff, 3a8e31a |
+| Mutants caught, all modules | 85% of 30 | top 86.7% (26 of 30), lane 93.3% (28 of 30) | signoff mutants group, xtc_top/17-make-signoff and xtc_lane/14-make-signoff, 3a8e31a |
+| Mutants caught, control logic | 70% of 20 | top 90% (18 of 20), lane 90% (18 of 20) | signoff mutants group, xtc_top/17-make-signoff and xtc_lane/14-make-signoff, 3a8e31a |
+| No unknown control output after reset | 0 cycles | 0 of 4,592 | `scripts/signoff/xstate.sh`, xtc_top/17-make-signoff, 3a8e31a |
+| Scan shift, every chain | passes | lane 4,540 flops and 1 latch; top 8 chains of 5,475 to 5,686 flops and 11 latches; PASS | `scripts/signoff/scan_shift.sh`, xtc_top/17-make-signoff, 3a8e31a |
+| Lane cells (planned 26,000) | 78,000 at most (1.5 x 52,000) | 36,647 placed and routed | xtc_lane/14-make-signoff, 3a8e31a |
+| Lane setup and hold, extracted | 0 ps | +13.0 ps setup at SS, +6.3 ps hold at FF | xtc_lane/14-make-signoff, 3a8e31a |
+| Lane utilization | 58% placed | 58.0% placed, 62.8% routed (149.904 x 59.94 um) | `scripts/flow/check_floorplan`, xtc_lane/14-make-signoff, 3a8e31a |
+| Lane clock tree, core_clk | 250 ps insertion, 80 ps skew (60 target) | 297.5 ps, 78.4 ps skew at SS (missed) | xtc_lane/11-make-signoff, 88b24f3 (the lane of 3a8e31a is identical) |
+| Lane IR drop | 0.8% | 0.41% (2.85 mV) | xtc_lane/14-make-signoff, 3a8e31a |
+| Lane DRC, LVS | clean | pass, pass | xtc_lane/14-make-signoff, 3a8e31a |
+| SLVT share | 28% at most | 0.6% lane (226 of 36,647 cells), 0.5% top (281 of 55,318) | `scripts/signoff/slvt_share.tcl`, xtc_top/17-make-signoff, 3a8e31a |
+| Top setup and hold, extracted | 0 ps | +74.9 ps setup at SS; hold +21.3 ps at SS and +0.9 ps at FF | xtc_top/18-lane-entry, 4b69983 (+59.4, +22.4 and +4.3 in xtc_top/17-make-signoff, 3a8e31a) |
+| Top clock, flat | 600 ps insertion, 100 ps skew | 580.1 ps insertion, 116.5 ps skew at SS (skew missed) | `scripts/signoff/flat_timing.sh` of 092c001, xtc_top/18-lane-entry, 4b69983 (610.1 ps and 148.7 ps on xtc_top/17-make-signoff, 3a8e31a) |
+| Top clock slew | 60 ps at TT | 90.9 ps on 10 pins (missed) | xtc_top/18-lane-entry, 4b69983 |
+| Top IR drop | 2.2% | 2.86% VSS (missed) | xtc_top/18-lane-entry, 4b69983 (2.94% in xtc_top/17-make-signoff) |
+| Top DRC, LVS | clean | pass, pass | xtc_top/17-make-signoff (3a8e31a) and xtc_top/18-lane-entry (4b69983) |
+| Top cells, die | 48,000 at most (1.5 x 32,000) | 35,161 synthesized (size check passes); 55,285 placed with the tree, hold and fanout buffers; die 631.8 x 228.96 um | xtc_top/18-lane-entry, 4b69983 |
+| Top power at the workload | none set | 186.3 mW | xtc_top/18-lane-entry, 4b69983 |
 
-The lane in every run above is the same build: `make signoff` has given it identically three times at 8 threads (runs xtc_lane/10, 11 and 13).
+The lane in every run above is the same build: `make signoff` has given it identically four times at 8 threads (runs xtc_lane/10, 11, 13 and 14).
 
 ## Open items and known weaknesses
 
 - The lane's core_clk insertion is 297.5 ps at SS against its 250 ps budget. The tree builder pads the free flops to the gated subtrees. A tree of our own from the pin through the clock gates to leaf buffers met the budget after routing (211.0 ps, 40.7 ps skew, run xtc_lane/12-clock-budget), but its sign-off failed one shift-mode setup path into the first scan flop and the clock slew limit at 17 flops, and a second run with both fixed still missed shift setup by 2.7 ps at FF and the scan enable's slew at 19 flops (203.2 ps insertion), so the flow still uses the stock tree. The lane's own flop spread (88 ps in its Liberty model) is most of the block's flat skew.
-- The top's tree is the plan's trunk and column tree, with the top's flops delayed to the lanes' flops. Flat insertion meets 600 ps (569.1 ps at SS) and block skew misses 100 ps (116.3 ps at SS), run xtc_top/16-hold-fanout. Clock slew misses 60 ps on 10 pins (116.4 ps).
-- Flat timing of the routed top with its eight lanes (`scripts/signoff/flat_timing.sh`, run xtc_top/16-hold-fanout) misses hold between the levels at FF, -13.6 ps (TNS -64.6 ps) from the lanes' gradient flops into the regfiles' read enable and address, which the top's own sign-off, timing the lane by its Liberty, passes. Setup, hold at SS (+3.3 ps), insertion, lane skew, capture spread (22.7 ps at most) and Gray pointer skew (15.3 ps) pass.
-- The top's VSS drop is 2.94% against 2.2%, at the column 3 tap where the hand-placed clock buffers stand together.
+- The top's tree is the plan's trunk and column tree, with the top's flops delayed to the lanes' flops and an entry buffer at each lane clock pin. Flat insertion meets 600 ps (580.1 ps at SS) and block skew misses 100 ps (116.5 ps at SS, 87.2 ps at FF), run xtc_top/18-lane-entry. Clock slew misses 60 ps on 10 pins (90.9 ps), flops of the slices' gated beat clocks that the tree builder hung on buffers more than 40 um away.
+- Flat timing of that build (`scripts/signoff/flat_timing.sh`, the top's SPEF read first) passes setup, hold (+27.0 ps at SS, +0.9 ps at FF), insertion, lane skew (78.4 ps), capture spread (22.9 ps at most) and Gray pointer skew (15.3 ps); only block skew misses. Before commit 092c001 the script read the lanes' SPEF first, and sta then dropped the top's wire into each lane pin; every flat figure in the records of runs xtc_top/14 to 16, and the script's own output in run xtc_top/17-make-signoff, was read that way and is optimistic for the lanes' clock.
+- sta joins the parasitics of a net that crosses a lane's edge only when the top's SPEF is read before the lanes'. The script relies on that order and checks nothing else about the joined nets.
+- The top's VSS drop is 2.86% against 2.2%, at column 3's register root. The tree builder moves the driver of each net that it builds to the middle of the net's sinks, which put that root and its delay buffers in a short row above lane 3's regfile.
 - The larger hold margin and the fanout limit cost 8,442 cells (+9% of cell area) against run xtc_top/15-right-end-root.
+- Synthesis makes 32 of the result queues' held_word bits, whose input is always 1, into constants, and the sign-off's rtl check then finds 48 result entry bits that differ from the RTL. The keep attribute on those registers does not stop Yosys's flop optimization (tried in a Yosys session only).
 - In shift mode the tree builder put eleven delay buffers ahead of the lane's test clock mux, so the converter-side flops are clocked about 380 ps after the core flops while the chain shifts. The shift constraints drop the D-pin hold checks between flops for that reason, which the scan shift simulation backs with random inputs.
-- Four top mutants survive (all modules, two in control) and are argued in the record of the mutants run. The all-modules draw sits exactly at the 26 bar. In the lane two of 30 and two of 20 survive (runs xtc_lane/13-make-signoff): an inverted bit of the read pointer's synchronizer, the gradient unit's reset and flush terms stuck at 0, and the elastic buffer's settle condition stuck at 1. No test has been added for them yet.
+- Four top mutants survive (all modules, two in control) and are argued in the record of the mutants run. The all-modules draw sits exactly at the 26 bar. In the lane two of 30 and two of 20 survive (runs xtc_lane/13-make-signoff and 14-make-signoff): an inverted bit of the read pointer's synchronizer, the gradient unit's reset and flush terms stuck at 0, and the elastic buffer's settle condition stuck at 1. No test has been added for them yet.
 - No case produces `WINDOW_DROPPED` with cause 1, because no input fixes the expected words (see tests/cases/README.rst).
 - The limits file plans 52,000 cells for the lane and 32,000 for the top, twice the requirements' estimates of 26,000 and 16,000.
 
