@@ -144,7 +144,7 @@ Clocks
      - 113.4
      - 168.0
 
-Read flat with extracted parasitics and 5% on-chip variation, the latest flop of that lane sees the clock 297.5 ps after the pin at SS, over the 250 ps budget, with 78.4 ps of skew. This miss is open. The top delivers ``core_clk`` to the eight lane pins within 25 ps of each other and at most 350 ps after the top's pin. The spine's flops and RAM clock pins are balanced to the lane flops, that is, to the lane pin arrival plus the lane's own insertion, and not to the lane pins. The Liberty models carry the lane's insertion in their port arcs. Their clock arcs depend on the slew at the ``core_clk`` pin, and the lane's first clock buffer stands at the pin: drive the pin from a buffer beside it. Driven through 90 um of wire, the pin saw 93 ps of slew at FF, and the lane's flops were clocked about 38 ps later than with a sharp edge (top records 17 and 18). When the top and the lanes are timed flat, read the top's SPEF before the lanes' (``read_spef -path``), or sta drops the top's wire into each lane pin.
+Read flat with extracted parasitics and 5% on-chip variation, the latest flop of that lane sees the clock 297.5 ps after the pin at SS, over the 250 ps budget, with 78.4 ps of skew. This miss is open. The top delivers ``core_clk`` to the eight lane pins within 25 ps of each other and at most 350 ps after the top's pin. The spine's flops and RAM clock pins are balanced to the lane flops, that is, to the lane pin arrival plus the lane's own insertion, and not to the lane pins. The Liberty models carry the lane's insertion in their port arcs. Their clock arcs depend on the slew at the ``core_clk`` pin, and the lane's first clock buffer stands at the pin: drive the pin from a buffer beside it. Driven through 90 um of wire from the column tap, the pin saw 93 ps of slew at FF (top record 17); with a buffer beside it, flat insertion at SS fell from 610.1 to 580.1 ps (top record 18). When the top and the lanes are timed flat, read the top's SPEF before the lanes' (``read_spef -path``), or sta drops the top's wire into each lane pin.
 
 The converter clocks are asynchronous to ``core_clk`` and to each other, and every crossing between them is inside the lane. The top has no path between ``fclkK`` and ``core_clk`` except through a lane.
 
