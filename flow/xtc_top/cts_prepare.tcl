@@ -193,6 +193,11 @@ foreach half {0 1} {
 # (top record 16), which the lane's Liberty model turns into a later clock inside the lane,
 # and which flat timing, whose lane parasitics start at the pin, did not see.
 set ::clock_roots {}
+# root buffers whose legal sites cts_repair.tcl restores after the tree builder
+set ::clock_root_buffers {}
+proc remember_site {net} {
+  lappend ::clock_root_buffers [[$net getFirstOutput] getInst]
+}
 set tap_nets {}
 foreach column {0 1 2 3} {
   set input $half_net([expr {$column / 2}])
@@ -211,6 +216,7 @@ foreach column {0 1 2 3} {
   }
   lappend tap_nets [$register_net getName]
   lappend ::clock_roots [list registers $column $register_net]
+  remember_site $register_net
   if {[llength $gate_pins($column)]} {
     set gate_net [clock_buffer clock_gates_$column BUFx12f_ASAP7_75t_L $tap_x($column) $spine_middle $input]
     foreach iterm $gate_pins($column) {
@@ -219,6 +225,7 @@ foreach column {0 1 2 3} {
     }
     lappend tap_nets [$gate_net getName]
     lappend ::clock_roots [list gates $column $gate_net]
+    remember_site $gate_net
   }
   puts [format "column %d tap at %.1f, %.1f um: %d lane pins, %d flops and latches, %d clock gates" \
     $column $tap_x($column) $spine_middle [llength $lane_pins($column)] [llength $register_pins($column)] [llength $gate_pins($column)]]
@@ -237,6 +244,7 @@ if {[llength $end_pins]} {
   }
   lappend tap_nets [$end_net getName]
   lappend ::clock_roots [list registers 4 $end_net]
+  remember_site $end_net
   puts [format "right end root at %.1f, %.1f um: %d flops and latches" $end_x $spine_middle [llength $end_pins]]
 }
 if {[llength [$port_net getITerms]] != 1} {
@@ -266,3 +274,7 @@ puts "tree builder nets: [llength $tap_nets]"
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tap_nets " "]]]
 global_connect
 detailed_placement
+set ::clock_root_sites [dict create]
+foreach buffer $::clock_root_buffers {
+  dict set ::clock_root_sites [$buffer getName] [$buffer getLocation]
+}

@@ -3,11 +3,33 @@
 
 set_propagated_clock [all_clocks]
 
+# root buffers back on their sites
+# The tree builder moves the driver of each net it builds to the middle of that net's sinks.
+# Column 3's register root, its delay buffers and the tree's first buffer then stood in the
+# short row above the regfile, between it and the trace RAMs, and the VSS drop there was
+# 2.86% against 2.2% (top record 17). Each root buffer goes back to the site that
+# cts_prepare.tcl gave it, which the floorplan kept free.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach root $::clock_roots {
+  set net [lindex $root 2]
+  set buffer [[$net getFirstOutput] getInst]
+  lassign [dict get $::clock_root_sites [$buffer getName]] x y
+  lassign [$buffer getLocation] at_x at_y
+  if {$at_x != $x || $at_y != $y} {
+    puts [format "root buffer %s back from %.1f, %.1f to %.1f, %.1f um" [$buffer getName] \
+      [expr {$at_x / double($dbu)}] [expr {$at_y / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $buffer setLocation $x $y
+  }
+}
+
 # far sinks
 # The tree builder hung some flops straight on an upper-level buffer up to 130 um away,
 # where they saw 116 ps of clock slew at TT against 60 (top record 16), while a leaf of the
-# same root stood beside them. Each such flop moves to the nearest leaf of its own root,
-# whose arrival is about that of the far buffer's wire end.
+# same root stood beside them. Each such flop moves to the nearest tree buffer of its own
+# root that drives flops, whose arrival is about that of the far buffer's wire end. A root
+# is the net where the tree builder's buffers begin: a column root or a clock gate's
+# output, where slice 7's beat clock had 90.9 ps (top record 17).
 set far_sink_distance 40.0
 set near_leaf_distance 20.0
 
@@ -15,12 +37,12 @@ proc tree_root {inst} {
   for {set depth 0} {$depth < 40} {incr depth} {
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} { return "" }
-    if {[regexp {^clock_(registers|gates)_\d+$} [$net getName]]} { return [$net getName] }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} { return "" }
+    if {$driver eq ""} { return "" }
+    if {![string match {clkbuf_*} [$driver getName]]} { return [$net getName] }
     set inst $driver
   }
   return ""
@@ -38,8 +60,6 @@ proc flop_clock_pins {net} {
   return $pins
 }
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set tree_leaves {}
 set tree_buffers {}
 foreach inst [$block getInsts] {
@@ -49,11 +69,12 @@ foreach inst [$block getInsts] {
   set root [tree_root $inst]
   if {$root eq ""} continue
   lappend tree_buffers [list $inst $root]
-  if {[string match {clkbuf_leaf_*} [$inst getName]] && [llength [flop_clock_pins $output]]} {
+  if {[llength [flop_clock_pins $output]]} {
     lappend tree_leaves [list $inst $root]
   }
 }
 set moved 0
+set stranded [dict create]
 foreach entry $tree_buffers {
   lassign $entry driver root
   lassign [$driver getLocation] driver_x driver_y
@@ -72,8 +93,7 @@ foreach entry $tree_buffers {
       }
     }
     if {$best eq "" || $best_gap > $near_leaf_distance} {
-      puts [format "far sink %s stays on %s: no leaf of %s within %.0f um" \
-        [[$iterm getInst] getName] [$driver getName] $root $near_leaf_distance]
+      dict lappend stranded [$driver getName] $iterm
       continue
     }
     $iterm disconnect
@@ -84,6 +104,44 @@ foreach entry $tree_buffers {
   }
 }
 puts "far sinks moved to a near leaf: $moved"
+
+# Far flops with no tree buffer of their root near them get a buffer of their own at the
+# middle of each group of them within 25 um, so that the long wire ends on one buffer input
+# and the flops see that buffer's slew.
+set group_radius 25.0
+set local_buffers 0
+dict for {driver_name iterms} $stranded {
+  while {[llength $iterms]} {
+    lassign [[[lindex $iterms 0] getInst] getLocation] first_x first_y
+    set group {}
+    set rest {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      if {(abs($x - $first_x) + abs($y - $first_y)) / double($dbu) <= $group_radius} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins [sta::get_pin [$iterm getName]]
+    }
+    set at_x [expr {$sum_x / [llength $group] / double($dbu)}]
+    set at_y [expr {$sum_y / [llength $group] / double($dbu)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $at_x $at_y] \
+      -buffer_name clock_far_buffer -net_name clock_far
+    puts [format "far sinks of %s: %d flops get a buffer at %.1f, %.1f um" $driver_name [llength $group] $at_x $at_y]
+    incr local_buffers
+    set iterms $rest
+  }
+}
+puts "far sink buffers: $local_buffers"
 
 estimate_parasitics -placement
 
