@@ -110,6 +110,10 @@ puts "far sinks moved to a near leaf: $moved"
 # and the flops see that buffer's slew.
 set group_radius 25.0
 set local_buffers 0
+if {[dict size $stranded]} {
+  # insert_buffer wants parasitics of the netlist as it now stands
+  estimate_parasitics -placement
+}
 dict for {driver_name iterms} $stranded {
   while {[llength $iterms]} {
     lassign [[[lindex $iterms 0] getInst] getLocation] first_x first_y
