@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 # The tree builder moves the driver of each net it builds to the middle of that net's sinks.
 # Column 3's register root, its delay buffers and the tree's first buffer then stood in the
 # short row above the regfile, between it and the trace RAMs, and the VSS drop there was
-# 2.86% against 2.2% (top record 17). Each root buffer goes back to the site that
+# 2.86% against 2.2% (top record 18). Each root buffer goes back to the site that
 # cts_prepare.tcl gave it, which the floorplan kept free.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,7 +29,7 @@ foreach root $::clock_roots {
 # same root stood beside them. Each such flop moves to the nearest tree buffer of its own
 # root that drives flops, whose arrival is about that of the far buffer's wire end. A root
 # is the net where the tree builder's buffers begin: a column root or a clock gate's
-# output, where slice 7's beat clock had 90.9 ps (top record 17).
+# output, where slice 7's beat clock had 90.9 ps (top record 18).
 set far_sink_distance 40.0
 set near_leaf_distance 20.0
 

@@ -2,9 +2,9 @@
 
 This block cancels the crosstalk between the readout tones of a multiplexed qubit readout receiver and decides each qubit's state at the end of a shot. It takes eight converter streams, subtracts a complex crosstalk matrix from every sample vector, integrates each tone against its matched-filter kernel, and adapts the matrix by LMS between shots. It is built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C) as two levels: `xtc_lane`, a hardened partition placed eight times, and `xtc_top`, which holds the lanes, a spine with 16 SRAM macros and the command and result links. The design has 6 tones per lane (`TONES` in `rtl/xtc_pkg.sv`).
 
-![xtc_top routed](runs/xtc_top/18-lane-entry.png)
+![xtc_top routed](runs/xtc_top/19-root-sites.png)
 
-The picture is the routed top of run xtc_top/18-lane-entry (commit 4b69983): the eight lanes in two rows, the lower row unturned and the upper row turned by 180 degrees, the spine between them with each column's two trace RAMs back to back, the regfiles beside them and each slice's cells in its own colour, and the strips of rows for the converter ports' buffers along the top and bottom edges. The routed lane from an empty build is pictured in runs/xtc_lane/10-clean-build.png.
+The picture is the routed top of run xtc_top/19-root-sites (commit 6350bf2, on main as 73e23a3): the eight lanes in two rows, the lower row unturned and the upper row turned by 180 degrees, the spine between them with each column's two trace RAMs back to back, the regfiles beside them and each slice's cells in its own colour, and the strips of rows for the converter ports' buffers along the top and bottom edges. The routed lane from an empty build is pictured in runs/xtc_lane/10-clean-build.png.
 
 ## Status
 
@@ -14,7 +14,7 @@ The block is **not signed off**. The RTL is frozen (see the specification, RTL f
 
 Reading that build's flat timing showed a fault in `scripts/signoff/flat_timing.sh`: it read the lanes' parasitics before the top's, and sta then dropped the top's wire into each lane pin, so the lanes' clock came 37.6 ps early at FF. Commit 092c001 reads the top's first. On the `make signoff` build the corrected script misses insertion (610.1 ps at SS), block skew (148.7 ps) and hold at FF (-10.0 ps, slices into lanes). The cause was the top's 90 um wire from each column tap to the lane pin, with 93 ps of slew at the pin.
 
-HEAD buffers each lane clock pin where it stands (commit 4b69983). That change has not been through `make signoff`. Its top was built with `make top-final` on the lane views of the earlier `make signoff` build (whose lane is identical) and signed off in full (run xtc_top/18-lane-entry): the same 24 checks pass and the same four are open, with clock slew at 90.9 ps and VSS drop at 2.86%; `record` fails because the figures moved, and runs/signoff.csv carries this run's cell area, wire length, power and slack (a `signoff run --only` with `--record` on the same build). Flat timing with the corrected script passes everything but block skew there (116.5 ps at SS, see below).
+HEAD buffers each lane clock pin where it stands (commit 4b69983, run xtc_top/18-lane-entry), holds the column roots on their tap sites after the tree builder and rebuffers flops that the tree builder left far from their buffers (commits 000f619 and 73e23a3, run xtc_top/19-root-sites). These changes have not been through `make signoff`. Both runs built the top with `make top-final` on the lane views of the earlier `make signoff` build (whose lane is identical). Run 18 was signed off in full: 24 checks pass, drc, lvs and gatesim among them, and clocks, ir, rtl and the 'tool:' rows stayed open. Run 19 was judged by a part of the checks (drc, equiv, rtl, gatesim, bench, coverage and mutants were not run on it; its synthesized netlist is that of runs 17 and 18): every check run passes, clocks (clock slew 38.9 ps) and ir (VSS drop 2.02%) among them. runs/signoff.csv carries run 19's cell area, wire length, power and slack (a `signoff run --only` with `--record` on the same build). Flat timing with the corrected script passes everything on run 19 but block skew (136.8 ps at SS against 100; 116.5 ps in run 18, see below).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -33,23 +33,23 @@ HEAD buffers each lane clock pin where it stands (commit 4b69983). That change h
 | Lane IR drop | 0.8% | 0.41% (2.85 mV) | xtc_lane/14-make-signoff, 3a8e31a |
 | Lane DRC, LVS | clean | pass, pass | xtc_lane/14-make-signoff, 3a8e31a |
 | SLVT share | 28% at most | 0.6% lane (226 of 36,647 cells), 0.5% top (281 of 55,318) | `scripts/signoff/slvt_share.tcl`, xtc_top/17-make-signoff, 3a8e31a |
-| Top setup and hold, extracted | 0 ps | +74.9 ps setup at SS; hold +21.3 ps at SS and +0.9 ps at FF | xtc_top/18-lane-entry, 4b69983 (+59.4, +22.4 and +4.3 in xtc_top/17-make-signoff, 3a8e31a) |
-| Top clock, flat | 600 ps insertion, 100 ps skew | 580.1 ps insertion, 116.5 ps skew at SS (skew missed) | `scripts/signoff/flat_timing.sh` of 092c001, xtc_top/18-lane-entry, 4b69983 (610.1 ps and 148.7 ps on xtc_top/17-make-signoff, 3a8e31a) |
-| Top clock slew | 60 ps at TT | 90.9 ps on 10 pins (missed) | xtc_top/18-lane-entry, 4b69983 |
-| Top IR drop | 2.2% | 2.86% VSS (missed) | xtc_top/18-lane-entry, 4b69983 (2.94% in xtc_top/17-make-signoff) |
-| Top DRC, LVS | clean | pass, pass | xtc_top/17-make-signoff (3a8e31a) and xtc_top/18-lane-entry (4b69983) |
-| Top cells, die | 48,000 at most (1.5 x 32,000) | 35,161 synthesized (size check passes); 55,285 placed with the tree, hold and fanout buffers; die 631.8 x 228.96 um | xtc_top/18-lane-entry, 4b69983 |
-| Top power at the workload | none set | 186.3 mW | xtc_top/18-lane-entry, 4b69983 |
+| Top setup and hold, extracted | 0 ps | +57.2 ps setup at SS; hold +20.2 ps at SS and +0.5 ps at FF | xtc_top/19-root-sites, 73e23a3 (+59.4, +22.4 and +4.3 in xtc_top/17-make-signoff, 3a8e31a) |
+| Top clock, flat | 600 ps insertion, 100 ps skew | 595.5 ps insertion, 136.8 ps skew at SS (skew missed) | `scripts/signoff/flat_timing.sh` of 092c001, xtc_top/19-root-sites, 73e23a3 (580.1 and 116.5 ps in xtc_top/18-lane-entry; 610.1 and 148.7 ps on xtc_top/17-make-signoff) |
+| Top clock slew | 60 ps at TT | 38.9 ps | xtc_top/19-root-sites, 73e23a3 (90.9 ps in xtc_top/18-lane-entry) |
+| Top IR drop | 2.2% | 2.02% VSS, 1.81% VDD | xtc_top/19-root-sites, 73e23a3 (2.86% in xtc_top/18-lane-entry, 2.94% in xtc_top/17-make-signoff) |
+| Top DRC, LVS | clean | pass, pass | xtc_top/17-make-signoff (3a8e31a) and xtc_top/18-lane-entry (4b69983); LVS also on xtc_top/19-root-sites, whose DRC was not run |
+| Top cells, die | 48,000 at most (1.5 x 32,000) | 35,161 synthesized (size check passes); 54,624 placed with the tree, hold and fanout buffers; die 631.8 x 228.96 um | xtc_top/19-root-sites, 73e23a3 |
+| Top power at the workload | none set | 186.3 mW | xtc_top/19-root-sites, 73e23a3 |
 
 The lane in every run above is the same build: `make signoff` has given it identically four times at 8 threads (runs xtc_lane/10, 11, 13 and 14).
 
 ## Open items and known weaknesses
 
 - The lane's core_clk insertion is 297.5 ps at SS against its 250 ps budget. The tree builder pads the free flops to the gated subtrees. A tree of our own from the pin through the clock gates to leaf buffers met the budget after routing (211.0 ps, 40.7 ps skew, run xtc_lane/12-clock-budget), but its sign-off failed one shift-mode setup path into the first scan flop and the clock slew limit at 17 flops, and a second run with both fixed still missed shift setup by 2.7 ps at FF and the scan enable's slew at 19 flops (203.2 ps insertion), so the flow still uses the stock tree. The lane's own flop spread (88 ps in its Liberty model) is most of the block's flat skew.
-- The top's tree is the plan's trunk and column tree, with the top's flops delayed to the lanes' flops and an entry buffer at each lane clock pin. Flat insertion meets 600 ps (580.1 ps at SS) and block skew misses 100 ps (116.5 ps at SS, 87.2 ps at FF), run xtc_top/18-lane-entry. Clock slew misses 60 ps on 10 pins (90.9 ps), flops of the slices' gated beat clocks that the tree builder hung on buffers more than 40 um away.
-- Flat timing of that build (`scripts/signoff/flat_timing.sh`, the top's SPEF read first) passes setup, hold (+27.0 ps at SS, +0.9 ps at FF), insertion, lane skew (78.4 ps), capture spread (22.9 ps at most) and Gray pointer skew (15.3 ps); only block skew misses. Before commit 092c001 the script read the lanes' SPEF first, and sta then dropped the top's wire into each lane pin; every flat figure in the records of runs xtc_top/14 to 16, and the script's own output in run xtc_top/17-make-signoff, was read that way and is optimistic for the lanes' clock.
+- The top's tree is the plan's trunk and column tree, with the top's flops delayed to the lanes' flops, an entry buffer at each lane clock pin, the column roots held on their sites and far flops rebuffered. Flat insertion meets 600 ps (595.5 ps at SS, 4.5 ps inside) and block skew misses 100 ps (136.8 ps at SS, 87.7 ps at FF), run xtc_top/19-root-sites. The latest flops are those behind the new far-sink buffers, which add their delay at the end of a long wire; without those buffers (run xtc_top/18-lane-entry) block skew was 116.5 ps and clock slew missed 60 ps on 10 pins.
+- Flat timing of run 19 (`scripts/signoff/flat_timing.sh`, the top's SPEF read first) passes setup, hold (+27.0 ps at SS, +0.5 ps at FF), insertion, lane skew (78.4 ps), capture spread (22.9 ps at most) and Gray pointer skew (15.3 ps); only block skew misses. Before commit 092c001 the script read the lanes' SPEF first, and sta then dropped the top's wire into each lane pin; every flat figure in the records of runs xtc_top/14 to 16, and the script's own output in run xtc_top/17-make-signoff, was read that way and is optimistic for the lanes' clock.
 - sta joins the parasitics of a net that crosses a lane's edge only when the top's SPEF is read before the lanes'. The script relies on that order and checks nothing else about the joined nets.
-- The top's VSS drop is 2.86% against 2.2%, at column 3's register root. The tree builder moves the driver of each net that it builds to the middle of the net's sinks, which put that root and its delay buffers in a short row above lane 3's regfile.
+- Hold at FF has 0.5 ps to spare at the top's sign-off and in flat timing (run 19).
 - The larger hold margin and the fanout limit cost 8,442 cells (+9% of cell area) against run xtc_top/15-right-end-root.
 - Synthesis makes 32 of the result queues' held_word bits, whose input is always 1, into constants, and the sign-off's rtl check then finds 48 result entry bits that differ from the RTL. The keep attribute on those registers does not stop Yosys's flop optimization (tried in a Yosys session only).
 - In shift mode the tree builder put eleven delay buffers ahead of the lane's test clock mux, so the converter-side flops are clocked about 380 ps after the core flops while the chain shifts. The shift constraints drop the D-pin hold checks between flops for that reason, which the scan shift simulation backs with random inputs.
