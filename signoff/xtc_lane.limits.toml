@@ -50,3 +50,9 @@ top_supply_layer = "M6"
 
 [limits]
 ir_drop_pct = 0.8
+
+# lane outline at RTL freeze: 149.904 x 59.94 um, 58% utilization, aspect 2.5
+[[goal]]
+figure = "die_area_um2"
+min = 8985.0
+max = 8986.0
