@@ -41,15 +41,15 @@ signoff:
 	run() { echo "== $$*"; "$$@" || { echo "== failed: $$*"; status=1; }; }; \
 	run $(MAKE) lane-views; \
 	run signoff run signoff/xtc_lane.toml -j $(SIGNOFF_JOBS); \
-	run $(MAKE) top-final; \
+	run $(MAKE) top-eco; \
 	run signoff run signoff/xtc_top.toml -j $(SIGNOFF_JOBS); \
 	run scripts/flow/check_floorplan xtc_lane build/xtc_lane/placed.odb; \
-	run scripts/flow/check_floorplan xtc_top build/xtc_top/results/6_final.odb build/xtc_lane/placed.odb; \
+	run scripts/flow/check_floorplan xtc_top build/xtc_top/eco/results/6_final.odb build/xtc_lane/placed.odb; \
 	run scripts/signoff/xstate.sh; \
 	run scripts/signoff/bench_figures.sh; \
 	run scripts/signoff/scan_shift.sh; \
 	run scripts/signoff/flat_timing.sh; \
-	for level in xtc_lane/results/asap7/xtc_lane/eco xtc_top/results; do \
+	for level in xtc_lane/results/asap7/xtc_lane/eco xtc_top/eco/results; do \
 	  run env DESIGN=build/$$level/6_final.odb openroad -exit -no_init -threads 2 scripts/signoff/slvt_share.tcl; \
 	done; \
 	exit $$status

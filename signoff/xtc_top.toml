@@ -10,8 +10,8 @@ lane_views = "build/xtc_lane/views"
 
 [files]
 synth = "build/xtc_top/results/1_2_yosys.v"
-odb = "build/xtc_top/results/6_final.odb"
-gds = "build/xtc_top/results/6_final.gds"
+odb = "build/xtc_top/eco/results/6_final.odb"
+gds = "build/xtc_top/eco/results/6_final.gds"
 
 [[mode]]
 name = "func"

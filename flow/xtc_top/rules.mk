@@ -70,8 +70,9 @@ TOP_PLACE_INPUTS = flow/xtc_top/place_report.tcl flow/xtc_top/congestion.tcl flo
 TOP_CTS_INPUTS = flow/xtc_top/cts_prepare.tcl flow/xtc_top/cts_repair.tcl constraints/xtc_top.func.sdc
 TOP_ROUTE_INPUTS = flow/xtc_top/decap.tcl
 TOP_FINAL_INPUTS = flow/xtc_top/upper_layers.tcl
+TOP_ECO_INPUTS = flow/xtc_top/eco.tcl flow/xtc_top/flow.sdc flow/xtc_top/upper_layers.tcl
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-image top-lane-placeholder
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-early top-image top-lane-placeholder
 
 top-lane-placeholder: $(TOP_PLACEHOLDER)/xtc_lane.lef
 
@@ -139,6 +140,26 @@ top-final: $(TOP_BUILD)/final.done
 $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(call content_stamp,top-final,$(TOP_FINAL_INPUTS))
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-final
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-gds
+	touch $@
+
+# ECO on the routed top with extracted parasitics, written as the fill stage of a results
+# folder of its own, whose final report and GDS then follow as in the base flow. The hold
+# margin covers the few ps between this extraction and sign-off's, and between the lanes'
+# timing views and flat timing.
+TOP_ECO_BUILD := $(TOP_BUILD)/eco
+TOP_ECO_RESULTS := $(TOP_ECO_BUILD)/results
+TOP_ECO_HOLD_MARGIN ?= 8
+
+top-eco: $(TOP_BUILD)/eco.done
+
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(call content_stamp,top-eco,$(TOP_ECO_INPUTS))
+	rm -rf $(TOP_ECO_BUILD)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_BUILD)/logs $(TOP_ECO_BUILD)/reports
+	TOP_ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" REPORTS_DIR=$(TOP_ECO_BUILD)/reports \
+	  run RUN_SCRIPT=$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_ECO_RESULTS) \
+	  LOG_DIR=$(TOP_ECO_BUILD)/logs REPORTS_DIR=$(TOP_ECO_BUILD)/reports do-6_report do-gds
 	touch $@
 
 # constraints and taps of the placed top, before routing

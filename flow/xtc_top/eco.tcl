@@ -1,0 +1,120 @@
+# Top ECO on the routed database: hold and setup repair on extracted parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set eco_results $::env(TOP_ECO_RESULTS)
+file mkdir $eco_results
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/xtc_top/flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_ROOT)/flow/xtc_top/upper_layers.tcl
+
+# The same rules extract the layout for both corners, and each corner reads the file for
+# itself: read once, the fast corner kept the slow one's wire delays in places.
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $name
+  foreach corner {slow fast} {
+    read_spef -corner $corner $name
+  }
+}
+
+proc slack_report {label} {
+  foreach corner {slow fast} {
+    foreach {check side} {setup max hold min} {
+      puts "$label, $check at the $corner corner:"
+      report_checks -path_delay $side -scenes $corner -format slack_only -digits 1
+    }
+  }
+}
+
+extract $eco_results/eco_before.spef
+slack_report "before the ECO"
+report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast > $eco_results/eco_before_hold_fast.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 -scenes slow > $eco_results/eco_before_hold_slow.txt
+
+remove_fillers
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set instances_before [llength [$block getInsts]]
+set locations_before [dict create]
+foreach inst [$block getInsts] {
+  dict set locations_before [$inst getName] [$inst getLocation]
+}
+
+# repair
+# Hold is repaired with ECO_HOLD_MARGIN to spare, which covers the difference between this
+# extraction and sign-off's and the few ps by which flat timing reads hold inside the lanes
+# worse than their timing views do.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10 -verbose
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# The new buffers stand by the pins they repair, where the hold buffers of the flow already
+# crowd the SRAM inputs, so legalization moves some of the cells around them too.
+detailed_placement
+
+# Every net whose pins changed, or that reaches a cell that moved, loses its wires, and the
+# router takes it again.
+set touched [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations_before $name]} continue
+  if {[dict get $locations_before $name] eq [$inst getLocation]} continue
+  incr moved
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $moved moved, [dict size $touched] nets to route"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty dbProcessNode]} {
+  lappend route_args -db_process_node $::env(dbProcessNode)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "ECO: nets left unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract $eco_results/eco_after.spef
+slack_report "after the ECO"
+report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast > $eco_results/eco_after_hold_fast.txt
+
+write_db $eco_results/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc
