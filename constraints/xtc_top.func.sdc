@@ -30,7 +30,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing model is written without a driving cell, because the integrator drives these
+# pins with its own cells (see handoff.tcl).
+if {![info exists ::xtc_timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports cmd_ready]
 
