@@ -28,12 +28,12 @@ ci:
 	signoff run signoff/xtc_top.toml --early build/xtc_top/results/1_2_yosys.v \
 	  -D lane_views=build/xtc_top/lane_placeholder --out build/ci/top_early
 
-# Outside CI: every level from a clean checkout to GDS, sign-off on each, then
-# the project's own scripts. Every step runs even when one before it fails,
-# and the target fails if any did. The lane's sign-off comes before the top's
-# flow, because the top's levels check reads its verdict. The lane's outline
-# is judged on its placed database, since the 58% utilization sizes it before
-# the clock tree and hold buffers.
+# Outside CI: every level from a clean checkout to GDS and the top's hand-off
+# views, sign-off on each, then the project's own scripts. Every step runs even
+# when one before it fails, and the target fails if any did. The lane's
+# sign-off comes before the top's flow, because the top's levels check reads
+# its verdict. The lane's outline is judged on its placed database, since the
+# 58% utilization sizes it before the clock tree and hold buffers.
 SIGNOFF_JOBS ?= 4
 
 signoff:
@@ -42,6 +42,7 @@ signoff:
 	run $(MAKE) lane-views; \
 	run signoff run signoff/xtc_lane.toml -j $(SIGNOFF_JOBS); \
 	run $(MAKE) top-final; \
+	run $(MAKE) top-handoff; \
 	run signoff run signoff/xtc_top.toml -j $(SIGNOFF_JOBS); \
 	run scripts/flow/check_floorplan xtc_lane build/xtc_lane/placed.odb; \
 	run scripts/flow/check_floorplan xtc_top build/xtc_top/results/6_final.odb build/xtc_lane/placed.odb; \

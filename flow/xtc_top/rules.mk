@@ -141,6 +141,38 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(call content_stamp,top-final,
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-gds
 	touch $@
 
+# hand-off views
+# The views are written from TOP_HANDOFF_DB, and its folder's GDS, netlist and SPEF go with it.
+# A later stage of the top sets it to its own database, with a rule that makes that database.
+TOP_HANDOFF_DB := $(TOP_RESULTS)/6_final.odb
+TOP_HANDOFF_SOURCE := $(basename $(TOP_HANDOFF_DB))
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+
+.PHONY: top-handoff
+
+top-handoff: $(TOP_BUILD)/handoff.done
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_BUILD)/final.done ;
+
+# Each corner's Liberty is written in a session of its own, and the SS session also writes
+# the LEF. ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+$(TOP_BUILD)/handoff.done: $(TOP_HANDOFF_DB) $(call content_stamp,top-handoff,flow/xtc_top/handoff.tcl \
+  constraints/xtc_top.func.sdc constraints/xtc_top.shift.sdc)
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)
+	cd $(PROJECT_ROOT) && for corner in SS TT FF; do \
+	  TOP_HANDOFF_CORNER=$$corner TOP_HANDOFF_DB=$(TOP_HANDOFF_DB) TOP_HANDOFF_DIR=$(TOP_HANDOFF) \
+	  LANE_VIEWS=$(TOP_LANE_VIEWS) openroad -exit -no_init -threads 2 $(TOP_DIR)/handoff.tcl \
+	    > $(TOP_HANDOFF)/handoff_$$corner.log 2>&1 || { tail -3 $(TOP_HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(TOP_HANDOFF_SOURCE).gds $(TOP_HANDOFF)/xtc_top.gds
+	cp $(TOP_HANDOFF_SOURCE).v $(TOP_HANDOFF)/xtc_top.v
+	cp $(TOP_HANDOFF_SOURCE).spef $(TOP_HANDOFF)/xtc_top.spef
+	cp $(PROJECT_ROOT)/constraints/xtc_top.func.sdc $(PROJECT_ROOT)/constraints/xtc_top.shift.sdc \
+	  $(TOP_HANDOFF)/
+	echo "$$(date -u '+%Y-%m-%d %H:%M UTC') $(TOP_HANDOFF_DB)" > $(TOP_HANDOFF)/READY
+	touch $@
+
 # constraints and taps of the placed top, before routing
 top-early: $(TOP_BUILD)/place.done
 	cd $(PROJECT_ROOT) && signoff run signoff/xtc_top.toml --early $(TOP_BUILD)/placed.odb \
