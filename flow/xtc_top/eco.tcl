@@ -36,6 +36,18 @@ slack_report "before the ECO"
 report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast > $eco_results/eco_before_hold_fast.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 -scenes slow > $eco_results/eco_before_hold_slow.txt
 
+# The router takes the whole top again once a net has changed (49 minutes at 8 threads), so
+# the database goes on unchanged where the extracted layout meets setup and hold.
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps on the extracted layout" $worst_setup $worst_hold]
+if {$worst_setup >= 0 && $worst_hold >= 0} {
+  puts "ECO: nothing to repair, the routed database goes on unchanged"
+  file copy -force $::env(RESULTS_DIR)/6_final.odb $eco_results/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc
+  exit
+}
+
 remove_fillers
 
 proc net_pins {net} {
@@ -59,13 +71,14 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Hold is repaired with ECO_HOLD_MARGIN to spare, which covers the difference between this
+# Where it must repair, hold is repaired with ECO_HOLD_MARGIN to spare, which covers the difference between this
 # extraction and sign-off's and the few ps by which flat timing reads hold inside the lanes
 # worse than their timing views do.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10 -verbose
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+
 # The new buffers stand by the pins they repair, where the hold buffers of the flow already
 # crowd the SRAM inputs, so legalization moves some of the cells around them too.
 detailed_placement
