@@ -1,10 +1,235 @@
-Lane integration
-================
+Integration notes
+=================
 
-The lane (``xtc_lane``) is hardened once and placed eight times in ``xtc_top``. The top sees it as a hard macro with an abstract LEF, one Liberty timing model for each corner, a gate netlist, its parasitics and its GDS. These notes give what the top, or any other user of the lane, must know to place, connect, clock and constrain it. They hold from the RTL freeze on. The reasons behind the figures are in the specification, under Floorplan and Timing budgets.
+Chip integration receives the crosstalk canceller as one hard block, ``xtc_top``, which is placed twice on the readout controller die. The block holds eight placed copies of the hardened lane (``xtc_lane``), 16 SRAM macros in the spine between the two lane rows, and the spine's own cells. Its signal pins lie on the die edges and its supply comes in on M9. The first part of these notes gives what the chip needs to place, connect, clock, test and power the block. The second part gives the lane as the block's own top level uses it. The ports themselves, the command and result links and the registers are specified in the Interface document.
+
+Figures here come from the routed top of run xtc_top/19-root-sites unless another run is named. That run has not been through ``make signoff``, and the block is not signed off.
+
+Block
+-----
 
 Outline
--------
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 631.8 x 228.96 um (144,657 um2), origin at the lower-left corner
+   * - Core
+     - 1.08 to 630.72 um in x, 1.08 to 227.88 um in y
+   * - Lanes
+     - lanes 0 to 3 unturned (R0) at y = 4.32 um, lanes 4 to 7 turned by 180 degrees (R180) at y = 164.7 um, lane ``k`` at x = 1.104 + 159.888 ``(k mod 4)`` um
+   * - Spine
+     - 64.26 to 164.7 um in y, between the lane rows
+   * - Signal routing
+     - M2 to M7, clock nets on M5 and above
+   * - Power
+     - M8 and M9 carry only the supply mesh, and M9 carries the supply pins
+
+The block uses every layer up to M9 over its whole outline, so the chip routes around it and reaches it only at its edge pins and its M9 supply straps. Each converter tile should stand straight out from its lane (below lanes 0 to 3, above lanes 4 to 7), because each converter pin group is centred on its lane.
+
+Pins
+~~~~
+
+Every signal pin is 0.024 um wide and reaches 0.4 um into the die from its edge. The top and bottom edges use M5 and the left and right edges M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position
+   * - bottom
+     - M5
+     - ``conv0_*`` to ``conv3_*``, 14 each
+     - one group per lower lane, 0.432 um apart, left to right ``convK_frame``, ``convK_data[11]`` to ``[6]``, ``convK_fclk``, ``convK_data[5]`` to ``[0]``, with ``convK_fclk`` at x = 76.044 + 159.888 K um
+   * - top
+     - M5
+     - ``conv4_*`` to ``conv7_*``, 14 each
+     - one group per upper lane in the reverse order (the lanes are turned), with ``convK_fclk`` at x = 76.092 + 159.888 (K - 4) um
+   * - left
+     - M4
+     - ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` in turn for k = 0 to 7
+     - 2.016 um apart, from ``core_clk`` at y = 65.76 um up to ``scan_out[7]`` at 104.064 um
+   * - right
+     - M4
+     - ``res_valid``, ``res_ready``, ``res_data[0]`` to ``[31]``, ``cmd_ready``, ``cmd_valid``, ``cmd_data[0]`` to ``[63]``
+     - 0.912 um apart, from ``res_valid`` at y = 67.26 um up to ``cmd_data[63]`` at 157.548 um
+   * - over the core
+     - M9
+     - ``VDD``, ``VSS``, 29 straps each
+     - 1.6 um wide, from y = 1.071 to 227.889 um, each net every 21.6 um, ``VDD`` at x = 7.48 + 21.6 n um and ``VSS`` 2.4 um left of each ``VDD`` strap
+
+The block has 232 signal pins: 20 on the left edge, 100 on the right and 56 on each of the top and bottom edges. The converter pins sit straight out from the lane pins that they feed, so the capture window at the block's pins is the window at the lane pins.
+
+Clocks
+~~~~~~
+
+``core_clk`` enters at the lower-left corner, at the foot of the left edge just above lane 0, where the spine begins. A trunk runs from there to the middle of the spine and a balanced tree feeds the four column centres. The insertion must stay within 600 ps so that the block balances with its twin on the die, and the skew within 100 ps. Timed flat with the eight lanes and extracted parasitics (``scripts/signoff/flat_timing.sh``), run xtc_top/19-root-sites gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - Insertion, ``core_clk`` pin to the latest flop (ps)
+     - 600
+     - 595.5
+     - 395.4
+   * - Skew over the block's 42,317 core-clock flops (ps)
+     - 100
+     - 136.8 (missed)
+     - 87.7
+   * - Skew within each lane (ps)
+     - 80
+     - 78.4
+     - 48.8
+
+So at SS the earliest flop sees the clock about 459 ps after the pin and the latest 595.5 ps after it. Both blocks are the same layout, so when the chip's tree reaches the two ``core_clk`` pins at the same time, their flops see the same spread. Chip logic that exchanges data with the block is balanced against this window.
+
+The converter clocks ``conv0_fclk`` to ``conv7_fclk`` (250 MHz, both edges) each reach only their own lane and are asynchronous to ``core_clk`` and to each other. The block has no path between them outside the lanes. In shift mode ``scan_clk`` runs at 100 MHz on the ``core_clk`` pin.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so the tree's insertion does not eat into them. Every input is taken as driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded by 4 fF, and ``cmd_ready`` by 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Outside the block, max / min
+     - Note
+   * - ``cmd_valid``, ``cmd_data`` (in), ``cmd_ready`` (out)
+     - func
+     - ``core_clk``
+     - 520 / 0 ps
+     - 393 ps left inside, sequencer far
+   * - ``res_ready`` (in), ``res_valid``, ``res_data`` (out)
+     - func
+     - ``core_clk``
+     - 375 / 0 ps
+     - 538 ps left inside, feedback controller adjacent
+   * - ``convK_data``, ``convK_frame`` (in)
+     - func
+     - ``fclkK``, both edges
+     - 1,300 / 700 ps
+     - valid 700 ps before to 700 ps after each edge
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - func
+     - ``core_clk``
+     - 100 / 0 ps
+     - carry no data in this mode
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - shift
+     - ``scan_clk``
+     - 2,000 / 0 ps
+     - tester
+   * - every other port
+     - shift
+     - ``scan_clk``
+     - 2,000 / 0 ps
+     - the converter clocks are idle
+   * - ``rst_n`` (in)
+     - both
+     - asynchronous
+     - at most 941.2 ps to the synchronizer
+     - no hold check
+   * - ``test_mode``, ``scan_en`` (in)
+     - both
+     - static
+     - 
+     - 0 in func, 1 in shift
+
+In run xtc_top/19-root-sites the clock at the port registers spread by 26.5 ps at SS, setup slack was +57.2 ps at SS and hold slack +20.2 ps at SS and +0.5 ps at FF.
+
+Test
+~~~~
+
+The block has eight scan chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``, and every flop is a scan flop. ``test_mode`` and ``scan_en`` are held at 1 while the chains shift. ``test_mode`` also turns off the chip enable and write enable of every SRAM, so shifting leaves the RAM contents alone.
+
+Chain ``k`` enters lane ``k`` at its ``scan_in`` and runs through the lane's own chain of 4,540 flops, which starts on the 13 falling-edge capture flops. It leaves the lane at its ``scan_out``, passes a lockup latch, runs through the top's flops of chain ``k`` (slice ``k`` and its share of the shared spine and the reset controller) and ends at ``scan_out[k]``. This order applies from the first top run that builds it. Builds before that run took the top's flops first and ended each chain with its lane. The order does not change which flops a chain holds. In run xtc_top/17-make-signoff the chains held 5,475 to 5,686 flops each, so a full shift takes 5,686 cycles, about 57 us at 100 MHz.
+
+Resets
+~~~~~~
+
+Every flop has a synchronous reset or none, so the clocks must run during reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Takes effect
+     - Ends
+   * - ``rst_n`` (pin, active low)
+     - 16 ``core_clk`` cycles
+     - 3 ``core_clk`` cycles after the pin falls
+     - ``cmd_ready`` is 1 at most 4 cycles after the pin rises
+   * - link reset of lane ``k`` (requested by ``rst_n``, ``LINK_RESET`` or the watchdog)
+     - none
+     - at once
+     - the link is up about 38 core cycles (at most about 43) after the request ends, once ``convK_fclk`` runs
+
+The chip should bring up the block in this order: start ``core_clk`` and the converter clocks, hold ``rst_n`` low for at least 16 ``core_clk`` cycles, release it, and send commands once ``cmd_ready`` is 1. Configuration can be sent at once, but a ``SHOT`` for a lane whose link is still down is rejected, so shots should wait for the links. A converter clock that starts only after ``rst_n`` has ended leaves its lane's link down until it runs, and the link then comes up by itself.
+
+Power
+~~~~~
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at SS). The grid has M1 and M2 rails along the rows, straps on M5, M6 and M7 every 5.4 um for each net, and a mesh of 1.6 um straps on M8 and M9 every 21.6 um. The M7 straps join the lanes' M6 supply pins, and each SRAM has its own M5 straps down to its M4 supply pins.
+
+Sign-off feeds the M9 straps at bumps on a 43.2 um pitch for each rail. ``VDD`` has 75 bumps, in 15 columns at x = 7.48 + 43.2 n um and five rows centred at y = 24.84 + 43.2 m um. ``VSS`` has 56, in 14 columns at x = 26.68 + 43.2 n um and four rows centred at y = 46.44 + 43.2 m um, so each ``VSS`` row lies halfway between two ``VDD`` rows. Each bump is a 16 um pad on its strap, fed at five points 4 um apart. The chip's bump map must give the block at least this pitch, or the drop figures below no longer hold.
+
+Static IR drop may reach 3% per rail across the block. The lane's drop and the top's add, so the limit is shared between the levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - top, from the bumps to the lane pins
+     - 2.2%
+     - 1.81%
+     - 2.02%
+     - xtc_top/19-root-sites
+   * - lane, from its pins to its cells
+     - 0.8%
+     - 0.41%
+     - 0.37%
+     - xtc_lane/10-clean-build (built identically in xtc_lane/14-make-signoff)
+   * - block, the sum
+     - 3%
+     - 2.22%
+     - 2.39%
+     - 
+
+The sum is an upper bound, because the two levels' worst points do not lie in the same place. The top's worst ``VSS`` drop, 14.1 mV, is at lane 3's regfile.
+
+At the testbench's sustained workload the block draws 186.3 mW (run xtc_top/19-root-sites). By the sign-off's power report of that run, 52.8 mW is the eight lanes at their own run's 6.60 mW, about 14.7 mW is the top's own cells, and 118.7 mW is SRAM power: 70.7 mW from the macros' typical Liberty views and the 4 mW and 2 mW per macro (48 mW) that the limits set for IR, which sign-off adds on top.
+
+Estimates
+~~~~~~~~~
+
+Both SRAM macros have a single typical Liberty view, which timing derates by 10%. The figures that rest on it are estimates: the top's setup and hold slack and the flat timing, whose paths into and out of the macros use that view, the power at the workload and the top's IR drop, whose SRAM currents come from the typical view and the limits' per-macro figures.
+
+Lane
+----
+
+The lane (``xtc_lane``) is hardened once and placed eight times in ``xtc_top``. The top sees it as a hard macro with an abstract LEF, one Liberty timing model for each corner, a gate netlist, its parasitics and its GDS. This part gives what the top, or any other user of the lane, must know to place, connect, clock and constrain it. It holds from the RTL freeze on. The reasons behind the figures are in the specification, under Floorplan and Timing budgets.
+
+Outline
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +254,7 @@ Outline
 The lane is drawn with its converter edge at the bottom. The top places lanes 0 to 3 unturned (R0) in the bottom row and lanes 4 to 7 turned by 180 degrees (R180) in the top row, so each lane's converter edge faces the die edge and its spine edge faces the spine. Lanes in a row stand 10 um apart (12 um at most). Lane ``k + 4`` stands exactly above lane ``k``, so the converter pins of both rows are in line with the top's converter pins.
 
 Pins
-----
+~~~~
 
 Every signal pin is on M5, 0.024 um wide and 0.192 um deep from the die edge, centred on an M5 track (x = 0.012 + n x 0.048 um). The supply pins are the lane's M6 straps.
 
@@ -66,7 +291,7 @@ Because the spine buses lie in the left half of the spine edge, a turned lane pr
 The top joins the supply pins from M7 straps that cross the lanes. The top must not route signals on M1 to M6 over a lane, and M7 over a lane carries its power straps and signals only.
 
 Views
------
+~~~~~
 
 ``make lane-views`` writes the views from the routed lane into ``build/xtc_lane/views``.
 
@@ -100,7 +325,7 @@ Each Liberty model is written in its own session because, with several corners l
 The timing models hold the lane's functional mode only, with ``test_mode`` and ``scan_en`` at 0. For the shift mode the top is timed flat, with the lane's netlist and parasitics read under each lane instance (``read_spef -path``), as the flat timing script does.
 
 Clocks
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +374,7 @@ Read flat with extracted parasitics and 5% on-chip variation, the latest flop of
 The converter clocks are asynchronous to ``core_clk`` and to each other, and every crossing between them is inside the lane. The top has no path between ``fclkK`` and ``core_clk`` except through a lane.
 
 Functional mode
----------------
+~~~~~~~~~~~~~~~
 
 ``test_mode`` and ``scan_en`` are held at 0. Spine budgets count from the mean clock arrival at the port registers on both sides, so that the clock tree's insertion does not eat into them.
 
@@ -180,15 +405,15 @@ Functional mode
 The lane's inputs are constrained as driven by ``BUFx4_ASAP7_75t_L`` and its outputs as loaded by 4 fF. ``rst_n`` of a lane is the lane's own reset register in the spine, already synchronized to ``core_clk``. The capture flops have no reset and are refilled at each edge.
 
 Shift mode
-----------
+~~~~~~~~~~
 
 ``test_mode`` and ``scan_en`` are held at 1. ``scan_clk`` runs on ``core_clk`` at 10 ns and clocks every flop, the converter side through the lane's test clock mux. Every spine-side input and output, the scan ports included, is given half a shift cycle (5 ns) outside the lane against ``scan_clk``, counted from the mean clock arrival, because the chain continues in the spine slice on the same clock.
 
 The lane has one scan chain from ``scan_in`` to ``scan_out``. It starts on the 13 falling-edge capture flops, runs through the 241 other converter-clock flops and ends on the 4,286 core-clock flops, which are taken one clock gate at a time. A lockup latch (``scan_lockup``, a ``DLLx1`` clocked by the converter branch) stands where the chain moves from the branch behind the test clock mux to the core tree. The chain never ends on a synchronizer's first stage. Because it starts on a falling-edge flop, the 4,540 flops shift in 4,539 cycles, and the chain does not invert overall (the scan shift simulation of run xtc_lane/10-clean-build).
 
-Every flop takes its scan input in this mode, so the constraints drop the hold checks on D pins between flops, and take the converter pins as asynchronous, bounded to one core period like every crossing. The converter-side flops are clocked through the test clock mux, later than the core flops, and would otherwise fail hold on paths that the chain never uses. The scan shift simulation toggles every other input at random while the chain shifts, and the chain still passes. The top continues each lane's chain in its spine slice: chain ``k`` runs from ``scan_in[k]`` through slice ``k`` into lane ``k`` and from the lane's ``scan_out`` to ``scan_out[k]``.
+Every flop takes its scan input in this mode, so the constraints drop the hold checks on D pins between flops, and take the converter pins as asynchronous, bounded to one core period like every crossing. The converter-side flops are clocked through the test clock mux, later than the core flops, and would otherwise fail hold on paths that the chain never uses. The scan shift simulation toggles every other input at random while the chain shifts, and the chain still passes. In the block, chain ``k`` enters lane ``k`` first and continues from the lane's ``scan_out`` through a lockup latch into the top's flops, from the first top run that builds that order (see Block, Test).
 
 Power
------
+~~~~~
 
 The lane has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at SS). Its grid has M1 and M2 rails along the rows and straps on M5 and M6. The lane may drop 0.8% of the supply inside its own grid, measured from its M6 pins, and the top 2.2% from the bumps to the lane pins.
