@@ -470,13 +470,215 @@ While the link is down the lane sees no windows. A running shot is abandoned and
 
 The watchdog runs while the link is up and the deframer is aligned. When no elastic-buffer word arrives for 16 core cycles, about four sample periods, it declares the converter clock lost. A running shot is then abandoned (cause 1, clock lost) and the link reset is requested.
 
+Size
+----
+
+The plan estimated 26,000 cells per lane and 16,000 of the top's own, about 224,000 cells in all. The flow's synthesis gives 34,913 cells per lane at 6 tones and 35,161 of the top's own, 314,465 in all. Placed with the clock trees, hold and repair buffers, the block holds about 348,000 cells (36,647 per lane in lane record 14-make-signoff and 54,624 of the top's own in top record 19-root-sites). We correct the planned size to these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan
+     - Synthesized
+     - Placed
+   * - lane, each
+     - 26,000
+     - 34,913
+     - 36,647
+   * - top, own cells
+     - 16,000
+     - 35,161
+     - 54,624
+   * - block
+     - 224,000
+     - 314,465
+     - 347,800
+
+Cells per unit
+~~~~~~~~~~~~~~
+
+The tables below were printed by ``make -f scripts/flow/unit_size.mk`` on commit c9fdac8. The script synthesizes each level twice with the flow's own libraries, ``DONT_USE`` list and ABC settings, once as the flow does it and once with each unit kept as a module, and counts both netlists after the swap to scan flops. Clock gates, synchronizers, memory wrappers and the multipliers' carry-save modules are counted in the unit that holds them. The top reads the lane as a macro (the stand-in of the lane outline), and neither table counts the lanes or the SRAM macros. Area is the cells' Liberty area.
+
+Lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells per instance
+     - Cells
+     - Flops
+     - Area (um2)
+   * - ``crosstalk_mac``
+     - 1
+     - 12,005
+     - 12,005
+     - 1,002
+     - 1,659.8
+   * - ``integrator``
+     - 1
+     - 11,296
+     - 11,296
+     - 1,134
+     - 1,566.0
+   * - ``gradient_unit``
+     - 1
+     - 6,132
+     - 6,132
+     - 786
+     - 905.0
+   * - ``coefficient_file``
+     - 1
+     - 4,167
+     - 4,167
+     - 1,224
+     - 751.3
+   * - ``elastic_buffer``
+     - 1
+     - 1,487
+     - 1,487
+     - 285
+     - 207.9
+   * - ``lane_control``
+     - 1
+     - 313
+     - 313
+     - 66
+     - 42.9
+   * - ``deframer``
+     - 1
+     - 168
+     - 168
+     - 21
+     - 21.0
+   * - ``capture``
+     - 1
+     - 55
+     - 55
+     - 26
+     - 11.6
+   * - ``xtc_lane``, own cells
+     - 1
+     - 5
+     - 5
+     - 0
+     - 0.4
+   * - sum of the units
+     - 
+     - 
+     - 35,628
+     - 4,544
+     - 5,165.9
+
+Top, where each of the eight spine slices holds one of each slice unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells per instance
+     - Cells
+     - Flops
+     - Area (um2)
+   * - ``result_queue`` in ``spine_slice``
+     - 8
+     - 1,226
+     - 9,811
+     - 1,736
+     - 1,377.5
+   * - ``update_sequencer`` in ``spine_slice``
+     - 8
+     - 1,099
+     - 8,792
+     - 672
+     - 1,028.1
+   * - ``accumulator`` in ``spine_slice``
+     - 8
+     - 954
+     - 7,632
+     - 1,776
+     - 1,200.7
+   * - ``spine_slice``, own cells
+     - 8
+     - 787
+     - 6,296
+     - 2,064
+     - 1,045.0
+   * - ``reference_reader`` in ``spine_slice``
+     - 8
+     - 417
+     - 3,336
+     - 1,192
+     - 611.5
+   * - ``shot_queue`` in ``spine_slice``
+     - 8
+     - 401
+     - 3,208
+     - 456
+     - 425.5
+   * - ``result_arbiter``
+     - 1
+     - 992
+     - 992
+     - 342
+     - 193.8
+   * - ``command_decoder``
+     - 1
+     - 722
+     - 722
+     - 204
+     - 115.3
+   * - ``reset_control``
+     - 1
+     - 38
+     - 38
+     - 19
+     - 8.3
+   * - ``xtc_top``, own cells
+     - 1
+     - 9
+     - 9
+     - 0
+     - 0.6
+   * - sum of the units
+     - 
+     - 
+     - 40,836
+     - 8,461
+     - 6,006.3
+
+A kept unit is synthesized without its neighbours, so the sum of the units is larger than the flow's count. For the lane the sum is 35,628 cells against the flow's flat 34,913 (715 more, 2%), and for the top 40,836 against the flow's 35,160 (5,676 more, 16%). The flow's netlist of the top has one cell fewer than sign-off counts, the tie cell that the scan swap adds. At the top the difference lies inside the slices. Synthesizing the top with the slice kept but its units flattened into it gives 35,227 cells, while flattening any one of the four slice units alone saves at most 681 cells (the same script with ``TOP_UNITS`` set). Only with all of them flattened does synthesis see which bits the slice feeds its result queue as constants, and it then removes 54 of the queue's flops per slice (432 in all) with the logic behind them. Figures of a unit at the top also move by up to about 10% between syntheses that change only the hierarchy around it (``update_sequencer`` gave 8,653 to 9,509 cells over the eight slices), so smaller differences between the two counts mean nothing.
+
+Where the difference comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan gave no count per unit. It listed the lane's storage (4,458 flops at 8 tones, 2,048 of them in the coefficient file) and left about 21,500 other cells for everything else. At 6 tones the lane has 4,540 flops, of which the coefficient file holds only 1,224, so the lane's excess lies in its logic:
+
+* ``crosstalk_mac``, ``integrator`` and ``gradient_unit`` hold the 16 real multipliers and take 29,433 cells, 83% of the lane. Their carry-save trees and adders alone are 3,408 ``MAJx2``, 6,273 ``XNOR2x2`` and 1,677 ``XOR2x2`` cells in the flow's netlist. ABC maps the adders itself because the kit's adder map left the integrator's accumulate 449 ps short, which costs 4,407 cells per lane (lane record 06-pipelined). The two pipeline stages of each multiplier that 941 ps needs add flops that the plan did not list, and the three units hold 2,922 flops.
+* ``coefficient_file`` is smaller than planned in flops (36 coefficients at 6 tones) and carries 2,943 cells of logic for its two read ports and the saturating add.
+* ``elastic_buffer`` (1,487 cells, 208 of its 285 flops holding the data), ``lane_control``, ``deframer`` and ``capture`` are 2,023 cells together.
+
+At the top nearly all cells are in the slices. The flow gives each slice about 4,180 cells with its update sequencer, against about 2,000 that a share of the plan's 16,000 would allow. Per slice the units kept apart give:
+
+* ``result_queue``, 1,226 cells. It holds one word for each of its four sources and the read answer split into ``READ_I`` and ``READ_Q``, a queue of two and the lost-word count, and registers its head at the slice boundary because the arbiter sits at the far end of the spine (top record 01).
+* ``update_sequencer``, 1,099 cells. It rounds a 32-bit sum in 33 bits, shifts it by 0 to 31 and saturates it, for I and Q in the same cycle, so that one delta leaves per cycle.
+* ``accumulator``, 954 cells, the 64-bit read-modify-write of the regfile with its pipeline.
+* the slice's own logic, 787 cells, ``reference_reader``, 417, and ``shot_queue``, 401.
+
+The shared logic at the right end (``result_arbiter``, ``command_decoder`` and ``reset_control``) is 1,752 cells. From synthesis to placement the top gains about 19,500 cells, most of them hold buffers (11,741 in top record 16-hold-fanout, where hold is repaired with 25 ps to spare) and fanout buffers (1,597 there).
+
+One unit is larger than its function calls for. ``result_queue`` stores fields that its sources never change. Of its 217 flops per slice, 54 are bits of the held words (for example the type codes of the flush and command words) whose value is fixed where the slice builds those words. The flow's synthesis removes them only because it flattens the queue into the slice, and the sign-off's RTL comparison then finds the result entry bits that differ from the RTL (see the pending list). Removing them is an RTL change and falls under the rule of the RTL freeze.
+
 Floorplan
 ---------
 
 Lane outline
 ~~~~~~~~~~~~
 
-The lane's size follows from its flops. The plan counts 4,458 flops, of which the coefficient file holds 2,048, and about 21,500 other cells, about 26,000 cells in all. The lane is sized at 58% utilization with an aspect of about 2.5:1.
+The plan sized the lane from its flops. It counted 4,458 flops, of which the coefficient file holds 2,048, and about 21,500 other cells, about 26,000 cells in all, which synthesis has since corrected (see Size). The lane is sized at 58% utilization with an aspect of about 2.5:1.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +786,7 @@ The 16 macros draw 8 x 4 + 8 x 2 = 48 mW from the spine's part of the grid.
 Test
 ----
 
-The block has full scan, with one chain inside each lane and eight chains at the top, where chain ``k`` runs from ``scan_in[k]`` through lane ``k`` and slice ``k`` to ``scan_out[k]``. In the flow the flops are swapped to ``SDFH`` (rising edge) and ``SDFL`` (falling edge) scan flops and stitched by location. Lockup latches are inserted where a chain moves between the branch behind the lane's test clock mux and the core tree. No chain ends on the first stage of a synchronizer, which keeps that stage's output on a single short load. The scan ports stand in the RTL with their outputs tied low and are listed as inserted. A chain holds a lane's 4,458 flops and its slice's, about 6,000 in all by the plan's estimate, so a full shift takes about 60 us at 100 MHz.
+The block has full scan, with one chain inside each lane and eight chains at the top, where chain ``k`` runs from ``scan_in[k]`` through lane ``k`` and slice ``k`` to ``scan_out[k]``. In the flow the flops are swapped to ``SDFH`` (rising edge) and ``SDFL`` (falling edge) scan flops and stitched by location. Lockup latches are inserted where a chain moves between the branch behind the lane's test clock mux and the core tree. No chain ends on the first stage of a synchronizer, which keeps that stage's output on a single short load. The scan ports stand in the RTL with their outputs tied low and are listed as inserted. A chain holds a lane's 4,540 flops and its share of the top's, 5,475 to 5,686 flops in all (top record 17-make-signoff), so a full shift takes about 57 us at 100 MHz.
 
 RTL freeze
 ----------
