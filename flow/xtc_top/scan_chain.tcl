@@ -1,12 +1,11 @@
 # Eight scan chains of xtc_top, stitched by location after global placement
 
-# Chain k runs from scan_in[k] through the top's flops nearest slice k into
-# lane k, and from lane k's scan_out to scan_out[k]. Within a chain the flops
-# are taken one clock branch at a time, nearest first, and a DLLx1 lockup
-# latch on the source branch's clock holds each hand-over to another branch
-# for half a scan cycle. The lane's chain starts on a falling-edge flop, so
-# the hand-over into the lane already has half a cycle of hold and setup, and
-# a low-transparent latch there would race that falling edge.
+# Chain k enters lane k on the RTL's own wire from scan_in[k], and runs from lane k's
+# scan_out through the top's flops nearest slice k to scan_out[k]. Within the top the
+# flops are taken one clock branch at a time, nearest first, and a DLLx1 lockup latch
+# on the source branch's clock holds each hand-over to another branch for half a scan
+# cycle. The lane's chain starts on a falling-edge flop, so the port already meets it
+# with half a cycle of hold and setup.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -114,23 +113,55 @@ set followers [dict values $follower]
 
 set latches 0
 for {set chain 0} {$chain < 8} {incr chain} {
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set lane [$block findInst "g_lane\\\[$chain\\\].u_lane"]
   if {$lane eq "NULL"} { error "lane $chain not found" }
-  set lane_input [$lane findITerm scan_in]
 
-  # The port's input buffer, if placement added one, starts the chain.
-  set start_net $port_net
-  set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-  set start [list [$box xMin] [$box yMin]]
-  foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
-      set start_net [output_net $inst Y]
-      set start [centre_of $inst]
+  # The lane's scan_in keeps its RTL wire, through the port's input buffer if placement
+  # added one.
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set lane_net [[$lane findITerm scan_in] getNet]
+  set lane_source "port"
+  if {$lane_net ne $port_net} {
+    set lane_source ""
+    foreach iterm [$lane_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] \
+          && [[$inst findITerm A] getNet] eq $port_net} {
+        set lane_source "buffer [$inst getName]"
+      }
     }
+    if {$lane_source eq ""} { error "lane $chain scan_in is on [$lane_net getName], not on scan_in\[$chain\]" }
   }
-  $lane_input disconnect
+
+  # hand-over latch
+  # The lane's last flop is clocked by the lane's own tree, 200 to 300 ps after its
+  # core_clk pin. The latch is clocked from the net on that pin, so it closes on the
+  # rising edge before the lane's flop launches the next bit, which cannot race through.
+  # It opens on the falling edge, and the top's first flop, balanced to the lane's flops,
+  # captures on the next rising edge with about half a cycle less the lane's insertion
+  # for setup and for hold. A latch on the top's register tree would close with the top's
+  # flops and leave only the skew between the two trees as hold margin. cts_prepare.tcl
+  # must move this latch's clock pin with the lane's core_clk pin onto its entry buffer.
+  set lane_clock [[$lane findITerm core_clk] getNet]
+  if {$lane_clock eq "NULL"} { error "lane $chain core_clk is unconnected" }
+  set handover [odb::dbInst_create $block $latch_master "scan_handover_$chain"]
+  [$handover findITerm CLK] connect $lane_clock
+  [$handover findITerm D] connect [output_net $lane scan_out]
+  set handover_net [odb::dbNet_create $block "scan_handover_${chain}_q"]
+  [$handover findITerm Q] connect $handover_net
+
+  # It stands a row beyond the lane's entry buffer site, outside the lane's scan_out pin.
+  set pin [[$lane findITerm scan_out] getBBox]
+  set lane_box [$lane getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set offset [expr {round(4.0 * [$block getDbUnitsPerMicron])}]
+  if {[$pin yMin] - [$lane_box yMin] > [$lane_box yMax] - [$pin yMax]} {
+    set y [expr {[$lane_box yMax] + $offset}]
+  } else {
+    set y [expr {[$lane_box yMin] - $offset}]
+  }
+  $handover setLocation $x $y
+  $handover setPlacementStatus PLACED
 
   # flops by clock branch
   set branches [dict create]
@@ -142,7 +173,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
   # order: the nearest branch next, and within it the nearest flop next
   set order {}
-  set here $start
+  set here [centre_of $handover]
   while {[dict size $branches]} {
     set best_branch ""
     set best_distance 0
@@ -178,7 +209,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
 
   # stitch, with a lockup latch at each change of clock branch
-  set previous_net $start_net
+  # The hand-over latch already covers the change into the first flop's branch.
+  set previous_net $handover_net
   set previous_clock ""
   set previous_inst ""
   set chain_latches 0
@@ -201,10 +233,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set previous_clock $clock_net
     set previous_inst $inst
   }
-  $lane_input connect $previous_net
-  incr latches $chain_latches
+  incr latches [expr {$chain_latches + 1}]
 
-  # lane's scan_out to the port through a buffer, in place of the RTL's tie
+  # last flop to the port through a buffer, in place of the RTL's tie
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$out_port getNet]
   foreach iterm [$out_net getITerms] {
@@ -214,14 +245,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect [output_net $lane scan_out]
+  [$buffer findITerm A] connect $previous_net
   [$buffer findITerm Y] connect $out_net
   set box [[lindex [$out_port getBPins] 0] getBBox]
   $buffer setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] [$box yMin]
   $buffer setPlacementStatus PLACED
 
-  puts [format "scan chain %d: %d flops, %d lockup latches, from %s to %s" $chain [llength $order] \
-    $chain_latches [[lindex $order 0] getName] [[lindex $order end] getName]]
+  puts [format "scan chain %d: scan_in\[%d\] (%s) to %s, hand-over latch on %s, %d flops, %d lockup latches, from %s to %s" \
+    $chain $chain $lane_source [$lane getName] [$lane_clock getName] [llength $order] $chain_latches \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
 # ties that drive nothing now
@@ -244,4 +276,4 @@ foreach tie [lsort -unique $ties] {
     }
   }
 }
-puts "scan chains: [llength $flops] flops and $latches lockup latches in 8 chains"
+puts "scan chains: [llength $flops] flops and $latches lockup and hand-over latches in 8 chains"
