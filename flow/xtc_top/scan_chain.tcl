@@ -116,21 +116,23 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set lane [$block findInst "g_lane\\\[$chain\\\].u_lane"]
   if {$lane eq "NULL"} { error "lane $chain not found" }
 
-  # The lane's scan_in keeps its RTL wire, through the port's input buffer if placement
-  # added one.
+  # The lane's scan_in keeps its RTL wire, through the buffers that placement may have
+  # put on it.
   set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set lane_net [[$lane findITerm scan_in] getNet]
-  set lane_source "port"
-  if {$lane_net ne $port_net} {
-    set lane_source ""
-    foreach iterm [$lane_net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] \
-          && [[$inst findITerm A] getNet] eq $port_net} {
-        set lane_source "buffer [$inst getName]"
+  set net [[$lane findITerm scan_in] getNet]
+  set buffers {}
+  while {$net ne $port_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
       }
     }
-    if {$lane_source eq ""} { error "lane $chain scan_in is on [$lane_net getName], not on scan_in\[$chain\]" }
+    if {$driver eq "" || [llength $buffers] > 20} {
+      error "lane $chain scan_in is on [[[$lane findITerm scan_in] getNet] getName], not on scan_in\[$chain\]"
+    }
+    lappend buffers [$driver getName]
+    set net [[$driver findITerm A] getNet]
   }
 
   # hand-over latch
@@ -138,10 +140,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
   # core_clk pin. The latch is clocked from the net on that pin, so it closes on the
   # rising edge before the lane's flop launches the next bit, which cannot race through.
   # It opens on the falling edge, and the top's first flop, balanced to the lane's flops,
-  # captures on the next rising edge with about half a cycle less the lane's insertion
-  # for setup and for hold. A latch on the top's register tree would close with the top's
-  # flops and leave only the skew between the two trees as hold margin. cts_prepare.tcl
-  # must move this latch's clock pin with the lane's core_clk pin onto its entry buffer.
+  # captures on the next rising edge with more than half a cycle of setup and half a
+  # cycle less the lane's insertion of hold. A latch on the top's register tree would
+  # close with the top's flops and leave only the skew between the two trees as hold
+  # margin. cts_prepare.tcl must move this latch's clock pin with the lane's core_clk
+  # pin onto the lane's entry buffer.
   set lane_clock [[$lane findITerm core_clk] getNet]
   if {$lane_clock eq "NULL"} { error "lane $chain core_clk is unconnected" }
   set handover [odb::dbInst_create $block $latch_master "scan_handover_$chain"]
@@ -251,8 +254,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
   $buffer setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] [$box yMin]
   $buffer setPlacementStatus PLACED
 
-  puts [format "scan chain %d: scan_in\[%d\] (%s) to %s, hand-over latch on %s, %d flops, %d lockup latches, from %s to %s" \
-    $chain $chain $lane_source [$lane getName] [$lane_clock getName] [llength $order] $chain_latches \
+  puts [format "scan chain %d: scan_in\[%d\] through %d buffers to %s, hand-over latch on %s, %d flops, %d lockup latches, from %s to %s" \
+    $chain $chain [llength $buffers] [$lane getName] [$lane_clock getName] [llength $order] $chain_latches \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
