@@ -9,7 +9,7 @@ cd "$(dirname "$0")/../.."
 build="${SCAN_BUILD:-build/scan_shift}"
 threads="${SCAN_THREADS:-2}"
 kit="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7"
-lane_netlist="${LANE_NETLIST:-build/xtc_lane/results/asap7/xtc_lane/base/6_final.v}"
+lane_netlist="${LANE_NETLIST:-build/xtc_lane/results/asap7/xtc_lane/eco/6_final.v}"
 top_netlist="${TOP_NETLIST:-build/xtc_top/results/6_final.v}"
 levels=("$@")
 [ ${#levels[@]} -gt 0 ] || levels=(xtc_lane xtc_top)
@@ -52,10 +52,13 @@ for level in "${levels[@]}"; do
     xtc_lane)
       netlists=("$lane_netlist")
       models=()
+      order=()
       ;;
     xtc_top)
+      # Each chain enters its own lane straight from its scan_in port, as in the RTL.
       netlists=("$top_netlist" "$lane_netlist")
       models=(sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv)
+      order=(--head "g_lane[{index}].u_lane")
       ;;
     *)
       fail "unknown level $level"
@@ -77,7 +80,7 @@ for level in "${levels[@]}"; do
   # chain length and parity from the netlist
   rm -f "$work/plusargs"
   python3 tests/scan/trace_chains.py --liberty "${liberty[@]}" "${macro_liberty[@]}" \
-    --netlist "${netlists[@]}" --top "$level" --plusargs "$work/plusargs" > "$work/trace.txt" 2>&1
+    --netlist "${netlists[@]}" --top "$level" "${order[@]}" --plusargs "$work/plusargs" > "$work/trace.txt" 2>&1
   traced=$?
   grep -v "^chain " "$work/trace.txt" | sed "s/^/$level: /"
   if [ ! -s "$work/plusargs" ]; then

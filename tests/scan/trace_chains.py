@@ -299,6 +299,19 @@ def parse_tokens(tokens, modules):
 
 # chain tracing
 
+def describe(order):
+    """A chain's order: its blocks by name, runs of this level's flops and latches by count."""
+    parts = []
+    for part in order:
+        if isinstance(part, list):
+            flops, latches = part
+            latches = f", {latches} {'latch' if latches == 1 else 'latches'}" if latches else ""
+            parts.append(f"{flops} flops{latches}")
+        else:
+            parts.append(part)
+    return " > ".join(parts)
+
+
 class Failure(Exception):
     pass
 
@@ -403,10 +416,11 @@ class Netlist:
                     stops.append((role[0], name, invert))
         return stops
 
-    def trace(self, start, end):
+    def trace(self, start, end, head=None):
         stages = []
         flops = []
         latches = []
+        order = []
         invert = False
         net = self.find(start)
         visited = set()
@@ -418,14 +432,23 @@ class Netlist:
                 names = ", ".join(stop[1] for stop in stops[:4])
                 raise Failure(f"the chain from {start} forks after {len(flops)} flops, into {names}")
             kind, name, through = stops[0]
+            if head and not order and (kind != "block" or name != head):
+                raise Failure(f"the chain from {start} meets {name} first, not the scan input of {head}")
             invert ^= through
             if kind == "port":
                 if name != end:
                     raise Failure(f"the chain from {start} reaches {name}, not {end}")
-                return {"flops": flops, "latches": latches, "stages": stages, "invert": invert}
+                order.append(name)
+                return {"flops": flops, "latches": latches, "stages": stages, "invert": invert, "order": order}
             if name in visited:
                 raise Failure(f"the chain from {start} loops back to {name}")
             visited.add(name)
+            if kind == "block":
+                order.append(name)
+            else:
+                if not order or not isinstance(order[-1], list):
+                    order.append([0, 0])
+                order[-1][0 if kind == "flop" else 1] += 1
             if kind == "block":
                 cell_type = self.instances[name][0]
                 below = self.chains_below[cell_type]
@@ -450,6 +473,7 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--head", help="instance whose scan input every chain must meet first, {index} for the chain's")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -497,8 +521,9 @@ def main():
     plusargs = [f"+chains={len(starts)}"]
     chained = set()
     for index, (start, end) in enumerate(zip(starts, ends)):
+        head = arguments.head.replace("{index}", str(index)) if arguments.head else None
         try:
-            chain = netlist.trace(start, end)
+            chain = netlist.trace(start, end, head)
         except Failure as failure:
             print(f"chain {index} {start} -> {end}: untraced, {failure}")
             plusargs.append(f"+cycles{index}=0")
@@ -510,7 +535,8 @@ def main():
         latches = len(chain["latches"])
         print(f"chain {index} {start} -> {end}: {len(chain['flops'])} flops ({falling} on the falling edge),"
               f" {latches} {'latch' if latches == 1 else 'latches'},"
-              f" {'inverting' if chain['invert'] else 'non-inverting'}, {cycles} shift cycles")
+              f" {'inverting' if chain['invert'] else 'non-inverting'}, {cycles} shift cycles,"
+              f" through {describe(chain['order'])}")
         plusargs += [f"+cycles{index}={cycles}", f"+invert{index}={int(chain['invert'])}"]
 
     unchained = netlist.scan_flops - chained
