@@ -59,8 +59,8 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# Each chain enters its lane on a converter-clock flop, so in this mode the hop from the top's
-# last chain flop into the lane is a crossing from core_clk into that lane's fclk. It is
+# Each chain enters its lane from its scan_in port on a converter-clock flop, so in this mode
+# the path from the port into the lane is a crossing from core_clk into that lane's fclk. It is
 # bounded to one core period like the lane's own crossings, and has no hold check because the
 # clocks have no phase relation. In shift mode both ends run on scan_clk.
 set lane_scan_inputs [get_pins */scan_in]

@@ -186,7 +186,7 @@ Shift mode
 
 The lane has one scan chain from ``scan_in`` to ``scan_out``. It starts on the 13 falling-edge capture flops, runs through the 241 other converter-clock flops and ends on the 4,286 core-clock flops, which are taken one clock gate at a time. A lockup latch (``scan_lockup``, a ``DLLx1`` clocked by the converter branch) stands where the chain moves from the branch behind the test clock mux to the core tree. The chain never ends on a synchronizer's first stage. Because it starts on a falling-edge flop, the 4,540 flops shift in 4,539 cycles, and the chain does not invert overall (the scan shift simulation of run xtc_lane/10-clean-build).
 
-Every flop takes its scan input in this mode, so the constraints drop the hold checks on D pins between flops, and take the converter pins as asynchronous, bounded to one core period like every crossing. The converter-side flops are clocked through the test clock mux, later than the core flops, and would otherwise fail hold on paths that the chain never uses. The scan shift simulation toggles every other input at random while the chain shifts, and the chain still passes. The top continues each lane's chain in its spine slice: chain ``k`` runs from ``scan_in[k]`` through slice ``k`` into lane ``k`` and from the lane's ``scan_out`` to ``scan_out[k]``.
+Every flop takes its scan input in this mode, so the constraints drop the hold checks on D pins between flops, and take the converter pins as asynchronous, bounded to one core period like every crossing. The converter-side flops are clocked through the test clock mux, later than the core flops, and would otherwise fail hold on paths that the chain never uses. The scan shift simulation toggles every other input at random while the chain shifts, and the chain still passes. The top's chain ``k`` enters lane ``k`` straight from ``scan_in[k]``, as in the RTL, and continues from the lane's ``scan_out`` through a hand-over latch into slice ``k`` and on to ``scan_out[k]``. The latch is clocked from the net on the lane's ``core_clk`` pin, which is earlier than the lane's last flop by the lane's clock insertion, so it closes before that flop launches the next bit.
 
 Power
 -----

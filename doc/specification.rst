@@ -584,7 +584,9 @@ The 16 macros draw 8 x 4 + 8 x 2 = 48 mW from the spine's part of the grid.
 Test
 ----
 
-The block has full scan, with one chain inside each lane and eight chains at the top, where chain ``k`` runs from ``scan_in[k]`` through lane ``k`` and slice ``k`` to ``scan_out[k]``. In the flow the flops are swapped to ``SDFH`` (rising edge) and ``SDFL`` (falling edge) scan flops and stitched by location. Lockup latches are inserted where a chain moves between the branch behind the lane's test clock mux and the core tree. No chain ends on the first stage of a synchronizer, which keeps that stage's output on a single short load. The scan ports stand in the RTL with their outputs tied low and are listed as inserted. A chain holds a lane's 4,458 flops and its slice's, about 6,000 in all by the plan's estimate, so a full shift takes about 60 us at 100 MHz.
+The block has full scan, with one chain inside each lane and eight chains at the top, where chain ``k`` runs from ``scan_in[k]`` through lane ``k`` and slice ``k`` to ``scan_out[k]``. In the flow the flops are swapped to ``SDFH`` (rising edge) and ``SDFL`` (falling edge) scan flops and stitched by location. Lockup latches are inserted where a chain moves between the branch behind the lane's test clock mux and the core tree. No chain ends on the first stage of a synchronizer, which keeps that stage's output on a single short load.
+
+At the top, chain ``k`` enters lane ``k`` on the RTL's own wire from ``scan_in[k]``, through whatever buffers placement puts on it. From the lane's ``scan_out`` it passes a hand-over latch (``scan_handover_k``, a ``DLLx1``) and then the top's flops of slice ``k``, with the shared flops nearest that slice, taken one clock branch at a time, nearest first. A ``DLLx1`` lockup latch clocked by the source branch stands at each change of branch. The last flop drives ``scan_out[k]`` through a buffer beside the port. The lane's flops are clocked 174.8 to 263.2 ps after its ``core_clk`` pin at SS (the lane's Liberty model from run xtc_lane/13-make-signoff), so the hand-over latch is clocked from the net on that pin. It closes before the lane launches the next bit and opens half a cycle later, so the top's first flop, whose clock is balanced to the lane's flops, has more than half a cycle of setup and half a cycle less that insertion of hold. On the register tree instead, the latch would close with the top's flops and keep only the skew between the two trees as hold margin. The lanes' scan inputs keep their RTL connections, their scan outputs (unconnected in the RTL) gain the latch as a load, and only the ``scan_out`` ports, tied low in the RTL, get a new driver. The scan ports alone are therefore listed as inserted. A chain holds a lane's 4,458 flops and its slice's, about 6,000 in all by the plan's estimate, so a full shift takes about 60 us at 100 MHz.
 
 RTL freeze
 ----------

@@ -54,7 +54,7 @@ output_ns = [0.0, 2.0]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "synthesis swaps every flop for its scan twin with SE on scan_en and SI tied, and the flow stitches each chain from scan_in[k] through slice k and lane k to scan_out[k] by location after placement, with lockup latches"
+reason = "synthesis swaps every flop for its scan twin with SE on scan_en and SI tied, and after placement the flow stitches each chain from scan_in[k] into lane k on the RTL's own wire, then from the lane's scan_out through a hand-over latch and the top's flops of slice k by location to scan_out[k], with lockup latches, in place of the RTL's tie on scan_out[k]"
 
 # Supply bumps on the M9 straps. Each rail has a bump on every other strap of its own, in
 # rows 43.2 um apart, and the VSS array sits half a pitch off the VDD one. A bump's 16 um
