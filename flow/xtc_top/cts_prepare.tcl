@@ -138,6 +138,8 @@ foreach iterm [$port_net getITerms] {
   }
   if {$master eq "xtc_lane"} {
     lappend lane_pins($column) $iterm
+  } elseif {[string match scan_handover_* [$inst getName]]} {
+    continue
   } elseif {[string match ICG* $master]} {
     lappend gate_pins($column) $iterm
   } else {
@@ -208,6 +210,12 @@ foreach column {0 1 2 3} {
     set entry_net [clock_buffer clock_entry_$index $trunk_master $entry_x $entry_y $lane_net]
     $iterm disconnect
     $iterm connect $entry_net
+    # The scan hand-over latch behind the lane's scan_out closes on the lane pin's edge,
+    # ahead of the lane's flops, so it takes the lane's entry net and not the top's tree.
+    set handover [$block findInst scan_handover_$index]
+    if {$handover eq "NULL"} { error "no scan hand-over latch for lane $index" }
+    [$handover findITerm CLK] disconnect
+    [$handover findITerm CLK] connect $entry_net
   }
   set register_net [clock_buffer clock_registers_$column BUFx12f_ASAP7_75t_L $tap_x($column) $spine_middle $input]
   foreach iterm $register_pins($column) {

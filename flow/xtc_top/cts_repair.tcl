@@ -383,7 +383,7 @@ dict for {name iterms} $srams {
 # The SRAMs are on the tree by now, on the leaves' inputs as they were before this pass, so
 # the pass does not delay them. Hung on the delayed inputs, the SRAMs' write inputs started
 # hold repair at -136.6 ps, and the tree stage took 13,909 hold buffers where 3,673 served.
-# A leaf is a buffer or clock gate whose output clocks flops or latches of the top and no
+# A leaf is a buffer or clock gate whose output clocks flops of the top and no
 # further buffer or gate, so that no leaf feeds another and no delay counts twice. Each
 # leaf whose flops come more than the tolerance before the target gets delay buffers at its
 # input, first one to learn its step, then as many as bring its mean to the target. A leaf
@@ -415,7 +415,7 @@ foreach inst [$block getInsts] {
     set sink [[[$iterm getInst] getMaster] getName]
     if {[string match BUF* $sink] || [string match ICG* $sink]} {
       set feeds_tree 1
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDF* $sink] || [string match DLL* $sink])} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* $sink]} {
       lappend pins [$iterm getName]
     }
   }
