@@ -10,7 +10,7 @@ build="${SCAN_BUILD:-build/scan_shift}"
 threads="${SCAN_THREADS:-2}"
 kit="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7"
 lane_netlist="${LANE_NETLIST:-build/xtc_lane/results/asap7/xtc_lane/eco/6_final.v}"
-top_netlist="${TOP_NETLIST:-build/xtc_top/results/6_final.v}"
+top_netlist="${TOP_NETLIST:-build/xtc_top/eco/results/6_final.v}"
 levels=("$@")
 [ ${#levels[@]} -gt 0 ] || levels=(xtc_lane xtc_top)
 mkdir -p "$build"
