@@ -57,9 +57,13 @@ set_output_delay {*}$outside -min 0 $result_outputs
 
 # scan ports
 # They carry no data in this mode. We still time them on core_clk with 100 ps outside, so
-# the last flop of every chain keeps an ordinary setup and hold check.
-set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# the last flop of every chain keeps an ordinary setup and hold check at its scan_out.
+# Each scan_in drives only its lane's scan input, whose bound below ignores clock latency. So
+# its 100 ps count from the clock's edge at the pin and not from the mean arrival at the top's
+# flops, which the bound would otherwise take out of its core period (146 ps short on lane 7,
+# whose pin is 600 um from its port).
+set_input_delay -clock core_clk -max 100 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
