@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row below is a fault that a review showed with a failing case, together with the fix now in the specification and the test or run that covers it. Rows 1 to 10 come from the first review of the plan. Rows 11 to 14 come from a second review of the plan as fixed, and row 15 was found when the lane pins were planned. None of the covering tests and runs has been run yet, and each is marked as planned.
+Before design work started, the plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row below is a fault that a review showed with a failing case, together with the fix now in the specification and the test or run that covers it. Rows 1 to 10 come from the first review of the plan. Rows 11 to 14 come from a second review of the plan as fixed, and row 15 was found when the lane pins were planned. Rows 16 to 19 are faults that the sign-off runs of the routed block showed later, each with the run record that found it. Each row names the run that covers it, or says that it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -51,12 +51,12 @@ Before design work started, the plan was reviewed against the requirements by wo
      - With 520 ps outside on both ``cmd_data`` and ``cmd_ready``, a path from ``cmd_data`` to ``cmd_ready`` has 941 - 1,040 ps, which is negative.
      - moderate
      - Every command beat goes into an input register, and ``cmd_ready`` comes from a flop.
-     - Port timing in every mode and corner at sign-off. Not run yet: no routed database.
+     - Port timing in every mode and corner at sign-off. Passes on the routed top: slack on all 36 items and port skew 37.4 ps against 47.1 ps (top record 17-make-signoff), and again in top records 18-lane-entry and 19-root-sites (port skew 26.5 ps).
    * - 9
      - An ``ICGx1`` reaches the 60 ps clock-pin slew limit at about ten flops and gives about 140 ps into a 32-flop word. The lane's insertion comes to 200 to 210 ps against the 180 ps then planned.
      - moderate
      - Clock gates are sized for their fanout with the tree buffered behind them. Insertion is split anew as 350 ps at the top and 250 ps in the lane.
-     - Clock slew at sign-off, and the project's insertion and skew script on the flat design. Not run yet: no clock tree.
+     - Clock slew at sign-off, and the project's insertion and skew script on the flat design. Clock slew passes in top record 19-root-sites (38.9 ps at TT against 60 ps) after misses in records 17 (114.2 ps) and 18 (90.9 ps). Flat timing of record 19 gives 595.5 ps of insertion at SS against 600 ps and 78.4 ps of skew inside each lane against 80 ps (the 60 ps target is missed), and misses block skew (136.8 ps against 100 ps). The lane's own insertion is 297.5 ps against its 250 ps share (lane record 11-make-signoff). Block skew and the lane's insertion are open in the pending list.
    * - 10
      - The installed OpenSTA has no ``set_max_delay -datapath_only``. The SDC stops at that line, and the 941 ps bound on the Gray pointers is not applied.
      - moderate
@@ -87,5 +87,25 @@ Before design work started, the plan was reviewed against the requirements by wo
      - moderate
      - Signal pins on the top and bottom edges are on M5, which is vertical, and only the supply pins are on M6.
      - Floorplan check script (pin sides and layers). Run on the placed lane: pin sides and layers pass (lane records 02 to 05).
+   * - 16
+     - Flat timing read the lanes' SPEF before the top's. sta then kept only the top's capacitance on the net from each column tap to a lane's ``core_clk`` pin and dropped its wire (2.3 kohm and 11.3 fF to lane 7), so the lanes' flops were timed 37.6 ps early at FF. The flat figures of top records 14 to 16 were optimistic, and the build of record 17 in fact missed insertion (610.1 ps at SS), block skew (148.7 ps) and hold at FF (-10.0 ps).
+     - serious
+     - The flat timing script reads the top's SPEF first, so that sta joins each net that crosses a lane's edge (commit 092c001). The misses that this showed led to an entry buffer beside each lane clock pin (top record 18-lane-entry).
+     - The flat timing script, by hand on the build of top record 17-make-signoff and in records 18-lane-entry and 19-root-sites (insertion 610.1, 580.1 and 595.5 ps at SS). The script relies on the read order and checks nothing else about the joined nets.
+   * - 17
+     - The hand-placed buffers of the planned clock tree were named after the nets that they drive, so the written netlist held a cell and a wire of one name (``clock_gates_0`` and 26 more). Yosys refused it, so equiv, rtl, structure, crossings and power could not run, ir had no power and gatesim could not build the final netlist. The 27 nets got no parasitics, and Verilator refused the netlist in the scan shift simulation (top record 14-make-signoff).
+     - serious
+     - The buffers are named apart from their nets (commit ec0dc28).
+     - Sign-off of top records 15-right-end-root and 17-make-signoff: structure, crossings, power, gatesim and parasitics pass, and equiv and rtl run and are open only on the rows of the pending list. The scan shift simulation passes in record 17.
+   * - 18
+     - The tree builder moves the driver of each net that it builds to the middle of the net's sinks. All nine register and clock gate roots left the sites kept free for them, by 2 to 82 um, and column 3's register root stood in a short row above the lane 3 regfile, where the VSS drop peaked at 2.86% against 2.2% (top record 18-lane-entry).
+     - moderate
+     - After the tree builder, the clock repair step puts each root back on its site, and a flop left more than 40 um from its buffer moves to a nearer buffer of the same tree or gets a buffer of its own (commits 000f619 and 73e23a3).
+     - ir and clocks at sign-off pass in top record 19-root-sites (VSS drop 2.02%, clock slew 38.9 ps). The far-sink buffers make those flops the latest, and flat block skew grew from 116.5 to 136.8 ps (missed, see row 9).
+   * - 19
+     - Synthesis turns the result queues' ``held_word`` bits whose input is always 1 (the type codes of the flush and command sources, 32 registers) into constants. The sign-off's RTL comparison starts those registers free, and 48 of 8,685 registers' next states differ from the RTL (bits 25 to 27 of each slice's two result entries) in top records 15, 17 and 18. The bench and gatesim pass, and equiv passes every register.
+     - moderate
+     - Open. The result queue is to hold those type codes without flops of their own, with no change at any port, so that the RTL and the netlist have the same registers.
+     - The rtl check at sign-off, open in the pending list.
 
 The first review also recomputed the following and found them sound: the 34-cycle vector slot and the 94% multiplier load, the memory organisation against the bus widths, the reference fetch timing, the shot-end latency (about 21 to 22.5 of 24 cycles), the elastic buffer occupancy, the capture window and spread, the SRAM paths with the derated clock-to-output, and the scan shift time (about 60 us at 100 MHz). The result outputs keep 538 ps inside the block, because the port budgets count from the mean clock arrival at the port registers. The kit's simulation models of both macros OR a write into the old word, and the regfile model has a single address, so the wrappers have their own models.
