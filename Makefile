@@ -19,7 +19,7 @@ ci:
 	tests/unit/run_link.sh
 	tests/unit/run_top.sh
 	scripts/signoff/xstate.sh
-	signoff run signoff/xtc_lane.toml --only lock,design,bench,coverage --out build/ci/lane -j $(CI_JOBS)
+	signoff run signoff/xtc_lane.toml --only lock,design,bench,mutants,coverage --out build/ci/lane -j $(CI_JOBS)
 	signoff run signoff/xtc_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top -j $(CI_JOBS)
 	$(MAKE) lane-gpl
 	$(MAKE) lane-check-gpl
