@@ -183,11 +183,12 @@ class CaseRunner:
     """Plays the streams and the command link of one case through the lane rules."""
 
     def __init__(self, streams, windows, beats, tones=TONES, allowed_close=(), timeline=None,
-                 misframes=None):
+                 misframes=None, gap_frames=None):
         self.tones = tones
         self.streams = streams
         self.windows = windows
         self.misframes = misframes or [{} for _ in range(cmd.LANES)]
+        self.gap_frames = gap_frames or [set() for _ in range(cmd.LANES)]
         self.beats = beats
         self.allowed_close = set(allowed_close)
         self.timeline = timeline or Timeline()
@@ -232,6 +233,16 @@ class CaseRunner:
         view = (vectors[:split] + [vectors[split], vectors[split]]
                 + vectors[split + 1:SHOT_VECTORS - 1])
         return view, {split, split + 1}
+
+    def gap_vectors(self, lane, previous_end, first_vector):
+        """Vectors that the lane counts between two windows.
+
+        Each stray rising-edge frame bit in the gap realigns the lane and starts
+        one more vector, so the lane counts more vectors than the stream sends."""
+        first_sample = (previous_end + 1) * self.tones
+        last_sample = first_vector * self.tones
+        stray = sum(1 for sample in self.gap_frames[lane] if first_sample <= sample < last_sample)
+        return first_vector - previous_end - 1 + stray
 
     def blocked(self):
         """Times in which no beat moves: every rst_n pulse and the exit after it."""
@@ -364,15 +375,20 @@ class CaseRunner:
                 if len(vectors) < SHOT_VECTORS:
                     raise ValueError(f"{event.label} runs past the end of the stream")
                 event.gap_guarded = state.previous_window_end is not None
+                lane_gap = None
                 if event.gap_guarded:
                     event.gap = first_vector - state.previous_window_end - 1
+                    lane_gap = self.gap_vectors(lane, state.previous_window_end, first_vector)
+                    # with stray frame bits the gap no longer keeps the update out
+                    event.gap_guarded = lane_gap == event.gap
                 if state.running is not None and event.gap >= cmd.MIN_GAP:
                     raise MarginError(f"{event.label} would start before the last shot ended")
                 framing_error = first_vector in self.misframes[lane]
                 realigned = None
                 if framing_error:
                     vectors, realigned = self.lane_vectors(lane, first_vector, vectors)
-                words, started = state.window(first_vector, vectors, framing_error, realigned)
+                words, started = state.window(first_vector, vectors, framing_error, realigned,
+                                              lane_gap)
                 emit(time, lane, words, event)
                 if started:
                     if framing_error:
@@ -613,7 +629,7 @@ def write_case(folder, runner, outcome, latency_vectors=None, info=""):
     counts = []
 
     for lane in range(cmd.LANES):
-        extra_frames = set(runner.misframes[lane].values())
+        extra_frames = set(runner.misframes[lane].values()) | set(runner.gap_frames[lane])
         lines = stream_lines(runner.streams[lane], runner.windows[lane], tones, extra_frames)
         counts.append(write_lines(os.path.join(folder, f"conv{lane}.hex"), lines))
 

@@ -379,17 +379,20 @@ class LaneState:
             table.append(row)
         return table
 
-    def window(self, first_vector, vectors, framing_error=False, realigned=None):
+    def window(self, first_vector, vectors, framing_error=False, realigned=None, gap=None):
         """A window starts at first_vector. Returns (words, shot started).
 
         A shot with a framing error ends a vector early, because the lane either
         realigns one vector into two or cuts the last one short. Its decisions
         are not modelled. vectors are then the shot as the lane counts it, and
-        realigned holds the indexes of the vectors that the realignment made."""
+        realigned holds the indexes of the vectors that the realignment made.
+        gap is the number of vectors that the lane counted since the previous
+        accepted window, where stray frame bits make it differ from the stream's."""
         if not self.queue:
             return [result_word(WINDOW_UNARMED, self.lane)], False
-        too_soon = (self.previous_window_end is not None
-                    and first_vector - self.previous_window_end - 1 < MIN_GAP)
+        if gap is None and self.previous_window_end is not None:
+            gap = first_vector - self.previous_window_end - 1
+        too_soon = self.previous_window_end is not None and gap < MIN_GAP
         if too_soon or self.update_running:
             command = self.queue.popleft()
             cause = CAUSE_TOO_SOON if too_soon else CAUSE_UPDATE_RUNNING

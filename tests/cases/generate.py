@@ -202,6 +202,7 @@ class CaseBuilder:
         self.segments = [[] for _ in range(LANES)]
         self.windows = [set() for _ in range(LANES)]
         self.misframes = [{} for _ in range(LANES)]
+        self.gap_frames = [set() for _ in range(LANES)]
         self.link = Link()
         self.threshold_slots = {}
         self.notes = []
@@ -232,6 +233,15 @@ class CaseBuilder:
         if vectors is None:
             vectors = self.plants[lane].shot_vectors(states)
         self.segments[lane].append(vectors)
+
+    def add_gap_frames(self, lane, vector, tones):
+        """Rising-edge frame bits on these tones of an idle vector, which the lane counts as
+        one more vector each."""
+        self.idle_until(lane, vector)
+        for tone in tones:
+            if not 0 < tone < TONES:
+                raise ValueError("a stray frame bit must fall on a tone other than 0")
+            self.gap_frames[lane].add(vector * TONES + tone)
 
     def finish_streams(self, tail_vectors=4):
         end = max(self.stream_length(lane) for lane in range(LANES)) + tail_vectors
@@ -282,7 +292,8 @@ class CaseBuilder:
 
     def runner(self, streams, beats):
         return CaseRunner(streams, self.windows, beats, allowed_close=self.allowed_close,
-                          timeline=self.timeline, misframes=self.misframes)
+                          timeline=self.timeline, misframes=self.misframes,
+                          gap_frames=self.gap_frames)
 
     def tune_thresholds(self, outcome):
         """Puts each tone's threshold on one integral so that an off-by-one flips it."""
@@ -450,7 +461,7 @@ gives the last sample of each lane's first shot."""
 GAP_PATTERNS = [
     [(None, 0), (0, 0), (MIN_GAP, 0), (MIN_GAP - 1, 1), (MIN_GAP, 1)],
     [(None, 0), (MIN_GAP - 1, 1), (MIN_GAP + 1, 0), (0, 1), (MIN_GAP + 2, 1)],
-    [(None, 0), (MIN_GAP, 0), (MIN_GAP, 1), (MIN_GAP, 1)],
+    [(None, 0), (MIN_GAP, 0), (1, 0, (1, 2)), (MIN_GAP, 1), (MIN_GAP, 1)],
     [(None, 0), (1, 0), (MIN_GAP, 1), (2, 1), (MIN_GAP, 0)],
     [(None, 1), (2, 0), (MIN_GAP + 3, 0), (MIN_GAP, 1), (1, 1)],
     [(None, 0), (MIN_GAP + 1, 1), (MIN_GAP - 1, 0), (MIN_GAP + 4, 1)],
@@ -477,18 +488,28 @@ def case_gap():
     first = first_window_after(shot_time + 16.0)
 
     expected_drops = 0
+    busy_drops = 0
     span_end = 0
     for lane in lanes:
         vector = first
         dropped_before = False
         starts = []
-        for index, (gap, mode) in enumerate(GAP_PATTERNS[lane]):
+        for index, (gap, mode, *stray) in enumerate(GAP_PATTERNS[lane]):
             if gap is not None:
                 if dropped_before and gap < MIN_GAP:
                     raise ValueError("a window after a dropped one must keep MIN_GAP")
                 vector += SHOT_VECTORS + gap
             dropped = gap is not None and gap < MIN_GAP
-            expected_drops += dropped
+            if stray:
+                # the lane counts MIN_GAP vectors in a gap of one, during the update
+                if gap != 1 or len(stray[0]) != MIN_GAP - 1:
+                    raise ValueError("stray frame bits must fill a gap of one to MIN_GAP")
+                builder.add_gap_frames(lane, vector - 1, stray[0])
+                builder.allowed_close.append((f"window lane {lane} vector {vector}",
+                                              f"update end lane {lane}"))
+                busy_drops += 1
+            else:
+                expected_drops += dropped
             dropped_before = dropped
             starts.append(vector)
             states = builder.rng.randrange(256)
@@ -502,7 +523,8 @@ def case_gap():
         span_end = max(span_end, last_fall(vector))
 
     builder.read_all(span_end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
-    builder.notes.append(f"windows dropped as too soon: {expected_drops}")
+    builder.notes.append(f"windows dropped as too soon: {expected_drops}, "
+                         f"during an update: {busy_drops}")
     info = """Window gaps against MIN_GAP in calibration and tracking shots.
 Every lane runs its own sequence of window gaps, counted in vector slots from the
 last vector of the previous window: 0, 1, 2 and MIN_GAP - 1 are dropped with
@@ -513,13 +535,18 @@ depend on which earlier window the gap is counted from. Every coefficient is
 read at the end, which shows that dropped shots made no update and that each
 shot ran with its own command's mode and labels. The LMS update is on, and a
 window too soon after a shot is reported with cause 0 even while that shot's
-update still runs. Cause 1 is not provoked here or in any other case. With
-MIN_GAP kept, the update ends before the next window can start. The only other
-way is a link reset during the update, then a SHOT and a window once the link
-is up. A LINK_RESET sent on the DECISION word brings the link back up only
-after the update has ended, because the handshake alone takes about nine
-converter-clock periods. One sent before the DECISION word leaves open whether
-the shot gives DECISION or ABANDONED, so no case can fix its words.
+update still runs. With MIN_GAP kept in whole vectors, the update ends before
+the next window can start, so lane 2 provokes cause 1 with stray rising-edge
+frame bits. Its third window comes one vector after the end of its second shot,
+and that idle vector carries frame bits on tones 1 and 2 as well as on tone 0.
+The lane realigns at each of them and counts three vectors, MIN_GAP, while the
+converter has sent only one. The window is then not too soon, but it comes
+about 30 ns after the last sample, while the update of the second shot still
+runs, and it is dropped with WINDOW_DROPPED cause 1. A LINK_RESET cannot do the
+same: one sent on the DECISION word brings the link back up only after the
+update has ended, because the handshake alone takes about nine converter-clock
+periods, and one sent before the DECISION word leaves open whether the shot
+gives DECISION or ABANDONED.
 The coefficients loaded at the start have parts of 0 and plus or minus 16384
 (0.5), so in the first shot of every lane about half of the outputs fall exactly
 on a rounding tie. An error of a few units anywhere in the products then moves
