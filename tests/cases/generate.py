@@ -984,6 +984,7 @@ def case_clocks():
         clocks[lane].period = period
     setup_end = setup_all(builder, lanes, lms_control=[lms_word(12)] * LANES)
     late_start = int(setup_end + 600.0) // 4 * 4
+    clocks[0].start_late(late_start)
     clocks[2].start_late(late_start)
 
     def rise(lane, vector):
@@ -1000,15 +1001,16 @@ def case_clocks():
 
     shot_time = setup_end + MARGIN_NS
 
-    # lane 0: clock stopped in vector 20 of a shot with one queued command
+    # lane 0: clock started late, then stopped in vector 20 of a shot with one queued command
     first = first_window_after(shot_time + 16.0)
-    lane_shots(builder, 0, [first], [0], [shot_time])
-    builder.shot(shot_time + 1.0, 0, 1, 0x77, 0x0E)
-    stop_sample = (first + 20) * TONES + 3
-    restart = int(rise(0, first + 20)) + 640
+    first_0 = first_vector_after(0, late_start + 300.0)
+    lane_shots(builder, 0, [first_0], [0], [late_start + 150.0])
+    builder.shot(late_start + 151.0, 0, 1, 0x77, 0x0E)
+    stop_sample = (first_0 + 20) * TONES + 3
+    restart = int(rise(0, first_0 + 20)) + 640
     stop_0 = clocks[0].stop_before(stop_sample, restart)
     builder.shot(stop_0 + 200.0, 0, 0, 0x12, 0x0F)
-    again = max(first + SHOT_VECTORS + 2, first_vector_after(0, restart + 400.0))
+    again = max(first_0 + SHOT_VECTORS + 2, first_vector_after(0, restart + 400.0))
     lane_shots(builder, 0, [again], [1], [restart + 300.0], tag_base=1)
 
     # lane 1: clock stopped while the update runs, with one queued command
@@ -1072,11 +1074,14 @@ def case_clocks():
     for lane in lanes:
         end = max(end, lane_fall(lane, max(builder.windows[lane])))
     builder.read_all(end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
-    builder.notes.append(f"lane 0 clock stopped {stop_0:.0f} to {restart} ns, lane 1 "
-                         f"{clocks[1].stops[0][0]:.0f} to {restart_1} ns, lane 2 starts at "
-                         f"{late_start} ns")
+    builder.notes.append(f"lanes 0 and 2 start at {late_start} ns, lane 0 clock stopped "
+                         f"{stop_0:.0f} to {restart} ns, lane 1 {clocks[1].stops[0][0]:.0f} "
+                         f"to {restart_1} ns")
     info = """Converter clocks that stop, start late or run 1% off, and a framing error.
-Lane 0's clock stops in vector 20 of a shot with one command queued. The watchdog
+Lane 0's clock starts only after the reset has ended and the setup is done, as
+lane 2's does, so that the lane's own netlist, which is simulated in lane 0, meets
+the first link reset in its power-up state. Its clock then stops in vector 20 of a
+shot with one command queued. The watchdog
 abandons the shot (ABANDONED cause 1) and flushes the command, and a SHOT sent
 while the clock is stopped is rejected with cause 1. Lane 1's clock stops after
 its DECISION, before or (at 6 tones) near the end of its update, so only the
