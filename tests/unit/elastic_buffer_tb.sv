@@ -7,6 +7,12 @@ module elastic_buffer_tb;
   localparam int CORE_HALF_PS = 471;
   localparam int SLOW_CORE_HALF_PS = 2128;
   localparam int LINK_UP_LIMIT = 80;
+  localparam int FAST_CONVERTER_HALF_PS = 1250;
+
+  // The core side counts five converter edges after a request before it trusts the
+  // acknowledgement, and one of them may come just before the request ends. Its release
+  // then takes two converter edges to cross and one more for the acknowledgement to fall.
+  localparam int LINK_UP_MIN_EDGES = 7;
   localparam int TIME_SLOTS = 4096;
 
   logic        converter_clock;
@@ -59,6 +65,7 @@ module elastic_buffer_tb;
         9: $display("ERROR %0t ps: last word %0d is %0d edges behind the converter", $time, first, second);
         10: $display("ERROR %0t ps: %0d words dropped and %0d overflow pulses", $time, first, second);
         11: $display("ERROR %0t ps: unknown value on an output", $time);
+        12: $display("ERROR %0t ps: link up %0d converter edges after the request ended", $time, first);
         default: $display("ERROR %0t ps: code %0d", $time, code);
       endcase
     end
@@ -128,6 +135,8 @@ module elastic_buffer_tb;
   integer release_cycle;
   logic   waiting_link;
   integer link_up_max;
+  integer release_edges;
+  integer link_up_min_edges;
 
   always @(posedge core_clock) begin
     last_core_edge = $realtime;
@@ -143,6 +152,15 @@ module elastic_buffer_tb;
     // link state
     if (link_up && !link_seen) begin
       link_up_edges = converter_edges;
+      // a link up from the power-up state is judged by the reset that follows
+      if (core_cycles > 2) begin
+        if (converter_edges - release_edges < link_up_min_edges) begin
+          link_up_min_edges = converter_edges - release_edges;
+        end
+        if (converter_edges - release_edges < LINK_UP_MIN_EDGES) begin
+          fail(12, converter_edges - release_edges, 0);
+        end
+      end
       expect_first = 1'b1;
       latency_skip = 2;
       if (waiting_link) begin
@@ -245,6 +263,7 @@ module elastic_buffer_tb;
     #1;
     core_reset_request = 1'b0;
     release_cycle = core_cycles;
+    release_edges = converter_edges;
   endtask
 
   task automatic wait_link;
@@ -308,6 +327,8 @@ module elastic_buffer_tb;
     release_cycle = 0;
     waiting_link = 1'b0;
     link_up_max = 0;
+    release_edges = 0;
+    link_up_min_edges = 1000;
     write_data = '0;
     converter_running = 1'b0;
     pick_clocks();
@@ -326,6 +347,7 @@ module elastic_buffer_tb;
     #1;
     core_reset_request = 1'b0;
     release_cycle = core_cycles;
+    release_edges = converter_edges;
     if (!converter_running) begin
       expect_link_down = 1'b1;
       repeat (pick(100, 300)) begin
@@ -425,6 +447,16 @@ module elastic_buffer_tb;
     end
 
     phase = 7;
+    // Converter faster than the core side's read latency of two to three core cycles, so
+    // the write side sometimes sees the read pointer three words behind. The core still
+    // reads a word per cycle, the FIFO never holds more than four words, and no word may
+    // be lost or reported as an overflow.
+    converter_half = FAST_CONVERTER_HALF_PS;
+    stream(600);
+    pick_clocks();
+    stream(20);
+
+    phase = 8;
     // steady stream to the end
     stream(400);
     @(negedge core_clock);
@@ -432,8 +464,8 @@ module elastic_buffer_tb;
       fail(9, expected, converter_edges - expected);
     end
 
-    $display("elastic_buffer seed %0d: %0d words, %0d dropped with %0d overflow pulses, link up within %0d core cycles",
-             run_seed, words, dropped, overflow_pulses, link_up_max);
+    $display("elastic_buffer seed %0d: %0d words, %0d dropped with %0d overflow pulses, link up within %0d core cycles and after at least %0d converter edges",
+             run_seed, words, dropped, overflow_pulses, link_up_max, link_up_min_edges);
     $display("elastic_buffer seed %0d: converter edge to read_valid %0.2f to %0.2f core cycles",
              run_seed, latency_min, latency_max);
     if (errors == 0 && words > 5000) begin
