@@ -376,6 +376,19 @@ module elastic_buffer_tb;
     wait_link();
     stream(300);
 
+    // A one-cycle request in each core cycle of a word's crossing, counted from the
+    // converter edge that writes it: the write, both synchronizer stages and the read.
+    for (step = 0; step < 20; step = step + 1) begin
+      @(posedge converter_clock);
+      repeat (step % 5) begin
+        @(posedge core_clock);
+      end
+      request_reset(1);
+      wait_link();
+      stream(pick(2, 12));
+    end
+    stream(100);
+
     phase = 3;
     // converter clock stopped, then a reset request, then a restart
     for (step = 0; step < 6; step = step + 1) begin
