@@ -183,12 +183,13 @@ class CaseRunner:
     """Plays the streams and the command link of one case through the lane rules."""
 
     def __init__(self, streams, windows, beats, tones=TONES, allowed_close=(), timeline=None,
-                 misframes=None, gap_frames=None):
+                 misframes=None, gap_frames=None, misframe_cuts=None):
         self.tones = tones
         self.streams = streams
         self.windows = windows
         self.misframes = misframes or [{} for _ in range(cmd.LANES)]
         self.gap_frames = gap_frames or [set() for _ in range(cmd.LANES)]
+        self.misframe_cuts = misframe_cuts or [{} for _ in range(cmd.LANES)]
         self.beats = beats
         self.allowed_close = set(allowed_close)
         self.timeline = timeline or Timeline()
@@ -208,10 +209,14 @@ class CaseRunner:
         A frame bit in one of the first 62 vectors splits it in two, so the
         window's last vector is left over. One in vector 62 splits it too, and
         the next tone 0 then cuts vector 63 short. One in vector 63 cuts the shot
-        at once. A cut is closed by the sample that carries it."""
+        at once. A cut is closed by the sample that carries it. After a split, a
+        second stray bit in the stream's vector 62, which the lane counts as its
+        last, cuts the shot there."""
         misframe = self.misframes[lane][first_vector]
         end = (first_vector + SHOT_VECTORS - 1) * self.tones
-        if misframe >= end:
+        if first_vector in self.misframe_cuts[lane]:
+            last = self.misframe_cuts[lane][first_vector]
+        elif misframe >= end:
             last = misframe
         elif misframe >= end - self.tones:
             last = end
@@ -232,6 +237,8 @@ class CaseRunner:
             return vectors, {split}
         view = (vectors[:split] + [vectors[split], vectors[split]]
                 + vectors[split + 1:SHOT_VECTORS - 1])
+        if first_vector in self.misframe_cuts[lane]:
+            return view, {split, split + 1, SHOT_VECTORS - 1}
         return view, {split, split + 1}
 
     def gap_vectors(self, lane, previous_end, first_vector):
@@ -629,7 +636,8 @@ def write_case(folder, runner, outcome, latency_vectors=None, info=""):
     counts = []
 
     for lane in range(cmd.LANES):
-        extra_frames = set(runner.misframes[lane].values()) | set(runner.gap_frames[lane])
+        extra_frames = (set(runner.misframes[lane].values()) | set(runner.gap_frames[lane])
+                        | set(runner.misframe_cuts[lane].values()))
         lines = stream_lines(runner.streams[lane], runner.windows[lane], tones, extra_frames)
         counts.append(write_lines(os.path.join(folder, f"conv{lane}.hex"), lines))
 

@@ -409,7 +409,9 @@ class LaneState:
         record.depends_on_thresholds = self.tracking_updates > 0
         record.framing_error = framing_error
         self.shots.append(record)
-        self.previous_window_end = first_vector + SHOT_VECTORS - 1 - int(framing_error)
+        # a split and a cut end the shot two vectors early
+        shortened = len(realigned) - 1 if realigned and len(realigned) > 2 else int(framing_error)
+        self.previous_window_end = first_vector + SHOT_VECTORS - 1 - shortened
         return [], True
 
     def shot_end(self):

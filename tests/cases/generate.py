@@ -203,6 +203,7 @@ class CaseBuilder:
         self.windows = [set() for _ in range(LANES)]
         self.misframes = [{} for _ in range(LANES)]
         self.gap_frames = [set() for _ in range(LANES)]
+        self.misframe_cuts = [{} for _ in range(LANES)]
         self.link = Link()
         self.threshold_slots = {}
         self.notes = []
@@ -221,8 +222,9 @@ class CaseBuilder:
         if missing:
             self.segments[lane].append(self.plants[lane].idle_vectors(missing))
 
-    def add_window(self, lane, first_vector, states, vectors=None, misframe=None):
-        """misframe (s, tone) puts a rising-edge frame bit on that tone of vector s."""
+    def add_window(self, lane, first_vector, states, vectors=None, misframe=None, cut=None):
+        """misframe (s, tone) puts a rising-edge frame bit on that tone of vector s, and cut
+        puts a second one on that tone of vector 62, which the lane then counts as its last."""
         self.idle_until(lane, first_vector)
         self.windows[lane].add(first_vector)
         if misframe is not None:
@@ -230,6 +232,10 @@ class CaseBuilder:
             if not 0 < tone < TONES or not 0 <= vector < SHOT_VECTORS:
                 raise ValueError("a misframe must fall on a tone other than 0 inside the window")
             self.misframes[lane][first_vector] = (first_vector + vector) * TONES + tone
+            if cut is not None:
+                if not 0 < cut < TONES or vector >= SHOT_VECTORS - 2:
+                    raise ValueError("a cut needs a split before vector 62 and a tone other than 0")
+                self.misframe_cuts[lane][first_vector] = (first_vector + SHOT_VECTORS - 2) * TONES + cut
         if vectors is None:
             vectors = self.plants[lane].shot_vectors(states)
         self.segments[lane].append(vectors)
@@ -293,7 +299,7 @@ class CaseBuilder:
     def runner(self, streams, beats):
         return CaseRunner(streams, self.windows, beats, allowed_close=self.allowed_close,
                           timeline=self.timeline, misframes=self.misframes,
-                          gap_frames=self.gap_frames)
+                          gap_frames=self.gap_frames, misframe_cuts=self.misframe_cuts)
 
     def tune_thresholds(self, outcome):
         """Puts each tone's threshold on one integral so that an off-by-one flips it."""
@@ -1055,6 +1061,15 @@ def case_clocks():
     cut = first_vector_after(1, idle_1 + 200.0)
     builder.add_window(1, cut, 0xCA, misframe=(SHOT_VECTORS - 1, 3))
 
+    # lane 1: a split in vector 61 and a cut in vector 62 end a calibration shot with the
+    # update on about 50 cycles after the last sample of vector 60, before the last terms
+    # of that gradient vector are summed
+    idle_1 = lane_fall(1, cut) + SHOT_END[1] + MARGIN_NS + 8.0
+    builder.link.add(idle_1, setup_packets(1, lms_control=lms_word(12))[0])
+    builder.shot(idle_1 + 40.0, 1, 0, 0x5A, 0x1D)
+    early = first_vector_after(1, idle_1 + 200.0)
+    builder.add_window(1, early, 0x5A, misframe=(SHOT_VECTORS - 3, 2), cut=1)
+
     # every lane but 1: calibration shots with the update on and a frame bit on tone 3 of
     # vector 1 or 2, which brings two gradient vectors within three vector slots. Only at
     # 6 tones do the terms of one gradient vector fit into three slots.
@@ -1097,7 +1112,14 @@ vector early, with the framing-error flag set.
 Its decision bits are masked, because the interface leaves the outputs of a
 realigned vector open. A clean calibration shot with the update on follows,
 and then a tracking shot with the update off whose last vector carries a frame
-bit on tone 3, which ends the shot at that sample. Every other lane then runs a
+bit on tone 3, which ends the shot at that sample. Lane 1's last shot is a
+calibration shot with the update on and frame bits on tone 2 of vector 61 and
+tone 1 of vector 62. The first splits vector 61, so the lane counts the stream's
+vector 62 as its last, and the second cuts it short. The shot then ends about 50
+core cycles after the last sample of vector 60, while that gradient vector's 72
+terms are still being summed, and the update must wait for the last of them
+before it reads the sums. Its gradient vectors are whole and its hypotheses are
+the labels, so the model gives its update. Every other lane then runs a
 calibration shot with the update on and a frame bit on tone 3 of vector 1 or 2.
 The lane's vector 4 is then the stream's vector 3, so two gradient vectors come
 three vector slots apart instead of four, and the 72 terms of the first must
