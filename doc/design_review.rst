@@ -16,7 +16,7 @@ Before design work started, the plan was reviewed against the requirements by wo
      - Shot windows back to back. The last gradient terms drain about 40 cycles and the last delta lands about 110 cycles after the shot's last sample, while the next window's first column reaches the multipliers about 10 cycles after its first sample. Vectors 0 to 2 of the next shot run on a partly updated matrix, and its first gradient vector overwrites sums that the update is still reading.
      - serious
      - Windows must be ``MIN_GAP`` vector slots apart, 4 (136 cycles) at 8 tones and 3 at 6 or 7 tones, as derived in the specification under Shot window gap. A window that comes sooner or during an update is dropped and reported with ``WINDOW_DROPPED`` (see row 11).
-     - Bench run gap, with gaps of 0, ``MIN_GAP`` - 1 and ``MIN_GAP`` slots in calibration and tracking shots. Passes in the top-level testbench (signoff bench group, commit 2ead489).
+     - Bench run gap, with gaps of 0, ``MIN_GAP`` - 1 and ``MIN_GAP`` slots in calibration and tracking shots, and a window during an update that is dropped with cause 1 (lane record 16-mutant-tests). Passes in the top-level testbench (signoff bench group, commit 2ead489, and lane record 16-mutant-tests).
    * - 2
      - A threshold write to a lane in mid-shot held ``cmd_ready`` low for about 2,190 cycles, and the other lanes lost shot commands and dropped windows. A trace reload sent behind a queued shot was applied when the lane went idle and split across the next shot, which ran on half old and half new references.
      - serious
