@@ -183,11 +183,13 @@ class CaseRunner:
     """Plays the streams and the command link of one case through the lane rules."""
 
     def __init__(self, streams, windows, beats, tones=TONES, allowed_close=(), timeline=None,
-                 misframes=None):
+                 misframes=None, gap_frames=None, misframe_cuts=None):
         self.tones = tones
         self.streams = streams
         self.windows = windows
         self.misframes = misframes or [{} for _ in range(cmd.LANES)]
+        self.gap_frames = gap_frames or [set() for _ in range(cmd.LANES)]
+        self.misframe_cuts = misframe_cuts or [{} for _ in range(cmd.LANES)]
         self.beats = beats
         self.allowed_close = set(allowed_close)
         self.timeline = timeline or Timeline()
@@ -207,10 +209,14 @@ class CaseRunner:
         A frame bit in one of the first 62 vectors splits it in two, so the
         window's last vector is left over. One in vector 62 splits it too, and
         the next tone 0 then cuts vector 63 short. One in vector 63 cuts the shot
-        at once. A cut is closed by the sample that carries it."""
+        at once. A cut is closed by the sample that carries it. After a split, a
+        second stray bit in the stream's vector 62, which the lane counts as its
+        last, cuts the shot there."""
         misframe = self.misframes[lane][first_vector]
         end = (first_vector + SHOT_VECTORS - 1) * self.tones
-        if misframe >= end:
+        if first_vector in self.misframe_cuts[lane]:
+            last = self.misframe_cuts[lane][first_vector]
+        elif misframe >= end:
             last = misframe
         elif misframe >= end - self.tones:
             last = end
@@ -231,7 +237,19 @@ class CaseRunner:
             return vectors, {split}
         view = (vectors[:split] + [vectors[split], vectors[split]]
                 + vectors[split + 1:SHOT_VECTORS - 1])
+        if first_vector in self.misframe_cuts[lane]:
+            return view, {split, split + 1, SHOT_VECTORS - 1}
         return view, {split, split + 1}
+
+    def gap_vectors(self, lane, previous_end, first_vector):
+        """Vectors that the lane counts between two windows.
+
+        Each stray rising-edge frame bit in the gap realigns the lane and starts
+        one more vector, so the lane counts more vectors than the stream sends."""
+        first_sample = (previous_end + 1) * self.tones
+        last_sample = first_vector * self.tones
+        stray = sum(1 for sample in self.gap_frames[lane] if first_sample <= sample < last_sample)
+        return first_vector - previous_end - 1 + stray
 
     def blocked(self):
         """Times in which no beat moves: every rst_n pulse and the exit after it."""
@@ -364,15 +382,20 @@ class CaseRunner:
                 if len(vectors) < SHOT_VECTORS:
                     raise ValueError(f"{event.label} runs past the end of the stream")
                 event.gap_guarded = state.previous_window_end is not None
+                lane_gap = None
                 if event.gap_guarded:
                     event.gap = first_vector - state.previous_window_end - 1
+                    lane_gap = self.gap_vectors(lane, state.previous_window_end, first_vector)
+                    # with stray frame bits the gap no longer keeps the update out
+                    event.gap_guarded = lane_gap == event.gap
                 if state.running is not None and event.gap >= cmd.MIN_GAP:
                     raise MarginError(f"{event.label} would start before the last shot ended")
                 framing_error = first_vector in self.misframes[lane]
                 realigned = None
                 if framing_error:
                     vectors, realigned = self.lane_vectors(lane, first_vector, vectors)
-                words, started = state.window(first_vector, vectors, framing_error, realigned)
+                words, started = state.window(first_vector, vectors, framing_error, realigned,
+                                              lane_gap)
                 emit(time, lane, words, event)
                 if started:
                     if framing_error:
@@ -613,7 +636,8 @@ def write_case(folder, runner, outcome, latency_vectors=None, info=""):
     counts = []
 
     for lane in range(cmd.LANES):
-        extra_frames = set(runner.misframes[lane].values())
+        extra_frames = (set(runner.misframes[lane].values()) | set(runner.gap_frames[lane])
+                        | set(runner.misframe_cuts[lane].values()))
         lines = stream_lines(runner.streams[lane], runner.windows[lane], tones, extra_frames)
         counts.append(write_lines(os.path.join(folder, f"conv{lane}.hex"), lines))
 

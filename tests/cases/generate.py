@@ -202,6 +202,8 @@ class CaseBuilder:
         self.segments = [[] for _ in range(LANES)]
         self.windows = [set() for _ in range(LANES)]
         self.misframes = [{} for _ in range(LANES)]
+        self.gap_frames = [set() for _ in range(LANES)]
+        self.misframe_cuts = [{} for _ in range(LANES)]
         self.link = Link()
         self.threshold_slots = {}
         self.notes = []
@@ -220,8 +222,9 @@ class CaseBuilder:
         if missing:
             self.segments[lane].append(self.plants[lane].idle_vectors(missing))
 
-    def add_window(self, lane, first_vector, states, vectors=None, misframe=None):
-        """misframe (s, tone) puts a rising-edge frame bit on that tone of vector s."""
+    def add_window(self, lane, first_vector, states, vectors=None, misframe=None, cut=None):
+        """misframe (s, tone) puts a rising-edge frame bit on that tone of vector s, and cut
+        puts a second one on that tone of vector 62, which the lane then counts as its last."""
         self.idle_until(lane, first_vector)
         self.windows[lane].add(first_vector)
         if misframe is not None:
@@ -229,9 +232,22 @@ class CaseBuilder:
             if not 0 < tone < TONES or not 0 <= vector < SHOT_VECTORS:
                 raise ValueError("a misframe must fall on a tone other than 0 inside the window")
             self.misframes[lane][first_vector] = (first_vector + vector) * TONES + tone
+            if cut is not None:
+                if not 0 < cut < TONES or vector >= SHOT_VECTORS - 2:
+                    raise ValueError("a cut needs a split before vector 62 and a tone other than 0")
+                self.misframe_cuts[lane][first_vector] = (first_vector + SHOT_VECTORS - 2) * TONES + cut
         if vectors is None:
             vectors = self.plants[lane].shot_vectors(states)
         self.segments[lane].append(vectors)
+
+    def add_gap_frames(self, lane, vector, tones):
+        """Rising-edge frame bits on these tones of an idle vector, which the lane counts as
+        one more vector each."""
+        self.idle_until(lane, vector)
+        for tone in tones:
+            if not 0 < tone < TONES:
+                raise ValueError("a stray frame bit must fall on a tone other than 0")
+            self.gap_frames[lane].add(vector * TONES + tone)
 
     def finish_streams(self, tail_vectors=4):
         end = max(self.stream_length(lane) for lane in range(LANES)) + tail_vectors
@@ -282,7 +298,8 @@ class CaseBuilder:
 
     def runner(self, streams, beats):
         return CaseRunner(streams, self.windows, beats, allowed_close=self.allowed_close,
-                          timeline=self.timeline, misframes=self.misframes)
+                          timeline=self.timeline, misframes=self.misframes,
+                          gap_frames=self.gap_frames, misframe_cuts=self.misframe_cuts)
 
     def tune_thresholds(self, outcome):
         """Puts each tone's threshold on one integral so that an off-by-one flips it."""
@@ -450,7 +467,7 @@ gives the last sample of each lane's first shot."""
 GAP_PATTERNS = [
     [(None, 0), (0, 0), (MIN_GAP, 0), (MIN_GAP - 1, 1), (MIN_GAP, 1)],
     [(None, 0), (MIN_GAP - 1, 1), (MIN_GAP + 1, 0), (0, 1), (MIN_GAP + 2, 1)],
-    [(None, 0), (MIN_GAP, 0), (MIN_GAP, 1), (MIN_GAP, 1)],
+    [(None, 0), (MIN_GAP, 0), (1, 0, (1, 2)), (MIN_GAP, 1), (MIN_GAP, 1)],
     [(None, 0), (1, 0), (MIN_GAP, 1), (2, 1), (MIN_GAP, 0)],
     [(None, 1), (2, 0), (MIN_GAP + 3, 0), (MIN_GAP, 1), (1, 1)],
     [(None, 0), (MIN_GAP + 1, 1), (MIN_GAP - 1, 0), (MIN_GAP + 4, 1)],
@@ -477,18 +494,28 @@ def case_gap():
     first = first_window_after(shot_time + 16.0)
 
     expected_drops = 0
+    busy_drops = 0
     span_end = 0
     for lane in lanes:
         vector = first
         dropped_before = False
         starts = []
-        for index, (gap, mode) in enumerate(GAP_PATTERNS[lane]):
+        for index, (gap, mode, *stray) in enumerate(GAP_PATTERNS[lane]):
             if gap is not None:
                 if dropped_before and gap < MIN_GAP:
                     raise ValueError("a window after a dropped one must keep MIN_GAP")
                 vector += SHOT_VECTORS + gap
             dropped = gap is not None and gap < MIN_GAP
-            expected_drops += dropped
+            if stray:
+                # the lane counts MIN_GAP vectors in a gap of one, during the update
+                if gap != 1 or len(stray[0]) != MIN_GAP - 1:
+                    raise ValueError("stray frame bits must fill a gap of one to MIN_GAP")
+                builder.add_gap_frames(lane, vector - 1, stray[0])
+                builder.allowed_close.append((f"window lane {lane} vector {vector}",
+                                              f"update end lane {lane}"))
+                busy_drops += 1
+            else:
+                expected_drops += dropped
             dropped_before = dropped
             starts.append(vector)
             states = builder.rng.randrange(256)
@@ -502,7 +529,8 @@ def case_gap():
         span_end = max(span_end, last_fall(vector))
 
     builder.read_all(span_end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
-    builder.notes.append(f"windows dropped as too soon: {expected_drops}")
+    builder.notes.append(f"windows dropped as too soon: {expected_drops}, "
+                         f"during an update: {busy_drops}")
     info = """Window gaps against MIN_GAP in calibration and tracking shots.
 Every lane runs its own sequence of window gaps, counted in vector slots from the
 last vector of the previous window: 0, 1, 2 and MIN_GAP - 1 are dropped with
@@ -513,13 +541,18 @@ depend on which earlier window the gap is counted from. Every coefficient is
 read at the end, which shows that dropped shots made no update and that each
 shot ran with its own command's mode and labels. The LMS update is on, and a
 window too soon after a shot is reported with cause 0 even while that shot's
-update still runs. Cause 1 is not provoked here or in any other case. With
-MIN_GAP kept, the update ends before the next window can start. The only other
-way is a link reset during the update, then a SHOT and a window once the link
-is up. A LINK_RESET sent on the DECISION word brings the link back up only
-after the update has ended, because the handshake alone takes about nine
-converter-clock periods. One sent before the DECISION word leaves open whether
-the shot gives DECISION or ABANDONED, so no case can fix its words.
+update still runs. With MIN_GAP kept in whole vectors, the update ends before
+the next window can start, so lane 2 provokes cause 1 with stray rising-edge
+frame bits. Its third window comes one vector after the end of its second shot,
+and that idle vector carries frame bits on tones 1 and 2 as well as on tone 0.
+The lane realigns at each of them and counts three vectors, MIN_GAP, while the
+converter has sent only one. The window is then not too soon, but it comes
+about 30 ns after the last sample, while the update of the second shot still
+runs, and it is dropped with WINDOW_DROPPED cause 1. A LINK_RESET cannot do the
+same: one sent on the DECISION word brings the link back up only after the
+update has ended, because the handshake alone takes about nine converter-clock
+periods, and one sent before the DECISION word leaves open whether the shot
+gives DECISION or ABANDONED.
 The coefficients loaded at the start have parts of 0 and plus or minus 16384
 (0.5), so in the first shot of every lane about half of the outputs fall exactly
 on a rounding tie. An error of a few units anywhere in the products then moves
@@ -957,6 +990,7 @@ def case_clocks():
         clocks[lane].period = period
     setup_end = setup_all(builder, lanes, lms_control=[lms_word(12)] * LANES)
     late_start = int(setup_end + 600.0) // 4 * 4
+    clocks[0].start_late(late_start)
     clocks[2].start_late(late_start)
 
     def rise(lane, vector):
@@ -973,15 +1007,16 @@ def case_clocks():
 
     shot_time = setup_end + MARGIN_NS
 
-    # lane 0: clock stopped in vector 20 of a shot with one queued command
+    # lane 0: clock started late, then stopped in vector 20 of a shot with one queued command
     first = first_window_after(shot_time + 16.0)
-    lane_shots(builder, 0, [first], [0], [shot_time])
-    builder.shot(shot_time + 1.0, 0, 1, 0x77, 0x0E)
-    stop_sample = (first + 20) * TONES + 3
-    restart = int(rise(0, first + 20)) + 640
+    first_0 = first_vector_after(0, late_start + 300.0)
+    lane_shots(builder, 0, [first_0], [0], [late_start + 150.0])
+    builder.shot(late_start + 151.0, 0, 1, 0x77, 0x0E)
+    stop_sample = (first_0 + 20) * TONES + 3
+    restart = int(rise(0, first_0 + 20)) + 640
     stop_0 = clocks[0].stop_before(stop_sample, restart)
     builder.shot(stop_0 + 200.0, 0, 0, 0x12, 0x0F)
-    again = max(first + SHOT_VECTORS + 2, first_vector_after(0, restart + 400.0))
+    again = max(first_0 + SHOT_VECTORS + 2, first_vector_after(0, restart + 400.0))
     lane_shots(builder, 0, [again], [1], [restart + 300.0], tag_base=1)
 
     # lane 1: clock stopped while the update runs, with one queued command
@@ -1026,6 +1061,15 @@ def case_clocks():
     cut = first_vector_after(1, idle_1 + 200.0)
     builder.add_window(1, cut, 0xCA, misframe=(SHOT_VECTORS - 1, 3))
 
+    # lane 1: a split in vector 61 and a cut in vector 62 end a calibration shot with the
+    # update on about 50 cycles after the last sample of vector 60, before the last terms
+    # of that gradient vector are summed
+    idle_1 = lane_fall(1, cut) + SHOT_END[1] + MARGIN_NS + 8.0
+    builder.link.add(idle_1, setup_packets(1, lms_control=lms_word(12))[0])
+    builder.shot(idle_1 + 40.0, 1, 0, 0x5A, 0x1D)
+    early = first_vector_after(1, idle_1 + 200.0)
+    builder.add_window(1, early, 0x5A, misframe=(SHOT_VECTORS - 3, 2), cut=1)
+
     # every lane but 1: calibration shots with the update on and a frame bit on tone 3 of
     # vector 1 or 2, which brings two gradient vectors within three vector slots. Only at
     # 6 tones do the terms of one gradient vector fit into three slots.
@@ -1045,11 +1089,14 @@ def case_clocks():
     for lane in lanes:
         end = max(end, lane_fall(lane, max(builder.windows[lane])))
     builder.read_all(end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
-    builder.notes.append(f"lane 0 clock stopped {stop_0:.0f} to {restart} ns, lane 1 "
-                         f"{clocks[1].stops[0][0]:.0f} to {restart_1} ns, lane 2 starts at "
-                         f"{late_start} ns")
+    builder.notes.append(f"lanes 0 and 2 start at {late_start} ns, lane 0 clock stopped "
+                         f"{stop_0:.0f} to {restart} ns, lane 1 {clocks[1].stops[0][0]:.0f} "
+                         f"to {restart_1} ns")
     info = """Converter clocks that stop, start late or run 1% off, and a framing error.
-Lane 0's clock stops in vector 20 of a shot with one command queued. The watchdog
+Lane 0's clock starts only after the reset has ended and the setup is done, as
+lane 2's does, so that the lane's own netlist, which is simulated in lane 0, meets
+the first link reset in its power-up state. Its clock then stops in vector 20 of a
+shot with one command queued. The watchdog
 abandons the shot (ABANDONED cause 1) and flushes the command, and a SHOT sent
 while the clock is stopped is rejected with cause 1. Lane 1's clock stops after
 its DECISION, before or (at 6 tones) near the end of its update, so only the
@@ -1065,7 +1112,14 @@ vector early, with the framing-error flag set.
 Its decision bits are masked, because the interface leaves the outputs of a
 realigned vector open. A clean calibration shot with the update on follows,
 and then a tracking shot with the update off whose last vector carries a frame
-bit on tone 3, which ends the shot at that sample. Every other lane then runs a
+bit on tone 3, which ends the shot at that sample. Lane 1's last shot is a
+calibration shot with the update on and frame bits on tone 2 of vector 61 and
+tone 1 of vector 62. The first splits vector 61, so the lane counts the stream's
+vector 62 as its last, and the second cuts it short. The shot then ends about 50
+core cycles after the last sample of vector 60, while that gradient vector's 72
+terms are still being summed, and the update must wait for the last of them
+before it reads the sums. Its gradient vectors are whole and its hypotheses are
+the labels, so the model gives its update. Every other lane then runs a
 calibration shot with the update on and a frame bit on tone 3 of vector 1 or 2.
 The lane's vector 4 is then the stream's vector 3, so two gradient vectors come
 three vector slots apart instead of four, and the 72 terms of the first must
