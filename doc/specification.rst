@@ -105,8 +105,6 @@ The shot queue holds two shot commands per lane besides the running shot. ``upd_
 
 The result queue holds two words per lane, fed from one holding register per source in the fixed order of the Interface document, under Result link, and counts the words that it loses.
 
-The flush source always sends ``COMMAND_FLUSHED`` and the decoder's source sends ``COMMAND_REJECTED`` or ``CONFIG_DISCARDED``, so their holding registers keep only the low 22 bits of the word and, for the decoder's word, one bit that tells the two types apart. The queue forms the type code when it offers a held word. Flops on the constant type bits would be removed by synthesis and leave RTL registers without a partner in the netlist, which the sign-off's RTL comparison reports.
-
 The command decoder takes every beat into an input register and drives ``cmd_ready`` from a flop, gated by the decoder's own reset flop so that it is 0 in every cycle in reset. It splits the link into headers and data beats and passes them to every slice. Each slice applies its own lane's commands in order, one per cycle, and decides on the header beat whether a packet is applied or discarded, so a ``SHOT`` followed at once by a ``CONFIG`` for the same lane still discards the ``CONFIG``. The slice also holds the shot queue and the LMS settings of its lane.
 
 The result arbiter serves the eight lane queues and the status queue round robin and drives ``res_valid`` and ``res_data`` straight from flops.

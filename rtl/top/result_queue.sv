@@ -29,9 +29,6 @@ module result_queue (
   output logic [28:0] head_word
 );
 
-  import xtc_pkg::RES_COMMAND_FLUSHED;
-  import xtc_pkg::RES_COMMAND_REJECTED;
-  import xtc_pkg::RES_CONFIG_DISCARDED;
   import xtc_pkg::RES_READ_I;
   import xtc_pkg::RES_READ_Q;
 
@@ -48,13 +45,7 @@ module result_queue (
   logic [SOURCES-1:0] new_valid;
   logic [25:0]        new_word [SOURCES];
   logic [SOURCES-1:0] held_valid;
-  logic [SOURCES-1:0] held_load;
   logic [25:0]        held_word [SOURCES];
-  logic [25:0]        held_decision;
-  logic [25:0]        held_window;
-  logic [21:0]        held_flush;
-  logic [21:0]        held_command;
-  logic               held_discarded;
   logic [SOURCES-1:0] offer_valid;
   logic [25:0]        offer_word [SOURCES];
   logic [SOURCES-1:0] selected;
@@ -165,35 +156,13 @@ module result_queue (
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < SOURCES; k++) begin
-      held_load[k] = new_valid[k] && held_valid[k] == selected[k];
-    end
-  end
-
-  // The flush type is fixed and the command type is either REJECTED or DISCARDED, so only
-  // the choice between the two command types is held. Flops on the constant type bits would
-  // be removed by synthesis and leave RTL registers that the netlist does not have.
   always_ff @(posedge clock) begin
-    if (held_load[0]) begin
-      held_decision <= decision_word;
-    end
-    if (held_load[1]) begin
-      held_window <= window_word;
-    end
-    if (held_load[2]) begin
-      held_flush <= flush_word[21:0];
-    end
-    if (held_load[3]) begin
-      held_command <= command_word[21:0];
-      held_discarded <= (command_word[25:22] == RES_CONFIG_DISCARDED);
+    for (int k = 0; k < SOURCES; k++) begin
+      if (new_valid[k] && held_valid[k] == selected[k]) begin
+        held_word[k] <= new_word[k];
+      end
     end
   end
-
-  assign held_word[0] = held_decision;
-  assign held_word[1] = held_window;
-  assign held_word[2] = {RES_COMMAND_FLUSHED, held_flush};
-  assign held_word[3] = {held_discarded ? RES_CONFIG_DISCARDED : RES_COMMAND_REJECTED, held_command};
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

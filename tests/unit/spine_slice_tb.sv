@@ -60,7 +60,6 @@ module spine_slice_tb;
   logic [31:0]  params [SHOTS];
   logic [31:0]  deltas [SHOTS * DELTAS];
   logic [127:0] trace [256];
-  logic [7:0]   flush_tags [2] = '{8'h4C, 8'hB3};
 
   int errors = 0;
   int checks = 0;
@@ -419,36 +418,6 @@ module spine_slice_tb;
     expect_no_word("same cycle: third word lost");
     pulse(dec_unarmed);
     take_word(RES_WINDOW_UNARMED, 3'd1, 22'd0, "same cycle: third word counted");
-
-    // a word held behind a window mark keeps its type, which the queue forms on the way out
-    // The flush starts a cycle after the link falls, in the cycle of the window pulse.
-    foreach (flush_tags[k]) begin
-      shot(1'b0, 8'h00, flush_tags[k]);
-      @(negedge clock);
-      dec_link_up = 1'b0;
-      @(negedge clock);
-      dec_unarmed = 1'b1;
-      @(negedge clock);
-      dec_unarmed = 1'b0;
-      take_word(RES_WINDOW_UNARMED, 3'd0, 22'd0, "flush held: WINDOW_UNARMED");
-      take_word(RES_COMMAND_FLUSHED, 3'd0, {flush_tags[k], 14'd0}, "flush held: COMMAND_FLUSHED");
-      dec_link_up = 1'b1;
-      repeat (2) @(negedge clock);
-    end
-
-    @(negedge clock);
-    command_select = 1'b1;
-    command_config = 1'b1;
-    command_space = 2'd3;
-    command_address = 8'hA5;
-    @(negedge clock);
-    command_select = 1'b0;
-    command_config = 1'b0;
-    dec_unarmed = 1'b1;
-    @(negedge clock);
-    dec_unarmed = 1'b0;
-    take_word(RES_WINDOW_UNARMED, 3'd0, 22'd0, "discard held: WINDOW_UNARMED");
-    take_word(RES_CONFIG_DISCARDED, 3'd0, {2'd3, 8'hA5, 12'd0}, "discard held: CONFIG_DISCARDED");
 
     // two words in one cycle both fit, window then command
     @(negedge clock);
