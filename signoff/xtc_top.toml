@@ -68,8 +68,8 @@ sources.VSS = [["M9", 26.680, 38.440], ["M9", 26.680, 42.440], ["M9", 26.680, 46
 # lockup latches of the scan chains, one where a chain moves to another clock branch
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "each holds the scan data for half a scan cycle where a chain hands over between clock branches, and is transparent only in the low phase"
+names = ["scan_lockup_*", "scan_handover_*"]
+reason = "each holds the scan data for half a scan cycle where a chain hands over between clock branches (scan_handover_k from lane k's scan_out into the top's flops, on the lane's entry clock net), and is transparent only in the low phase"
 
 [[crossing]]
 scheme = "reset"
