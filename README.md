@@ -16,6 +16,8 @@ Reading that build's flat timing showed a fault in `scripts/signoff/flat_timing.
 
 HEAD buffers each lane clock pin where it stands (commit 4b69983, run xtc_top/18-lane-entry), holds the column roots on their tap sites after the tree builder and rebuffers flops that the tree builder left far from their buffers (commits 000f619 and 73e23a3, run xtc_top/19-root-sites). These changes have not been through `make signoff`. Both runs built the top with `make top-final` on the lane views of the earlier `make signoff` build (whose lane is identical). Run 18 was signed off in full: 24 checks pass, drc, lvs and gatesim among them, and clocks, ir, rtl and the 'tool:' rows stayed open. Run 19 was judged by a part of the checks (drc, equiv, rtl, gatesim, bench, coverage and mutants were not run on it; its synthesized netlist is that of runs 17 and 18): every check run passes, clocks (clock slew 38.9 ps) and ir (VSS drop 2.02%) among them. runs/signoff.csv carries run 19's cell area, wire length, power and slack (a `signoff run --only` with `--record` on the same build). Flat timing with the corrected script passes everything on run 19 but block skew (136.8 ps at SS against 100; 116.5 ps in run 18, see below).
 
+Since then, HEAD has changed the top's flow in four ways, none of which has been through `make signoff`. The column roots are padded to 97% of their flops and a leaf pass delays early leaves to the lanes' flops. Each scan chain now enters its lane on the RTL's wire, so only top ports are rewired and the two 'tool:' rows are gone. A top ECO stage checks the extracted layout and repairs only where it misses. `make top-handoff` writes the top's hand-off views. Run xtc_top/21-leaf-balance built these on the lane of run 13 (commit 84b3838, which also carried a result-queue change that HEAD does not): equiv and rtl pass on the lanes' scan pins, the ECO stage found setup +13.0 ps and hold +4.0 ps, and sign-off failed port skew at SS on one register (52.7 ps against 47.1) and the latch allowance, which HEAD now fixes. A core clock tree of the lane's own, with 202.1 ps of insertion and 41.4 ps of skew at SS after routing, was built outside main and has not been signed off. The table below still gives the figures of the runs it names.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Vector throughput per lane | 34 core cycles | 25.5 (6 tones) on every lane | `scripts/signoff/bench_figures.sh` and signoff bench group, xtc_top/17-make-signoff, 3a8e31a |
@@ -53,8 +55,8 @@ The lane in every run above is the same build: `make signoff` has given it ident
 - The larger hold margin and the fanout limit cost 8,442 cells (+9% of cell area) against run xtc_top/15-right-end-root.
 - Synthesis makes 32 of the result queues' held_word bits, whose input is always 1, into constants, and the sign-off's rtl check then finds 48 result entry bits that differ from the RTL. The keep attribute on those registers does not stop Yosys's flop optimization (tried in a Yosys session only).
 - In shift mode the tree builder put eleven delay buffers ahead of the lane's test clock mux, so the converter-side flops are clocked about 380 ps after the core flops while the chain shifts. The shift constraints drop the D-pin hold checks between flops for that reason, which the scan shift simulation backs with random inputs.
-- Four top mutants survive (all modules, two in control) and are argued in the record of the mutants run. The all-modules draw sits exactly at the 26 bar. In the lane two of 30 and two of 20 survive (runs xtc_lane/13-make-signoff and 14-make-signoff): an inverted bit of the read pointer's synchronizer, the gradient unit's reset and flush terms stuck at 0, and the elastic buffer's settle condition stuck at 1. No test has been added for them yet.
-- No case produces `WINDOW_DROPPED` with cause 1, because no input fixes the expected words (see tests/cases/README.rst).
+- Top mutants: 26 of 30 (all modules) and 19 of 20 (control) on the bench of HEAD, with mutant 95 now caught. Lane mutants 9 and 109 are caught only by the elastic buffer's unit test, which sign-off does not count. The other survivors are argued in lane record 16.
+- The gap case produces `WINDOW_DROPPED` with cause 1 on lane 2 (lane record 16).
 - The limits file plans 52,000 cells for the lane and 32,000 for the top, twice the requirements' estimates of 26,000 and 16,000.
 
 ## Layout of the repository
