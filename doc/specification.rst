@@ -756,9 +756,7 @@ The spine runs between the rows. Its height of about 100 um is set by the 84 um 
 
 The same layer rule holds at the top. Pins on the top and bottom edges use a vertical layer and pins on the right and left edges a horizontal one.
 
-``core_clk`` enters at the lower-left corner. A trunk runs to the middle of the spine, and a balanced tree branches from there to the four column centres. Each leaf feeds lane ``k``, lane ``k + 4`` and the two slices of the column. The lane's ``core_clk`` pin is at the centre of its inner edge, so both lanes of a column are the same distance from the leaf. The registers right of column 3's macros, those of the command decoder and the result arbiter at the right end, take a root of their own just right of those macros, fed across them from column 3's tap and delayed to the lanes' flops like the column roots (top record 15). The tap's buffer for each lane drives an entry buffer that stands 2.5 um from the lane's edge beside its ``core_clk`` pin, so that the 90 um from the tap end on a buffer input and the pin sees a sharp edge; driven from the tap, the pin had 93 ps of slew at FF and the lanes' flops were clocked late (top records 17 and 18). The floorplan keeps the taps and the entry sites free of logic in global placement. The tree builder moves the driver of each net that it builds to the middle of its sinks, so the column roots go back to their tap sites after it; there they stand on the regular grid, and the VSS drop fell from 2.86% to 2.02% (top record 19). A flop that the tree builder leaves more than 40 um from its buffer moves to a nearer buffer of the same tree, or gets a buffer of its own beside it that is fed from the far buffer's input, so that it does not follow that buffer.
-
-The tree builder balances each column root's subtrees only roughly, and behind clock gates not at all, so after it the top's flops spread over 137 ps in the routed flat design (top record 19), more than the block's whole skew budget. Two passes balance the tree to the lanes' flops. The target is the lane pins' arrival plus the middle of the lane's own insertion range from its Liberty model. First each column root gets ``BUFx4`` delay buffers ahead of it until 97% of its flops arrive by the target plus 10 ps. Then every leaf (a buffer or clock gate that drives only flops) whose flops arrive more than 10 ps early on average gets ``BUFx2`` delay buffers at its input, until their mean meets the target. Nodes that drive both flops and further buffers are left alone, and the SRAMs are hung on the tree before the leaf pass, so that they keep the earlier arrival at which their write inputs hold. The SRAMs' write inputs need 50 ps of hold, and hung after the pass they started hold repair at -136.6 ps.
+``core_clk`` enters at the lower-left corner. A trunk runs to the middle of the spine, and a balanced tree branches from there to the four column centres. Each leaf feeds lane ``k``, lane ``k + 4`` and the two slices of the column. The lane's ``core_clk`` pin is at the centre of its inner edge, so both lanes of a column are the same distance from the leaf. The registers right of column 3's macros, those of the command decoder and the result arbiter at the right end, take a root of their own just right of those macros, fed across them from column 3's tap and delayed to the lanes' flops like the column roots (top record 15). The tap's buffer for each lane drives an entry buffer that stands 2.5 um from the lane's edge beside its ``core_clk`` pin, so that the 90 um from the tap end on a buffer input and the pin sees a sharp edge; driven from the tap, the pin had 93 ps of slew at FF and the lanes' flops were clocked late (top records 17 and 18). The floorplan keeps the taps and the entry sites free of logic in global placement. The tree builder moves the driver of each net that it builds to the middle of its sinks, so the column roots go back to their tap sites after it; there they stand on the regular grid, and the VSS drop fell from 2.86% to 2.02% (top record 19). A flop that the tree builder leaves more than 40 um from its buffer moves to a nearer buffer of the same tree, or gets a buffer of its own beside it.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~

@@ -106,14 +106,15 @@ foreach entry $tree_buffers {
 puts "far sinks moved to a near leaf: $moved"
 
 # Far flops with no tree buffer of their root near them get a buffer of their own at the
-# middle of each group of them within 25 um. It is fed from the far driver's input net, so
-# it stands in for that driver rather than following it: behind the driver, the long wire
-# and a second buffer made these flops the block's latest by 40 ps (top record 19).
+# middle of each group of them within 25 um, so that the long wire ends on one buffer input
+# and the flops see that buffer's slew.
 set group_radius 25.0
 set local_buffers 0
-set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+if {[dict size $stranded]} {
+  # insert_buffer wants parasitics of the netlist as it now stands
+  estimate_parasitics -placement
+}
 dict for {driver_name iterms} $stranded {
-  set driver_input [[[$block findInst $driver_name] findITerm A] getNet]
   while {[llength $iterms]} {
     lassign [[[lindex $iterms 0] getInst] getLocation] first_x first_y
     set group {}
@@ -128,26 +129,18 @@ dict for {driver_name iterms} $stranded {
     }
     set sum_x 0.0
     set sum_y 0.0
+    set pins {}
     foreach iterm $group {
       lassign [[$iterm getInst] getLocation] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
+      lappend pins [sta::get_pin [$iterm getName]]
     }
-    set at_x [expr {round($sum_x / [llength $group])}]
-    set at_y [expr {round($sum_y / [llength $group])}]
-    set buffer [odb::dbInst_create $block $far_master clock_far_buffer_$local_buffers]
-    set net [odb::dbNet_create $block clock_far_$local_buffers]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $driver_input
-    [$buffer findITerm Y] connect $net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $buffer setLocation $at_x $at_y
-    $buffer setPlacementStatus PLACED
-    puts [format "far sinks of %s: %d flops get a buffer at %.1f, %.1f um on its input net" $driver_name \
-      [llength $group] [expr {$at_x / double($dbu)}] [expr {$at_y / double($dbu)}]]
+    set at_x [expr {$sum_x / [llength $group] / double($dbu)}]
+    set at_y [expr {$sum_y / [llength $group] / double($dbu)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $at_x $at_y] \
+      -buffer_name clock_far_buffer -net_name clock_far
+    puts [format "far sinks of %s: %d flops get a buffer at %.1f, %.1f um" $driver_name [llength $group] $at_x $at_y]
     incr local_buffers
     set iterms $rest
   }
@@ -218,58 +211,27 @@ set target [expr {$lane_pin_arrival + ($lane_earliest + $lane_latest) / 2}]
 puts [format "lane pins %.1f ps, lane flops %.1f to %.1f ps inside, target for the top's flops %.1f ps" \
   $lane_pin_arrival $lane_earliest $lane_latest $target]
 
-# Late arrival of a set of clock pins: the arrival that the given share of them reach.
-proc late_arrival {pins share} {
-  set arrivals {}
-  foreach name $pins {
-    lappend arrivals [get_property [sta::get_pin $name] arrival_max_rise]
-  }
-  set arrivals [lsort -real $arrivals]
-  return [lindex $arrivals [expr {min([llength $arrivals] - 1, int($share * [llength $arrivals]))}]]
-}
-
-proc spread_report {label pins} {
-  set arrivals {}
-  foreach name $pins {
-    lappend arrivals [list [get_property [sta::get_pin $name] arrival_max_rise] $name]
-  }
-  set arrivals [lsort -real -index 0 $arrivals]
-  set count [llength $arrivals]
-  puts [format "%s: %d clock pins, %.1f to %.1f ps (%s), 5%% at %.1f, 95%% at %.1f ps" $label $count \
-    [lindex $arrivals 0 0] [lindex $arrivals end 0] [lindex $arrivals end 1] \
-    [lindex $arrivals [expr {$count / 20}] 0] [lindex $arrivals [expr {$count * 19 / 20}] 0]]
-}
-
 # delay buffers at the column roots
-# A root that needs more than half a buffer's delay gets one buffer ahead of it, which gives
-# its step, then as many more as bring 97% of its flops to the target plus the tolerance.
-# The leaf pass below then lifts the early leaves, so aiming the root's mean at the target
-# would have left the late tail of its subtrees above it (top record 19: 458 to 595 ps at
-# the top's flops). A third round corrects by one where needed.
-set balance_tolerance 10.0
-set root_share 0.97
+# Every root gets one buffer ahead of it, which gives its step, then as many more as bring
+# its flops' mean late arrival to the target. A third round corrects by one where needed.
 set pad_master BUFx4_ASAP7_75t_L
-set pad_guess 25.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set all_sinks {}
 foreach root $::clock_roots {
   lassign $root kind column net
   set key $kind$column
   set sinks($key) [clock_sinks $net [expr {$kind eq "gates"}]]
-  lappend all_sinks {*}$sinks($key)
-  set arrival($key) [late_arrival $sinks($key) $root_share]
+  set arrival($key) [mean_arrival $sinks($key)]
   set pads($key) 0
   set step($key) 0.0
 }
-spread_report "top clock pins before balancing" $all_sinks
 for {set round 0} {$round < 3} {incr round} {
   set inserted 0
   foreach root $::clock_roots {
     lassign $root kind column net
     set key $kind$column
-    set missing [expr {$target + $balance_tolerance - $arrival($key)}]
+    set missing [expr {$target - $arrival($key)}]
     if {$round == 0} {
-      set count [expr {$missing > $pad_guess / 2 ? 1 : 0}]
+      set count [expr {$missing > 0 ? 1 : 0}]
     } else {
       set count [expr {$step($key) > 0 ? round($missing / $step($key)) : 0}]
     }
@@ -291,7 +253,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign $root kind column net
     set key $kind$column
     set before $arrival($key)
-    set arrival($key) [late_arrival $sinks($key) $root_share]
+    set arrival($key) [mean_arrival $sinks($key)]
     if {$added($key)} {
       set step($key) [expr {($arrival($key) - $before) / $added($key)}]
       incr pads($key) $added($key)
@@ -301,9 +263,8 @@ for {set round 0} {$round < 3} {incr round} {
 foreach root $::clock_roots {
   lassign $root kind column net
   set key $kind$column
-  puts [format "column %d %s: %d flops, %d delay buffers of %.1f ps, %.0f%% of arrivals by %.1f ps, mean %.1f ps" \
-    $column $kind [llength $sinks($key)] $pads($key) $step($key) [expr {100 * $root_share}] $arrival($key) \
-    [mean_arrival $sinks($key)]]
+  puts [format "column %d %s: %d flops, %d delay buffers of %.1f ps, mean arrival %.1f ps" \
+    $column $kind [llength $sinks($key)] $pads($key) $step($key) $arrival($key)]
 }
 
 # leaves of the ungated register tree
@@ -379,108 +340,6 @@ dict for {name iterms} $srams {
   puts [format "%s clocked beside %s, %.1f um away" $name [$best getName] [expr {$best_gap / double($dbu)}]]
   incr count
 }
-# leaf pass
-# The SRAMs are on the tree by now, on the leaves' inputs as they were before this pass, so
-# the pass does not delay them. Hung on the delayed inputs, the SRAMs' write inputs started
-# hold repair at -136.6 ps, and the tree stage took 13,909 hold buffers where 3,673 served.
-# A leaf is a buffer or clock gate whose output clocks flops of the top and no
-# further buffer or gate, so that no leaf feeds another and no delay counts twice. Each
-# leaf whose flops come more than the tolerance before the target gets delay buffers at its
-# input, first one to learn its step, then as many as bring its mean to the target. A leaf
-# whose first buffer moved it less than min_leaf_step is left alone, and no leaf gets more
-# than max_leaf_pads in a round, so that a poor step measure cannot stack a long chain.
-estimate_parasitics -placement
-set leaf_pad_master BUFx2_ASAP7_75t_L
-set min_leaf_step 4.0
-set max_leaf_pads 8
-set leaves {}
-set mixed_nodes 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match BUF* $master]} {
-    set input A
-    set output Y
-  } elseif {[string match ICG* $master]} {
-    set input CLK
-    set output GCLK
-  } else {
-    continue
-  }
-  set net [[$inst findITerm $output] getNet]
-  if {$net eq "NULL"} continue
-  set pins {}
-  set feeds_tree 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set sink [[[$iterm getInst] getMaster] getName]
-    if {[string match BUF* $sink] || [string match ICG* $sink]} {
-      set feeds_tree 1
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* $sink]} {
-      lappend pins [$iterm getName]
-    }
-  }
-  if {[llength $pins] && $feeds_tree} {
-    incr mixed_nodes
-  } elseif {[llength $pins]} {
-    lappend leaves [list [$inst getName] $input $pins]
-  }
-}
-puts "clock tree nodes that drive flops and further buffers, left as they are: $mixed_nodes"
-foreach leaf $leaves {
-  lassign $leaf name input pins
-  set leaf_arrival($name) [mean_arrival $pins]
-  set leaf_step($name) 0.0
-  set leaf_pads($name) 0
-}
-for {set round 0} {$round < 3} {incr round} {
-  set inserted 0
-  foreach leaf $leaves {
-    lassign $leaf name input pins
-    set added_pads($name) 0
-    if {$leaf_arrival($name) >= $target - $balance_tolerance} continue
-    if {$round == 0} {
-      set count 1
-    } elseif {$leaf_step($name) >= $min_leaf_step} {
-      set count [expr {min($max_leaf_pads, round(($target - $leaf_arrival($name)) / $leaf_step($name)))}]
-    } else {
-      set count 0
-    }
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    for {set pad 0} {$pad < $count} {incr pad} {
-      insert_buffer -buffer_cell $leaf_pad_master -load_pins [sta::get_pin "$name/$input"] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clock_leaf_pad -net_name clock_leaf_delayed
-    }
-    set added_pads($name) [expr {max($count, 0)}]
-    incr inserted $added_pads($name)
-  }
-  puts "leaf pass round $round: $inserted delay buffers"
-  if {!$inserted} break
-  estimate_parasitics -placement
-  # Every leaf is measured again, because a padded leaf can feed another.
-  foreach leaf $leaves {
-    lassign $leaf name input pins
-    set before $leaf_arrival($name)
-    set leaf_arrival($name) [mean_arrival $pins]
-    if {!$added_pads($name)} continue
-    set leaf_step($name) [expr {($leaf_arrival($name) - $before) / $added_pads($name)}]
-    incr leaf_pads($name) $added_pads($name)
-  }
-}
-set padded 0
-set late 0
-set early 0
-foreach leaf $leaves {
-  lassign $leaf name input pins
-  if {$leaf_pads($name)} { incr padded }
-  if {$leaf_arrival($name) > $target + $balance_tolerance} { incr late }
-  if {$leaf_arrival($name) < $target - $balance_tolerance} { incr early }
-}
-puts [format "leaves: %d, %d delayed, %d still more than %.0f ps after the target of %.1f ps, %d before it" \
-  [llength $leaves] $padded $late $balance_tolerance $target $early]
-spread_report "top clock pins after balancing" $all_sinks
-
 global_connect
 detailed_placement
 
