@@ -3,7 +3,7 @@ Top tree balanced at its leaves, new scan order and the ECO stage
 
 Run 19 left the top's own flops spread from 458.6 to 595.5 ps in flat timing at SS, more than the block's whole skew budget of 100 ps, while the lanes' flops lay between 487.6 and 574.2 ps. The top's flops were also early on the whole (median 501.6 ps against the lanes' 523.5 ps). The column roots were padded until the mean of their flops met the target, so the early and late subtrees below each root stayed where the tree builder left them. The latest flops were slice 0's ``beat_data`` behind the far-sink buffers, and the earliest slice 7's ``upd_data`` behind the update gate.
 
-This run builds the top from synthesis with four changes, on the lane views of run xtc_lane/13-make-signoff (lane unchanged). It was made with ``make top-handoff LANE_VIEWS_DIR=... TOP_THREADS=4`` in a clone of commit 84b3838, which is main at 04348a8 with the result-queue change of the next section merged in.
+This run builds the top from synthesis with four changes, of which the first is taken out again after it (see Flat timing), on the lane views of run xtc_lane/13-make-signoff (lane unchanged). It was made with ``make top-handoff LANE_VIEWS_DIR=... TOP_THREADS=4`` in a clone of commit 84b3838, which is main at 04348a8 with the result-queue change of the next section merged in.
 
 * The column roots are padded until 97% of their flops arrive by the target plus 10 ps, and a leaf pass then delays every leaf (a buffer or clock gate that drives only flops) whose flops are more than 10 ps early, with ``BUFx2`` cells at its input, until their mean meets the target. The SRAMs are hung on the tree before the leaf pass. A far-sink buffer is fed from its far driver's input rather than its output.
 * Each scan chain enters its lane on the RTL's wire from ``scan_in[k]``, then passes a hand-over latch on the lane's entry clock net into the top's flops and on to ``scan_out[k]``.
@@ -70,6 +70,18 @@ The four failures:
 * ``levels`` fails because the lane's sign-off report that was copied into this build predates the result-queue change. It is a fault of the experiment's setup.
 
 ``equiv`` and ``rtl`` both pass on the lanes' ``scan_in`` pins, which the new chain order no longer rewires. The two 'tool:' rows in the pending list are removed for that reason.
+
+Flat timing
+-----------
+
+``scripts/signoff/flat_timing.sh`` on this build, func mode at SS (the other sessions had not finished when the record was written)::
+
+    flat setup func SS: WNS -37.2 ps, TNS -54.6 ps, limit 0 FAIL
+    flat hold func SS: WNS 22.0 ps, TNS 0.0 ps, limit 0 pass
+    flat core_clk insertion SS: 567.7 ps at g_lane[7].u_lane/u_integrator.g_threshold[2].value[9]$_DFF_P_/CLK (42317 flops), limit 600 pass
+    flat core_clk skew block SS: 165.1 ps, limit 100 FAIL
+
+The setup miss is the path from ``scan_in[3]`` and ``scan_in[7]`` into their lanes' first capture flop, whose bound counted from the mean clock arrival in this build's constraints, which commit d72125b changes. Block skew is worse than run 19's 136.8 ps. The latest flop is now a lane flop at 567.7 ps, so the earliest lies at 402.6 ps, where sign-off's port skew check also found ``g_lane[5].u_slice.upd_data[17]`` (403.3 ps). The passes balanced the tree on the placement estimate, and the run 19 comparison below shows that the estimate and extraction differ by 60 to 80 ps on the trunk and by different amounts on branches with different numbers of stages. The flops under the 102 nodes that drive both flops and further buffers were also left where they were. The passes are therefore taken out of the flow again (commit e70122e), and the run 19 tree stands. A balance of the top's tree needs arrivals from extracted parasitics, or an estimate calibrated against them.
 
 Mutants
 -------

@@ -16,7 +16,7 @@ Reading that build's flat timing showed a fault in `scripts/signoff/flat_timing.
 
 HEAD buffers each lane clock pin where it stands (commit 4b69983, run xtc_top/18-lane-entry), holds the column roots on their tap sites after the tree builder and rebuffers flops that the tree builder left far from their buffers (commits 000f619 and 73e23a3, run xtc_top/19-root-sites). These changes have not been through `make signoff`. Both runs built the top with `make top-final` on the lane views of the earlier `make signoff` build (whose lane is identical). Run 18 was signed off in full: 24 checks pass, drc, lvs and gatesim among them, and clocks, ir, rtl and the 'tool:' rows stayed open. Run 19 was judged by a part of the checks (drc, equiv, rtl, gatesim, bench, coverage and mutants were not run on it; its synthesized netlist is that of runs 17 and 18): every check run passes, clocks (clock slew 38.9 ps) and ir (VSS drop 2.02%) among them. runs/signoff.csv carries run 19's cell area, wire length, power and slack (a `signoff run --only` with `--record` on the same build). Flat timing with the corrected script passes everything on run 19 but block skew (136.8 ps at SS against 100; 116.5 ps in run 18, see below).
 
-Since then, HEAD has changed the top's flow in four ways, none of which has been through `make signoff`. The column roots are padded to 97% of their flops and a leaf pass delays early leaves to the lanes' flops. Each scan chain now enters its lane on the RTL's wire, so only top ports are rewired and the two 'tool:' rows are gone. A top ECO stage checks the extracted layout and repairs only where it misses. `make top-handoff` writes the top's hand-off views. Run xtc_top/21-leaf-balance built these on the lane of run 13 (commit 84b3838, which also carried a result-queue change that HEAD does not): equiv and rtl pass on the lanes' scan pins, the ECO stage found setup +13.0 ps and hold +4.0 ps, and sign-off failed port skew at SS on one register (52.7 ps against 47.1) and the latch allowance, which HEAD now fixes. A core clock tree of the lane's own, with 202.1 ps of insertion and 41.4 ps of skew at SS after routing, was built outside main and has not been signed off. The table below still gives the figures of the runs it names.
+Since then, HEAD has changed the top's flow in three ways, none of which has been through `make signoff`. Each scan chain now enters its lane on the RTL's wire, so only top ports are rewired and the two 'tool:' rows are gone. A top ECO stage checks the extracted layout and repairs only where it misses. `make top-handoff` writes the top's hand-off views. Run xtc_top/21-leaf-balance built these on the lane of run 13 (commit 84b3838), together with a result-queue change and root and leaf balancing passes in the top's tree that HEAD does not carry: equiv and rtl pass on the lanes' scan pins, the ECO stage found setup +13.0 ps and hold +4.0 ps, and sign-off failed port skew at SS on one register (52.7 ps against 47.1) and the latch allowance, which HEAD now fixes. The balancing passes made flat block skew worse (165.1 ps at SS against 136.8) and were taken out again. A core clock tree of the lane's own, with 202.1 ps of insertion and 41.4 ps of skew at SS after routing, was built outside main and has not been signed off. The table below still gives the figures of the runs it names.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
