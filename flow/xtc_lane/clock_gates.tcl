@@ -1,9 +1,8 @@
-# Lane clock gates sized by the flops behind them, ahead of the tree
+# Ahead of the tree builder: clock gates sized by the flops behind them, the
+# core clock tree and the scan enable's buffers
 
-# The tree builder buffers behind every gate, but an x1 gate still drives the
-# first level of that subtree and the gates of small groups directly, so each
-# gate gets the drive of its own fanout. An x1 gate reaches the 60 ps clock
-# slew limit at about ten flops.
+# Each gate drives a leaf buffer for every 24 flops behind it, so it gets
+# the drive of its own fanout.
 set gate_sizes {8 ICGx1 16 ICGx2 24 ICGx3 32 ICGx4 48 ICGx5 100000 ICGx8DC}
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -24,3 +23,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock gates resized for their fanout: $resized"
+
+source $::env(LANE_FLOW)/clock_tree.tcl
+source $::env(LANE_FLOW)/scan_enable.tcl

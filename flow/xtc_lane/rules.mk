@@ -25,7 +25,8 @@ LANE_GPL_STAMP := $(call content_stamp,xtc_lane.gpl,flow/xtc_lane/config.mk \
 LANE_PLACE_STAMP := $(call content_stamp,xtc_lane.place,flow/xtc_lane/config.mk \
   flow/xtc_lane/report.tcl)
 LANE_CTS_STAMP := $(call content_stamp,xtc_lane.cts,flow/xtc_lane/config.mk \
-  flow/xtc_lane/clock_gates.tcl flow/xtc_lane/cts_repair.tcl flow/xtc_lane/flow.sdc)
+  flow/xtc_lane/clock_gates.tcl flow/xtc_lane/clock_tree.tcl flow/xtc_lane/scan_enable.tcl \
+  flow/xtc_lane/cts_repair.tcl flow/xtc_lane/flow.sdc)
 LANE_ROUTE_STAMP := $(call content_stamp,xtc_lane.route,flow/xtc_lane/config.mk \
   flow/xtc_lane/decap.tcl)
 LANE_ECO_STAMP := $(call content_stamp,xtc_lane.eco,flow/xtc_lane/eco.tcl)
