@@ -50,12 +50,14 @@ proc place_centred {inst x y} {
 }
 
 # A buffer centred on its sinks, which move to its output net. Its input is
-# connected by the level above.
+# connected by the level above. The net is named apart from the buffer,
+# because where a SPEF name map holds both names, sta drops the net's
+# parasitics on reading.
 proc add_buffer {name master items} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   place_centred $inst {*}[group_centre $items]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   [$inst findITerm Y] connect $net
   foreach item $items {
     set iterm [lindex $item 2]
@@ -269,7 +271,7 @@ for {set index 0} {$index < $mux_chain_length} {incr index} {
   place_centred $inst [expr {round($tap_x + $fraction * ($mux_x - $tap_x))}] \
     [expr {round($tap_y + $fraction * ($mux_y - $tap_y))}]
   [$inst findITerm A] connect $previous
-  set previous [odb::dbNet_create $block $name]
+  set previous [odb::dbNet_create $block ${name}_out]
   $previous setSigType CLOCK
   [$inst findITerm Y] connect $previous
 }
