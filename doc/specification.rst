@@ -384,7 +384,9 @@ Clocks and modes
      - shift
      - 28 / 8 ps
 
-The converter clocks are asynchronous to ``core_clk`` and to each other. In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, and each lane's test clock mux feeds the converter-clock flops from the core clock tree. ``scan_clk`` then clocks every flop. The clock gates are ASAP7 ``ICG`` cells with SE on ``scan_en``, sized for their fanout with the tree buffered behind them. An x1 gate reaches the 60 ps clock-pin slew limit at about ten flops.
+The converter clocks are asynchronous to ``core_clk`` and to each other. In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, and each lane's test clock mux feeds the converter-clock flops from the core clock tree. ``scan_clk`` then clocks every flop. The clock gates are ASAP7 ``ICG`` cells with SE on ``scan_en``, sized for their fanout. An x1 gate reaches the 60 ps clock-pin slew limit at about ten flops.
+
+Inside the lane the flow builds the ``core_clk`` tree itself, so that every flop sees the same stages from the pin: a ``BUFx24`` root, nine trunks grouped by location, the clock gates (or four stand-in buffers for the free flops), and one leaf buffer for every 24 flops at their centre. The buffers are then weakened level by level until each branch ends no later than the latest flop, with at most 45 ps of clock slew at SS. The test clock mux takes the core clock from a leaf through six ``BUFx2``, so that the chain's first capture flop is clocked after the core flops' mean arrival. Routed, the lane's tree has 202.1 ps of insertion and 41.4 ps of skew at SS (lane record 17), which leaves the top about 58 ps of the block's 100 ps.
 
 Crossings
 ~~~~~~~~~
