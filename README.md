@@ -16,7 +16,7 @@ Reading that build's flat timing showed a fault in `scripts/signoff/flat_timing.
 
 HEAD buffers each lane clock pin where it stands (commit 4b69983, run xtc_top/18-lane-entry), holds the column roots on their tap sites after the tree builder and rebuffers flops that the tree builder left far from their buffers (commits 000f619 and 73e23a3, run xtc_top/19-root-sites). These changes have not been through `make signoff`. Both runs built the top with `make top-final` on the lane views of the earlier `make signoff` build (whose lane is identical). Run 18 was signed off in full: 24 checks pass, drc, lvs and gatesim among them, and clocks, ir, rtl and the 'tool:' rows stayed open. Run 19 was judged by a part of the checks (drc, equiv, rtl, gatesim, bench, coverage and mutants were not run on it; its synthesized netlist is that of runs 17 and 18): every check run passes, clocks (clock slew 38.9 ps) and ir (VSS drop 2.02%) among them. runs/signoff.csv carries run 19's cell area, wire length, power and slack (a `signoff run --only` with `--record` on the same build). Flat timing with the corrected script passes everything on run 19 but block skew (136.8 ps at SS against 100; 116.5 ps in run 18, see below).
 
-Since then, HEAD has changed the top's flow in three ways, none of which has been through `make signoff`. Each scan chain now enters its lane on the RTL's wire, so only top ports are rewired and the two 'tool:' rows are gone. A top ECO stage checks the extracted layout and repairs only where it misses. `make top-handoff` writes the top's hand-off views. Run xtc_top/21-leaf-balance built these on the lane of run 13 (commit 84b3838), together with a result-queue change and root and leaf balancing passes in the top's tree that HEAD does not carry: equiv and rtl pass on the lanes' scan pins, the ECO stage found setup +13.0 ps and hold +4.0 ps, and sign-off failed port skew at SS on one register (52.7 ps against 47.1) and the latch allowance, which HEAD now fixes. The balancing passes made flat block skew worse (165.1 ps at SS against 136.8) and were taken out again. A core clock tree of the lane's own, with 202.1 ps of insertion and 41.4 ps of skew at SS after routing, was built outside main and has not been signed off. The table below still gives the figures of the runs it names.
+Since then, HEAD builds the lane's core clock tree itself (lane record 17: 202.1 ps and 41.4 ps at SS, sign-off passes every check but record, whose figures moved) and has changed the top's flow in three ways, none of which has been through `make signoff`. Each scan chain now enters its lane on the RTL's wire, so only top ports are rewired and the two 'tool:' rows are gone. A top ECO stage checks the extracted layout and repairs only where it misses. `make top-handoff` writes the top's hand-off views. Run xtc_top/21-leaf-balance built these on the lane of run 13 (commit 84b3838), together with a result-queue change and root and leaf balancing passes in the top's tree that HEAD does not carry: equiv and rtl pass on the lanes' scan pins, the ECO stage found setup +13.0 ps and hold +4.0 ps, and sign-off failed port skew at SS on one register (52.7 ps against 47.1) and the latch allowance, which HEAD now fixes. The balancing passes made flat block skew worse (165.1 ps at SS against 136.8) and were taken out again. A core clock tree of the lane's own, with 202.1 ps of insertion and 41.4 ps of skew at SS after routing, was built outside main and has not been signed off. The table below still gives the figures of the runs it names.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -31,7 +31,7 @@ Since then, HEAD has changed the top's flow in three ways, none of which has bee
 | Lane cells (planned 26,000) | 78,000 at most (1.5 x 52,000) | 36,647 placed and routed | xtc_lane/14-make-signoff, 3a8e31a |
 | Lane setup and hold, extracted | 0 ps | +13.0 ps setup at SS, +6.3 ps hold at FF | xtc_lane/14-make-signoff, 3a8e31a |
 | Lane utilization | 58% placed | 58.0% placed, 62.8% routed (149.904 x 59.94 um) | `scripts/flow/check_floorplan`, xtc_lane/14-make-signoff, 3a8e31a |
-| Lane clock tree, core_clk | 250 ps insertion, 80 ps skew (60 target) | 297.5 ps, 78.4 ps skew at SS (missed) | xtc_lane/11-make-signoff, 88b24f3 (the lane of 3a8e31a is identical) |
+| Lane clock tree, core_clk | 250 ps insertion, 80 ps skew (60 target) | 202.1 ps, 41.4 ps skew at SS with the lane's own tree (stock tree 297.5 ps, 78.4 ps) | xtc_lane/17-own-tree, 660f0cd (sign-off passes every check but record); stock tree xtc_lane/11-make-signoff, 88b24f3 |
 | Lane IR drop | 0.8% | 0.41% (2.85 mV) | xtc_lane/14-make-signoff, 3a8e31a |
 | Lane DRC, LVS | clean | pass, pass | xtc_lane/14-make-signoff, 3a8e31a |
 | SLVT share | 28% at most | 0.6% lane (226 of 36,647 cells), 0.5% top (281 of 55,318) | `scripts/signoff/slvt_share.tcl`, xtc_top/17-make-signoff, 3a8e31a |
@@ -47,7 +47,7 @@ The lane in every run above is the same build: `make signoff` has given it ident
 
 ## Open items and known weaknesses
 
-- The lane's core_clk insertion is 297.5 ps at SS against its 250 ps budget. The tree builder pads the free flops to the gated subtrees. A tree of our own from the pin through the clock gates to leaf buffers met the budget after routing (211.0 ps, 40.7 ps skew, run xtc_lane/12-clock-budget), but its sign-off failed one shift-mode setup path into the first scan flop and the clock slew limit at 17 flops, and a second run with both fixed still missed shift setup by 2.7 ps at FF and the scan enable's slew at 19 flops (203.2 ps insertion), so the flow still uses the stock tree. The lane's own flop spread (88 ps in its Liberty model) is most of the block's flat skew.
+- The lane's own core clock tree (lane record 17) meets the lane's budget, but no top has been built on its views, so the flat figures below still rest on the stock tree's lane.
 - The top's tree is the plan's trunk and column tree, with the top's flops delayed to the lanes' flops, an entry buffer at each lane clock pin, the column roots held on their sites and far flops rebuffered. Flat insertion meets 600 ps (595.5 ps at SS, 4.5 ps inside) and block skew misses 100 ps (136.8 ps at SS, 87.7 ps at FF), run xtc_top/19-root-sites. The latest flops are those behind the new far-sink buffers, which add their delay at the end of a long wire; without those buffers (run xtc_top/18-lane-entry) block skew was 116.5 ps and clock slew missed 60 ps on 10 pins.
 - Flat timing of run 19 (`scripts/signoff/flat_timing.sh`, the top's SPEF read first) passes setup, hold (+27.0 ps at SS, +0.5 ps at FF), insertion, lane skew (78.4 ps), capture spread (22.9 ps at most) and Gray pointer skew (15.3 ps); only block skew misses. Before commit 092c001 the script read the lanes' SPEF first, and sta then dropped the top's wire into each lane pin; every flat figure in the records of runs xtc_top/14 to 16, and the script's own output in run xtc_top/17-make-signoff, was read that way and is optimistic for the lanes' clock.
 - sta joins the parasitics of a net that crosses a lane's edge only when the top's SPEF is read before the lanes'. The script relies on that order and checks nothing else about the joined nets.
