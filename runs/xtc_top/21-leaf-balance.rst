@@ -74,14 +74,17 @@ The four failures:
 Flat timing
 -----------
 
-``scripts/signoff/flat_timing.sh`` on this build, func mode at SS (the other sessions had not finished when the record was written)::
+``scripts/signoff/flat_timing.sh`` on this build, func mode at SS and FF (the shift-mode sessions had not finished when the record was written)::
 
     flat setup func SS: WNS -37.2 ps, TNS -54.6 ps, limit 0 FAIL
     flat hold func SS: WNS 22.0 ps, TNS 0.0 ps, limit 0 pass
     flat core_clk insertion SS: 567.7 ps at g_lane[7].u_lane/u_integrator.g_threshold[2].value[9]$_DFF_P_/CLK (42317 flops), limit 600 pass
     flat core_clk skew block SS: 165.1 ps, limit 100 FAIL
+    flat setup func FF: WNS 190.5 ps, TNS 0.0 ps, limit 0 pass
+    flat hold func FF: WNS 2.6 ps, TNS 0.0 ps, limit 0 pass
+    flat core_clk skew block FF: 114.8 ps, limit 100 FAIL
 
-The setup miss is the path from ``scan_in[3]`` and ``scan_in[7]`` into their lanes' first capture flop, whose bound counted from the mean clock arrival in this build's constraints, which commit d72125b changes. Block skew is worse than run 19's 136.8 ps. The latest flop is now a lane flop at 567.7 ps, so the earliest lies at 402.6 ps, where sign-off's port skew check also found ``g_lane[5].u_slice.upd_data[17]`` (403.3 ps). The passes balanced the tree on the placement estimate, and the run 19 comparison below shows that the estimate and extraction differ by 60 to 80 ps on the trunk and by different amounts on branches with different numbers of stages. The flops under the 102 nodes that drive both flops and further buffers were also left where they were. The passes are therefore taken out of the flow again (commit e70122e), and the run 19 tree stands. A balance of the top's tree needs arrivals from extracted parasitics, or an estimate calibrated against them.
+The setup miss is the path from ``scan_in[3]`` and ``scan_in[7]`` into their lanes' first capture flop, whose bound counted from the mean clock arrival in this build's constraints, which commit d72125b changes. Block skew is worse than run 19's 136.8 ps at SS and 87.7 ps at FF. The latest flop is now a lane flop at 567.7 ps, so the earliest lies at 402.6 ps, where sign-off's port skew check also found ``g_lane[5].u_slice.upd_data[17]`` (403.3 ps). The passes balanced the tree on the placement estimate, and the run 19 comparison below shows that the estimate and extraction differ by 60 to 80 ps on the trunk and by different amounts on branches with different numbers of stages. The flops under the 102 nodes that drive both flops and further buffers were also left where they were. The passes are therefore taken out of the flow again (commit e70122e), and the run 19 tree stands. A balance of the top's tree needs arrivals from extracted parasitics, or an estimate calibrated against them.
 
 Mutants
 -------
