@@ -359,6 +359,14 @@ class CaseRunner:
                 elif packet.opcode == cmd.OP_READ:
                     emit(time + READ_ANSWER_NS, lane, state.read(packet), event)
                 elif packet.opcode == cmd.OP_LINK_RESET:
+                    # Keep the end of the shot that this reset abandons as a boundary, since
+                    # a reset near it may meet the shot after its last sample, where the
+                    # interface allows DECISION as well as ABANDONED.
+                    for entry in heap:
+                        if entry[2] == "shot_end" and entry[3][0] == lane:
+                            end = entry[3][1]
+                            outcome.events.append(Event(lane, "shot_end", end[0], end[1],
+                                                        f"shot end lane {lane}"))
                     cancel(lane, ("shot_end",))
                     emit(time, lane, state.link_reset(), event)
                     bring_up(lane, window)
