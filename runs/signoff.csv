@@ -1,19 +1,19 @@
 name,figure,value
 xtc_lane,bench_shot_latency_cycles,19
 xtc_lane,bench_vector_cycles,25.5
-xtc_lane,cell_area_um2,5479.63
+xtc_lane,cell_area_um2,5199.58
 xtc_lane,core_area_um2,8772.49
 xtc_lane,die_area_um2,8985.25
 xtc_lane,excepted_endpoints,4260
 xtc_lane,exceptions,9
-xtc_lane,hold_slack_ns,0.006334
+xtc_lane,hold_slack_ns,0.00884
 xtc_lane,max_delays_ns,0.9412
 xtc_lane,period_ns,0.9412
-xtc_lane,power_mw,6.60066
-xtc_lane,setup_slack_ns,0.01304
+xtc_lane,power_mw,5.01744
+xtc_lane,setup_slack_ns,0.014121
 xtc_lane,synth_cells,34913
 xtc_lane,timed_endpoints,18572
-xtc_lane,wire_length_um,171724
+xtc_lane,wire_length_um,167418
 xtc_top,bench_shot_latency_cycles,19
 xtc_top,bench_vector_cycles,25.5
 xtc_top,cell_area_um2,7050.04
