@@ -37,3 +37,4 @@ xtc_top/19-root-sites,2026-12-24,6350bf2,xtc_top,final,0.057,0.000,0.000,0,,5462
 xtc_top/21-leaf-balance,2026-12-24,84b3838,xtc_top,final (eco),0.013,0.000,0.005,0,,,7058.1,"make top-handoff at 4 threads on the lane views of xtc_lane/13 with root pads to 97% of their flops and a leaf pass, the chain order through the lanes first, the result-queue change and the ECO stage; tree stage 5% to 95% of top clock pins 542.4 to 595.8 ps (456.1 to 572.8 before), 13,687 hold buffers; ECO found setup +13.0 hold +4.0 ps and changed nothing; signoff --only without bench, coverage, mutants, gatesim, drc, lvs: 17 pass, equiv and rtl pass on the lane scan pins, fail port skew 52.7 ps at SS, hand-over latches not allowed, levels (setup of the experiment); 33,414 cells without buffers and ties; power 186.7 mW; flat func SS: block skew 165.1 ps (worse than run 19), insertion 567.7 ps, setup -37.2 ps on scan_in into the lanes (old constraints); balancing passes taken out again"
 xtc_lane/17-own-tree,2026-12-24,660f0cd,xtc_lane,final (eco),0.014,0.000,0.006,0,0,35842,5199.6,"own core_clk tree in the flow (root, nine trunks, gates or stand-ins, 219 leaves of 24, balanced on M5 wire estimates), test clock mux behind six BUFx2 from a leaf, scan enable rebuffered by location; make lane-views at 5 threads from the placed lane of c93b0fa; insertion 202.1 ps, skew 41.4 ps at SS extracted (297.5 and 78.4 before); sign-off 26 pass, record fails on moved area, power and wire length; power 5.02 mW"
 xtc_lane/18-make-signoff,2026-12-24,6c51370,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35842,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME; the lane's own core_clk tree, identical in every figure to xtc_lane/17 (built at 5 threads); insertion 202.1 ps and skew 41.4 ps at SS, 129.6 and 34.7 at FF; sign-off 26 pass, record fails on area, power and wire length against the stock tree's figures; a second sign-off with --record gave SIGNOFF PASS and renewed signoff.csv"
+xtc_top/23-make-signoff,2026-12-24,6c51370,xtc_top,final (eco),0.067,0.000,0.004,0,0,53325,6955.7,"make signoff at 8 threads on a fresh clone with an empty HOME; first with the lane's own tree, scan order through the lanes first, the ECO stage (found setup +34.6 hold +4.2 ps, no change) and the hand-off views; sign-off 26 pass incl. drc, lvs, equiv, gatesim, mutants 26/30 and 19/20; fail rtl (pending row matches nothing), levels (lane record), record (power 173.5 mW); every project script passes but flat_timing: block skew 138.0 ps SS (89.7 FF), insertion 520.4 ps, lane skew 41.4 ps"
