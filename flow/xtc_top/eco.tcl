@@ -36,20 +36,8 @@ slack_report "before the ECO"
 report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast > $eco_results/eco_before_hold_fast.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 -scenes slow > $eco_results/eco_before_hold_slow.txt
 
-# The router takes the whole top again once a net has changed (49 minutes at 8 threads), so
-# the database goes on unchanged where the extracted layout meets setup and hold.
-set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps on the extracted layout" $worst_setup $worst_hold]
-if {$worst_setup >= 0 && $worst_hold >= 0} {
-  puts "ECO: nothing to repair, the routed database goes on unchanged"
-  file copy -force $::env(RESULTS_DIR)/6_final.odb $eco_results/6_1_fill.odb
-  file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc
-  exit
-}
-
+# snapshot of the layout without its fillers, for the nets that the router must take again
 remove_fillers
-
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -70,12 +58,27 @@ foreach inst [$block getInsts] {
   dict set locations_before [$inst getName] [$inst getLocation]
 }
 
+# clock balance on the extracted layout
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+source $::env(PROJECT_ROOT)/flow/xtc_top/clock_balance.tcl
+
+# Any change costs a detailed route of the whole top, so the database goes on unchanged
+# where the extracted layout meets setup and hold and the clock needs no delay cells.
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps on the extracted layout" $worst_setup $worst_hold]
+if {$worst_setup >= 0 && $worst_hold >= 0 && $::clock_balance_pads == 0} {
+  puts "ECO: nothing to repair, the routed database goes on unchanged"
+  file copy -force $::env(RESULTS_DIR)/6_final.odb $eco_results/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc
+  exit
+}
+
 # repair
 # Where it must repair, hold is repaired with ECO_HOLD_MARGIN to spare, which covers the difference between this
 # extraction and sign-off's and the few ps by which flat timing reads hold inside the lanes
 # worse than their timing views do.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10 -verbose
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 
@@ -113,6 +116,15 @@ dict for {name flag} $touched {
 }
 puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $moved moved, [dict size $touched] nets to route"
 global_route -end_incremental
+
+# With the old wires in place the detailed router took the whole top again anyway, and its
+# first pass found 1.5 million violations (top record 24). Every net keeps its guide from
+# global routing, so the router starts from the guides as in the flow's own routing.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty dbProcessNode]} {

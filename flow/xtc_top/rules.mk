@@ -70,7 +70,7 @@ TOP_PLACE_INPUTS = flow/xtc_top/place_report.tcl flow/xtc_top/congestion.tcl flo
 TOP_CTS_INPUTS = flow/xtc_top/cts_prepare.tcl flow/xtc_top/cts_repair.tcl constraints/xtc_top.func.sdc
 TOP_ROUTE_INPUTS = flow/xtc_top/decap.tcl
 TOP_FINAL_INPUTS = flow/xtc_top/upper_layers.tcl
-TOP_ECO_INPUTS = flow/xtc_top/eco.tcl flow/xtc_top/flow.sdc flow/xtc_top/upper_layers.tcl
+TOP_ECO_INPUTS = flow/xtc_top/eco.tcl flow/xtc_top/clock_balance.tcl flow/xtc_top/flow.sdc flow/xtc_top/upper_layers.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-early top-image top-lane-placeholder
 
@@ -149,6 +149,11 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(call content_stamp,top-final,
 TOP_ECO_BUILD := $(TOP_BUILD)/eco
 TOP_ECO_RESULTS := $(TOP_ECO_BUILD)/results
 TOP_ECO_HOLD_MARGIN ?= 8
+# The clock balance delays the top's flops to no earlier than this before the block's latest
+# flop as the lanes' timing models give it. Flat timing reads the lanes' flops 13 to 27 ps
+# later than the models (top records 23 and 24), so the block skew limit of 100 ps keeps about 10 ps
+# for the delay cells' steps.
+TOP_CLOCK_BALANCE_BUDGET ?= 72
 
 top-eco: $(TOP_BUILD)/eco.done
 
@@ -156,6 +161,7 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(call content_stamp,top-eco,$(TO
 	rm -rf $(TOP_ECO_BUILD)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_BUILD)/logs $(TOP_ECO_BUILD)/reports
 	TOP_ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  CLOCK_BALANCE_BUDGET=$(TOP_CLOCK_BALANCE_BUDGET) \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" REPORTS_DIR=$(TOP_ECO_BUILD)/reports \
 	  run RUN_SCRIPT=$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_ECO_RESULTS) \
