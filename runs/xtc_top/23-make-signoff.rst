@@ -26,6 +26,13 @@ All three failures are bookkeeping, and each is fixed on main since:
 
 drc, lvs, equiv, gatesim, bench, coverage, mutants, clocks, ir and every timing check pass.
 
+With those fixes (commit 2d07725), the same build was signed off again from a clone that reads this run's build folder, the lane at 4 jobs and the top at 6::
+
+    SIGNOFF PASS xtc_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS xtc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both levels therefore pass sign-off on this build, but not within one ``make signoff``, and flat block skew misses (below).
+
 .. list-table::
    :header-rows: 1
 
