@@ -5,7 +5,8 @@
 # 70 ps. Late leaves are made stronger first, which is timed exactly because their nets
 # keep their parasitics. Then every leaf whose earliest flop comes more than the budget
 # before the block's latest gets a chain of BUFx2 ahead of it, cut short where it would take
-# its latest flop past the block's latest. Sets ::clock_balance_pads.
+# its latest flop past the block's latest. Sets ::clock_balance_pads, and
+# ::clock_balance_mixed_leaves to the buffers whose flops got a chain of their own.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -139,6 +140,7 @@ proc pin_centre {pins} {
 }
 
 set ::clock_balance_pads 0
+set ::clock_balance_mixed_leaves {}
 set padded_leaves 0
 foreach leaf $leaves {
   lassign $leaf inst low high mixed_leaf pins
@@ -147,6 +149,7 @@ foreach leaf $leaves {
   set count [expr {min($count, int(floor(($ceiling - $high) / $nominal_step)))}]
   if {$count <= 0} continue
   if {$mixed_leaf} {
+    lappend ::clock_balance_mixed_leaves [$inst getName]
     set net [[$inst findITerm Y] getNet]
     set loads [lmap name $pins {$block findITerm $name}]
     lassign [pin_centre $pins] x y

@@ -1,4 +1,4 @@
-# Top ECO on the routed database: hold and setup repair on extracted parasitics
+# Top ECO on the routed database: clock balance, hold and setup repair on extracted parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -37,7 +37,6 @@ report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast > $eco_
 report_checks -path_delay min -group_path_count 5 -digits 1 -scenes slow > $eco_results/eco_before_hold_slow.txt
 
 # snapshot of the layout without its fillers, for the nets that the router must take again
-remove_fillers
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -48,25 +47,140 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
-}
-set instances_before [llength [$block getInsts]]
-set locations_before [dict create]
-foreach inst [$block getInsts] {
-  dict set locations_before [$inst getName] [$inst getLocation]
+proc snapshot {} {
+  global block pins_before instances_before locations_before
+  remove_fillers
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+  set instances_before [llength [$block getInsts]]
+  set locations_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set locations_before [$inst getName] [$inst getLocation]
+  }
 }
 
-# clock balance on the extracted layout
+proc worst_slacks {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# repair
+# Hold is repaired with ECO_HOLD_MARGIN to spare, which covers the difference between this
+# extraction and sign-off's and the few ps by which flat timing reads hold inside the lanes
+# worse than their timing views do.
+proc repair {} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10 -verbose
+  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+}
+
+# route
+# The new buffers stand by the pins they repair, where the hold buffers of the flow already
+# crowd the SRAM inputs, so legalization moves some of the cells around them too. Every net
+# whose pins changed, or that reaches a cell that moved, gets a new guide from incremental
+# global routing. With the old wires in place the detailed router took the whole top again
+# anyway, and its first pass found 1.5 million violations (top record 24), so every signal
+# wire is removed and the router starts from the guides as in the flow's own routing.
+proc route {round} {
+  global block pins_before instances_before locations_before
+  detailed_placement
+  set touched [dict create]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $locations_before $name]} continue
+    if {[dict get $locations_before $name] eq [$inst getLocation]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO round $round: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $moved moved, [dict size $touched] nets to route"
+  global_route -end_incremental
+
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty dbProcessNode]} {
+    lappend route_args -db_process_node $::env(dbProcessNode)
+  }
+  detailed_route {*}$route_args
+  if {![design_is_routed]} {
+    error "ECO: nets left unrouted"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+# first round: clock balance, then repair on the extracted layout
+snapshot
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 source $::env(PROJECT_ROOT)/flow/xtc_top/clock_balance.tcl
 
+# A buffer that also drives other clock buffers keeps its net, which now reaches the first
+# delay cell of its flops' chain instead of the flops. Until routing, that net keeps its
+# extracted wires, which lead to pins it no longer has and not to the delay cell, and routing
+# takes the whole net again. In top record 24 this read one such flop's clock 8.8 ps early and
+# a flop on a sibling leaf's 6.8 ps late, so the repair saw hold at FF as +15.4 ps where the
+# routed layout gave -0.4 ps. Every flop below such a buffer is repaired with
+# ECO_MIXED_HOLD_EXTRA more hold uncertainty, which is taken off again before routing.
+set sdc_text [read [set sdc_file [open $::env(RESULTS_DIR)/6_final.sdc]]]
+close $sdc_file
+if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \{?core_clk\}?$} $sdc_text -> hold_uncertainty]} {
+  error "ECO: no hold uncertainty of core_clk in 6_final.sdc"
+}
+set mixed_pins {}
+set visited [dict create]
+set frontier {}
+foreach name $::clock_balance_mixed_leaves {
+  lappend frontier [[$block findInst $name] findITerm Y]
+}
+while {[llength $frontier]} {
+  set output [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  set net [$output getNet]
+  if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DLL)} $master]} {
+      lappend mixed_pins [$iterm getName]
+    } elseif {[string match BUF* $master]} {
+      lappend frontier [$inst findITerm Y]
+    }
+  }
+}
+set mixed_extra $::env(ECO_MIXED_HOLD_EXTRA)
+foreach name $mixed_pins {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $mixed_extra}] [get_pins $name]
+}
+puts [format "ECO: %d flops below %d buffers that got a chain for their own flops repaired with %.1f ps more hold uncertainty" \
+  [llength $mixed_pins] [llength $::clock_balance_mixed_leaves] $mixed_extra]
+
 # Any change costs a detailed route of the whole top, so the database goes on unchanged
 # where the extracted layout meets setup and hold and the clock needs no delay cells.
-set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+lassign [worst_slacks] worst_setup worst_hold
 puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps on the extracted layout" $worst_setup $worst_hold]
 if {$worst_setup >= 0 && $worst_hold >= 0 && $::clock_balance_pads == 0} {
   puts "ECO: nothing to repair, the routed database goes on unchanged"
@@ -74,72 +188,30 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $::clock_balance_pads == 0} {
   file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc
   exit
 }
-
-# repair
-# Where it must repair, hold is repaired with ECO_HOLD_MARGIN to spare, which covers the difference between this
-# extraction and sign-off's and the few ps by which flat timing reads hold inside the lanes
-# worse than their timing views do.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 10 -verbose
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-
-# The new buffers stand by the pins they repair, where the hold buffers of the flow already
-# crowd the SRAM inputs, so legalization moves some of the cells around them too.
-detailed_placement
-
-# Every net whose pins changed, or that reaches a cell that moved, loses its wires, and the
-# router takes it again.
-set touched [dict create]
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $locations_before $name]} continue
-  if {[dict get $locations_before $name] eq [$inst getLocation]} continue
-  incr moved
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
+repair
+foreach name $mixed_pins {
+  unset_clock_uncertainty -hold [get_pins $name]
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
-dict for {name flag} $touched {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $moved moved, [dict size $touched] nets to route"
-global_route -end_incremental
-
-# With the old wires in place the detailed router took the whole top again anyway, and its
-# first pass found 1.5 million violations (top record 24). Every net keeps its guide from
-# global routing, so the router starts from the guides as in the flow's own routing.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty dbProcessNode]} {
-  lappend route_args -db_process_node $::env(dbProcessNode)
-}
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "ECO: nets left unrouted"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-
+slack_report "after the repair, before routing"
+route 1
 extract $eco_results/eco_after.spef
-slack_report "after the ECO"
+slack_report "after the ECO's first round"
 report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast > $eco_results/eco_after_hold_fast.txt
+
+# second round
+# Where the routed layout still misses setup or hold, the repair runs once more on its
+# own extraction, where every net now has its wires, and the top is routed again.
+lassign [worst_slacks] worst_setup worst_hold
+puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps after the first round" $worst_setup $worst_hold]
+if {$worst_setup < 0 || $worst_hold < 0} {
+  snapshot
+  global_route -start_incremental
+  repair
+  route 2
+  extract $eco_results/eco_after.spef
+  slack_report "after the ECO's second round"
+  report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast > $eco_results/eco_after_hold_fast.txt
+}
 
 write_db $eco_results/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc

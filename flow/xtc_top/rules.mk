@@ -149,6 +149,10 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(call content_stamp,top-final,
 TOP_ECO_BUILD := $(TOP_BUILD)/eco
 TOP_ECO_RESULTS := $(TOP_ECO_BUILD)/results
 TOP_ECO_HOLD_MARGIN ?= 8
+# Flops below a clock buffer whose own flops got a chain of delay cells are repaired with this
+# much more hold uncertainty, since that buffer's net is routed anew: in top record 24 one of
+# them read +15.4 ps at the repair and -0.4 ps routed, 15.8 ps apart against the margin of 8.
+TOP_ECO_MIXED_HOLD_EXTRA ?= 10
 # The clock balance delays the top's flops to no earlier than this before the block's latest
 # flop as the lanes' timing models give it. Flat timing reads the lanes' flops 13 to 27 ps
 # later than the models (top records 23 and 24), so the block skew limit of 100 ps keeps about 10 ps
@@ -157,11 +161,13 @@ TOP_CLOCK_BALANCE_BUDGET ?= 72
 
 top-eco: $(TOP_BUILD)/eco.done
 
-$(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(call content_stamp,top-eco,$(TOP_ECO_INPUTS))
+TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_MIXED_HOLD_EXTRA=$(TOP_ECO_MIXED_HOLD_EXTRA) \
+  CLOCK_BALANCE_BUDGET=$(TOP_CLOCK_BALANCE_BUDGET)
+
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(call content_stamp,top-eco,$(TOP_ECO_INPUTS),$(TOP_ECO_SETTINGS))
 	rm -rf $(TOP_ECO_BUILD)
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_BUILD)/logs $(TOP_ECO_BUILD)/reports
-	TOP_ECO_RESULTS=$(TOP_ECO_RESULTS) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  CLOCK_BALANCE_BUDGET=$(TOP_CLOCK_BALANCE_BUDGET) \
+	TOP_ECO_RESULTS=$(TOP_ECO_RESULTS) $(TOP_ECO_SETTINGS) \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" REPORTS_DIR=$(TOP_ECO_BUILD)/reports \
 	  run RUN_SCRIPT=$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_ECO_RESULTS) \
