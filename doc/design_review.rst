@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row below is a fault that a review showed with a failing case, together with the fix now in the specification and the test or run that covers it. Rows 1 to 10 come from the first review of the plan. Rows 11 to 14 come from a second review of the plan as fixed, and row 15 was found when the lane pins were planned. Rows 16 to 19 are faults that the sign-off runs of the routed block showed later, each with the run record that found it. Each row names the run that covers it, or says that it is still open.
+Before design work started, the plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row below is a fault that a review showed with a failing case, together with the fix now in the specification and the test or run that covers it. Rows 1 to 10 come from the first review of the plan. Rows 11 to 14 come from a second review of the plan as fixed, and row 15 was found when the lane pins were planned. Rows 16 to 19 and 21 are faults that the sign-off runs of the routed block showed later, each with the run record that found it, and row 20 is a fault of the reference model found while studying a mutant survivor. Each row names the run that covers it, or says that it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,18 @@ Before design work started, the plan was reviewed against the requirements by wo
    * - 19
      - Synthesis turns the result queues' ``held_word`` bits whose input is always 1 (the type codes of the flush and command sources, 32 registers) into constants. The sign-off's RTL comparison starts those registers free, and 48 of 8,685 registers' next states differ from the RTL (bits 25 to 27 of each slice's two result entries) in top records 15, 17 and 18. The bench and gatesim pass, and equiv passes every register.
      - moderate
-     - Open. The result queue is to hold those type codes without flops of their own, with no change at any port, so that the RTL and the netlist have the same registers.
-     - The rtl check at sign-off, open in the pending list.
+     - No change on main. With sign-off 1.6d the rtl check matches every register of the top: 8,048 of 8,200 are proved, and 152 compare points, the ``held_word`` bits, rest on 64 random runs of 20,000 cycles. The pending row was removed (commit b513fdd). A result queue that forms the type codes where they are used was built and left off main, because its new mutant survivor is reached only through a race that the interface leaves open (top record 22-held-flush).
+     - The rtl check of the sign-off of top record 23's build with commit 2d07725 passes; the 152 random compare points are not a full proof.
+   * - 20
+     - The reference model accepted a ``LINK_RESET`` that reached a lane 2 to 14 ns after a shot's last sample and expected ``ABANDONED``, while the RTL had by then decided the shot and gave ``DECISION``. Which word comes out in that gap depends on cycles that the interface does not fix (top record 22-held-flush).
+     - moderate
+     - The model's margin rule refuses such a stimulus with ``MarginError``, as it refuses the other races of the interface (commit f46be20). The RTL is unchanged.
+     - The model's unit tests (28 pass, among them the new margin cases); every committed case regenerates unchanged.
+   * - 21
+     - The top's ECO stage repaired hold before the clock balance's delay cells were routed. A clock buffer that also drives other buffers keeps its net, which then reaches the first delay cell of its flops' chain instead of the flops, and routing takes the whole net again. On run 23's routed top the repair read one such flop, ``g_lane[0].u_slice.u_results.held_word[3][21]``, at +15.4 ps of hold at FF, and the routed layout gave -0.4 ps: its clock came 8.8 ps later and the launching flop's, on a sibling leaf, 6.8 ps earlier (top record 24-clock-balance).
+     - moderate
+     - Every flop below such a buffer is repaired with 10 ps more hold uncertainty, taken off again before routing, and where the routed layout still misses setup or hold the stage repairs once more on its own extraction and routes again (commit fe2340e).
+     - Not run through ``make signoff`` yet; see the runs table.
+
 
 The first review also recomputed the following and found them sound: the 34-cycle vector slot and the 94% multiplier load, the memory organisation against the bus widths, the reference fetch timing, the shot-end latency (about 21 to 22.5 of 24 cycles), the elastic buffer occupancy, the capture window and spread, the SRAM paths with the derated clock-to-output, and the scan shift time (about 60 us at 100 MHz). The result outputs keep 538 ps inside the block, because the port budgets count from the mean clock arrival at the port registers. The kit's simulation models of both macros OR a write into the old word, and the regfile model has a single address, so the wrappers have their own models.
