@@ -134,7 +134,17 @@ proc route {round} {
 snapshot
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-source $::env(PROJECT_ROOT)/flow/xtc_top/clock_balance.tcl
+# The clock balance is off unless CLOCK_BALANCE is 1. Its delay cells make the stage route
+# the whole top again, and that routing ends with 0 violations by the router's own count
+# but about 24,000 spacing and minimum-area violations when the routed database is checked
+# afresh (top record 25), so it does not go into the sign-off build until that is mended.
+if {$::env(CLOCK_BALANCE)} {
+  source $::env(PROJECT_ROOT)/flow/xtc_top/clock_balance.tcl
+} else {
+  puts "ECO: clock balance off"
+  set ::clock_balance_pads 0
+  set ::clock_balance_mixed_leaves {}
+}
 
 # A buffer that also drives other clock buffers keeps its net, which now reaches the first
 # delay cell of its flops' chain instead of the flops. Until routing, that net keeps its

@@ -158,11 +158,15 @@ TOP_ECO_MIXED_HOLD_EXTRA ?= 10
 # later than the models (top records 23 and 24), so the block skew limit of 100 ps keeps about 10 ps
 # for the delay cells' steps.
 TOP_CLOCK_BALANCE_BUDGET ?= 72
+# The clock balance is off: the whole-top routing that its delay cells need ends clean by the
+# router's own count, but a fresh check of the routed database finds about 24,000 spacing and
+# minimum-area violations (top record 25). Set to 1 to run it.
+TOP_CLOCK_BALANCE ?= 0
 
 top-eco: $(TOP_BUILD)/eco.done
 
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_MIXED_HOLD_EXTRA=$(TOP_ECO_MIXED_HOLD_EXTRA) \
-  CLOCK_BALANCE_BUDGET=$(TOP_CLOCK_BALANCE_BUDGET)
+  CLOCK_BALANCE=$(TOP_CLOCK_BALANCE) CLOCK_BALANCE_BUDGET=$(TOP_CLOCK_BALANCE_BUDGET)
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(call content_stamp,top-eco,$(TOP_ECO_INPUTS),$(TOP_ECO_SETTINGS))
 	rm -rf $(TOP_ECO_BUILD)
