@@ -92,3 +92,5 @@ Block skew now meets 100 ps at both corners, with 10.9 ps to spare at SS. The la
 Hold at FF misses by 0.4 ps on one endpoint, ``g_lane[0].u_slice.u_results.held_word[3][21]``, the early flop that now has a chain ahead of it. The stage repairs hold after the balance, with an 8 ps margin, but the new chain's nets have no parasitics until the stage has routed and extracted again, so the repair saw that capture clock too early. The ECO's own extraction after routing gives the same -0.4 ps. Giving the new nets estimated parasitics before the repair, or a second repair round on the routed extraction, is the next step. Neither is in the flow yet.
 
 Not run: sign-off on these databases, and ``make signoff`` with the stage. The FF and shift figures of the first version come from its ``flat_timing.sh`` run. The stage adds its delay cells on the ECO's extraction and routes the whole top again, which adds about 45 minutes to ``make signoff``.
+
+Correction (top record 25-eco-routing): the "0 violations" above is the detailed router's own count at the end of its run inside the stage. A fresh check of this run's routed database with the router's checker finds 24,133 markers in one box of 25 x 18 um at the decoder, 8,346 of them shorts between signal shapes and the M2 supply rails, where run 23's database has none. The figures in the tables above are of a layout that is not clean.
