@@ -67,6 +67,32 @@ The router's own count was 0 after its last iteration. To see which is right, we
 
 The shorts are between signal shapes and the VDD rails on M2, and the written DEF of this run has via stacks with no M2 patches at all, where run 23's routing of the same nets has them. The detailed route that the stage runs inside its own session, after incremental global routing and with every signal wire removed, does not see the rails and leaves a layout that only its own count calls clean. The flat figures of run 24 are therefore of a layout that is not clean, and its "0 violations" is the router's count alone.
 
+Routing the edited top in a session of its own
+----------------------------------------------
+
+To tell the routing from the edits, the same ECO stage (commit fe2340e's scripts, 6 threads, on a copy of run 23's routed top) was stopped after incremental global routing, with every signal wire and every pin access point removed, and the database written as a global route result. The flow's own route step (``do-5_2_route``, without the decap step) then routed it in a fresh session. The router's passes gave the same counts as inside the ECO session (13,002, 1,487, ... 0 violations), but the written layouts differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, fresh check with the router's checker
+     - Box at the decoder
+     - Whole die
+   * - Run 23, routed by the flow
+     - 0
+     - 22 (14 end-of-line keep-out, 3 corner spacing, 3 metal spacing, 1 end-of-line spacing, 1 minimum width)
+   * - The edited top before routing
+     - 0
+     - not run
+   * - The edited top, routed inside the ECO session (this run)
+     - 24,164
+     - 32,054 at sign-off
+   * - The edited top, routed by the flow's route step in its own session
+     - 0
+     - 31 (19 end-of-line keep-out, 4 corner spacing, 6 metal spacing, 2 minimum width)
+
+The whole-die figures of this plain check are not sign-off's: run 23's 22 markers passed sign-off's routing check, which works in tiles. The fresh-session route is of the same kind and count as the flow's own. Whether the stale access points or the session itself caused the damage was not separated, since both were changed together. The stage was rewritten that way on branch ``eco-route`` (commit 423a2b2): it writes its edited top as a global route result without signal wires or access points, and the flow's route, fill and a timing check of its own then run as separate steps. That branch has not been run end to end and is not on main.
+
 Decision
 --------
 
