@@ -40,3 +40,5 @@ xtc_lane/18-make-signoff,2026-12-24,6c51370,xtc_lane,final (eco),0.014,0.000,0.0
 xtc_top/23-make-signoff,2026-12-24,6c51370,xtc_top,final (eco),0.067,0.000,0.004,0,0,53325,6955.7,"make signoff at 8 threads on a fresh clone with an empty HOME; first with the lane's own tree, scan order through the lanes first, the ECO stage (found setup +34.6 hold +4.2 ps, no change) and the hand-off views; sign-off 26 pass incl. drc, lvs, equiv, gatesim, mutants 26/30 and 19/20; fail rtl (pending row matches nothing), levels (lane record), record (power 173.5 mW); every project script passes but flat_timing: block skew 138.0 ps SS (89.7 FF), insertion 520.4 ps, lane skew 41.4 ps"
 xtc_top/24-clock-balance,2026-12-24,865a6dc,xtc_top,eco,0.044,0.000,-0.0004,0,24133 in one box (fresh check),,,"ECO stage at 6 threads on a copy of xtc_top/23's routed top: clock balance on the extracted layout (27 size steps on late leaves, 720 BUFx2 ahead of 504 leaves incl. mixed tree buffers), 32 hold buffers, detail route from the guides with all wires removed, 0 violations by the router's count but 24,133 markers (8,346 shorts to the M2 rails) in one 25 x 18 um box on a fresh check (top record 25); flat: block skew 89.1 ps SS, 66.6 FF (138.0 and 89.7 before), insertion 511.9 ps, hold FF -0.4 ps on one balanced flop; first version with chains on pure leaves only: 136.5 ps; routing over old wires (on xtc_top/21) stopped with DRT-0206 after 1.48M violations; own column trees at the tree stage: 80-105 ps per column on estimates, dropped"
 xtc_top/25-eco-routing,2026-12-25,fe2340e,xtc_top,eco,0.043,0.000,0.005,0,32054,,,"ECO stage at 8 threads on xtc_top/23's routed top: flops below buffers whose own flops got a delay chain repaired with 10 ps more hold uncertainty (201 flops), 33 hold buffers; hold +5.2 ps FF and +18.6 SS, setup +42.7 SS on the stage's extraction; sign-off: 22 checks pass, routing fails (32,054 violations) and lvs (6 shapes missing from the GDS); the in-session detail route leaves shorts to the M2 rails and no M2 patches; clock balance turned off in the flow (bd2b8ac)"
+xtc_lane/19-make-signoff,2026-12-25,bd2b8ac,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 00:05 to 03:26; identical to xtc_lane/18 in every figure; SIGNOFF PASS, 27 passed"
+xtc_top/26-make-signoff,2026-12-25,bd2b8ac,xtc_top,final (eco),0.070,0.000,0.005,0,0,53325,6955.7,"make signoff at 8 threads on a fresh clone with an empty HOME, 00:05 to 03:26; ECO clock balance off, ECO found setup +41.6 hold +5.4 ps and changed nothing; SIGNOFF PASS xtc_top, 29 passed (levels, record, drc, lvs, rtl, mutants 26/30 and 19/20 included); every project script passes but flat_timing: block skew 137.2 ps SS (89.0 FF), insertion 520.3 ps, lane skew 41.4 ps; not bit-identical to xtc_top/23 from global placement on"

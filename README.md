@@ -2,68 +2,79 @@
 
 This block cancels the crosstalk between the readout tones of a multiplexed qubit readout receiver and decides each qubit's state at the end of a shot. It takes eight converter streams, subtracts a complex crosstalk matrix from every sample vector, integrates each tone against its matched-filter kernel, and adapts the matrix by LMS between shots. It is built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C) as two levels: `xtc_lane`, a hardened partition placed eight times, and `xtc_top`, which holds the lanes, a spine with 16 SRAM macros and the command and result links. The design has 6 tones per lane (`TONES` in `rtl/xtc_pkg.sv`).
 
-![xtc_top routed](runs/xtc_top/23-make-signoff.png)
+**Release 1.0. Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout (runs xtc_lane/19-make-signoff and xtc_top/26-make-signoff, commit bd2b8ac). One requirement is not met: flat core_clk block skew at SS is 137.2 ps against 100 ps (`scripts/signoff/flat_timing.sh`), so `make signoff` ends with an error on that script.**
 
-The picture is the routed top of run xtc_top/23-make-signoff (commit 6c51370): the eight lanes in two rows, the lower row unturned and the upper row turned by 180 degrees, and the spine between them with each column's two trace RAMs back to back, the regfiles beside them and each slice's cells in its own colour.
+![xtc_top routed](runs/xtc_top/26-make-signoff.png)
+
+The picture is the routed top of run xtc_top/26-make-signoff (commit bd2b8ac): the eight lanes in two rows, the lower row unturned and the upper row turned by 180 degrees, and the spine between them with each column's two trace RAMs back to back, the regfiles beside them and each slice's cells in its own colour.
 
 ## Status
 
-The block is **not signed off**. Flat block skew at SS misses its limit, and no single `make signoff` has yet given SIGNOFF PASS at both levels. The RTL is frozen (see the specification, RTL freeze).
+`make signoff TOP_THREADS=8 SIGNOFF_JOBS=8` ran end to end on a fresh clone of commit bd2b8ac, with an empty build folder and an empty HOME, from 00:05 to 03:26 UTC on 2026-12-25:
 
-`make signoff` ran end to end on a fresh clone of commit 6c51370, with an empty build folder and an empty HOME (runs xtc_lane/18-make-signoff and xtc_top/23-make-signoff). It is the first such run with the lane's own core clock tree, the scan chains through the lanes first, the top's ECO stage and the top's hand-off views.
+- `SIGNOFF PASS xtc_lane: 27 passed` (run xtc_lane/19-make-signoff);
+- `SIGNOFF PASS xtc_top: 29 passed`, lvs, routing, drc, equiv, rtl, gatesim, mutants, record and levels among them (run xtc_top/26-make-signoff);
+- `check_floorplan` at both levels, `xstate.sh`, `bench_figures.sh`, `scan_shift.sh` and `slvt_share.tcl` pass;
+- `flat_timing.sh` fails on block skew at SS alone (137.2 ps against 100). Insertion (520.3 ps), the skew inside each lane (41.4 ps), capture spread, Gray pointer skew, setup and hold pass at SS and FF in both modes.
 
-- The lane passed 26 checks and failed only `record`, because runs/signoff.csv still held the stock tree's area, power and wire length.
-- The top passed 26 checks, drc, lvs, equiv, gatesim, mutants, clocks and ir among them. It failed `rtl`, whose pending row now matched nothing, `levels`, which reads the lane's verdict, and `record` (power fell from 186.3 to 173.5 mW).
-- Every project script passed except `flat_timing.sh`, which missed block skew at SS (138.0 ps against 100). Insertion (520.4 ps), the skew inside each lane (41.4 ps), capture spread, setup and hold all pass.
+What is signed off is both levels against the sign-off limits. What is open is the flat block skew at SS, listed in `signoff/pending` with the rest of the open items below. The RTL is frozen (see the specification, RTL freeze).
 
-The three sign-off failures are fixed on main: the pending row is removed, and runs/signoff.csv holds that run's figures, written by sign-off runs of the same build with `--record`. A sign-off of the same build with these files (commit 2d07725) then gave `SIGNOFF PASS xtc_lane: 27 passed` and `SIGNOFF PASS xtc_top: 29 passed`, record and levels included. That is a second sign-off of run 23's build, not a `make signoff` of its own, and flat block skew still misses on that build.
-
-Since that run, the top's ECO stage balances the clock on the extracted layout (commit 865a6dc). On run 23's routed top this brings flat block skew to 89.1 ps at SS and 66.6 ps at FF (run xtc_top/24-clock-balance), but leaves hold at FF 0.4 ps short on one balanced flop, because the hold repair ran before the new delay cells' nets were extracted. This has not been through `make signoff`.
+The ECO stage's clock balance, which brought flat block skew on run 23's top to 89.1 ps at SS (run xtc_top/24-clock-balance), is off in this release. The stage routes the whole top again after it, and that routing, done inside the stage's own session, is not clean: the router counts no violations, but sign-off's routing check finds 32,054 (run xtc_top/25-eco-routing). Routed by the flow's route step in a session of its own, the same edited top checks like the flow's routing (run 25); that version of the stage is not on main and has not been run end to end.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Vector throughput per lane | 34 core cycles | 25.5 (6 tones) on every lane | `scripts/signoff/bench_figures.sh`, xtc_top/23-make-signoff, 6c51370 |
-| Shot-end latency, no contention | 24 core cycles | 19 on every lane | `scripts/signoff/bench_figures.sh`, xtc_top/23-make-signoff, 6c51370 |
-| Testbench runs | all pass | 23 of 23 items at the top, 16 of 16 in the lane | signoff bench, xtc_top/23 and xtc_lane/18-make-signoff, 6c51370 |
-| Coverage, lines and branches | 90% | top 98.6% and 98.0%, lane 99.1% and 98.9% | signoff coverage, xtc_top/23 and xtc_lane/18-make-signoff, 6c51370 |
-| Mutants caught, all modules | 85% of 30 | top 86.7% (26 of 30), lane 93.3% (28 of 30) | signoff mutants, xtc_top/23 and xtc_lane/18-make-signoff, 6c51370 |
-| Mutants caught, control logic | 70% of 20 | top 95% (19 of 20), lane 90% (18 of 20) | signoff mutants, xtc_top/23 and xtc_lane/18-make-signoff, 6c51370 |
-| No unknown control output after reset | 0 cycles | passes | `scripts/signoff/xstate.sh`, xtc_top/23-make-signoff, 6c51370 |
-| Scan shift, every chain | passes | lane 4,540 flops and 1 latch; top 8 chains of 5,476 to 5,646 flops, each through its lane first | `scripts/signoff/scan_shift.sh`, xtc_top/23-make-signoff, 6c51370 |
-| Lane cells (planned 26,000) | 78,000 at most (1.5 x 52,000) | 35,842 placed and routed | xtc_lane/18-make-signoff, 6c51370 |
-| Lane setup and hold, extracted | 0 ps | +14.1 ps setup at SS, +8.8 ps hold at FF | xtc_lane/18-make-signoff, 6c51370 |
-| Lane utilization | 58% placed | 58.0% placed (149.904 x 59.94 um) | `scripts/flow/check_floorplan`, xtc_lane/18-make-signoff, 6c51370 |
-| Lane clock tree, core_clk | 250 ps insertion, 80 ps skew (60 target) | 202.1 ps, 41.4 ps at SS; 129.6 ps, 34.7 ps at FF | xtc_lane/18-make-signoff, 6c51370 |
-| Lane IR drop | 0.8% | 0.43% (3.04 mV) | xtc_lane/18-make-signoff, 6c51370 |
-| Lane DRC, LVS | clean | pass, pass | xtc_lane/18-make-signoff, 6c51370 |
-| SLVT share | 28% at most | 0.4% lane (127 of 35,845 cells), 0.5% top (288 of 53,325) | `scripts/signoff/slvt_share.tcl`, xtc_top/23-make-signoff, 6c51370 |
-| Top setup and hold, extracted | 0 ps | +67.3 ps setup at SS; hold +38.5 ps at SS and +4.2 ps at FF | xtc_top/23-make-signoff, 6c51370 |
-| Top clock, flat | 600 ps insertion, 100 ps skew | 520.4 ps insertion; block skew 138.0 ps at SS (missed), 89.7 ps at FF | `scripts/signoff/flat_timing.sh`, xtc_top/23-make-signoff, 6c51370 |
-| Top clock slew | 60 ps at TT | 49.7 ps | xtc_top/23-make-signoff, 6c51370 |
-| Top IR drop | 2.2% | 2.13% VSS, 1.81% VDD | xtc_top/23-make-signoff, 6c51370 |
-| Top DRC, LVS | clean | pass, pass | xtc_top/23-make-signoff, 6c51370 |
-| Top cells, die | 48,000 at most (1.5 x 32,000) | 35,161 synthesized (size check passes); 53,325 placed with the tree, hold and fanout buffers; die 631.8 x 228.96 um | xtc_top/23-make-signoff, 6c51370 |
-| Top power at the workload | none set | 173.5 mW | xtc_top/23-make-signoff, 6c51370 |
+| Vector throughput per lane | 34 core cycles | 25.5 (6 tones) on every lane | `scripts/signoff/bench_figures.sh`, xtc_top/26-make-signoff, bd2b8ac |
+| Shot-end latency, no contention | 24 core cycles | 19 on every lane | `scripts/signoff/bench_figures.sh`, xtc_top/26-make-signoff, bd2b8ac |
+| Testbench runs | all pass | 23 of 23 items at the top, 16 of 16 in the lane | signoff bench, xtc_top/26 and xtc_lane/19-make-signoff, bd2b8ac |
+| Coverage, lines and branches | 90% | top 98.6% and 98.0%, lane 99.1% and 98.9% | signoff coverage, xtc_top/26 and xtc_lane/19-make-signoff, bd2b8ac |
+| Mutants caught, all modules | 85% of 30 | top 86.7% (26 of 30), lane 93.3% (28 of 30) | signoff mutants, xtc_top/26 and xtc_lane/19-make-signoff, bd2b8ac |
+| Mutants caught, control logic | 70% of 20 | top 95% (19 of 20), lane 90% (18 of 20) | signoff mutants, xtc_top/26 and xtc_lane/19-make-signoff, bd2b8ac |
+| No unknown control output after reset | 0 cycles | passes | `scripts/signoff/xstate.sh`, xtc_top/26-make-signoff, bd2b8ac |
+| Scan shift, every chain | passes | lane 4,540 flops and 1 latch; top 8 chains of 5,476 to 5,646 flops, each through its lane first | `scripts/signoff/scan_shift.sh`, xtc_top/26-make-signoff, bd2b8ac |
+| Lane cells (planned 26,000) | 78,000 at most (1.5 x 52,000) | 35,845 placed and routed | xtc_lane/19-make-signoff, bd2b8ac |
+| Lane setup and hold, extracted | 0 ps | +14.1 ps setup at SS, +8.8 ps hold at FF | xtc_lane/19-make-signoff, bd2b8ac |
+| Lane utilization | 58% placed | 58.0% placed (149.904 x 59.94 um) | `scripts/flow/check_floorplan`, xtc_lane/19-make-signoff, bd2b8ac |
+| Lane clock skew, core_clk, flat | 80 ps (60 target) | 41.4 ps at SS, 34.7 ps at FF in every lane | `scripts/signoff/flat_timing.sh`, xtc_top/26-make-signoff, bd2b8ac |
+| Lane IR drop | 0.8% | 0.43% (3.04 mV) | xtc_lane/19-make-signoff, bd2b8ac |
+| Lane DRC, LVS | clean | pass, pass | xtc_lane/19-make-signoff, bd2b8ac |
+| SLVT share | 28% at most | 0.4% lane (127 of 35,845 cells), 0.5% top (288 of 53,325) | `scripts/signoff/slvt_share.tcl`, xtc_top/26-make-signoff, bd2b8ac |
+| Top setup and hold, extracted | 0 ps | +69.8 ps setup at SS; hold +35.9 ps at SS and +5.4 ps at FF | xtc_top/26-make-signoff, bd2b8ac |
+| Top clock, flat | 600 ps insertion, 100 ps skew | 520.3 ps insertion; block skew 137.2 ps at SS (**missed**), 89.0 ps at FF | `scripts/signoff/flat_timing.sh`, xtc_top/26-make-signoff, bd2b8ac |
+| Top clock slew | 60 ps at TT | 49.4 ps | xtc_top/26-make-signoff, bd2b8ac |
+| Top IR drop | 2.2% | 2.13% VSS | xtc_top/26-make-signoff, bd2b8ac |
+| Top DRC, LVS | clean | pass, pass | xtc_top/26-make-signoff, bd2b8ac |
+| Top cells, die | 48,000 at most (1.5 x 32,000) | 35,161 synthesized (size check passes); 53,325 placed with the tree, hold and fanout buffers; die 631.8 x 228.96 um | xtc_top/26-make-signoff, bd2b8ac |
+| Top power at the workload | none set | 173.5 mW (158.9 mW of it the SRAM macros' typical-only figures, an estimate) | xtc_top/26-make-signoff, bd2b8ac |
 
-The lane gave identical figures at 5 threads (run xtc_lane/17-own-tree) and at 8 threads in `make signoff`.
+The lane repeated runs xtc_lane/17 and 18 exactly. The top did not repeat run xtc_top/23 bit for bit at the same 8 threads: from global placement on, some 80 cells and the routing differ, and the figures moved by at most 2.6 ps.
+
+## Release notes, version 1.0
+
+- Contents: the RTL of `xtc_lane` and `xtc_top` (6 tones per lane), the testbench, reference model and generated cases, the SDC of both modes, the flow of both levels to GDS with the top's ECO stage and hand-off views (`make top-handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC), the sign-off configuration, the project's sign-off scripts, the specification, interface, integration notes and design review, and the run records.
+- Build: `make signoff TOP_THREADS=8 SIGNOFF_JOBS=8` from a clean checkout builds both levels, signs them off and runs the project's scripts, in about 3 h 20 min on 15 cores; `make ci` runs the checks that CI runs.
+- Run: `make signoff` on commit bd2b8ac, runs xtc_lane/19-make-signoff and xtc_top/26-make-signoff. Verdicts: `SIGNOFF PASS xtc_lane: 27 passed`, `SIGNOFF PASS xtc_top: 29 passed`. `flat_timing.sh` fails on block skew at SS (137.2 ps against 100).
+- The tag `v1.0` is on the commit that adds these records. It differs from bd2b8ac only in documents, run records, the runs table and two rows of `signoff/pending`; the flow reads none of these, and sign-off does not judge those two rows, which are the project's own; `make ci` passed on commit 066219a, whose flow is that of bd2b8ac.
+- Open at release: the rows of `signoff/pending` and the weaknesses below.
 
 ## Open items and known weaknesses
 
 Every row of `signoff/pending`, with its figure:
 
-- `top_clock_tree`: the plan's trunk and column tree with an entry buffer at each lane clock pin, routed in run xtc_top/23-make-signoff (commit 6c51370): flat core_clk insertion 520.4 ps at SS against 600, block skew 138.0 ps at SS against 100 (89.7 ps at FF), set by 64 slice 0 flops behind far-sink buffers (up to 520.4 ps) and one flop on an upper tree buffer (382.4 ps); the ECO stage's clock balance of commit 865a6dc has not been through make signoff, see flat_timing.
-- `flat_timing`: routed top with its eight lanes flat (scripts/signoff/flat_timing.sh, run xtc_top/23-make-signoff): block skew 138.0 ps at SS against 100 misses; insertion (520.4 ps SS, 349.8 ps FF), skew inside each lane (41.4 ps SS, 34.7 ps FF), block skew at FF (89.7 ps), setup, hold (+26.7 ps SS, +4.2 ps FF), capture spread and Gray pointer skew pass in func and shift modes; the ECO stage's clock balance (commit 865a6dc, run xtc_top/24-clock-balance on run 23's routed top) gives block skew 89.1 ps at SS and 66.6 ps at FF, but hold at FF -0.4 ps on one balanced flop, and it has not been through make signoff.
+- `top_clock_tree`: the plan's trunk and column tree with an entry buffer at each lane clock pin, routed in run xtc_top/26-make-signoff (commit bd2b8ac): flat core_clk insertion 520.3 ps at SS against 600, block skew 137.2 ps at SS against 100 (89.0 ps at FF), the latest flops being slice 0's beat_data behind far-sink buffers; the ECO stage's clock balance (run xtc_top/24-clock-balance) brought it to 89.1 ps on run 23's top, but the stage's routing after it is not clean (run xtc_top/25-eco-routing), so it is off in the flow.
+- `flat_timing`: routed top with its eight lanes flat (`scripts/signoff/flat_timing.sh`, run xtc_top/26-make-signoff): block skew 137.2 ps at SS against 100 misses; insertion (520.3 ps SS, 349.5 ps FF), skew inside each lane (41.4 ps SS, 34.7 ps FF), block skew at FF (89.0 ps), setup, hold (+26.7 ps SS, +5.4 ps FF), capture spread and Gray pointer skew pass in func and shift modes.
 
 Other weaknesses:
 
-- Flat block skew at SS is 138.0 ps on the `make signoff` build. 98% of the top's flops lie within 70 ps, and two small groups set the figure: 64 flops of slice 0 behind far-sink buffers at the end of a long wire (up to 520.4 ps) and one flop hung directly on an upper tree buffer (382.4 ps). The ECO stage's clock balance removes both groups (run xtc_top/24-clock-balance, see above).
+- Flat block skew at SS is set by two small groups of the top's flops (run 23): 64 flops of slice 0 behind far-sink buffers at the end of a long wire and one flop hung directly on an upper tree buffer; 98% of the top's flops lie within 70 ps.
+- The ECO stage routes the whole top inside its own session whenever it changes the top (a clock balance, or a setup or hold repair). That routing is not clean (run xtc_top/25-eco-routing). In this release the stage changes nothing, because the routed top meets setup and hold and the balance is off.
 - The rtl check proves 8,048 of 8,200 registers. 152 compare points, the result queues' `held_word` bits, rest on 64 random runs of 20,000 cycles and are not a full proof.
-- Hold at FF has 4.2 ps to spare at the top's sign-off and in flat timing (run 23).
+- Hold at FF has 5.4 ps to spare at the top's sign-off and in flat timing (run 26).
 - sta joins the parasitics of a net that crosses a lane's edge only when the top's SPEF is read before the lanes'. `flat_timing.sh` relies on that order and checks nothing else about the joined nets.
 - The flat timing reads the lanes' flops 13 to 27 ps later than the lanes' timing models do (runs xtc_top/21 and 23).
 - The shift constraints drop the D-pin hold checks between flops inside the lane, because the converter-side flops take the core clock through the test clock mux; the scan shift simulation backs that with random inputs.
 - Top mutants: 26 of 30 (all modules) and 19 of 20 (control). Lane mutants 9 and 109 are caught only by the elastic buffer's unit test, which sign-off does not count. The other survivors are argued in lane record 16 and top record 22.
 - The top keeps a result-queue holding register whose constant type bits synthesis removes. A change that forms those codes instead was tried (top record 22): its new mutant survivor is reached only through a race that the interface leaves open, so it stays off main.
+- The top's flow does not repeat bit for bit at a fixed thread count (run 26 against run 23); the lane's does.
 - The limits file plans 52,000 cells for the lane and 32,000 for the top, twice the requirements' estimates of 26,000 and 16,000.
 
 ## Layout of the repository
@@ -99,6 +110,6 @@ It runs the testbench, coverage, the mutants and the early constraint checks in 
     make top-final         # top to GDS, on the lane's views
     make signoff           # both levels to GDS, signoff on each, then the project's scripts
 
-`make top-final LANE_VIEWS_DIR=folder` builds the top on views in that folder without starting the lane's flow. `build/` holds every result. Stages are redone when the content of their inputs changes. Runs repeat exactly at a fixed thread count, which the flow pins (8 threads for the lane, 6 for the top, set by `LANE_THREADS` and `TOP_THREADS`).
+`make top-final LANE_VIEWS_DIR=folder` builds the top on views in that folder without starting the lane's flow. `build/` holds every result. Stages are redone when the content of their inputs changes. The flow pins its thread counts (8 threads for the lane, 6 for the top by default, set by `LANE_THREADS` and `TOP_THREADS`; the release run used 8 for both). The lane's runs repeat exactly at a fixed thread count; the top's differed slightly between two runs at 8 threads (run xtc_top/26-make-signoff).
 
 The project's own checks, which `make signoff` runs after `signoff`, cover what the sign-off tool does not judge: `scripts/flow/check_floorplan` (outline, utilization, aspect, channels and pins), `scripts/signoff/scan_shift.sh` (a shift through every chain), `scripts/signoff/flat_timing.sh` (both levels flat, with capture spread, Gray pointer skew and clock insertion), `scripts/signoff/xstate.sh` (four-state reset), `scripts/signoff/bench_figures.sh` (latency and throughput per lane) and `scripts/signoff/slvt_share.tcl`.
