@@ -99,3 +99,18 @@ Decision
 The clock balance is off in the flow (commit bd2b8ac, ``TOP_CLOCK_BALANCE`` = 0), so the ECO stage leaves a routed top that meets setup and hold unchanged, as in run 23. ``make signoff`` on that commit is runs xtc_lane/19-make-signoff and xtc_top/26-make-signoff. Block skew at SS stays at the figure of the flow's own tree.
 
 The repair fix of this run stays in the stage and is not exercised while the balance is off. The stage's routing, which also serves its repair of any setup or hold miss, is not mended: when the routed top misses either, the stage routes the whole top in the same way.
+
+Branch eco-route, first run
+---------------------------
+
+``make top-eco TOP_THREADS=5`` of branch ``eco-route`` (commit 423a2b2) on run 23's build, with the clock balance on, ended in 1 h 17 min (02:10 to 03:27 UTC on 2026-12-25). Its timing check after routing gave::
+
+    ECO: worst setup 65.9 ps, worst hold 5.2 ps after routing
+
+Sign-off of that build with ``--only routing,lvs`` (its own output folder, 8 jobs)::
+
+    PASS  lvs          7 of 7 items passed, 391 s
+    PASS  routing      6 of 6 items passed, 751 s
+    SIGNOFF PARTIAL xtc_top (not signed off): 2 passed; ...
+
+Not run on it: the other sign-off checks, flat timing and ``make signoff``. The branch is not on main.
