@@ -78,11 +78,13 @@ proc repair {} {
 # The new buffers stand by the pins they repair, where the hold buffers of the flow already
 # crowd the SRAM inputs, so legalization moves some of the cells around them too. Every net
 # whose pins changed, or that reaches a cell that moved, gets a new guide from incremental
-# global routing. With the old wires in place the detailed router took the whole top again
-# anyway, and its first pass found 1.5 million violations (top record 24), so every signal
-# wire is removed and the router starts from the guides as in the flow's own routing.
-proc route {round} {
-  global block pins_before instances_before locations_before
+# global routing. Every signal wire is then removed, and the database is written as the
+# global route result of the stage's own results folder. The flow's route step routes it in
+# a session of its own, as it routes the top in the flow. Routed inside this session, after
+# the edits, the router counted no violations but left shorts to the M2 rails and thousands
+# of spacing and minimum-area errors that a fresh check of the database finds (top record 25).
+proc prepare_route {} {
+  global block pins_before instances_before locations_before eco_results
   detailed_placement
   set touched [dict create]
   set moved 0
@@ -110,34 +112,27 @@ proc route {round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO round $round: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $moved moved, [dict size $touched] nets to route"
+  puts "ECO: [expr {[llength [$block getInsts]] - $instances_before}] cells added, $moved moved, [dict size $touched] nets to route"
   global_route -end_incremental
-
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty dbProcessNode]} {
-    lappend route_args -db_process_node $::env(dbProcessNode)
+  # The pin access points of the flow's routing belong to the old placement.
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
   }
-  detailed_route {*}$route_args
-  if {![design_is_routed]} {
-    error "ECO: nets left unrouted"
-  }
-  filler_placement $::env(FILL_CELLS)
   global_connect
+  write_db $eco_results/5_1_grt.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/5_1_grt.sdc
 }
 
 # first round: clock balance, then repair on the extracted layout
 snapshot
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-# The clock balance is off unless CLOCK_BALANCE is 1. Its delay cells make the stage route
-# the whole top again, and that routing ends with 0 violations by the router's own count
-# but about 24,000 spacing and minimum-area violations when the routed database is checked
-# afresh (top record 25), so it does not go into the sign-off build until that is mended.
+# The clock balance runs where CLOCK_BALANCE is 1.
 if {$::env(CLOCK_BALANCE)} {
   source $::env(PROJECT_ROOT)/flow/xtc_top/clock_balance.tcl
 } else {
@@ -203,25 +198,4 @@ foreach name $mixed_pins {
   unset_clock_uncertainty -hold [get_pins $name]
 }
 slack_report "after the repair, before routing"
-route 1
-extract $eco_results/eco_after.spef
-slack_report "after the ECO's first round"
-report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast > $eco_results/eco_after_hold_fast.txt
-
-# second round
-# Where the routed layout still misses setup or hold, the repair runs once more on its
-# own extraction, where every net now has its wires, and the top is routed again.
-lassign [worst_slacks] worst_setup worst_hold
-puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps after the first round" $worst_setup $worst_hold]
-if {$worst_setup < 0 || $worst_hold < 0} {
-  snapshot
-  global_route -start_incremental
-  repair
-  route 2
-  extract $eco_results/eco_after.spef
-  slack_report "after the ECO's second round"
-  report_checks -path_delay min -group_path_count 5 -digits 1 -scenes fast > $eco_results/eco_after_hold_fast.txt
-}
-
-write_db $eco_results/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc
+prepare_route

@@ -70,7 +70,7 @@ TOP_PLACE_INPUTS = flow/xtc_top/place_report.tcl flow/xtc_top/congestion.tcl flo
 TOP_CTS_INPUTS = flow/xtc_top/cts_prepare.tcl flow/xtc_top/cts_repair.tcl constraints/xtc_top.func.sdc
 TOP_ROUTE_INPUTS = flow/xtc_top/decap.tcl
 TOP_FINAL_INPUTS = flow/xtc_top/upper_layers.tcl
-TOP_ECO_INPUTS = flow/xtc_top/eco.tcl flow/xtc_top/clock_balance.tcl flow/xtc_top/flow.sdc flow/xtc_top/upper_layers.tcl
+TOP_ECO_INPUTS = flow/xtc_top/eco.tcl flow/xtc_top/eco_check.tcl flow/xtc_top/clock_balance.tcl flow/xtc_top/flow.sdc flow/xtc_top/upper_layers.tcl
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-early top-image top-lane-placeholder
 
@@ -158,10 +158,8 @@ TOP_ECO_MIXED_HOLD_EXTRA ?= 10
 # later than the models (top records 23 and 24), so the block skew limit of 100 ps keeps about 10 ps
 # for the delay cells' steps.
 TOP_CLOCK_BALANCE_BUDGET ?= 72
-# The clock balance is off: the whole-top routing that its delay cells need ends clean by the
-# router's own count, but a fresh check of the routed database finds about 24,000 spacing and
-# minimum-area violations (top record 25). Set to 1 to run it.
-TOP_CLOCK_BALANCE ?= 0
+# The clock balance: 1 runs it. Its delay cells make the stage route the whole top again.
+TOP_CLOCK_BALANCE ?= 1
 
 top-eco: $(TOP_BUILD)/eco.done
 
@@ -174,6 +172,16 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(call content_stamp,top-eco,$(TO
 	TOP_ECO_RESULTS=$(TOP_ECO_RESULTS) $(TOP_ECO_SETTINGS) \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" REPORTS_DIR=$(TOP_ECO_BUILD)/reports \
 	  run RUN_SCRIPT=$(TOP_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	# Where the stage changed the top, the flow's route step routes it in a session of its own,
+	# without the decap step that ran ahead of the first routing.
+	if [ -f $(TOP_ECO_RESULTS)/5_1_grt.odb ]; then \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" PRE_DETAIL_ROUTE_TCL= RESULTS_DIR=$(TOP_ECO_RESULTS) \
+	    LOG_DIR=$(TOP_ECO_BUILD)/logs REPORTS_DIR=$(TOP_ECO_BUILD)/reports \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc && \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_ECO_RESULTS) \
+	    LOG_DIR=$(TOP_ECO_BUILD)/logs REPORTS_DIR=$(TOP_ECO_BUILD)/reports \
+	    run RUN_SCRIPT=$(TOP_DIR)/eco_check.tcl RUN_LOG_NAME_STEM=7_eco_check || exit 1; \
+	fi
 	$(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" RESULTS_DIR=$(TOP_ECO_RESULTS) \
 	  LOG_DIR=$(TOP_ECO_BUILD)/logs REPORTS_DIR=$(TOP_ECO_BUILD)/reports do-6_report do-gds
 	touch $@
