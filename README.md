@@ -19,7 +19,7 @@ The picture is the routed top of run xtc_top/26-make-signoff (commit bd2b8ac): t
 
 What is signed off is both levels against the sign-off limits. What is open is the flat block skew at SS, listed in `signoff/pending` with the rest of the open items below. The RTL is frozen (see the specification, RTL freeze).
 
-The ECO stage's clock balance, which brought flat block skew on run 23's top to 89.1 ps at SS (run xtc_top/24-clock-balance), is off in this release. The stage routes the whole top again after it, and that routing, done inside the stage's own session, is not clean: the router counts no violations, but sign-off's routing check finds 32,054 (run xtc_top/25-eco-routing). Routed by the flow's route step in a session of its own, the same edited top checks like the flow's routing (run 25); that version of the stage is not on main and has not been run end to end.
+The ECO stage's clock balance, which brought flat block skew on run 23's top to 89.1 ps at SS (run xtc_top/24-clock-balance), was off in release 1.0, because the stage's routing inside its own session was not clean (run xtc_top/25-eco-routing). From commit 423a2b2 on, the stage leaves the routing to the flow's route step in a session of its own and the balance is on; that version passed sign-off's routing and lvs checks on run 23's build (run 25, addendum) and has not been through `make signoff` yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -66,7 +66,7 @@ Every row of `signoff/pending`, with its figure:
 Other weaknesses:
 
 - Flat block skew at SS is set by two small groups of the top's flops (run 23): 64 flops of slice 0 behind far-sink buffers at the end of a long wire and one flop hung directly on an upper tree buffer; 98% of the top's flops lie within 70 ps.
-- The ECO stage routes the whole top inside its own session whenever it changes the top (a clock balance, or a setup or hold repair). That routing is not clean (run xtc_top/25-eco-routing). In this release the stage changes nothing, because the routed top meets setup and hold and the balance is off.
+- Where the ECO stage changes the top (a clock balance, or a setup or hold repair), the flow's route step routes the whole top again in a session of its own. The stage repairs only before that routing; a miss after it stops the build.
 - The rtl check proves 8,048 of 8,200 registers. 152 compare points, the result queues' `held_word` bits, rest on 64 random runs of 20,000 cycles and are not a full proof.
 - Hold at FF has 5.4 ps to spare at the top's sign-off and in flat timing (run 26).
 - sta joins the parasitics of a net that crosses a lane's edge only when the top's SPEF is read before the lanes'. `flat_timing.sh` relies on that order and checks nothing else about the joined nets.
