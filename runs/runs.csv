@@ -42,3 +42,4 @@ xtc_top/24-clock-balance,2026-12-24,865a6dc,xtc_top,eco,0.044,0.000,-0.0004,0,24
 xtc_top/25-eco-routing,2026-12-25,fe2340e,xtc_top,eco,0.043,0.000,0.005,0,32054,,,"ECO stage at 8 threads on xtc_top/23's routed top: flops below buffers whose own flops got a delay chain repaired with 10 ps more hold uncertainty (201 flops), 33 hold buffers; hold +5.2 ps FF and +18.6 SS, setup +42.7 SS on the stage's extraction; sign-off: 22 checks pass, routing fails (32,054 violations) and lvs (6 shapes missing from the GDS); the in-session detail route leaves shorts to the M2 rails and no M2 patches; clock balance turned off in the flow (bd2b8ac)"
 xtc_lane/19-make-signoff,2026-12-25,bd2b8ac,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 00:05 to 03:26; identical to xtc_lane/18 in every figure; SIGNOFF PASS, 27 passed"
 xtc_top/26-make-signoff,2026-12-25,bd2b8ac,xtc_top,final (eco),0.070,0.000,0.005,0,0,53325,6955.7,"make signoff at 8 threads on a fresh clone with an empty HOME, 00:05 to 03:26; ECO clock balance off, ECO found setup +41.6 hold +5.4 ps and changed nothing; SIGNOFF PASS xtc_top, 29 passed (levels, record, drc, lvs, rtl, mutants 26/30 and 19/20 included); every project script passes but flat_timing: block skew 137.2 ps SS (89.0 FF), insertion 520.3 ps, lane skew 41.4 ps; not bit-identical to xtc_top/23 from global placement on"
+xtc_top/27-eco-route-signoff,2026-12-25,423a2b2,xtc_top,final (eco),0.088,0.000,0.005,0,0,,7012.5,"every sign-off check and flat_timing.sh on the build of top record 25 addendum (run 23 routed top, ECO of 423a2b2 at 5 threads: 720 delay cells ahead of 504 leaves, 201 flops repaired with 10 ps more hold uncertainty, the flow's route step routes the edited top); 28 checks pass, record fails on setup 88.1 ps against 67.3 recorded, renewed with --only slack --record; FLAT TIMING PASS: block skew 90.1 ps SS and 65.6 FF (138.0 and 89.7 before), insertion 512.7 ps SS, lane skew 41.4/34.7 ps, hold FF +5.2 ps"

@@ -21,11 +21,11 @@ xtc_top,core_area_um2,142802
 xtc_top,die_area_um2,144657
 xtc_top,excepted_endpoints,20
 xtc_top,exceptions,10
-xtc_top,hold_slack_ns,0.004208
+xtc_top,hold_slack_ns,0.005209
 xtc_top,max_delays_ns,0.9412
 xtc_top,period_ns,0.9412
 xtc_top,power_mw,173.509
-xtc_top,setup_slack_ns,0.067319
+xtc_top,setup_slack_ns,0.088073
 xtc_top,synth_cells,35161
 xtc_top,timed_endpoints,37820
 xtc_top,wire_length_um,448043
