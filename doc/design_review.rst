@@ -116,7 +116,7 @@ Before design work started, the plan was reviewed against the requirements by wo
      - The top's ECO stage repaired hold before the clock balance's delay cells were routed. A clock buffer that also drives other buffers keeps its net, which then reaches the first delay cell of its flops' chain instead of the flops, and routing takes the whole net again. On run 23's routed top the repair read one such flop, ``g_lane[0].u_slice.u_results.held_word[3][21]``, at +15.4 ps of hold at FF, and the routed layout gave -0.4 ps: its clock came 8.8 ps later and the launching flop's, on a sibling leaf, 6.8 ps earlier (top record 24-clock-balance).
      - moderate
      - Every flop below such a buffer is repaired with 10 ps more hold uncertainty, taken off again before routing, and where the routed layout still misses setup or hold the stage repairs once more on its own extraction and routes again (commit fe2340e).
-     - The stage's own extraction after routing gave hold +5.2 ps at FF on run 23's top (top record 25-eco-routing). The routing inside the stage's session was not clean; the flow's route step now routes the edited top in a session of its own (commit 423a2b2).
+     - The stage's own extraction after routing gave hold +5.2 ps at FF on run 23's top (top record 25-eco-routing). The routing inside the stage's session was not clean; the flow's route step now routes the edited top in a session of its own (commit 423a2b2). In ``make signoff`` on commit d1618fa, sign-off read hold +4.2 ps at FF (top record 28-make-signoff).
 
 
 The first review also recomputed the following and found them sound: the 34-cycle vector slot and the 94% multiplier load, the memory organisation against the bus widths, the reference fetch timing, the shot-end latency (about 21 to 22.5 of 24 cycles), the elastic buffer occupancy, the capture window and spread, the SRAM paths with the derated clock-to-output, and the scan shift time (about 60 us at 100 MHz). The result outputs keep 538 ps inside the block, because the port budgets count from the mean clock arrival at the port registers. The kit's simulation models of both macros OR a write into the old word, and the regfile model has a single address, so the wrappers have their own models.

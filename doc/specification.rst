@@ -438,7 +438,7 @@ Clock tree
 
 The lane targets 60 ps rather than its allowed 80 because 25 + 80 would exceed the block's 100 ps. With 25 + 60 = 85 ps, 15 ps remain for the spine. The spine's flops and SRAM clock pins are balanced to the lane flops, at the lane pin arrival plus the lane's own insertion, and not to the lane pins, because the spine exchanges data with those flops. A project script measures insertion and skew on the flat design.
 
-The tree stage balances the spine on estimated clock wires, which leaves a few groups of the spine's flops well off the rest once the layout is extracted (run xtc_top/23-make-signoff: 98% of them within 70 ps, but 138 ps from the earliest to the latest). The ECO stage therefore balances the spine again on the routed layout. A clock leaf whose flops come after the lanes' latest flop is made stronger, and every leaf whose earliest flop comes more than 72 ps before the block's latest flop gets a chain of BUFx2 delay cells ahead of it. The lanes' flops are taken from their timing models, which place them 13 to 27 ps earlier than flat timing does, and the delay cells come in steps of about 18 ps, so the budget stays well under 100 ps. On the routed top of run xtc_top/23-make-signoff this gave a block skew of 89.1 ps at SS and 66.6 ps at FF (run xtc_top/24-clock-balance). The delay cells make the stage route the whole top again. Routed inside the stage's own session, that routing was not clean: the router counted no violations, but a fresh check of the routed database found shorts to the M2 supply rails, spacing and minimum-area violations by the thousand (run xtc_top/25-eco-routing). The stage therefore repairs hold and setup on its extraction, writes the edited top as a global route result without signal wires or pin access points, and lets the flow's own route, fill and check steps route and time it in sessions of their own. On run 23's top this routed clean at sign-off and kept hold at +5.2 ps at FF (run 25, addendum). The balance is on in the flow (``TOP_CLOCK_BALANCE`` = 1).
+The tree stage balances the spine on estimated clock wires, which leaves a few groups of the spine's flops well off the rest once the layout is extracted (run xtc_top/23-make-signoff: 98% of them within 70 ps, but 138 ps from the earliest to the latest). The ECO stage therefore balances the spine again on the routed layout. A clock leaf whose flops come after the lanes' latest flop is made stronger, and every leaf whose earliest flop comes more than 72 ps before the block's latest flop gets a chain of BUFx2 delay cells ahead of it. The lanes' flops are taken from their timing models, which place them 13 to 27 ps earlier than flat timing does, and the delay cells come in steps of about 18 ps, so the budget stays well under 100 ps. On the routed top of run xtc_top/23-make-signoff this gave a block skew of 89.1 ps at SS and 66.6 ps at FF (run xtc_top/24-clock-balance). The delay cells make the stage route the whole top again. Routed inside the stage's own session, that routing was not clean: the router counted no violations, but a fresh check of the routed database found shorts to the M2 supply rails, spacing and minimum-area violations by the thousand (run xtc_top/25-eco-routing). The stage therefore repairs hold and setup on its extraction, writes the edited top as a global route result without signal wires or pin access points, and lets the flow's own route, fill and check steps route and time it in sessions of their own. On run 23's top this routed clean at sign-off and kept hold at +5.2 ps at FF (run 25, addendum). The balance is on in the flow (``TOP_CLOCK_BALANCE`` = 1). In ``make signoff`` on commit d1618fa it gave a flat block skew of 87.6 ps at SS and 62.7 ps at FF, with insertion 513.1 ps at SS (run xtc_top/28-make-signoff).
 
 Resets
 ------

@@ -43,3 +43,5 @@ xtc_top/25-eco-routing,2026-12-25,fe2340e,xtc_top,eco,0.043,0.000,0.005,0,32054,
 xtc_lane/19-make-signoff,2026-12-25,bd2b8ac,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 00:05 to 03:26; identical to xtc_lane/18 in every figure; SIGNOFF PASS, 27 passed"
 xtc_top/26-make-signoff,2026-12-25,bd2b8ac,xtc_top,final (eco),0.070,0.000,0.005,0,0,53325,6955.7,"make signoff at 8 threads on a fresh clone with an empty HOME, 00:05 to 03:26; ECO clock balance off, ECO found setup +41.6 hold +5.4 ps and changed nothing; SIGNOFF PASS xtc_top, 29 passed (levels, record, drc, lvs, rtl, mutants 26/30 and 19/20 included); every project script passes but flat_timing: block skew 137.2 ps SS (89.0 FF), insertion 520.3 ps, lane skew 41.4 ps; not bit-identical to xtc_top/23 from global placement on"
 xtc_top/27-eco-route-signoff,2026-12-25,423a2b2,xtc_top,final (eco),0.088,0.000,0.005,0,0,,7012.5,"every sign-off check and flat_timing.sh on the build of top record 25 addendum (run 23 routed top, ECO of 423a2b2 at 5 threads: 720 delay cells ahead of 504 leaves, 201 flops repaired with 10 ps more hold uncertainty, the flow's route step routes the edited top); 28 checks pass, record fails on setup 88.1 ps against 67.3 recorded, renewed with --only slack --record; FLAT TIMING PASS: block skew 90.1 ps SS and 65.6 FF (138.0 and 89.7 before), insertion 512.7 ps SS, lane skew 41.4/34.7 ps, hold FF +5.2 ps"
+xtc_lane/20-make-signoff,2026-12-25,d1618fa,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 04:04 to 08:18; views identical to xtc_lane/19 (Liberty, LEF, netlist checksums; SPEF but its date); SIGNOFF PASS, 27 passed"
+xtc_top/28-make-signoff,2026-12-25,d1618fa,xtc_top,final (eco),0.078,0.000,0.004,0,0,53961,7003.8,"make signoff at 8 threads on a fresh clone with an empty HOME, 04:04 to 08:18 (clone fast-forwarded to a394785, runs/ only, before the top's sign-off); ECO: balance 612 delay cells on 450 leaves, 636 cells added, flow's route step routes the top again, hold +4.2 ps FF after routing; SIGNOFF FAIL xtc_top, 28 passed, failed ir: VSS drop 2.2096% against 2.2 on one rail above column 3's regfile fed from one end (M5 straps stop at the regfile's 2 um grid halo); every project script passes, FLAT TIMING PASS: block skew 87.6 ps SS and 62.7 FF, insertion 513.1 ps"
