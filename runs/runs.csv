@@ -45,3 +45,4 @@ xtc_top/26-make-signoff,2026-12-25,bd2b8ac,xtc_top,final (eco),0.070,0.000,0.005
 xtc_top/27-eco-route-signoff,2026-12-25,423a2b2,xtc_top,final (eco),0.088,0.000,0.005,0,0,,7012.5,"every sign-off check and flat_timing.sh on the build of top record 25 addendum (run 23 routed top, ECO of 423a2b2 at 5 threads: 720 delay cells ahead of 504 leaves, 201 flops repaired with 10 ps more hold uncertainty, the flow's route step routes the edited top); 28 checks pass, record fails on setup 88.1 ps against 67.3 recorded, renewed with --only slack --record; FLAT TIMING PASS: block skew 90.1 ps SS and 65.6 FF (138.0 and 89.7 before), insertion 512.7 ps SS, lane skew 41.4/34.7 ps, hold FF +5.2 ps"
 xtc_lane/20-make-signoff,2026-12-25,d1618fa,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 04:04 to 08:18; views identical to xtc_lane/19 (Liberty, LEF, netlist checksums; SPEF but its date); SIGNOFF PASS, 27 passed"
 xtc_top/28-make-signoff,2026-12-25,d1618fa,xtc_top,final (eco),0.078,0.000,0.004,0,0,53961,7003.8,"make signoff at 8 threads on a fresh clone with an empty HOME, 04:04 to 08:18 (clone fast-forwarded to a394785, runs/ only, before the top's sign-off); ECO: balance 612 delay cells on 450 leaves, 636 cells added, flow's route step routes the top again, hold +4.2 ps FF after routing; SIGNOFF FAIL xtc_top, 28 passed, failed ir: VSS drop 2.2096% against 2.2 on one rail above column 3's regfile fed from one end (M5 straps stop at the regfile's 2 um grid halo); every project script passes, FLAT TIMING PASS: block skew 87.6 ps SS and 62.7 FF, insertion 513.1 ps"
+xtc_top/29-hold-margin-10,2026-12-25,a394785,xtc_top,final (eco),0.077,0.000,0.0015,0,,44591,6325.4,"HOLD_SLACK_MARGIN 10 instead of 25 from the tree stage on run 28's placement, 4 threads: 4,071 hold buffers after the tree (13,978 at 25), ECO 1,202 cells added and 1,005 delay cells; sign-off --only power,slack,ir: power 173.66 mW (173.87), hold FF +1.5 ps, VSS drop 2.07% (passes); FLAT TIMING PASS with block skew 97.5 ps SS and 74.6 FF; margin stays 25"

@@ -66,6 +66,7 @@ Other weaknesses:
 - Where the ECO stage changes the top (a clock balance, or a setup or hold repair), the flow's route step routes the whole top again in a session of its own. The stage repairs only before that routing; a miss after it stops the build.
 - The rtl check proves 8,048 of 8,200 registers. 152 compare points, the result queues' `held_word` bits, rest on 64 random runs of 20,000 cycles and are not a full proof.
 - Hold at FF has 4.2 ps to spare at the top's sign-off and in flat timing (run 28).
+- The top's hold repair after the tree keeps a margin of 25 ps. With 10 ps, one build placed 9,370 fewer cells (17%) for 0.2 mW less power, but kept only 1.5 ps of hold at FF and 2.5 ps of flat block skew margin at SS (run xtc_top/29-hold-margin-10).
 - sta joins the parasitics of a net that crosses a lane's edge only when the top's SPEF is read before the lanes'. `flat_timing.sh` relies on that order and checks nothing else about the joined nets.
 - The flat timing reads the lanes' flops 13 to 27 ps later than the lanes' timing models do (runs xtc_top/21 and 23).
 - The shift constraints drop the D-pin hold checks between flops inside the lane, because the converter-side flops take the core clock through the test clock mux; the scan shift simulation backs that with random inputs.
