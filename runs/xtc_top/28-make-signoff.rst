@@ -112,7 +112,7 @@ The worst point is the same as in run 26 (2.13% there, at ``g_lane[3].u_slice._3
 - the core grid's M5 straps at x 519.72, 525.12 and 530.52 start at y 133.357, where the regfile's power grid halo of 2 um (``define_pdn_grid -macro ... -halo {2 2 2 2}``) ends, and the next rail row up, at y 133.38, has its via stacks there;
 - the cell rows start 2 um above the macro (``MACRO_ROWS_HALO_Y`` = 2), so the first row's rail at y 132.84 lies inside the grid's halo.
 
-So the 20 um of that rail east of x 514.33 are fed from one end through the 18 nm M1 and M2 rails, and the cells on it (hold buffers and slice 3 logic) set the block's worst drop. The ECO stage (delay cells, hold buffers and the new routing) added about 0.08% there. The cause is in the floorplan's power grid, and the fix (a halo that lets the straps reach the first row, or rows that start above the straps' ends, at every macro edge) needs the top rebuilt from its floorplan. It was not tried in this session. ``signoff/pending`` lists the item as ``xtc_top:ir:drop/VSS`` with this cause. With that row, ``signoff run signoff/xtc_top.toml --only ir`` on this build (its own output folder, 08:29 to 08:39 UTC) gave::
+So the 20 um of that rail east of x 514.33 are fed from one end through the 18 nm M1 and M2 rails, and the cells on it (hold buffers and slice 3 logic) set the block's worst drop. The ECO stage (delay cells, hold buffers and the new routing) added about 0.08% there. The cause is in the floorplan's power grid, and the fix (a halo that lets the straps reach the first row, or rows that start above the straps' ends, at every macro edge) needs the top rebuilt from its floorplan. It has not been tried yet. ``signoff/pending`` lists the item as ``xtc_top:ir:drop/VSS`` with this cause. With that row, ``signoff run signoff/xtc_top.toml --only ir`` on this build (its own output folder, 08:29 to 08:39 UTC) gave::
 
     OPEN  ir           1 of 2 items passed, 605 s
     SIGNOFF PARTIAL xtc_top (not signed off): 0 passed; open: ir; not run: ...

@@ -16,7 +16,7 @@ The picture is the routed top of run xtc_top/28-make-signoff (commit d1618fa): t
 - `SIGNOFF FAIL xtc_top (not signed off): 28 passed; failed: ir` (run xtc_top/28-make-signoff): `fail drop/VSS: 2.2096 % (at most 2.2), 15.5 mV at hold22072 (532.359, 132.84)`. lvs, routing, drc, equiv, rtl, gatesim, mutants, record, levels and the rest pass;
 - `check_floorplan` at both levels, `xstate.sh`, `bench_figures.sh`, `scan_shift.sh`, `slvt_share.tcl` and `flat_timing.sh` pass. Flat timing: insertion 513.1 ps, block skew 87.6 ps at SS and 62.7 ps at FF, skew inside each lane 41.4 and 34.7 ps, hold +9.6 and +4.2 ps.
 
-The VSS drop's worst point lies on one cell row's rail just above column 3's regfile. That rail is fed only from its west end, because the core grid's M5 straps stop at the edge of the regfile's 2 um power grid halo, while the cell rows start 2 um above the macro (top record 28). Fixing the grid means rebuilding the top from its floorplan, which was not done in this session. The RTL is frozen (see the specification, RTL freeze).
+The VSS drop's worst point lies on one cell row's rail just above column 3's regfile. That rail is fed only from its west end, because the core grid's M5 straps stop at the edge of the regfile's 2 um power grid halo, while the cell rows start 2 um above the macro (top record 28). Fixing the grid means rebuilding the top from its floorplan, which has not been done yet. The RTL is frozen (see the specification, RTL freeze).
 
 The change since release 1.0 is the top's ECO stage. It balances the clock on the routed layout, repairs hold on its own extraction, and then lets the flow's route step route the edited top in a session of its own (commit 423a2b2, merged as d1618fa). Release 1.0 had the balance off, because its routing inside the stage's own session was not clean (run xtc_top/25-eco-routing).
 
