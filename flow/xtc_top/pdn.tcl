@@ -33,6 +33,11 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 # SRAMs
 # The SRAM supply pins are M4 bars across the macro. Each macro gets its own M5 straps,
 # tied to the M6 straps of the core grid that pass over it.
+# The grid's halo is 2 um at the sides and 1 um at the top and bottom. The cell rows stop
+# 2 um above and below a macro (MACRO_ROWS_HALO_Y), and pdngen keeps the core grid's vias
+# out of a band just past the halo, so with 2 um on every side the core's M5 straps ended
+# one rail short and the first rail over each macro was fed from its ends alone, up to
+# 20.5 um from a via. With 1 um the straps reach that rail.
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {fakeram_256x128 fakeregfile_128x64}} continue
@@ -42,7 +47,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   regsub -all {\W} $name {\\&} pattern
   set pattern "^$pattern\$"
   define_pdn_grid -name $name -macro -instances [list $pattern] -voltage_domains CORE \
-    -halo {2 2 2 2} -grid_over_boundary
+    -halo {2 1 2 1} -grid_over_boundary
   add_pdn_stripe -grid $name -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
   add_pdn_connect -grid $name -layers {M4 M5}
   add_pdn_connect -grid $name -layers {M5 M6}
