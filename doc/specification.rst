@@ -767,6 +767,8 @@ Layers and power grid
 
 The lane routes signals on M1 to M6. Its power grid has the M1 and M2 rails along the rows and straps on M5 and M6, and its supply pins are on M6. The top routes signals on M1 to M7, and M8 and M9 carry only the power mesh. M7 straps join the mesh to the lanes' M6 supply pins, and a grid over each macro joins its M4 supply pins. The supply is fed through bumps on M9 at a regular pitch.
 
+The top's cell rows stop 5 um from a macro's sides and 2 um from its top and bottom. Each macro's grid keeps the core grid 2 um off its sides and 1 um off its top and bottom, so that the core's M5 straps reach the first cell rail above and below the macro. With 2 um on every side, the straps ended one rail short, and the first rail above five of the regfiles was fed from one end, up to 20.5 um from a via. The VSS drop peaked there, at 2.2096% (top records 28-make-signoff and 30-grid-halo). ``scripts/flow/check_floorplan`` holds every M2 rail of either level within 6 um of a via.
+
 Static IR drop may be 3% per rail. The drop inside a lane adds to the drop at the top, and we share the limit out between the levels.
 
 .. list-table::
