@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row below is a fault that a review showed with a failing case, together with the fix now in the specification and the test or run that covers it. Rows 1 to 10 come from the first review of the plan. Rows 11 to 14 come from a second review of the plan as fixed, and row 15 was found when the lane pins were planned. Rows 16 to 19 and 21 are faults that the sign-off runs of the routed block showed later, each with the run record that found it, and row 20 is a fault of the reference model found while studying a mutant survivor. Each row names the run that covers it, or says that it is still open.
+Before design work started, the plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row below is a fault that a review showed with a failing case, together with the fix now in the specification and the test or run that covers it. Rows 1 to 10 come from the first review of the plan. Rows 11 to 14 come from a second review of the plan as fixed, and row 15 was found when the lane pins were planned. Rows 16 to 19, 21 and 22 are faults that the sign-off runs of the routed block showed later, each with the run record that found it, and row 20 is a fault of the reference model found while studying a mutant survivor. Each row names the run that covers it, or says that it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -118,5 +118,10 @@ Before design work started, the plan was reviewed against the requirements by wo
      - Every flop below such a buffer is repaired with 10 ps more hold uncertainty, taken off again before routing, and where the routed layout still misses setup or hold the stage repairs once more on its own extraction and routes again (commit fe2340e).
      - The stage's own extraction after routing gave hold +5.2 ps at FF on run 23's top (top record 25-eco-routing). The routing inside the stage's session was not clean; the flow's route step now routes the edited top in a session of its own (commit 423a2b2). In ``make signoff`` on commit d1618fa, sign-off read hold +4.2 ps at FF (top record 28-make-signoff).
 
+   * - 22
+     - The first cell rail above five of the top's regfiles was fed from one end. Each SRAM's power grid kept the core grid 2 um off the macro on every side, the cell rows start 2 um above the macro, and pdngen ended the core's M5 straps one rail short. Above column 3's regfile the rail ran 20 um from its only via stack, and the static VSS drop reached 2.2096% against 2.2% (top record 28-make-signoff).
+     - moderate
+     - The SRAM grids keep 1 um off the macros' top and bottom, so the straps reach that rail, and ``scripts/flow/check_floorplan`` holds every rail within 6 um of a via (commit 2bd5882).
+     - Run 28's top with the new grid read 2.0123% at sign-off's ir check, the worst point then being the regfiles' own supply pins (top record 30-grid-halo). In ``make signoff`` on commit aa45e70, sign-off read 2.0123% at the same pin and gave SIGNOFF PASS at both levels (top record 31-make-signoff).
 
 The first review also recomputed the following and found them sound: the 34-cycle vector slot and the 94% multiplier load, the memory organisation against the bus widths, the reference fetch timing, the shot-end latency (about 21 to 22.5 of 24 cycles), the elastic buffer occupancy, the capture window and spread, the SRAM paths with the derated clock-to-output, and the scan shift time (about 60 us at 100 MHz). The result outputs keep 538 ps inside the block, because the port budgets count from the mean clock arrival at the port registers. The kit's simulation models of both macros OR a write into the old word, and the regfile model has a single address, so the wrappers have their own models.

@@ -47,3 +47,5 @@ xtc_lane/20-make-signoff,2026-12-25,d1618fa,xtc_lane,final (eco),0.014,0.000,0.0
 xtc_top/28-make-signoff,2026-12-25,d1618fa,xtc_top,final (eco),0.078,0.000,0.004,0,0,53961,7003.8,"make signoff at 8 threads on a fresh clone with an empty HOME, 04:04 to 08:18 (clone fast-forwarded to a394785, runs/ only, before the top's sign-off); ECO: balance 612 delay cells on 450 leaves, 636 cells added, flow's route step routes the top again, hold +4.2 ps FF after routing; SIGNOFF FAIL xtc_top, 28 passed, failed ir: VSS drop 2.2096% against 2.2 on one rail above column 3's regfile fed from one end (M5 straps stop at the regfile's 2 um grid halo); every project script passes, FLAT TIMING PASS: block skew 87.6 ps SS and 62.7 FF, insertion 513.1 ps"
 xtc_top/29-hold-margin-10,2026-12-25,a394785,xtc_top,final (eco),0.077,0.000,0.0015,0,,44591,6325.4,"HOLD_SLACK_MARGIN 10 instead of 25 from the tree stage on run 28's placement, 4 threads: 4,071 hold buffers after the tree (13,978 at 25), ECO 1,202 cells added and 1,005 delay cells; sign-off --only power,slack,ir: power 173.66 mW (173.87), hold FF +1.5 ps, VSS drop 2.07% (passes); FLAT TIMING PASS with block skew 97.5 ps SS and 74.6 FF; margin stays 25"
 xtc_top/30-grid-halo,2026-12-25,2bd5882,xtc_top,pdn on run 28's floorplan and routed top,,,,,,,,"SRAM grid halo {2 1 2 1} instead of 2 um all round: the five VSS rails at y 132.84 above regfiles fed from one end (farthest point from a via 20.54 um) now fed by the M5 straps (5.00 um at most); run 28's routed top with the grid rebuilt, signal wires unchanged, sign-off --only power,ir: VSS drop 2.0123% (14.086 mV at column 3's regfile's own pin) against 2.2096%, rail at 132.84 7.2 mV; VDD 1.81%; no routing or DRC judged"
+xtc_lane/21-make-signoff,2026-12-25,aa45e70,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; every sign-off figure that of xtc_lane/20; SIGNOFF PASS, 27 passed"
+xtc_top/31-make-signoff,2026-12-25,aa45e70,xtc_top,final (eco),0.076,0.000,0.003,0,0,53979,7005.2,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; SRAM grid halo 1 um at top and bottom; ECO: balance 625 delay cells on 466 leaves, 651 cells added, hold +2.6 ps FF after routing; SIGNOFF PASS xtc_top, 29 passed: VSS drop 2.0123% (VDD 1.81%); every project script passes, FLAT TIMING PASS: block skew 90.6 ps SS and 69.5 FF, insertion 512.7 ps"
