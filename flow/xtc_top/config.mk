@@ -117,9 +117,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 export CTS_LANE_ARGS ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
-# Hold is repaired with 25 ps to spare. At 15 ps, sign-off found scan_in paths 4 ps short
-# and flat timing a lane flop into a regfile address 6.4 ps short (top records 14 and 15).
-export HOLD_SLACK_MARGIN = 25
+# Hold is repaired with the estimate's error against extraction to spare, and the ECO stage
+# repairs what remains on its extraction (cts_repair.tcl, top record 34). A margin of 25 ps
+# for every endpoint put 13,978 buffers mostly on scan hops that held +16 ps.
+export HOLD_SLACK_MARGIN = 5
+export SRAM_HOLD_EXTRA = 20
 export MIN_CLK_ROUTING_LAYER = M5
 
 # routing

@@ -340,6 +340,7 @@ dict for {name iterms} $srams {
   puts [format "%s clocked beside %s, %.1f um away" $name [$best getName] [expr {$best_gap / double($dbu)}]]
   incr count
 }
+source $::env(PROJECT_ROOT)/flow/xtc_top/scan_reorder.tcl
 global_connect
 detailed_placement
 
@@ -350,9 +351,26 @@ set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/xtc_top/flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# Hold repair at the SRAM inputs and the lane pins needs more buffers than the default
-# limit of a fifth of the instances.
-repair_timing_helper -max_buffer_percent 50
+# Hold is repaired with HOLD_SLACK_MARGIN to spare, the estimate's error against extraction
+# on the routed top at FF (5% of the scan hops and register paths read more than 3.2 and
+# 4.7 ps worse extracted, top record 34). At the SRAM inputs 5% read more than 21.5 ps
+# worse, so the SRAM clock pins take SRAM_HOLD_EXTRA more hold uncertainty for this repair.
+# A pin's uncertainty replaces the clock's, so it is the clock's hold uncertainty plus the extra.
+set sdc_text [read [set sdc_file [open $::env(PROJECT_ROOT)/constraints/xtc_top.func.sdc]]]
+close $sdc_file
+if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[get_clocks core_clk\]$} $sdc_text -> hold_uncertainty]} {
+  error "no hold uncertainty of core_clk in constraints/xtc_top.func.sdc"
+}
+set sram_hold_uncertainty [expr {$hold_uncertainty + $::env(SRAM_HOLD_EXTRA)}]
+set sram_clock_pins [lmap iterm $::sram_clock_pins {sta::get_pin [$iterm getName]}]
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+# Setup first, then a snapshot for the hold classes (scripts/flow/hold_classes.py), then hold.
+# Hold repair at the SRAM inputs needs more buffers than the default limit of a fifth of
+# the instances.
+repair_timing_helper -setup -max_buffer_percent 50
+write_db $::env(RESULTS_DIR)/4_1_cts_before_hold.odb
+repair_timing_helper -hold -max_buffer_percent 50
+unset_clock_uncertainty -hold $sram_clock_pins
 detailed_placement
 estimate_parasitics -placement
 

@@ -11,6 +11,9 @@ source $::env(PROJECT_ROOT)/constraints/xtc_top.func.sdc
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -max 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+# Both are constants in every mode of sign-off (case analysis in func and shift), so their
+# hold checks here describe no mode and would only draw hold buffers.
+set_false_path -hold -from [get_ports {test_mode scan_en}]
 
 # slew into the lanes
 # The lane's Liberty model carries no max_transition, so the cells' own 320 ps limit is set

@@ -67,7 +67,8 @@ TOP_SYNTH_INPUTS = rtl/xtc_pkg.sv $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/to
 TOP_FLOORPLAN_INPUTS = flow/xtc_top/floorplan.tcl flow/xtc_top/pins.tcl \
   flow/xtc_top/pdn.tcl flow/xtc_top/tapcell.tcl
 TOP_PLACE_INPUTS = flow/xtc_top/place_report.tcl flow/xtc_top/congestion.tcl flow/xtc_top/scan_chain.tcl
-TOP_CTS_INPUTS = flow/xtc_top/cts_prepare.tcl flow/xtc_top/cts_repair.tcl constraints/xtc_top.func.sdc
+TOP_CTS_INPUTS = flow/xtc_top/cts_prepare.tcl flow/xtc_top/cts_repair.tcl flow/xtc_top/scan_reorder.tcl \
+  constraints/xtc_top.func.sdc
 TOP_ROUTE_INPUTS = flow/xtc_top/decap.tcl
 TOP_FINAL_INPUTS = flow/xtc_top/upper_layers.tcl
 TOP_ECO_INPUTS = flow/xtc_top/eco.tcl flow/xtc_top/eco_check.tcl flow/xtc_top/clock_balance.tcl flow/xtc_top/flow.sdc flow/xtc_top/upper_layers.tcl
@@ -228,3 +229,26 @@ top-early: $(TOP_BUILD)/place.done
 top-image: $(TOP_BUILD)/place.done
 	cd $(PROJECT_ROOT) && TOP_ODB=$(TOP_BUILD)/placed.odb TOP_PNG=$(TOP_BUILD)/placed.png \
 	  xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -exit $(TOP_DIR)/layout_image.tcl
+
+# hold classes
+# The endpoints that the tree stage's hold repair sees (its snapshot before the repair), and
+# the routed top's estimated slack against its extracted slack, which sets that repair's margin.
+TOP_HOLD_DIR := $(TOP_BUILD)/hold_classes
+TOP_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(TOP_DIR)/config.mk)
+TOP_HOLD_DUMP = $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" LOG_DIR=$(TOP_HOLD_DIR) run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/scripts/flow/hold_dump.tcl
+
+.PHONY: top-hold-classes
+
+top-hold-classes: $(TOP_BUILD)/final.done
+	mkdir -p $(TOP_HOLD_DIR)
+	HOLD_DUMP_DB=4_1_cts_before_hold.odb HOLD_DUMP_SDC=3_place.sdc HOLD_DUMP_SPEF= HOLD_DUMP_LIMIT=30 \
+	  HOLD_DUMP_OUT=$(TOP_HOLD_DIR)/tree $(TOP_HOLD_DUMP) RUN_LOG_NAME_STEM=tree
+	HOLD_DUMP_DB=6_final.odb HOLD_DUMP_SDC=6_final.sdc HOLD_DUMP_SPEF= HOLD_DUMP_LIMIT=60 \
+	  HOLD_DUMP_OUT=$(TOP_HOLD_DIR)/routed_estimated $(TOP_HOLD_DUMP) RUN_LOG_NAME_STEM=routed_estimated
+	HOLD_DUMP_DB=6_final.odb HOLD_DUMP_SDC=6_final.sdc HOLD_DUMP_SPEF=$(TOP_RESULTS)/6_final.spef HOLD_DUMP_LIMIT=60 \
+	  HOLD_DUMP_OUT=$(TOP_HOLD_DIR)/routed_extracted $(TOP_HOLD_DUMP) RUN_LOG_NAME_STEM=routed_extracted
+	{ scripts/flow/hold_classes.py $(TOP_HOLD_DIR)/tree 25 && \
+	  scripts/flow/hold_classes.py $(TOP_HOLD_DIR)/tree $(TOP_HOLD_MARGIN) && \
+	  scripts/flow/hold_classes.py $(TOP_HOLD_DIR)/routed_estimated 40 --against $(TOP_HOLD_DIR)/routed_extracted; } \
+	  | tee $(TOP_HOLD_DIR)/hold_classes.txt
