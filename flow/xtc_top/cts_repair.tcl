@@ -302,16 +302,29 @@ foreach inst [$block getInsts] {
 puts "ungated register tree leaves: [llength $leaves]"
 if {![llength $leaves]} { error "no leaf of the register tree found for the SRAM clock pins" }
 
-# Each SRAM gets a buffer of its own, fed from the nearest leaf's input, so it sees the
-# leaf's arrival without loading the leaf's flops with its clock pins (25 fF each). The
-# buffer stands halfway to the macro's pins. A BUFx4 beside the leaf clocked the SRAMs up
-# to 140 ps after the flops.
+# Each SRAM gets a buffer of its own, fed from the register root of the nearest leaf's
+# column, halfway between the root's buffer and the macro's pins. Fed from the leaf's input,
+# it clocked the SRAM about 90 ps after the flops that write it, and with the SRAM's 50 ps
+# of hold, 1,159 of its input pins drew hold buffers at the tree stage (top record 34). Its
+# outputs and inputs keep over 380 ps of setup with the earlier clock. A BUFx4 beside the
+# leaf clocked the SRAMs up to 140 ps after the flops.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set srams [dict create]
 foreach iterm $::sram_clock_pins {
   dict lappend srams [[$iterm getInst] getName] $iterm
 }
+
+proc register_root {leaf} {
+  set net [[$leaf findITerm A] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clkbuf_* [$driver getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no register root above [$leaf getName]"
+}
+
 set count 0
 dict for {name iterms} $srams {
   set box [[lindex $iterms 0] getBBox]
@@ -326,18 +339,24 @@ dict for {name iterms} $srams {
       set best_gap $gap
     }
   }
+  set root [register_root $best]
+  if {![string match clock_registers_* [$root getName]]} {
+    error "$name: the root above [$best getName] is [$root getName], not a register root"
+  }
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$count"]
   set net [odb::dbNet_create $block "sram_clock_$count"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
-  lassign [$best getLocation] leaf_x leaf_y
-  $buffer setLocation [expr {($leaf_x + $x) / 2}] [expr {($leaf_y + $y) / 2}]
+  set root_buffer [[$root getFirstOutput] getInst]
+  lassign [$root_buffer getLocation] root_x root_y
+  $buffer setLocation [expr {($root_x + $x) / 2}] [expr {($root_y + $y) / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "%s clocked beside %s, %.1f um away" $name [$best getName] [expr {$best_gap / double($dbu)}]]
+  puts [format "%s clocked from %s, %.1f um from its buffer" $name [$root getName] \
+    [expr {(abs($root_x - $x) + abs($root_y - $y)) / double($dbu)}]]
   incr count
 }
 source $::env(PROJECT_ROOT)/flow/xtc_top/scan_reorder.tcl
