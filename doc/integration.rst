@@ -3,7 +3,7 @@ Integration notes
 
 Chip integration receives the crosstalk canceller as one hard block, ``xtc_top``, which is placed twice on the readout controller die. The block holds eight placed copies of the hardened lane (``xtc_lane``), 16 SRAM macros in the spine between the two lane rows, and the spine's own cells. Its signal pins lie on the die edges and its supply comes in on M9. The first part of these notes gives what the chip needs to place, connect, clock, test and power the block. The second part gives the lane as the block's own top level uses it. The ports themselves, the command and result links and the registers are specified in the Interface document.
 
-Figures here come from the routed top of run xtc_top/19-root-sites unless another run is named. That run has not been through ``make signoff``, and the block is not signed off.
+Figures here come from the release run of version 1.1, one ``make signoff`` on commit aa45e70 (runs xtc_lane/21-make-signoff and xtc_top/31-make-signoff), unless another run is named. Both levels are signed off in that run, and every project script passes. Each table and paragraph names the run that its figures come from.
 
 Block
 -----
@@ -69,7 +69,7 @@ The block has 232 signal pins: 20 on the left edge, 100 on the right and 56 on e
 Clocks
 ~~~~~~
 
-``core_clk`` enters at the lower-left corner, at the foot of the left edge just above lane 0, where the spine begins. A trunk runs from there to the middle of the spine and a balanced tree feeds the four column centres. The insertion must stay within 600 ps so that the block balances with its twin on the die, and the skew within 100 ps. Timed flat with the eight lanes and extracted parasitics (``scripts/signoff/flat_timing.sh``), run xtc_top/19-root-sites gives:
+``core_clk`` enters at the lower-left corner, at the foot of the left edge just above lane 0, where the spine begins. A trunk runs from there to the middle of the spine and a balanced tree feeds the four column centres. The insertion must stay within 600 ps so that the block balances with its twin on the die, and the skew within 100 ps. Timed flat with the eight lanes and extracted parasitics (``scripts/signoff/flat_timing.sh``), run xtc_top/31-make-signoff gives:
 
 .. list-table::
    :header-rows: 1
@@ -80,18 +80,18 @@ Clocks
      - FF
    * - Insertion, ``core_clk`` pin to the latest flop (ps)
      - 600
-     - 595.5
-     - 395.4
+     - 512.7
+     - 351.0
    * - Skew over the block's 42,317 core-clock flops (ps)
      - 100
-     - 136.8 (missed)
-     - 87.7
+     - 90.6
+     - 69.5
    * - Skew within each lane (ps)
      - 80
-     - 78.4
-     - 48.8
+     - 41.4
+     - 34.7
 
-So at SS the earliest flop sees the clock about 459 ps after the pin and the latest 595.5 ps after it. Both blocks are the same layout, so when the chip's tree reaches the two ``core_clk`` pins at the same time, their flops see the same spread. Chip logic that exchanges data with the block is balanced against this window.
+So at SS the earliest flop sees the clock about 422 ps after the pin and the latest 512.7 ps after it. Both blocks are the same layout, so when the chip's tree reaches the two ``core_clk`` pins at the same time, their flops see the same spread. Chip logic that exchanges data with the block is balanced against this window.
 
 The converter clocks ``conv0_fclk`` to ``conv7_fclk`` (250 MHz, both edges) each reach only their own lane and are asynchronous to ``core_clk`` and to each other. The block has no path between them outside the lanes. In shift mode ``scan_clk`` runs at 100 MHz on the ``core_clk`` pin.
 
@@ -149,14 +149,14 @@ Port budgets count from the mean clock arrival at the port registers, so the tre
      - 
      - 0 in func, 1 in shift
 
-In run xtc_top/19-root-sites the clock at the port registers spread by 26.5 ps at SS, setup slack was +57.2 ps at SS and hold slack +20.2 ps at SS and +0.5 ps at FF.
+In run xtc_top/31-make-signoff the clock at the port registers spread by 17.4 ps at SS, setup slack was +75.6 ps at SS and hold slack +8.3 ps at SS and +2.6 ps at FF.
 
 Test
 ~~~~
 
 The block has eight scan chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``, and every flop is a scan flop. ``test_mode`` and ``scan_en`` are held at 1 while the chains shift. ``test_mode`` also turns off the chip enable and write enable of every SRAM, so shifting leaves the RAM contents alone.
 
-Chain ``k`` enters lane ``k`` at its ``scan_in`` and runs through the lane's own chain of 4,540 flops, which starts on the 13 falling-edge capture flops. It leaves the lane at its ``scan_out``, passes a lockup latch, runs through the top's flops of chain ``k`` (slice ``k`` and its share of the shared spine and the reset controller) and ends at ``scan_out[k]``. This order applies from the first top run that builds it. Builds before that run took the top's flops first and ended each chain with its lane. The order does not change which flops a chain holds. In run xtc_top/17-make-signoff the chains held 5,475 to 5,686 flops each, so a full shift takes 5,686 cycles, about 57 us at 100 MHz.
+Chain ``k`` enters lane ``k`` at its ``scan_in`` and runs through the lane's own chain of 4,540 flops, which starts on the 13 falling-edge capture flops. It leaves the lane at its ``scan_out``, passes a lockup latch, runs through the top's flops of chain ``k`` (slice ``k`` and its share of the shared spine and the reset controller) and ends at ``scan_out[k]``. In run xtc_top/31-make-signoff the chains held 5,476 to 5,646 flops each, and the scan shift simulation (``scripts/signoff/scan_shift.sh``) shifted each of them in one cycle less than its count of flops, because it starts on a falling-edge flop. A full shift takes 5,645 cycles, about 56.5 us at 100 MHz.
 
 Resets
 ~~~~~~
@@ -201,22 +201,22 @@ Static IR drop may reach 3% per rail across the block. The lane's drop and the t
    * - top, from the bumps to the lane pins
      - 2.2%
      - 1.81%
-     - 2.02%
-     - xtc_top/19-root-sites
+     - 2.01%
+     - xtc_top/31-make-signoff
    * - lane, from its pins to its cells
      - 0.8%
-     - 0.41%
-     - 0.37%
-     - xtc_lane/10-clean-build (built identically in xtc_lane/14-make-signoff)
+     - 0.43%
+     - 0.32%
+     - xtc_lane/21-make-signoff
    * - block, the sum
      - 3%
-     - 2.22%
-     - 2.39%
+     - 2.24%
+     - 2.33%
      - 
 
-The sum is an upper bound, because the two levels' worst points do not lie in the same place. The top's worst ``VSS`` drop, 14.1 mV, is at lane 3's regfile.
+The sum is an upper bound, because the two levels' worst points do not lie in the same place. In run xtc_top/31-make-signoff the top's worst ``VSS`` drop, 14.1 mV, is at the supply pin of slice 3's regfile, and its worst ``VDD`` drop, 12.7 mV, at slice 1's regfile.
 
-At the testbench's sustained workload the block draws 186.3 mW (run xtc_top/19-root-sites). By the sign-off's power report of that run, 52.8 mW is the eight lanes at their own run's 6.60 mW, about 14.7 mW is the top's own cells, and 118.7 mW is SRAM power: 70.7 mW from the macros' typical Liberty views and the 4 mW and 2 mW per macro (48 mW) that the limits set for IR, which sign-off adds on top.
+At the testbench's sustained workload the block draws 173.9 mW (run xtc_top/31-make-signoff). By the sign-off's power report of that run, 40.1 mW is the eight lanes at their own run's 5.02 mW (run xtc_lane/21-make-signoff), about 15.0 mW is the top's own cells, and 118.7 mW is SRAM power: 70.7 mW from the macros' typical Liberty views and the 4 mW and 2 mW per macro (48 mW) that the limits set for IR, which sign-off adds on top.
 
 Estimates
 ~~~~~~~~~
@@ -409,7 +409,7 @@ Shift mode
 
 ``test_mode`` and ``scan_en`` are held at 1. ``scan_clk`` runs on ``core_clk`` at 10 ns and clocks every flop, the converter side through the lane's test clock mux. Every spine-side input and output, the scan ports included, is given half a shift cycle (5 ns) outside the lane against ``scan_clk``, counted from the mean clock arrival, because the chain continues in the spine slice on the same clock.
 
-The lane has one scan chain from ``scan_in`` to ``scan_out``. It starts on the 13 falling-edge capture flops, runs through the 241 other converter-clock flops and ends on the 4,286 core-clock flops, which are taken one clock gate at a time. A lockup latch (``scan_lockup``, a ``DLLx1`` clocked by the converter branch) stands where the chain moves from the branch behind the test clock mux to the core tree. The chain never ends on a synchronizer's first stage. Because it starts on a falling-edge flop, the 4,540 flops shift in 4,539 cycles, and the chain does not invert overall (the scan shift simulation of run xtc_lane/10-clean-build).
+The lane has one scan chain from ``scan_in`` to ``scan_out``. It starts on the 13 falling-edge capture flops, runs through the 241 other converter-clock flops and ends on the 4,286 core-clock flops, which are taken one clock gate at a time. A lockup latch (``scan_lockup``, a ``DLLx1`` clocked by the converter branch) stands where the chain moves from the branch behind the test clock mux to the core tree. The chain never ends on a synchronizer's first stage. Because it starts on a falling-edge flop, the 4,540 flops shift in 4,539 cycles, and the chain does not invert overall (``scripts/signoff/scan_shift.sh`` on the netlist of run xtc_lane/21-make-signoff).
 
 Every flop takes its scan input in this mode, so the constraints drop the hold checks on D pins between flops, and take the converter pins as asynchronous, bounded to one core period like every crossing. The converter-side flops are clocked through the test clock mux, later than the core flops, and would otherwise fail hold on paths that the chain never uses. The scan shift simulation toggles every other input at random while the chain shifts, and the chain still passes. The top's chain ``k`` enters lane ``k`` straight from ``scan_in[k]``, as in the RTL, and continues from the lane's ``scan_out`` through a hand-over latch into slice ``k`` and on to ``scan_out[k]``. The latch is clocked from the net on the lane's ``core_clk`` pin, which is earlier than the lane's last flop by the lane's clock insertion, so it closes before that flop launches the next bit.
 
