@@ -51,12 +51,12 @@ Before design work started, the plan was reviewed against the requirements by wo
      - With 520 ps outside on both ``cmd_data`` and ``cmd_ready``, a path from ``cmd_data`` to ``cmd_ready`` has 941 - 1,040 ps, which is negative.
      - moderate
      - Every command beat goes into an input register, and ``cmd_ready`` comes from a flop.
-     - Port timing in every mode and corner at sign-off. Passes on the routed top: slack on all 36 items and port skew 37.4 ps against 47.1 ps (top record 17-make-signoff), and again in top records 18-lane-entry and 19-root-sites (port skew 26.5 ps).
+     - Port timing in every mode and corner at sign-off. Passes on the routed top since top record 17-make-signoff. In the release run of 1.1 (top record 31-make-signoff) slack passes on all 36 items, with +75.6 ps of setup at SS, and port skew is 17.4 ps at SS against 47.1 ps.
    * - 9
      - An ``ICGx1`` reaches the 60 ps clock-pin slew limit at about ten flops and gives about 140 ps into a 32-flop word. The lane's insertion comes to 200 to 210 ps against the 180 ps then planned.
      - moderate
      - Clock gates are sized for their fanout with the tree buffered behind them. Insertion is split anew as 350 ps at the top and 250 ps in the lane.
-     - Clock slew at sign-off, and the project's insertion and skew script on the flat design. Clock slew passes in top record 19-root-sites (38.9 ps at TT against 60 ps) after misses in records 17 (114.2 ps) and 18 (90.9 ps). Flat timing of record 19 gives 595.5 ps of insertion at SS against 600 ps and 78.4 ps of skew inside each lane against 80 ps (the 60 ps target is missed), and misses block skew (136.8 ps against 100 ps). The lane's own insertion is 297.5 ps against its 250 ps share (lane record 11-make-signoff). Block skew and the lane's insertion are open in the pending list.
+     - Clock slew at sign-off, and the project's insertion and skew script on the flat design. In the release run of 1.1 (top record 31-make-signoff and lane record 21-make-signoff) clock slew at TT is 49.1 ps at the top and 52.2 ps in the lane against 60 ps. Flat timing gives 512.7 ps of insertion at SS against 600 ps, a block skew of 90.6 ps at SS and 69.5 ps at FF against 100 ps, and 41.4 ps of skew inside each lane against 80 ps, which meets the 60 ps target. The lane's latest flop comes 192.2 ps after the entry buffer beside its pin at SS, against its 250 ps share. Nothing of this row is in the pending list. Earlier runs missed clock slew (top records 17 and 18), block skew (136.8 ps in top record 19) and the lane's insertion (297.5 ps, lane record 11) until the lane's own tree (lane record 17) and the top's clock balance (top record 24).
    * - 10
      - The installed OpenSTA has no ``set_max_delay -datapath_only``. The SDC stops at that line, and the 941 ps bound on the Gray pointers is not applied.
      - moderate
@@ -101,12 +101,12 @@ Before design work started, the plan was reviewed against the requirements by wo
      - The tree builder moves the driver of each net that it builds to the middle of the net's sinks. All nine register and clock gate roots left the sites kept free for them, by 2 to 82 um, and column 3's register root stood in a short row above the lane 3 regfile, where the VSS drop peaked at 2.86% against 2.2% (top record 18-lane-entry).
      - moderate
      - After the tree builder, the clock repair step puts each root back on its site, and a flop left more than 40 um from its buffer moves to a nearer buffer of the same tree or gets a buffer of its own (commits 000f619 and 73e23a3).
-     - ir and clocks at sign-off pass in top record 19-root-sites (VSS drop 2.02%, clock slew 38.9 ps). The far-sink buffers make those flops the latest, and flat block skew grew from 116.5 to 136.8 ps (missed, see row 9).
+     - ir and clocks at sign-off pass in top record 19-root-sites (VSS drop 2.02%, clock slew 38.9 ps). The far-sink buffers make those flops the latest, and flat block skew grew from 116.5 to 136.8 ps (missed, see row 9). The ECO stage's clock balance brought it back under the limit, 90.6 ps at SS in the release run of 1.1 (top record 31-make-signoff).
    * - 19
      - Synthesis turns the result queues' ``held_word`` bits whose input is always 1 (the type codes of the flush and command sources, 32 registers) into constants. The sign-off's RTL comparison starts those registers free, and 48 of 8,685 registers' next states differ from the RTL (bits 25 to 27 of each slice's two result entries) in top records 15, 17 and 18. The bench and gatesim pass, and equiv passes every register.
      - moderate
      - No change on main. With sign-off 1.6d the rtl check matches every register of the top: 8,048 of 8,200 are proved, and 152 compare points, the ``held_word`` bits, rest on 64 random runs of 20,000 cycles. The pending row was removed (commit b513fdd). A result queue that forms the type codes where they are used was built and left off main, because its new mutant survivor is reached only through a race that the interface leaves open (top record 22-held-flush).
-     - The rtl check of the sign-off of top record 23's build with commit 2d07725 passes; the 152 random compare points are not a full proof.
+     - The rtl check of the sign-off of top record 23's build with commit 2d07725 passes, and so does that of the release run of 1.1 (top record 31-make-signoff) with the same 8,048 of 8,200 registers proved; the 152 random compare points are not a full proof.
    * - 20
      - The reference model accepted a ``LINK_RESET`` that reached a lane 2 to 14 ns after a shot's last sample and expected ``ABANDONED``, while the RTL had by then decided the shot and gave ``DECISION``. Which word comes out in that gap depends on cycles that the interface does not fix (top record 22-held-flush).
      - moderate
@@ -116,7 +116,7 @@ Before design work started, the plan was reviewed against the requirements by wo
      - The top's ECO stage repaired hold before the clock balance's delay cells were routed. A clock buffer that also drives other buffers keeps its net, which then reaches the first delay cell of its flops' chain instead of the flops, and routing takes the whole net again. On run 23's routed top the repair read one such flop, ``g_lane[0].u_slice.u_results.held_word[3][21]``, at +15.4 ps of hold at FF, and the routed layout gave -0.4 ps: its clock came 8.8 ps later and the launching flop's, on a sibling leaf, 6.8 ps earlier (top record 24-clock-balance).
      - moderate
      - Every flop below such a buffer is repaired with 10 ps more hold uncertainty, taken off again before routing, and where the routed layout still misses setup or hold the stage repairs once more on its own extraction and routes again (commit fe2340e).
-     - The stage's own extraction after routing gave hold +5.2 ps at FF on run 23's top (top record 25-eco-routing). The routing inside the stage's session was not clean; the flow's route step now routes the edited top in a session of its own (commit 423a2b2). In ``make signoff`` on commit d1618fa, sign-off read hold +4.2 ps at FF (top record 28-make-signoff).
+     - The stage's own extraction after routing gave hold +5.2 ps at FF on run 23's top (top record 25-eco-routing). The routing inside the stage's session was not clean; the flow's route step now routes the edited top in a session of its own (commit 423a2b2). In ``make signoff`` on commit d1618fa, sign-off read hold +4.2 ps at FF (top record 28-make-signoff), and in the release run of 1.1 +2.6 ps (top record 31-make-signoff).
 
    * - 22
      - The first cell rail above five of the top's regfiles was fed from one end. Each SRAM's power grid kept the core grid 2 um off the macro on every side, the cell rows start 2 um above the macro, and pdngen ended the core's M5 straps one rail short. Above column 3's regfile the rail ran 20 um from its only via stack, and the static VSS drop reached 2.2096% against 2.2% (top record 28-make-signoff).

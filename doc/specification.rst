@@ -299,7 +299,7 @@ The requirement allows 24 core cycles from the last sample at a lane's pins to i
    * - total
      - 22.1
 
-This leaves 1.9 cycles of margin. The spine takes three cycles rather than two because every signal between a slice and the arbiter starts and ends at a flop, which the first placement of the top showed to be needed (top record 01). The testbench measured 19 cycles on every lane at commit ec04aff, where the lane's pipelined multipliers and error stage are in, because the buffer read and the last column take less than their budget at 6 tones. The lane's share ends at ``dec_valid`` after 19.1 cycles. The testbench measures the whole path at the ports, in runs without contention only, and reports it as ``shot_latency_cycles``.
+This leaves 1.9 cycles of margin. The spine takes three cycles rather than two because every signal between a slice and the arbiter starts and ends at a flop, which the first placement of the top showed to be needed (top record 01). The testbench measures 19 cycles on every lane (``scripts/signoff/bench_figures.sh`` in run xtc_top/31-make-signoff), as it has since commit ec04aff brought in the lane's pipelined multipliers and error stage, because the buffer read and the last column take less than their budget at 6 tones. The lane's share ends at ``dec_valid`` after 19.1 cycles. The testbench measures the whole path at the ports, in runs without contention only, and reports it as ``shot_latency_cycles``.
 
 Shot window gap
 ~~~~~~~~~~~~~~~
@@ -386,7 +386,7 @@ Clocks and modes
 
 The converter clocks are asynchronous to ``core_clk`` and to each other. In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, and each lane's test clock mux feeds the converter-clock flops from the core clock tree. ``scan_clk`` then clocks every flop. The clock gates are ASAP7 ``ICG`` cells with SE on ``scan_en``, sized for their fanout. An x1 gate reaches the 60 ps clock-pin slew limit at about ten flops.
 
-Inside the lane the flow builds the ``core_clk`` tree itself, so that every flop sees the same stages from the pin: a ``BUFx24`` root, nine trunks grouped by location, the clock gates (or four stand-in buffers for the free flops), and one leaf buffer for every 24 flops at their centre. The buffers are then weakened level by level until each branch ends no later than the latest flop, with at most 45 ps of clock slew at SS. The test clock mux takes the core clock from a leaf through six ``BUFx2``, so that the chain's first capture flop is clocked after the core flops' mean arrival. Routed, the lane's tree has 202.1 ps of insertion and 41.4 ps of skew at SS (lane record 17), which leaves the top about 58 ps of the block's 100 ps.
+Inside the lane the flow builds the ``core_clk`` tree itself, so that every flop sees the same stages from the pin: a ``BUFx24`` root, nine trunks grouped by location, the clock gates (or four stand-in buffers for the free flops), and one leaf buffer for every 24 flops at their centre. The buffers are then weakened level by level until each branch ends no later than the latest flop, with at most 45 ps of clock slew at SS. The test clock mux takes the core clock from a leaf through six ``BUFx2``, so that the chain's first capture flop is clocked after the core flops' mean arrival. Routed, the lane's tree has 202.1 ps of insertion and 41.4 ps of skew at SS when the lane is timed alone behind the constraints' ``BUFx4`` driving cell (lane record 17, and the same in run xtc_lane/21-make-signoff). In the top, behind the entry buffer beside its pin, the latest flop comes 192.2 ps after that buffer at SS, and the skew inside each lane is 41.4 ps (flat timing of run xtc_top/31-make-signoff). This leaves the top about 58 ps of the block's 100 ps.
 
 Crossings
 ~~~~~~~~~
@@ -438,7 +438,7 @@ Clock tree
 
 The lane targets 60 ps rather than its allowed 80 because 25 + 80 would exceed the block's 100 ps. With 25 + 60 = 85 ps, 15 ps remain for the spine. The spine's flops and SRAM clock pins are balanced to the lane flops, at the lane pin arrival plus the lane's own insertion, and not to the lane pins, because the spine exchanges data with those flops. A project script measures insertion and skew on the flat design.
 
-The tree stage balances the spine on estimated clock wires, which leaves a few groups of the spine's flops well off the rest once the layout is extracted (run xtc_top/23-make-signoff: 98% of them within 70 ps, but 138 ps from the earliest to the latest). The ECO stage therefore balances the spine again on the routed layout. A clock leaf whose flops come after the lanes' latest flop is made stronger, and every leaf whose earliest flop comes more than 72 ps before the block's latest flop gets a chain of BUFx2 delay cells ahead of it. The lanes' flops are taken from their timing models, which place them 13 to 27 ps earlier than flat timing does, and the delay cells come in steps of about 18 ps, so the budget stays well under 100 ps. On the routed top of run xtc_top/23-make-signoff this gave a block skew of 89.1 ps at SS and 66.6 ps at FF (run xtc_top/24-clock-balance). The delay cells make the stage route the whole top again. Routed inside the stage's own session, that routing was not clean: the router counted no violations, but a fresh check of the routed database found shorts to the M2 supply rails, spacing and minimum-area violations by the thousand (run xtc_top/25-eco-routing). The stage therefore repairs hold and setup on its extraction, writes the edited top as a global route result without signal wires or pin access points, and lets the flow's own route, fill and check steps route and time it in sessions of their own. On run 23's top this routed clean at sign-off and kept hold at +5.2 ps at FF (run 25, addendum). The balance is on in the flow (``TOP_CLOCK_BALANCE`` = 1). In ``make signoff`` on commit d1618fa it gave a flat block skew of 87.6 ps at SS and 62.7 ps at FF, with insertion 513.1 ps at SS (run xtc_top/28-make-signoff).
+The tree stage balances the spine on estimated clock wires, which leaves a few groups of the spine's flops well off the rest once the layout is extracted (run xtc_top/23-make-signoff: 98% of them within 70 ps, but 138 ps from the earliest to the latest). The ECO stage therefore balances the spine again on the routed layout. A clock leaf whose flops come after the lanes' latest flop is made stronger, and every leaf whose earliest flop comes more than 72 ps before the block's latest flop gets a chain of BUFx2 delay cells ahead of it. The lanes' flops are taken from their timing models, at the lane pin's late arrival plus the models' earliest and latest clock paths. Flat timing reads those flops 12.9 ps (the latest) to 22.0 ps (the earliest) later at SS in the release build (run xtc_top/31-make-signoff, compared in the integration notes under Views), because the models carry no on-chip variation, see an ideal edge at the pin and give the earliest flop's early arrival. The delay cells come in steps of about 18 ps, so the budget stays well under 100 ps. On the routed top of run xtc_top/23-make-signoff this gave a block skew of 89.1 ps at SS and 66.6 ps at FF (run xtc_top/24-clock-balance). The delay cells make the stage route the whole top again. Routed inside the stage's own session, that routing was not clean: the router counted no violations, but a fresh check of the routed database found shorts to the M2 supply rails, spacing and minimum-area violations by the thousand (run xtc_top/25-eco-routing). The stage therefore repairs hold and setup on its extraction, writes the edited top as a global route result without signal wires or pin access points, and lets the flow's own route, fill and check steps route and time it in sessions of their own. On run 23's top this routed clean at sign-off and kept hold at +5.2 ps at FF (run 25, addendum). The balance is on in the flow (``TOP_CLOCK_BALANCE`` = 1). In the release run of 1.1 (``make signoff`` on commit aa45e70, run xtc_top/31-make-signoff) it put 625 delay cells ahead of 466 leaves, and flat timing gave a block skew of 90.6 ps at SS and 69.5 ps at FF, with insertion 512.7 ps at SS and 351.0 ps at FF.
 
 Resets
 ------
@@ -477,7 +477,7 @@ The watchdog runs while the link is up and the deframer is aligned. When no elas
 Size
 ----
 
-The plan estimated 26,000 cells per lane and 16,000 of the top's own, about 224,000 cells in all. The flow's synthesis gives 34,913 cells per lane at 6 tones and 35,161 of the top's own, 314,465 in all. Placed with the clock trees, hold and repair buffers, the block holds about 348,000 cells (36,647 per lane in lane record 14-make-signoff and 54,624 of the top's own in top record 19-root-sites). We correct the planned size to these figures.
+The plan estimated 26,000 cells per lane and 16,000 of the top's own, about 224,000 cells in all. The flow's synthesis gives 34,913 cells per lane at 6 tones and 35,161 of the top's own, 314,465 in all (runs xtc_lane/21-make-signoff and xtc_top/31-make-signoff). Placed with the clock trees, hold and repair buffers, the block holds about 341,000 cells (35,845 per lane in run xtc_lane/21-make-signoff and 53,979 of the top's own in run xtc_top/31-make-signoff, the release run of 1.1). We correct the planned size to these figures.
 
 .. list-table::
    :header-rows: 1
@@ -489,15 +489,15 @@ The plan estimated 26,000 cells per lane and 16,000 of the top's own, about 224,
    * - lane, each
      - 26,000
      - 34,913
-     - 36,647
+     - 35,845
    * - top, own cells
      - 16,000
      - 35,161
-     - 54,624
+     - 53,979
    * - block
      - 224,000
      - 314,465
-     - 347,800
+     - 340,739
 
 Cells per unit
 ~~~~~~~~~~~~~~
@@ -672,7 +672,7 @@ At the top nearly all cells are in the slices. The flow gives each slice about 4
 * ``accumulator``, 954 cells, the 64-bit read-modify-write of the regfile with its pipeline.
 * the slice's own logic, 787 cells, ``reference_reader``, 417, and ``shot_queue``, 401.
 
-The shared logic at the right end (``result_arbiter``, ``command_decoder`` and ``reset_control``) is 1,752 cells. From synthesis to placement the top gains about 19,500 cells, most of them hold buffers (11,741 in top record 16-hold-fanout, where hold is repaired with 25 ps to spare) and fanout buffers (1,597 there).
+The shared logic at the right end (``result_arbiter``, ``command_decoder`` and ``reset_control``) is 1,752 cells. From synthesis to the routed top the top gains 18,818 cells (run xtc_top/31-make-signoff), most of them hold buffers: 1,241 at placement, 13,978 after the tree, where hold is repaired with 25 ps to spare, 272 at global routing and 26 in the ECO stage. Placement adds 2,002 buffers against slew, fanout and long wires, and the ECO stage's clock balance 625 delay cells.
 
 One unit is larger than its function calls for. ``result_queue`` stores fields that its sources never change. Of its 217 flops per slice, 54 are bits of the held words (for example the type codes of the flush and command words) whose value is fixed where the slice builds those words. The flow's synthesis removes them only because it flattens the queue into the slice, and the sign-off's RTL comparison then finds the result entry bits that differ from the RTL (see the pending list). Removing them is an RTL change and falls under the rule of the RTL freeze.
 
@@ -794,7 +794,7 @@ Test
 
 The block has full scan, with one chain inside each lane and eight chains at the top, where chain ``k`` runs from ``scan_in[k]`` through lane ``k`` and slice ``k`` to ``scan_out[k]``. In the flow the flops are swapped to ``SDFH`` (rising edge) and ``SDFL`` (falling edge) scan flops and stitched by location. Lockup latches are inserted where a chain moves between the branch behind the lane's test clock mux and the core tree. No chain ends on the first stage of a synchronizer, which keeps that stage's output on a single short load.
 
-At the top, chain ``k`` enters lane ``k`` on the RTL's own wire from ``scan_in[k]``, through whatever buffers placement puts on it. From the lane's ``scan_out`` it passes a hand-over latch (``scan_handover_k``, a ``DLLx1``) and then the top's flops of slice ``k``, with the shared flops nearest that slice, taken one clock branch at a time, nearest first. A ``DLLx1`` lockup latch clocked by the source branch stands at each change of branch. The last flop drives ``scan_out[k]`` through a buffer beside the port. The lane's flops are clocked 174.8 to 263.2 ps after its ``core_clk`` pin at SS (the lane's Liberty model from run xtc_lane/13-make-signoff), so the hand-over latch is clocked from the net on that pin. It closes before the lane launches the next bit and opens half a cycle later, so the top's first flop, whose clock is balanced to the lane's flops, has more than half a cycle of setup and half a cycle less that insertion of hold. On the register tree instead, the latch would close with the top's flops and keep only the skew between the two trees as hold margin. The lanes' scan inputs keep their RTL connections, their scan outputs (unconnected in the RTL) gain the latch as a load, and only the ``scan_out`` ports, tied low in the RTL, get a new driver. The scan ports alone are therefore listed as inserted. A chain holds a lane's 4,540 flops and its share of the top's, 5,475 to 5,686 flops in all (top record 17-make-signoff), so a full shift takes about 57 us at 100 MHz.
+At the top, chain ``k`` enters lane ``k`` on the RTL's own wire from ``scan_in[k]``, through whatever buffers placement puts on it. From the lane's ``scan_out`` it passes a hand-over latch (``scan_handover_k``, a ``DLLx1``) and then the top's flops of slice ``k``, with the shared flops nearest that slice, taken one clock branch at a time, nearest first. A ``DLLx1`` lockup latch clocked by the source branch stands at each change of branch. The last flop drives ``scan_out[k]`` through a buffer beside the port. The lane's flops are clocked 128.1 to 178.7 ps after its ``core_clk`` pin at SS by the lane's Liberty model of run xtc_lane/21-make-signoff, and 125.6 to 192.2 ps after the entry buffer beside the pin in flat timing of run xtc_top/31-make-signoff, so the hand-over latch is clocked from the net on that pin. It closes before the lane launches the next bit and opens half a cycle later, so the top's first flop, whose clock is balanced to the lane's flops, has more than half a cycle of setup and half a cycle less that insertion of hold. On the register tree instead, the latch would close with the top's flops and keep only the skew between the two trees as hold margin. The lanes' scan inputs keep their RTL connections, their scan outputs (unconnected in the RTL) gain the latch as a load, and only the ``scan_out`` ports, tied low in the RTL, get a new driver. The scan ports alone are therefore listed as inserted. A chain holds a lane's 4,540 flops and its share of the top's, 5,476 to 5,646 flops in all (``scripts/signoff/scan_shift.sh`` in run xtc_top/31-make-signoff), so a full shift takes 5,645 cycles, about 56.5 us at 100 MHz.
 
 RTL freeze
 ----------
