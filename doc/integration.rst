@@ -95,6 +95,85 @@ So at SS the earliest flop sees the clock about 422 ps after the pin and the lat
 
 The converter clocks ``conv0_fclk`` to ``conv7_fclk`` (250 MHz, both edges) each reach only their own lane and are asynchronous to ``core_clk`` and to each other. The block has no path between them outside the lanes. In shift mode ``scan_clk`` runs at 100 MHz on the ``core_clk`` pin.
 
+Timing models
+~~~~~~~~~~~~~
+
+``make top-handoff`` writes one Liberty model of the block for each corner, ``xtc_top_SS.lib``, ``xtc_top_TT.lib`` and ``xtc_top_FF.lib``, with OpenSTA's ``write_timing_model`` (``flow/xtc_top/handoff.tcl``). Each is written in a session of its own from the routed top after the ECO stage, and reads the lanes as their own models at the same corner. The lane's models are made in the same way from the routed lane (``flow/xtc_lane/views.tcl``, see Views under Lane), so the table holds for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What the models hold
+   * - Corners
+     - SS (0.63 V, 100 C), TT and FF, one model each, written with that corner's LVT and SLVT cell libraries. The SRAMs have a single typical view, which serves every corner.
+   * - Parasitics
+     - The flow's extraction of the routed layout. ASAP7 has one set of extraction rules, so one SPEF serves every corner, and it is the extraction that sign-off reads (the files differ only in their date line).
+   * - Mode
+     - Functional, with ``test_mode`` and ``scan_en`` at 0. The shift mode has no model.
+   * - Clock edge at the pins
+     - Ideal. The constraints are read without their driving cell, so every input, ``core_clk`` included, is timed with no slew.
+   * - Clock latency
+     - The block's own insertion from the ``core_clk`` pin is inside every arc and must not be added again. ``min_clock_tree_path`` and ``max_clock_tree_path`` give it apart, from the pin to the earliest and the latest clock pin (SRAMs and latches included).
+   * - Outputs
+     - One clock-to-output table per output, over the output's load. It holds the late delay only, and a hold analysis reads the same table.
+   * - Inputs
+     - One setup and one hold value per input and clock edge, which depends on neither the input's slew nor the clock's. The converter inputs are checked against both edges of their own ``convK_fclk``.
+   * - On-chip variation
+     - None. Neither the constraints' 5% nor the SRAMs' 10% is in the arcs.
+   * - Clock uncertainty
+     - None.
+
+We checked the last two rows on the release build. The lane's SS model written again with every derate at 1.0, or with no clock uncertainty, has exactly the arcs of the released model, and the block's arcs at ``cmd_*`` and ``res_*`` are the figures that OpenSTA gives for the signed-off top with derates of 1.0 and no uncertainty (to 0.5 ps).
+
+The chip must therefore apply three things to the models. The first is its own clock uncertainty on ``core_clk``, at least the 28 ps for setup and 8 ps for hold that the block was signed off with. The second is its on-chip variation. A derate on the block's arcs works on the clock-to-output tables as on any cell, and with 5% late it brings the late clock-to-output within 10 ps of sign-off. It does not reach the setup and hold values, which are checks, nor the early clock-to-output, which the models lack. The third is the difference in the table below, which compares each model with the block's own sign-off timing, lanes included as sign-off reads them, with 5% on-chip variation and 10% on the SRAMs but without clock uncertainty (run xtc_top/31-make-signoff). Setup and hold count at the pin against the edge at ``core_clk``, and clock-to-output from the edge at ``core_clk`` to the pin, into the constraints' 4 fF (10 fF on ``cmd_ready``). The sign-off figures are the ones to trust. Flat timing of the block with its lanes gives every one of them again to 0.1 ps, because these paths hold no lane cell and the top's flops see the same clock in both (422.0 to 512.7 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS, model
+     - SS, sign-off
+     - FF, model
+     - FF, sign-off
+   * - ``core_clk`` to the earliest clock pin (early) and the latest (late)
+     - 361.8 to 480.3
+     - 350.0 to 512.7
+     - 243.5 to 330.2
+     - 234.6 to 351.0
+   * - ``cmd_valid``, ``cmd_data`` setup
+     - -235.0 to -202.6
+     - -209.4 to -175.8
+     - -184.8 to -166.4
+     - -168.8 to -149.8
+   * - ``cmd_valid``, ``cmd_data`` hold
+     - 248.9 to 278.9
+     - 282.2 to 310.3
+     - 196.6 to 212.4
+     - 217.0 to 232.2
+   * - ``res_ready`` setup, hold
+     - -24.0, 246.2
+     - 16.0, 274.3
+     - -45.7, 171.5
+     - -21.5, 190.1
+   * - ``res_valid``, ``res_data`` clock-to-output, late
+     - 628.2 to 729.0
+     - 664.3 to 767.1
+     - 389.9 to 466.3
+     - 410.7 to 490.8
+   * - ``res_valid``, ``res_data`` clock-to-output, early
+     - 620.9 to 728.5
+     - 567.3 to 668.1
+     - 386.8 to 453.1
+     - 354.5 to 415.6
+   * - ``cmd_ready`` clock-to-output, late and early
+     - 666.0, 657.2
+     - 708.4, 538.9
+     - 417.7, 408.7
+     - 443.4, 339.9
+
+Port by port, the models' setup values are 25 to 40 ps short at SS and 16 to 24 ps at FF, and their hold values 28 to 33 ps and 19 to 20 ps. Their clock-to-output is 34 to 44 ps early at SS and 21 to 28 ps at FF for setup, and for hold 51 to 118 ps late at SS and 31 to 69 ps at FF. The models hold the late delay alone, and the early paths to ``cmd_ready`` and ``res_valid`` even start at other flops than the late ones. The chip should take the early clock-to-output from the sign-off column, since a derate on the model cannot recover it. The models take the edge at ``core_clk`` as ideal, and how the block's insertion moves with the edge that the chip gives the pin was not measured. TT was not compared, and neither were the converter inputs.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -324,6 +403,54 @@ Each Liberty model is written in its own session because, with several corners l
 
 The timing models hold the lane's functional mode only, with ``test_mode`` and ``scan_en`` at 0. For the shift mode the top is timed flat, with the lane's netlist and parasitics read under each lane instance (``read_spef -path``), as the flat timing script does.
 
+A lane model holds what the block's models hold (see Timing models under Block): no on-chip variation, no clock uncertainty, an ideal edge at ``core_clk``, the lane's insertion inside every arc, one clock-to-output table with the late delay alone, and setup and hold values that depend on no slew. The top's sign-off reads the models with the top's own 5% derate and uncertainty. The derate works on the clock-to-output tables, but for hold it scales the late delay, and it does not reach the setup and hold values, so sign-off with the models is optimistic wherever the lanes take part. The table compares the models, as sign-off reads them, with flat timing of the same build, which reads every lane's netlist and parasitics under the same constraints (runs xtc_lane/21-make-signoff and xtc_top/31-make-signoff, lane 0; lane 7 shows the same differences within 8 ps). Clock times count from the output of the entry buffer beside the lane's ``core_clk`` pin, which both timings share. A setup or hold figure of flat timing is the value that the model would need for sign-off to give flat timing's slack on the worst path through the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS, model
+     - SS, flat
+     - FF, model
+     - FF, flat
+   * - ``core_clk`` to the earliest flop (``u_mac.queue[0][18]``), early
+     - 128.7
+     - 125.6
+     - 79.6
+     - 77.6
+   * - ``core_clk`` to the latest flop (``u_integrator.i0_y_i[0][18]``), late
+     - 179.3
+     - 192.2
+     - 118.1
+     - 126.1
+   * - ``core_clk`` to ``dec_valid`` at its load in the slice, late and early
+     - 307.7, 272.4
+     - 311.7, 258.8
+     - 170.9, 151.7
+     - 173.2, 146.1
+   * - ``core_clk`` to ``grad_data[0]`` at its load in the slice, late and early
+     - 307.2, 274.5
+     - 311.4, 259.0
+     - 180.6, 163.0
+     - 183.2, 154.4
+   * - ``ref_valid`` setup, hold
+     - 108.8, 47.7
+     - 126.2, 57.5
+     - 40.9, 47.0
+     - 49.4, 53.6
+   * - ``upd_arm`` setup, hold
+     - 377.1, 79.9
+     - 422.4, 81.2
+     - 200.7, 54.5
+     - 223.8, 55.1
+   * - ``rst_n`` setup, hold
+     - 304.7, 87.1
+     - 336.9, 98.6
+     - 170.8, 58.0
+     - 188.3, 64.7
+
+Over all 1,624 connections from the eight lanes' outputs to their loads in the spine, flat timing puts the late clock-to-output 2.6 to 6.9 ps later at SS (1.6 to 6.6 ps at FF) and the early one 10.9 to 19.6 ps earlier (2.1 to 11.0 ps at FF). The latest flop is 12.9 ps later in flat timing at SS. Timed alone from its pin, the lane gives that flop 178.7 ps without derates (the model's figure), 187.6 ps with the 5% derate and 192.2 ps when the pin also sees the 15 ps edge that the entry buffer gives it, so the derate accounts for 8.9 ps and the edge for 4.6 ps. The lane models are thus optimistic on every side, by up to 45 ps on a setup value and 11.5 ps on a hold value among the ports above, and by up to 19.6 ps on the early clock-to-output at SS. Flat timing is the figure to trust, and the top is signed off only when ``scripts/signoff/flat_timing.sh`` passes as well as sign-off, as both do in run xtc_top/31-make-signoff (hold +8.3 ps at SS and +2.6 ps at FF in both).
+
 Clocks
 ~~~~~~
 
@@ -351,25 +478,29 @@ Clocks
      - shift
      - every flop, the converter side through the test clock mux
 
-``core_clk`` may take at most 250 ps inside the lane, from the pin to any flop, with at most 80 ps of skew between the lane's flops. The timing models of the routed lane (run xtc_lane/10-clean-build) give its tree as follows.
+``core_clk`` may take at most 250 ps inside the lane, from the pin to any flop, with at most 80 ps of skew between the lane's flops. The timing models of run xtc_lane/21-make-signoff give the tree from the pin to the earliest and the latest flop, without derates and for an ideal edge at the pin. Flat timing of the top with its lanes (run xtc_top/31-make-signoff) gives it from the entry buffer beside the pin, with 5% on-chip variation, early for the earliest flop and late for the latest.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Shortest path (ps)
-     - Longest path (ps)
+     - Model, earliest and latest (ps)
+     - Flat, earliest and latest (ps)
+     - Flat skew (ps)
    * - SS
-     - 174.8
-     - 263.2
+     - 128.1, 178.7
+     - 125.6, 192.2
+     - 41.4
    * - TT
-     - 135.4
-     - 201.9
+     - 96.6, 139.2
+     - not timed
+     - 
    * - FF
-     - 113.4
-     - 168.0
+     - 79.0, 117.3
+     - 77.6, 126.1
+     - 34.7
 
-Read flat with extracted parasitics and 5% on-chip variation, the latest flop of that lane sees the clock 297.5 ps after the pin at SS, over the 250 ps budget, with 78.4 ps of skew. This miss is open. The top delivers ``core_clk`` to the eight lane pins within 25 ps of each other and at most 350 ps after the top's pin. The spine's flops and RAM clock pins are balanced to the lane flops, that is, to the lane pin arrival plus the lane's own insertion, and not to the lane pins. The Liberty models carry the lane's insertion in their port arcs. Their clock arcs depend on the slew at the ``core_clk`` pin, and the lane's first clock buffer stands at the pin: drive the pin from a buffer beside it. Driven through 90 um of wire from the column tap, the pin saw 93 ps of slew at FF (top record 17); with a buffer beside it, flat insertion at SS fell from 610.1 to 580.1 ps (top record 18). When the top and the lanes are timed flat, read the top's SPEF before the lanes' (``read_spef -path``), or sta drops the top's wire into each lane pin.
+The lane thus meets its budget of 250 ps with 192.2 ps at SS, and its skew target of 60 ps. In run xtc_top/31-make-signoff the top delivers ``core_clk`` to the eight entry buffers' outputs between 276.2 and 279.3 ps after the top's pin at SS, against the budget of 25 ps between the lane pins and 350 ps at most. The spine's flops and RAM clock pins are balanced to the lane flops, that is, to the lane pin arrival plus the lane's own insertion, and not to the lane pins. The Liberty models carry the lane's insertion in their port arcs, timed for an ideal edge at the ``core_clk`` pin. The lane's real clock depends on the edge at the pin, because the lane's first clock buffer stands there: drive the pin from a buffer beside it. Driven through 90 um of wire from the column tap, the pin saw 93 ps of slew at FF (top record 17); with a buffer beside it, flat insertion at SS fell from 610.1 to 580.1 ps (top record 18). When the top and the lanes are timed flat, read the top's SPEF before the lanes' (``read_spef -path``), or sta drops the top's wire into each lane pin.
 
 The converter clocks are asynchronous to ``core_clk`` and to each other, and every crossing between them is inside the lane. The top has no path between ``fclkK`` and ``core_clk`` except through a lane.
 
