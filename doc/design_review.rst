@@ -31,7 +31,7 @@ Before design work started, the plan was reviewed against the requirements by wo
      - The first lane outline, 112 x 45 um at 58%, leaves 2,923 um2 for cells. The 4,458 flops take 1,625 um2 as ``SDFHx1``, and the other 21,500 cells would have to average 0.06 um2, less than the multipliers' XOR and MAJ cells. At a realistic 0.085 um2 the lane needs about 3,450 um2 of cells.
      - serious
      - Lane about 122 x 49 um (about 6,000 um2) and die about 530 x 215 um, both fixed from the first synthesis.
-     - Cell count and area of the first synthesis, and the placed lane's utilization in the floorplan check script. Run: 34,674 cells at 8 tones and 32,637 at 6 at the first synthesis (lane record 01-tones). The placed lane is still above 58% utilization, so the outline is derived again from each synthesis.
+     - Cell count and area of the first synthesis, and the placed lane's utilization in the floorplan check script. Run: 34,674 cells at 8 tones and 32,637 at 6 at the first synthesis (lane record 01-tones). The outline is derived again from each synthesis, and the placed lane of the release run of 1.1 fills 58.0% of its core (lane record 21-make-signoff).
    * - 5
      - One ``x`` register feeds both the subtract and the gradient unit. The next vector's tone 0 overwrites ``x_0`` while the 128 gradient terms still run, up to about 166 cycles into the slot, and about 16 terms use a later vector's ``x``.
      - moderate
@@ -91,7 +91,7 @@ Before design work started, the plan was reviewed against the requirements by wo
      - Flat timing read the lanes' SPEF before the top's. sta then kept only the top's capacitance on the net from each column tap to a lane's ``core_clk`` pin and dropped its wire (2.3 kohm and 11.3 fF to lane 7), so the lanes' flops were timed 37.6 ps early at FF. The flat figures of top records 14 to 16 were optimistic, and the build of record 17 in fact missed insertion (610.1 ps at SS), block skew (148.7 ps) and hold at FF (-10.0 ps).
      - serious
      - The flat timing script reads the top's SPEF first, so that sta joins each net that crosses a lane's edge (commit 092c001). The misses that this showed led to an entry buffer beside each lane clock pin (top record 18-lane-entry).
-     - The flat timing script, by hand on the build of top record 17-make-signoff and in records 18-lane-entry and 19-root-sites (insertion 610.1, 580.1 and 595.5 ps at SS). The script relies on the read order and checks nothing else about the joined nets.
+     - The flat timing script, by hand on the build of top record 17-make-signoff and in records 18-lane-entry and 19-root-sites (insertion 610.1, 580.1 and 595.5 ps at SS), and in the release run of 1.1 (512.7 ps, top record 31-make-signoff). The script relies on the read order and checks nothing else about the joined nets.
    * - 17
      - The hand-placed buffers of the planned clock tree were named after the nets that they drive, so the written netlist held a cell and a wire of one name (``clock_gates_0`` and 26 more). Yosys refused it, so equiv, rtl, structure, crossings and power could not run, ir had no power and gatesim could not build the final netlist. The 27 nets got no parasitics, and Verilator refused the netlist in the scan shift simulation (top record 14-make-signoff).
      - serious
@@ -101,7 +101,7 @@ Before design work started, the plan was reviewed against the requirements by wo
      - The tree builder moves the driver of each net that it builds to the middle of the net's sinks. All nine register and clock gate roots left the sites kept free for them, by 2 to 82 um, and column 3's register root stood in a short row above the lane 3 regfile, where the VSS drop peaked at 2.86% against 2.2% (top record 18-lane-entry).
      - moderate
      - After the tree builder, the clock repair step puts each root back on its site, and a flop left more than 40 um from its buffer moves to a nearer buffer of the same tree or gets a buffer of its own (commits 000f619 and 73e23a3).
-     - ir and clocks at sign-off pass in top record 19-root-sites (VSS drop 2.02%, clock slew 38.9 ps). The far-sink buffers make those flops the latest, and flat block skew grew from 116.5 to 136.8 ps (missed, see row 9). The ECO stage's clock balance brought it back under the limit, 90.6 ps at SS in the release run of 1.1 (top record 31-make-signoff).
+     - ir and clocks at sign-off pass in top record 19-root-sites (VSS drop 2.02%, clock slew 38.9 ps), and in the release run of 1.1 (VSS drop 2.01%, clock slew 49.1 ps, top record 31-make-signoff). The far-sink buffers make those flops the latest, and flat block skew grew from 116.5 to 136.8 ps (missed, see row 9). The ECO stage's clock balance brought it back under the limit, 90.6 ps at SS in the release run of 1.1 (top record 31-make-signoff).
    * - 19
      - Synthesis turns the result queues' ``held_word`` bits whose input is always 1 (the type codes of the flush and command sources, 32 registers) into constants. The sign-off's RTL comparison starts those registers free, and 48 of 8,685 registers' next states differ from the RTL (bits 25 to 27 of each slice's two result entries) in top records 15, 17 and 18. The bench and gatesim pass, and equiv passes every register.
      - moderate
