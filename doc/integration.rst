@@ -3,7 +3,7 @@ Integration notes
 
 Chip integration receives the crosstalk canceller as one hard block, ``xtc_top``, which is placed twice on the readout controller die. The block holds eight placed copies of the hardened lane (``xtc_lane``), 16 SRAM macros in the spine between the two lane rows, and the spine's own cells. Its signal pins lie on the die edges and its supply comes in on M9. The first part of these notes gives what the chip needs to place, connect, clock, test and power the block. The second part gives the lane as the block's own top level uses it. The ports themselves, the command and result links and the registers are specified in the Interface document.
 
-Figures here come from the routed top of run xtc_top/19-root-sites unless another run is named. That run has not been through ``make signoff``, and the block is not signed off.
+Figures here come from the release run of version 1.1, one ``make signoff`` on commit aa45e70 (runs xtc_lane/21-make-signoff and xtc_top/31-make-signoff), unless another run is named. Both levels are signed off in that run, and every project script passes. Each table and paragraph names the run that its figures come from.
 
 Block
 -----
@@ -69,7 +69,7 @@ The block has 232 signal pins: 20 on the left edge, 100 on the right and 56 on e
 Clocks
 ~~~~~~
 
-``core_clk`` enters at the lower-left corner, at the foot of the left edge just above lane 0, where the spine begins. A trunk runs from there to the middle of the spine and a balanced tree feeds the four column centres. The insertion must stay within 600 ps so that the block balances with its twin on the die, and the skew within 100 ps. Timed flat with the eight lanes and extracted parasitics (``scripts/signoff/flat_timing.sh``), run xtc_top/19-root-sites gives:
+``core_clk`` enters at the lower-left corner, at the foot of the left edge just above lane 0, where the spine begins. A trunk runs from there to the middle of the spine and a balanced tree feeds the four column centres. The insertion must stay within 600 ps so that the block balances with its twin on the die, and the skew within 100 ps. Timed flat with the eight lanes and extracted parasitics (``scripts/signoff/flat_timing.sh``), run xtc_top/31-make-signoff gives:
 
 .. list-table::
    :header-rows: 1
@@ -80,20 +80,99 @@ Clocks
      - FF
    * - Insertion, ``core_clk`` pin to the latest flop (ps)
      - 600
-     - 595.5
-     - 395.4
+     - 512.7
+     - 351.0
    * - Skew over the block's 42,317 core-clock flops (ps)
      - 100
-     - 136.8 (missed)
-     - 87.7
+     - 90.6
+     - 69.5
    * - Skew within each lane (ps)
      - 80
-     - 78.4
-     - 48.8
+     - 41.4
+     - 34.7
 
-So at SS the earliest flop sees the clock about 459 ps after the pin and the latest 595.5 ps after it. Both blocks are the same layout, so when the chip's tree reaches the two ``core_clk`` pins at the same time, their flops see the same spread. Chip logic that exchanges data with the block is balanced against this window.
+So at SS the earliest flop sees the clock about 422 ps after the pin and the latest 512.7 ps after it. Both blocks are the same layout, so when the chip's tree reaches the two ``core_clk`` pins at the same time, their flops see the same spread. Chip logic that exchanges data with the block is balanced against this window.
 
 The converter clocks ``conv0_fclk`` to ``conv7_fclk`` (250 MHz, both edges) each reach only their own lane and are asynchronous to ``core_clk`` and to each other. The block has no path between them outside the lanes. In shift mode ``scan_clk`` runs at 100 MHz on the ``core_clk`` pin.
+
+Timing models
+~~~~~~~~~~~~~
+
+``make top-handoff`` writes one Liberty model of the block for each corner, ``xtc_top_SS.lib``, ``xtc_top_TT.lib`` and ``xtc_top_FF.lib``, with OpenSTA's ``write_timing_model`` (``flow/xtc_top/handoff.tcl``). Each is written in a session of its own from the routed top after the ECO stage, and reads the lanes as their own models at the same corner. The lane's models are made in the same way from the routed lane (``flow/xtc_lane/views.tcl``, see Views under Lane), so the table holds for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What the models hold
+   * - Corners
+     - SS (0.63 V, 100 C), TT and FF, one model each, written with that corner's LVT and SLVT cell libraries. The SRAMs have a single typical view, which serves every corner.
+   * - Parasitics
+     - The flow's extraction of the routed layout. ASAP7 has one set of extraction rules, so one SPEF serves every corner, and it is the extraction that sign-off reads (the files differ only in their date line).
+   * - Mode
+     - Functional, with ``test_mode`` and ``scan_en`` at 0. The shift mode has no model.
+   * - Clock edge at the pins
+     - Ideal. The constraints are read without their driving cell, so every input, ``core_clk`` included, is timed with no slew.
+   * - Clock latency
+     - The block's own insertion from the ``core_clk`` pin is inside every arc and must not be added again. ``min_clock_tree_path`` and ``max_clock_tree_path`` give it apart, from the pin to the earliest and the latest clock pin (SRAMs and latches included).
+   * - Outputs
+     - One clock-to-output table per output, over the output's load. It holds the late delay only, and a hold analysis reads the same table.
+   * - Inputs
+     - One setup and one hold value per input and clock edge, which depends on neither the input's slew nor the clock's. The converter inputs are checked against both edges of their own ``convK_fclk``.
+   * - On-chip variation
+     - None. Neither the constraints' 5% nor the SRAMs' 10% is in the arcs.
+   * - Clock uncertainty
+     - None.
+
+We checked the last two rows on the release build. The lane's SS model written again with every derate at 1.0, or with no clock uncertainty, has exactly the arcs of the released model, and the block's arcs at ``cmd_*`` and ``res_*`` are the figures that OpenSTA gives for the signed-off top with derates of 1.0 and no uncertainty (to 0.5 ps).
+
+The chip must therefore apply three things to the models. The first is its own clock uncertainty on ``core_clk``, at least the 28 ps for setup and 8 ps for hold that the block was signed off with. The second is its on-chip variation. A derate on the block's arcs works on the clock-to-output tables as on any cell, and with 5% late it brings the late clock-to-output within 10 ps of sign-off. It does not reach the setup and hold values, which are checks, nor the early clock-to-output, which the models lack. The third is the difference in the table below, which compares each model with the block's own sign-off timing, lanes included as sign-off reads them, with 5% on-chip variation and 10% on the SRAMs but without clock uncertainty (run xtc_top/31-make-signoff). Setup and hold count at the pin against the edge at ``core_clk``, and clock-to-output from the edge at ``core_clk`` to the pin, into the constraints' 4 fF (10 fF on ``cmd_ready``). The sign-off figures are the ones to trust. Flat timing of the block with its lanes gives every one of them again to 0.1 ps, because these paths hold no lane cell and the top's flops see the same clock in both (422.0 to 512.7 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS, model
+     - SS, sign-off
+     - FF, model
+     - FF, sign-off
+   * - ``core_clk`` to the earliest clock pin (early) and the latest (late)
+     - 361.8 to 480.3
+     - 350.0 to 512.7
+     - 243.5 to 330.2
+     - 234.6 to 351.0
+   * - ``cmd_valid``, ``cmd_data`` setup
+     - -235.0 to -202.6
+     - -209.4 to -175.8
+     - -184.8 to -166.4
+     - -168.8 to -149.8
+   * - ``cmd_valid``, ``cmd_data`` hold
+     - 248.9 to 278.9
+     - 282.2 to 310.3
+     - 196.6 to 212.4
+     - 217.0 to 232.2
+   * - ``res_ready`` setup, hold
+     - -24.0, 246.2
+     - 16.0, 274.3
+     - -45.7, 171.5
+     - -21.5, 190.1
+   * - ``res_valid``, ``res_data`` clock-to-output, late
+     - 628.2 to 729.0
+     - 664.3 to 767.1
+     - 389.9 to 466.3
+     - 410.7 to 490.8
+   * - ``res_valid``, ``res_data`` clock-to-output, early
+     - 620.9 to 728.5
+     - 567.3 to 668.1
+     - 386.8 to 453.1
+     - 354.5 to 415.6
+   * - ``cmd_ready`` clock-to-output, late and early
+     - 666.0, 657.2
+     - 708.4, 538.9
+     - 417.7, 408.7
+     - 443.4, 339.9
+
+Port by port, the models' setup values are 25 to 40 ps short at SS and 16 to 24 ps at FF, and their hold values 28 to 33 ps and 19 to 20 ps. Their clock-to-output is 34 to 44 ps early at SS and 21 to 28 ps at FF for setup, and for hold 51 to 118 ps late at SS and 31 to 69 ps at FF. The models hold the late delay alone, and the early paths to ``cmd_ready`` and ``res_valid`` even start at other flops than the late ones. The chip should take the early clock-to-output from the sign-off column, since a derate on the model cannot recover it. The models take the edge at ``core_clk`` as ideal, and how the block's insertion moves with the edge that the chip gives the pin was not measured. TT was not compared, and neither were the converter inputs.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -149,14 +228,14 @@ Port budgets count from the mean clock arrival at the port registers, so the tre
      - 
      - 0 in func, 1 in shift
 
-In run xtc_top/19-root-sites the clock at the port registers spread by 26.5 ps at SS, setup slack was +57.2 ps at SS and hold slack +20.2 ps at SS and +0.5 ps at FF.
+In run xtc_top/31-make-signoff the clock at the port registers spread by 17.4 ps at SS, setup slack was +75.6 ps at SS and hold slack +8.3 ps at SS and +2.6 ps at FF.
 
 Test
 ~~~~
 
 The block has eight scan chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``, and every flop is a scan flop. ``test_mode`` and ``scan_en`` are held at 1 while the chains shift. ``test_mode`` also turns off the chip enable and write enable of every SRAM, so shifting leaves the RAM contents alone.
 
-Chain ``k`` enters lane ``k`` at its ``scan_in`` and runs through the lane's own chain of 4,540 flops, which starts on the 13 falling-edge capture flops. It leaves the lane at its ``scan_out``, passes a lockup latch, runs through the top's flops of chain ``k`` (slice ``k`` and its share of the shared spine and the reset controller) and ends at ``scan_out[k]``. This order applies from the first top run that builds it. Builds before that run took the top's flops first and ended each chain with its lane. The order does not change which flops a chain holds. In run xtc_top/17-make-signoff the chains held 5,475 to 5,686 flops each, so a full shift takes 5,686 cycles, about 57 us at 100 MHz.
+Chain ``k`` enters lane ``k`` at its ``scan_in`` and runs through the lane's own chain of 4,540 flops, which starts on the 13 falling-edge capture flops. It leaves the lane at its ``scan_out``, passes a lockup latch, runs through the top's flops of chain ``k`` (slice ``k`` and its share of the shared spine and the reset controller) and ends at ``scan_out[k]``. In run xtc_top/31-make-signoff the chains held 5,476 to 5,646 flops each, and the scan shift simulation (``scripts/signoff/scan_shift.sh``) shifted each of them in one cycle less than its count of flops, because it starts on a falling-edge flop. A full shift takes 5,645 cycles, about 56.5 us at 100 MHz.
 
 Resets
 ~~~~~~
@@ -201,22 +280,22 @@ Static IR drop may reach 3% per rail across the block. The lane's drop and the t
    * - top, from the bumps to the lane pins
      - 2.2%
      - 1.81%
-     - 2.02%
-     - xtc_top/19-root-sites
+     - 2.01%
+     - xtc_top/31-make-signoff
    * - lane, from its pins to its cells
      - 0.8%
-     - 0.41%
-     - 0.37%
-     - xtc_lane/10-clean-build (built identically in xtc_lane/14-make-signoff)
+     - 0.43%
+     - 0.32%
+     - xtc_lane/21-make-signoff
    * - block, the sum
      - 3%
-     - 2.22%
-     - 2.39%
+     - 2.24%
+     - 2.33%
      - 
 
-The sum is an upper bound, because the two levels' worst points do not lie in the same place. The top's worst ``VSS`` drop, 14.1 mV, is at lane 3's regfile.
+The sum is an upper bound, because the two levels' worst points do not lie in the same place. In run xtc_top/31-make-signoff the top's worst ``VSS`` drop, 14.1 mV, is at the supply pin of slice 3's regfile, and its worst ``VDD`` drop, 12.7 mV, at slice 1's regfile.
 
-At the testbench's sustained workload the block draws 186.3 mW (run xtc_top/19-root-sites). By the sign-off's power report of that run, 52.8 mW is the eight lanes at their own run's 6.60 mW, about 14.7 mW is the top's own cells, and 118.7 mW is SRAM power: 70.7 mW from the macros' typical Liberty views and the 4 mW and 2 mW per macro (48 mW) that the limits set for IR, which sign-off adds on top.
+At the testbench's sustained workload the block draws 173.9 mW (run xtc_top/31-make-signoff). By the sign-off's power report of that run, 40.1 mW is the eight lanes at their own run's 5.02 mW (run xtc_lane/21-make-signoff), about 15.0 mW is the top's own cells, and 118.7 mW is SRAM power: 70.7 mW from the macros' typical Liberty views and the 4 mW and 2 mW per macro (48 mW) that the limits set for IR, which sign-off adds on top.
 
 Estimates
 ~~~~~~~~~
@@ -324,6 +403,54 @@ Each Liberty model is written in its own session because, with several corners l
 
 The timing models hold the lane's functional mode only, with ``test_mode`` and ``scan_en`` at 0. For the shift mode the top is timed flat, with the lane's netlist and parasitics read under each lane instance (``read_spef -path``), as the flat timing script does.
 
+A lane model holds what the block's models hold (see Timing models under Block): no on-chip variation, no clock uncertainty, an ideal edge at ``core_clk``, the lane's insertion inside every arc, one clock-to-output table with the late delay alone, and setup and hold values that depend on no slew. The top's sign-off reads the models with the top's own 5% derate and uncertainty. The derate works on the clock-to-output tables, but for hold it scales the late delay, and it does not reach the setup and hold values, so sign-off with the models is optimistic wherever the lanes take part. The table compares the models, as sign-off reads them, with flat timing of the same build, which reads every lane's netlist and parasitics under the same constraints (runs xtc_lane/21-make-signoff and xtc_top/31-make-signoff, lane 0; lane 7 shows the same differences within 8 ps). Clock times count from the output of the entry buffer beside the lane's ``core_clk`` pin, which both timings share. A setup or hold figure of flat timing is the value that the model would need for sign-off to give flat timing's slack on the worst path through the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS, model
+     - SS, flat
+     - FF, model
+     - FF, flat
+   * - ``core_clk`` to the earliest flop (``u_mac.queue[0][18]``), early
+     - 128.7
+     - 125.6
+     - 79.6
+     - 77.6
+   * - ``core_clk`` to the latest flop (``u_integrator.i0_y_i[0][18]``), late
+     - 179.3
+     - 192.2
+     - 118.1
+     - 126.1
+   * - ``core_clk`` to ``dec_valid`` at its load in the slice, late and early
+     - 307.7, 272.4
+     - 311.7, 258.8
+     - 170.9, 151.7
+     - 173.2, 146.1
+   * - ``core_clk`` to ``grad_data[0]`` at its load in the slice, late and early
+     - 307.2, 274.5
+     - 311.4, 259.0
+     - 180.6, 163.0
+     - 183.2, 154.4
+   * - ``ref_valid`` setup, hold
+     - 108.8, 47.7
+     - 126.2, 57.5
+     - 40.9, 47.0
+     - 49.4, 53.6
+   * - ``upd_arm`` setup, hold
+     - 377.1, 79.9
+     - 422.4, 81.2
+     - 200.7, 54.5
+     - 223.8, 55.1
+   * - ``rst_n`` setup, hold
+     - 304.7, 87.1
+     - 336.9, 98.6
+     - 170.8, 58.0
+     - 188.3, 64.7
+
+Over all 1,624 connections from the eight lanes' outputs to their loads in the spine, flat timing puts the late clock-to-output 2.6 to 6.9 ps later at SS (1.6 to 6.6 ps at FF) and the early one 10.9 to 19.6 ps earlier (2.1 to 11.0 ps at FF). The latest flop is 12.9 ps later in flat timing at SS. Timed alone from its pin, the lane gives that flop 178.7 ps without derates (the model's figure), 187.6 ps with the 5% derate and 192.2 ps when the pin also sees the 15 ps edge that the entry buffer gives it, so the derate accounts for 8.9 ps and the edge for 4.6 ps. The lane models are thus optimistic on every side, by up to 45 ps on a setup value and 11.5 ps on a hold value among the ports above, and by up to 19.6 ps on the early clock-to-output at SS. Flat timing is the figure to trust, and the top is signed off only when ``scripts/signoff/flat_timing.sh`` passes as well as sign-off, as both do in run xtc_top/31-make-signoff (hold +8.3 ps at SS and +2.6 ps at FF in both).
+
 Clocks
 ~~~~~~
 
@@ -351,25 +478,29 @@ Clocks
      - shift
      - every flop, the converter side through the test clock mux
 
-``core_clk`` may take at most 250 ps inside the lane, from the pin to any flop, with at most 80 ps of skew between the lane's flops. The timing models of the routed lane (run xtc_lane/10-clean-build) give its tree as follows.
+``core_clk`` may take at most 250 ps inside the lane, from the pin to any flop, with at most 80 ps of skew between the lane's flops. The timing models of run xtc_lane/21-make-signoff give the tree from the pin to the earliest and the latest flop, without derates and for an ideal edge at the pin. Flat timing of the top with its lanes (run xtc_top/31-make-signoff) gives it from the entry buffer beside the pin, with 5% on-chip variation, early for the earliest flop and late for the latest.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Shortest path (ps)
-     - Longest path (ps)
+     - Model, earliest and latest (ps)
+     - Flat, earliest and latest (ps)
+     - Flat skew (ps)
    * - SS
-     - 174.8
-     - 263.2
+     - 128.1, 178.7
+     - 125.6, 192.2
+     - 41.4
    * - TT
-     - 135.4
-     - 201.9
+     - 96.6, 139.2
+     - not timed
+     - 
    * - FF
-     - 113.4
-     - 168.0
+     - 79.0, 117.3
+     - 77.6, 126.1
+     - 34.7
 
-Read flat with extracted parasitics and 5% on-chip variation, the latest flop of that lane sees the clock 297.5 ps after the pin at SS, over the 250 ps budget, with 78.4 ps of skew. This miss is open. The top delivers ``core_clk`` to the eight lane pins within 25 ps of each other and at most 350 ps after the top's pin. The spine's flops and RAM clock pins are balanced to the lane flops, that is, to the lane pin arrival plus the lane's own insertion, and not to the lane pins. The Liberty models carry the lane's insertion in their port arcs. Their clock arcs depend on the slew at the ``core_clk`` pin, and the lane's first clock buffer stands at the pin: drive the pin from a buffer beside it. Driven through 90 um of wire from the column tap, the pin saw 93 ps of slew at FF (top record 17); with a buffer beside it, flat insertion at SS fell from 610.1 to 580.1 ps (top record 18). When the top and the lanes are timed flat, read the top's SPEF before the lanes' (``read_spef -path``), or sta drops the top's wire into each lane pin.
+The lane thus meets its budget of 250 ps with 192.2 ps at SS, and its skew target of 60 ps. In run xtc_top/31-make-signoff the top delivers ``core_clk`` to the eight entry buffers' outputs between 276.2 and 279.3 ps after the top's pin at SS, against the budget of 25 ps between the lane pins and 350 ps at most. The spine's flops and RAM clock pins are balanced to the lane flops, that is, to the lane pin arrival plus the lane's own insertion, and not to the lane pins. The Liberty models carry the lane's insertion in their port arcs, timed for an ideal edge at the ``core_clk`` pin. The lane's real clock depends on the edge at the pin, because the lane's first clock buffer stands there: drive the pin from a buffer beside it. Driven through 90 um of wire from the column tap, the pin saw 93 ps of slew at FF (top record 17); with a buffer beside it, flat insertion at SS fell from 610.1 to 580.1 ps (top record 18). When the top and the lanes are timed flat, read the top's SPEF before the lanes' (``read_spef -path``), or sta drops the top's wire into each lane pin.
 
 The converter clocks are asynchronous to ``core_clk`` and to each other, and every crossing between them is inside the lane. The top has no path between ``fclkK`` and ``core_clk`` except through a lane.
 
@@ -409,7 +540,7 @@ Shift mode
 
 ``test_mode`` and ``scan_en`` are held at 1. ``scan_clk`` runs on ``core_clk`` at 10 ns and clocks every flop, the converter side through the lane's test clock mux. Every spine-side input and output, the scan ports included, is given half a shift cycle (5 ns) outside the lane against ``scan_clk``, counted from the mean clock arrival, because the chain continues in the spine slice on the same clock.
 
-The lane has one scan chain from ``scan_in`` to ``scan_out``. It starts on the 13 falling-edge capture flops, runs through the 241 other converter-clock flops and ends on the 4,286 core-clock flops, which are taken one clock gate at a time. A lockup latch (``scan_lockup``, a ``DLLx1`` clocked by the converter branch) stands where the chain moves from the branch behind the test clock mux to the core tree. The chain never ends on a synchronizer's first stage. Because it starts on a falling-edge flop, the 4,540 flops shift in 4,539 cycles, and the chain does not invert overall (the scan shift simulation of run xtc_lane/10-clean-build).
+The lane has one scan chain from ``scan_in`` to ``scan_out``. It starts on the 13 falling-edge capture flops, runs through the 241 other converter-clock flops and ends on the 4,286 core-clock flops, which are taken one clock gate at a time. A lockup latch (``scan_lockup``, a ``DLLx1`` clocked by the converter branch) stands where the chain moves from the branch behind the test clock mux to the core tree. The chain never ends on a synchronizer's first stage. Because it starts on a falling-edge flop, the 4,540 flops shift in 4,539 cycles, and the chain does not invert overall (``scripts/signoff/scan_shift.sh`` on the netlist of run xtc_lane/21-make-signoff).
 
 Every flop takes its scan input in this mode, so the constraints drop the hold checks on D pins between flops, and take the converter pins as asynchronous, bounded to one core period like every crossing. The converter-side flops are clocked through the test clock mux, later than the core flops, and would otherwise fail hold on paths that the chain never uses. The scan shift simulation toggles every other input at random while the chain shifts, and the chain still passes. The top's chain ``k`` enters lane ``k`` straight from ``scan_in[k]``, as in the RTL, and continues from the lane's ``scan_out`` through a hand-over latch into slice ``k`` and on to ``scan_out[k]``. The latch is clocked from the net on the lane's ``core_clk`` pin, which is earlier than the lane's last flop by the lane's clock insertion, so it closes before that flop launches the next bit.
 
