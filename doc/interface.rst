@@ -154,12 +154,18 @@ When the lane sees the start of a shot window (``s`` = 0):
 
 ``MIN_GAP`` counts whole vector slots between the last vector of one window and the first vector of the next. It is 4 at 8 tones and 3 at 6 or 7 tones. Only accepted windows count as the previous window, because a dropped window starts no shot and no update. After ``rst_n`` or a link reset, the first window needs no gap. With a gap of 0 the ``WINDOW_DROPPED`` word of the new window can enter the queue before the ``DECISION`` of the shot that just ended.
 
-When a lane's link goes down, each command in its queue is removed and reported with ``COMMAND_FLUSHED``, oldest first, and a running shot is reported with ``ABANDONED``. New ``SHOT`` commands for the lane are rejected until the link is up again.
+When a lane's link goes down, a running shot is reported with ``ABANDONED``, and then each command in its queue is removed and reported with ``COMMAND_FLUSHED``, oldest first. These words come within a few cycles of each other, so with a running shot and two queued commands the third of them finds the lane's result queue full and is lost (see Result link, under Words of one lane that meet). New ``SHOT`` commands for the lane are rejected until the link is up again.
 
 Link reset
 ~~~~~~~~~~
 
-``LINK_RESET`` is accepted in any state of the lane. It takes the lane's link down at once: the lane's converter-clock domain, the core side of its elastic buffer and its deframer are reset, and the link comes up again once both sides of the elastic buffer have seen the reset (see the specification, under Resets). The coefficients, the thresholds, the trace RAM, the LMS settings and a coefficient update already running are left alone. A ``LINK_RESET`` to a lane whose link is already down restarts its reset. A ``LINK_RESET`` that arrives between a shot's last sample and its ``DECISION`` word gives either ``DECISION`` or ``ABANDONED`` for that shot, and the order is free.
+``LINK_RESET`` is accepted in any state of the lane. It takes the lane's link down at once: the lane's converter-clock domain, the core side of its elastic buffer and its deframer are reset, and the link comes up again once both sides of the elastic buffer have seen the reset (see the specification, under Resets). The coefficients, the thresholds, the trace RAM, the LMS settings and a coefficient update already running are left alone. A ``LINK_RESET`` to a lane whose link is already down restarts its reset.
+
+A ``LINK_RESET`` abandons a running shot only if it reaches the lane before the lane has taken the shot's last sample from the elastic buffer. Take the falling converter edge that carries the last sample (the Q part of tone ``TONES - 1`` in vector 63) and the rising ``core_clk`` edge at which the ``LINK_RESET`` beat moves:
+
+* a beat that moves 4 ns or more before the converter edge gives ``ABANDONED`` (cause 0) for the shot.
+* a beat that moves 4 ns or more after the converter edge leaves the shot to end with its ``DECISION``, which comes as usual. The ``COMMAND_FLUSHED`` words of the queued commands follow it, the first in the cycle after ``DECISION`` or in the ``LINK_RESET``'s own cycle 2 (see Result link), whichever is later.
+* within 4 ns of the converter edge the shot gives either word, because the last sample crosses from the converter clock through a synchronizer.
 
 The link is down after ``rst_n`` until the elastic buffer's reset handshake has finished, which needs the converter clock to run. A ``SHOT`` sent in that time is rejected with cause 1, even in the first cycle that ``cmd_ready`` is 1, while ``CONFIG`` and ``READ`` are applied as usual.
 
@@ -256,7 +262,39 @@ Unused payload bits are 0. At fewer than 8 tones the decision bits of the missin
 
 A word that finds its queue full is lost. The lost count is kept per queue and is written into the next word that enters that queue, so the gap shows between the last word kept and that word, and a word already queued is never changed. The count then restarts from 0.
 
-Words that one lane produces in the same cycle enter its queue one per cycle in this order: ``DECISION`` or ``ABANDONED``, ``WINDOW_DROPPED`` or ``WINDOW_UNARMED``, ``COMMAND_FLUSHED``, ``READ_I`` and ``READ_Q``, then the decoder's word (``COMMAND_REJECTED`` or ``CONFIG_DISCARDED``). Each of these sources holds one word. A source that produces a word while it still holds one loses the new word, which is counted as lost.
+Words of one lane that meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's words come from five sources, which in order of rank are the shot end (``DECISION``, ``ABANDONED``), the window (``WINDOW_DROPPED``, ``WINDOW_UNARMED``), the flush (``COMMAND_FLUSHED``), the read (``READ_I``, ``READ_Q``) and the decoder (``COMMAND_REJECTED``, ``CONFIG_DISCARDED``). Each source holds one word. In every cycle the queue takes one word, from the highest-ranked source that offers one. A source offers the word that it holds, or else its new word, and a source that is passed over keeps its word and offers it again in the next cycle. The word taken enters the queue if fewer than two words are queued, and is lost otherwise. A word that has waited behind higher-ranked words can therefore be lost while a later word is kept.
+
+The flush source removes the next queued command only in the cycle after its last word was taken, and the read source offers ``READ_Q`` in the cycle after ``READ_I`` was taken, so these two sources wait and never lose a word. A command that a ``LINK_RESET`` is flushing still counts as queued up to the cycle in which its ``COMMAND_FLUSHED`` word is first offered, so a ``CONFIG`` or ``READ`` that the lane applies in that cycle or before is discarded. The shot-end, window and decoder sources lose a new word that comes while the word they hold is passed over. If the held word is taken in that cycle, the new word is held in its place.
+
+A queued word gives up its slot once it has been transferred on the result link: a transfer at the rising edge that ends cycle ``t`` frees the slot for the word taken in cycle ``t + 2``. The arbiter sends a word taken in cycle ``c`` at the rising edge that ends cycle ``c + 3`` at the earliest, and it sends the words of one queue at least five cycles apart. Whatever ``res_ready`` does, a word taken in cycle ``c`` therefore keeps its slot until cycle ``c + 5`` at least, and an empty queue takes at most two of the words taken in any five consecutive cycles.
+
+The lane applies its commands in the order of their beats, one per cycle, a fixed number of cycles after each beat moves, so commands whose beats move back to back are applied in consecutive cycles. Counted from the cycle in which the lane applies a command (cycle 0), its words are first offered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Words and the cycles in which they are first offered
+   * - ``SHOT`` that is rejected, ``CONFIG`` or ``READ`` that is discarded
+     - ``COMMAND_REJECTED`` or ``CONFIG_DISCARDED`` in cycle 0
+   * - ``READ`` that is applied
+     - ``READ_I`` in cycle 3, ``READ_Q`` in the cycle after ``READ_I`` is taken
+   * - ``LINK_RESET`` with no running shot
+     - the link is down from cycle 1, so a ``SHOT`` applied in cycle 1 is already rejected with cause 1. The first ``COMMAND_FLUSHED`` in cycle 2.
+   * - ``LINK_RESET`` in a running shot
+     - ``ABANDONED`` (cause 0) in cycle 3, the first ``COMMAND_FLUSHED`` in cycle 4
+
+``DECISION``, the window words, and the ``ABANDONED`` and ``COMMAND_FLUSHED`` words of a lost converter clock come from the lane's converter side. The cycle in which they are offered follows the converter clock through the elastic buffer's synchronizer, so it is fixed only to within a cycle or two. Where the order of such a word against another word of the same lane, or whether it finds a free slot, depends on its cycle within that spread, the order and the word that is lost are free. Every word is still either queued or counted in the lost field of the next word that enters. ``DECISION`` and the ``COMMAND_FLUSHED`` words that a ``LINK_RESET`` leaves behind it keep their exact distance (see Link reset).
+
+Some examples, each on a lane whose queue is empty:
+
+* A ``LINK_RESET`` in a running shot with two queued commands gives ``ABANDONED`` and the older ``COMMAND_FLUSHED``. The younger ``COMMAND_FLUSHED`` is taken two cycles after ``ABANDONED``, finds both slots held and is lost. The same happens to the younger flush behind a ``DECISION`` when the ``LINK_RESET`` comes after the shot's last sample.
+* A lane with one queued command gets a ``LINK_RESET`` and, in the next beat, a ``SHOT``. The ``SHOT`` is rejected in cycle 1, so ``COMMAND_REJECTED`` (cause 1) comes before ``COMMAND_FLUSHED``. With one beat between the two commands, the rejection is offered in cycle 2 together with the flush, waits one cycle and enters after it.
+* With two queued commands and one beat between the ``LINK_RESET`` and the ``SHOT``, the rejection is passed over by both flushes, is taken in cycle 4 and is lost.
+* A shot ends with ``DECISION`` after a ``LINK_RESET`` that came after its last sample, and in the same cycle the lane sees a window that is dropped. ``DECISION``, the window's ``WINDOW_DROPPED`` and the flush of the last queued command are then taken in three consecutive cycles, and the queue keeps the first two. If an older word is still queued, which of the three is lost depends on the cycle in which that word's slot frees against the cycles of the converter side, and it is free.
 
 Requests that meet
 ------------------
@@ -271,7 +309,7 @@ Requests that meet
    * - ``SHOT`` against a full queue or a link that is down
      - The command is discarded and reported (``COMMAND_REJECTED``).
    * - ``LINK_RESET`` against anything
-     - Always taken. A running shot is abandoned, queued commands are flushed.
+     - Always taken. A running shot is abandoned unless the lane has taken its last sample (see Link reset), and queued commands are flushed.
    * - Coefficient update against multiplier reads
      - An add or a read on the update bus takes the coefficient file's read ports for one cycle, and the MAC holds its issue in that cycle. The window rule keeps every update out of a shot, so the hold only matters for the last deltas.
    * - Coefficient load (space 1) against multiplier reads
@@ -281,7 +319,9 @@ Requests that meet
    * - First gradient vector of a shot against the scheduler's reads of the sums
      - The first vector writes the sums instead of adding. The window rule starts it only after the previous update has read every sum.
    * - Result against a full queue
-     - The newest word is lost and counted in the next word that enters that queue.
+     - The word that the queue takes while both slots are held is lost and counted in the next word that enters that queue. It can be older than a word that is kept.
+   * - Words of one lane in the same or nearby cycles
+     - One word per cycle in the order of the sources, at the cycles given under Result link, Words of one lane that meet. Where the cycle of a word from the converter side decides the outcome, the order and the lost word are free.
    * - Window against no queued command, too early, or during an update
      - Dropped and reported, see Shot commands.
    * - Results of several lanes against the one result link
