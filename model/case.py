@@ -33,8 +33,18 @@ UPDATE_END = (round(SHOT_END[0] + TONES ** 2 * CORE_NS - 2.0),
               MIN_GAP * SAMPLE_NS * TONES + WINDOW_SEEN[0])
 LINK_UP = (15.0, 70.0)
 CLOCK_LOST = (10.0, 40.0)
-READ_ANSWER_NS = 4.0
 DECODE = (1.0, 5.0)
+
+# Result queue, in core cycles after the cycle in which a lane applies a command (Interface
+# document, under Result link). A word taken in cycle c frees its slot for a word taken in
+# cycle c + SLOT_CYCLES at the earliest.
+SLOT_CYCLES = 5
+FLUSH_CYCLE = 2
+ABANDON_CYCLE = 3
+READ_CYCLE = 3
+# A LINK_RESET beat that moves this close to the falling edge of a shot's last sample may
+# abandon the shot or let it end with its DECISION.
+LAST_SAMPLE_NS = 4.0
 
 # core cycles from the rise of rst_n to the first beat that can move
 RESET_EXIT = (2, 8)
@@ -166,6 +176,86 @@ class Event:
         return 0.0
 
 
+class Offer:
+    """A result word as its queue sees it.
+
+    low and high bound the time at which its source first offers it. Offers of one chain
+    keep exact cycle distances (cycle), as the words of commands whose beats move back to
+    back do. Words of one event keep their order in any case."""
+
+    def __init__(self, key, word, event, low, high, chain, cycle, sequence, mask):
+        self.key = key
+        self.word = word
+        self.event = event
+        self.low = low
+        self.high = high
+        self.chain = chain
+        self.cycle = cycle
+        self.taken = cycle
+        self.sequence = sequence
+        self.mask = mask
+        self.rank = cmd.SOURCE_RANK[word >> 28]
+        self.lost_at_source = False
+
+    @property
+    def time(self):
+        return 0.5 * (self.take_low + self.take_high)
+
+    @property
+    def take_low(self):
+        return self.low + (self.taken - self.cycle) * CORE_NS * (1 - PERIOD_SPREAD)
+
+    @property
+    def take_high(self):
+        return self.high + (self.taken - self.cycle) * CORE_NS * (1 + PERIOD_SPREAD)
+
+    def label(self):
+        return f"{cmd.describe_word(self.word)} ({self.event.label})"
+
+
+# sources that wait to offer their next word instead of losing it
+SERIAL_SOURCES = (cmd.SOURCE_RANK[cmd.COMMAND_FLUSHED], cmd.SOURCE_RANK[cmd.READ_I])
+
+
+def take_cycles(offers):
+    """Cycle in which the queue takes each offer of one chain, by the source rules.
+
+    Every cycle the highest-ranked source that offers a word has it taken. A source that is
+    passed over holds its word and offers it again. The flush and read sources offer their
+    next word only from the cycle after the last one was taken. The decision, window and
+    decoder sources hold one word each, and a new word that finds the held one passed over
+    is lost."""
+    waiting = sorted(offers, key=lambda offer: (offer.cycle, offer.sequence))
+    held = {}
+    serial = {}
+    cycle = waiting[0].cycle if waiting else 0
+    while waiting or held or any(serial.values()):
+        arrived = [offer for offer in waiting if offer.cycle <= cycle]
+        waiting = [offer for offer in waiting if offer.cycle > cycle]
+        contenders = []
+        for offer in arrived:
+            if offer.rank in SERIAL_SOURCES:
+                serial.setdefault(offer.rank, []).append(offer)
+            elif offer.rank in held:
+                contenders.append(offer)
+            else:
+                held[offer.rank] = offer
+        for rank, queue in serial.items():
+            if queue and rank not in held:
+                held[rank] = queue.pop(0)
+        if held:
+            rank = min(held)
+            chosen = held.pop(rank)
+            chosen.taken = cycle
+        for offer in contenders:
+            if offer.rank in held:
+                offer.lost_at_source = True
+                offer.taken = cycle
+            else:
+                held[offer.rank] = offer
+        cycle += 1
+
+
 class Outcome:
     def __init__(self, tones):
         self.tones = tones
@@ -279,6 +369,19 @@ class CaseRunner:
             late_previous = late
         return times
 
+    def beat_runs(self):
+        """First beat of the run of back-to-back beats that each beat belongs to.
+
+        A beat that is due by the time the one before it can move goes in the next cycle,
+        so the commands of one run are applied in consecutive cycles."""
+        runs = []
+        for index, (time, _) in enumerate(self.beats):
+            if index and time <= self.presented[index - 1][0]:
+                runs.append(runs[-1])
+            else:
+                runs.append(index)
+        return runs
+
     # run
 
     def run(self):
@@ -288,6 +391,7 @@ class CaseRunner:
         clocks = self.timeline.clocks
         presented = self.presentation_times()
         self.presented = presented
+        runs = self.beat_runs()
         packets = cmd.parse_beats([beat for _, beat in self.beats])
 
         heap = []
@@ -332,14 +436,22 @@ class CaseRunner:
             push(fall, "reset", (None, (fall, fall + 3 * CORE_NS), rise))
 
         produced = []
-        self.word_masks = {}
+        pending_flush = {}
+        flushing = {}
+        fast = CORE_NS * (1 - PERIOD_SPREAD)
+        slow = CORE_NS * (1 + PERIOD_SPREAD)
 
-        def emit(time, lane_key, words, event, mask=FULL_MASK):
+        def emit(lane_key, words, event, window, chain=None, cycle=0, mask=FULL_MASK):
+            """Words that their sources offer from cycle cycle of chain on, in this order."""
             for word in words:
-                if mask != FULL_MASK:
-                    self.word_masks[len(produced)] = mask
-                produced.append((time, cmd.SOURCE_RANK[word >> 28], len(produced), lane_key,
-                                 word, event))
+                low = window[0] + cycle * fast
+                high = window[1] + cycle * slow
+                produced.append(Offer(lane_key, word, event, low, high, chain, cycle,
+                                      len(produced), mask))
+
+        def command_chain(packet):
+            first = packet.first_beat
+            return ("link", runs[first]), first - runs[first]
 
         while heap:
             time, _, kind, payload = heapq.heappop(heap)
@@ -352,26 +464,43 @@ class CaseRunner:
                 event.opcode = packet.opcode
                 event.presented = presented[packet.first_beat]
                 outcome.events.append(event)
+                chain, cycle = command_chain(packet)
+                state.flushing = self.still_flushing(flushing, lane, chain, cycle, window, event)
                 if packet.opcode == cmd.OP_SHOT:
-                    emit(time, lane, state.shot_command(packet), event)
+                    emit(lane, state.shot_command(packet), event, window, chain, cycle)
                 elif packet.opcode == cmd.OP_CONFIG:
-                    emit(time, lane, state.config(packet), event)
+                    emit(lane, state.config(packet), event, window, chain, cycle)
                 elif packet.opcode == cmd.OP_READ:
-                    emit(time + READ_ANSWER_NS, lane, state.read(packet), event)
+                    words = state.read(packet)
+                    if len(words) == 2:
+                        cycle += READ_CYCLE
+                    emit(lane, words, event, window, chain, cycle)
                 elif packet.opcode == cmd.OP_LINK_RESET:
-                    # Keep the end of the shot that this reset abandons as a boundary, since
-                    # a reset near it may meet the shot after its last sample, where the
-                    # interface allows DECISION as well as ABANDONED.
-                    for entry in heap:
-                        if entry[2] == "shot_end" and entry[3][0] == lane:
-                            end = entry[3][1]
-                            outcome.events.append(Event(lane, "shot_end", end[0], end[1],
-                                                        f"shot end lane {lane}"))
-                    cancel(lane, ("shot_end",))
-                    emit(time, lane, state.link_reset(), event)
+                    early, late = presented[packet.first_beat]
+                    moved = (early, late + slow)
+                    ending = self.shot_in_flight(heap, lane, moved, event.label)
+                    if ending is None:
+                        cancel(lane, ("shot_end",))
+                        words = state.link_reset()
+                        first = ABANDON_CYCLE if words and words[0] >> 28 == cmd.ABANDONED \
+                            else FLUSH_CYCLE
+                        emit(lane, words[:1], event, window, chain, cycle + first)
+                        emit(lane, words[1:], event, window, chain,
+                             cycle + first + (first == ABANDON_CYCLE))
+                        flushes = sum(1 for word in words if word >> 28 == cmd.COMMAND_FLUSHED)
+                        if flushes:
+                            last = cycle + ABANDON_CYCLE + flushes if first == ABANDON_CYCLE \
+                                else cycle + FLUSH_CYCLE + flushes - 1
+                            flushing[lane] = (chain, last, window[1] + (last - cycle) * slow)
+                    else:
+                        # the lane has taken the shot's last sample, so the shot ends with its
+                        # DECISION and the flushes wait for it
+                        flushes = state.flush_after_shot()
+                        if lane not in pending_flush:
+                            pending_flush[lane] = (flushes, event, window)
                     bring_up(lane, window)
                 else:
-                    emit(time, "status", [cmd.bad_command_word(packet.beats[0])], event)
+                    emit("status", [cmd.bad_command_word(packet.beats[0])], event, window)
 
             elif kind == "window":
                 lane, first_vector, window = payload
@@ -404,7 +533,7 @@ class CaseRunner:
                     vectors, realigned = self.lane_vectors(lane, first_vector, vectors)
                 words, started = state.window(first_vector, vectors, framing_error, realigned,
                                               lane_gap)
-                emit(time, lane, words, event)
+                emit(lane, words, event, window)
                 if started:
                     if framing_error:
                         last_fall = self.misframed_fall(lane, first_vector)
@@ -425,7 +554,19 @@ class CaseRunner:
                 else:
                     event = Event(lane, "shot_end", window[0], window[1], f"shot end lane {lane}")
                 outcome.events.append(event)
-                emit(time, lane, words, event, FRAMING_MASK if framing_error else FULL_MASK)
+                chain = ("end", lane, len(outcome.events))
+                emit(lane, words, event, window, chain, 0,
+                     FRAMING_MASK if framing_error else FULL_MASK)
+                if lane in pending_flush:
+                    flushes, reset_event, reset_window = pending_flush.pop(lane)
+                    # the first flush comes in the cycle after DECISION, or FLUSH_CYCLE after
+                    # the reset if that is later
+                    reset_ready = reset_window[1] + FLUSH_CYCLE * slow
+                    if not flushes or reset_ready <= window[0] + fast:
+                        emit(lane, flushes, reset_event, window, chain, 1)
+                    else:
+                        raise MarginError(f"the flushes of {reset_event.label} may come later "
+                                          f"than the cycle after the DECISION of lane {lane}")
 
             elif kind == "update_end":
                 lane, window = payload
@@ -447,7 +588,7 @@ class CaseRunner:
                 outcome.events.append(event)
                 if state.link_up:
                     cancel(lane, ("shot_end",))
-                    emit(time, lane, state.link_reset(cmd.CAUSE_CLOCK_LOST), event)
+                    emit(lane, state.link_reset(cmd.CAUSE_CLOCK_LOST), event, window)
                     bring_up(lane, (start, start))
 
             elif kind == "reset":
@@ -458,65 +599,140 @@ class CaseRunner:
                     outcome.events.append(Event(lane, "reset", window[0], window[1],
                                                 f"rst_n falls at {window[0]:.0f} ns"))
                     bring_up(lane, (rise, rise + RESET_EXIT[1] * CORE_NS))
-                cut = [entry for entry in produced if entry[0] >= window[0]]
+                cut = [offer for offer in produced if offer.high >= window[0]]
                 if cut:
-                    raise MarginError(f"{cmd.describe_word(cut[0][4])} is produced at "
-                                      f"{cut[0][0]:.0f} ns, after rst_n falls")
+                    raise MarginError(f"{cmd.describe_word(cut[0].word)} is produced at "
+                                      f"{cut[0].time:.0f} ns, after rst_n falls")
 
             outcome.end_time = max(outcome.end_time, time)
 
-        produced.sort(key=lambda entry: (entry[0], entry[1], entry[2]))
+        if pending_flush:
+            raise ValueError("a LINK_RESET waits for a shot end that never came")
+        chains = {}
+        for offer in produced:
+            if offer.chain is not None:
+                chains.setdefault((offer.key, offer.chain), []).append(offer)
+        for offers in chains.values():
+            take_cycles(offers)
+        produced.sort(key=lambda offer: (offer.time, offer.taken if offer.chain else 0,
+                                         offer.rank, offer.sequence))
         self.check_resets(produced)
+        self.check_word_spacing(produced)
         self.fill_queues(outcome, produced)
         self.check_margins(outcome)
-        self.check_word_spacing(produced)
         self.check_tail(outcome, produced)
         return outcome
+
+    @staticmethod
+    def still_flushing(flushing, lane, chain, cycle, window, event):
+        """Whether a command applied in this cycle still finds commands that a LINK_RESET
+        is flushing, which keep the lane busy until their COMMAND_FLUSHED words are out."""
+        if lane not in flushing:
+            return False
+        flush_chain, last, last_high = flushing[lane]
+        if chain == flush_chain:
+            return cycle <= last
+        if window[0] > last_high:
+            del flushing[lane]
+            return False
+        raise MarginError(f"{event.label} may meet the flushes of an earlier LINK_RESET")
+
+    @staticmethod
+    def shot_in_flight(heap, lane, moved, label):
+        """The pending end of a shot that a LINK_RESET meets after the shot's last sample.
+
+        Returns None when the reset abandons the shot or finds none, and stops when the
+        beat moves too close to the last sample for either outcome to be certain."""
+        for entry in heap:
+            if entry[2] == "shot_end" and entry[3][0] == lane:
+                last_fall = entry[3][2]
+                if moved[0] >= last_fall + LAST_SAMPLE_NS:
+                    return entry
+                if moved[1] <= last_fall - LAST_SAMPLE_NS:
+                    return None
+                raise MarginError(f"{label} moves within {LAST_SAMPLE_NS:.0f} ns of the last "
+                                  f"sample of its shot")
+        return None
 
     # result queues
 
     def fill_queues(self, outcome, produced):
-        """Queue entry with res_ready low: a word that finds two queued is lost."""
+        """Queue entry: a word taken while two words are queued is lost.
+
+        With res_ready low the queue keeps the first two words. Otherwise a queued word
+        frees its slot no earlier than SLOT_CYCLES after it was taken, and certainly once
+        the arbiter has had DRAIN_NS to send it."""
         periods = self.timeline.ready_low_periods()
         lost = {}
         entered = {}
-        for time, _, sequence, key, word, event in produced:
+        queued = {}
+        for offer in produced:
+            key = offer.key
+            if offer.lost_at_source:
+                lost[key] = lost.get(key, 0) + 1
+                outcome.lost += 1
+                continue
+            time = offer.time
             period = next((p for p in periods if p[0] - MARGIN_NS <= time <= p[1] + DRAIN_NS
                            + MARGIN_NS), None)
             if period is not None:
-                inside = period[0] + MARGIN_NS <= event.low and event.high < period[1] - MARGIN_NS
+                inside = (period[0] + MARGIN_NS <= offer.event.low
+                          and offer.event.high < period[1] - MARGIN_NS)
                 if not inside:
-                    raise MarginError(f"{cmd.describe_word(word)} at {time:.0f} ns is too close "
-                                      f"to a change of res_ready")
+                    raise MarginError(f"{cmd.describe_word(offer.word)} at {time:.0f} ns is too "
+                                      f"close to a change of res_ready")
                 count = entered.setdefault((key, period), 0)
                 if count >= cmd.RESULT_QUEUE_DEPTH:
                     lost[key] = lost.get(key, 0) + 1
                     outcome.lost += 1
                     continue
                 entered[(key, period)] = count + 1
-            word |= min(lost.get(key, 0), 7) << 22
+                gone = period[1] + DRAIN_NS
+            else:
+                certain = possible = 0
+                for earlier, earlier_gone in queued.get(key, []):
+                    if offer.take_low >= earlier_gone:
+                        continue
+                    possible += 1
+                    certain += self.still_queued(earlier, offer)
+                if certain >= cmd.RESULT_QUEUE_DEPTH:
+                    lost[key] = lost.get(key, 0) + 1
+                    outcome.lost += 1
+                    continue
+                if possible >= cmd.RESULT_QUEUE_DEPTH:
+                    raise MarginError(f"queue {key} may overflow at {offer.label()}")
+                gone = offer.take_high + DRAIN_NS
+            queued.setdefault(key, []).append((offer, gone))
+            word = offer.word | (min(lost.get(key, 0), 7) << 22)
             lost[key] = 0
             outcome.queues[key].append(word)
-            outcome.masks[key].append(self.word_masks.get(sequence, FULL_MASK))
+            outcome.masks[key].append(offer.mask)
+
+    @staticmethod
+    def still_queued(earlier, offer):
+        """True when offer is taken before earlier can have left its queue."""
+        if earlier.chain is not None and earlier.chain == offer.chain:
+            return offer.taken < earlier.taken + SLOT_CYCLES
+        return offer.take_high < earlier.take_low + SLOT_CYCLES * CORE_NS * (1 - PERIOD_SPREAD)
 
     # checks
 
     def check_resets(self, produced):
         for reset in self.timeline.resets:
             fall, _ = self.timeline.reset_window(reset)
-            for time, _, _, _, word, _ in produced:
-                if fall - MARGIN_NS - DRAIN_NS <= time < fall:
-                    raise MarginError(f"{cmd.describe_word(word)} at {time:.0f} ns may still "
-                                      f"be queued when rst_n falls")
+            for offer in produced:
+                if fall - MARGIN_NS - DRAIN_NS <= offer.time < fall:
+                    raise MarginError(f"{cmd.describe_word(offer.word)} at {offer.time:.0f} ns "
+                                      f"may still be queued when rst_n falls")
 
     def check_tail(self, outcome, produced):
         end = max((late for _, late in self.presented), default=0.0)
         for lane in range(cmd.LANES):
             for first_vector in self.windows[lane]:
                 end = max(end, self.last_fall(lane, first_vector))
-        for time, _, _, _, word, _ in produced:
-            if time > end + TAIL_NS:
-                raise MarginError(f"{cmd.describe_word(word)} comes more than "
+        for offer in produced:
+            if offer.time > end + TAIL_NS:
+                raise MarginError(f"{cmd.describe_word(offer.word)} comes more than "
                                   f"{TAIL_NS:.0f} ns after the end of the stimulus")
 
     def check_margins(self, outcome):
@@ -574,37 +790,32 @@ class CaseRunner:
         if opcode == cmd.OP_SHOT:
             return boundary.kind == "link_up"
         if opcode == cmd.OP_LINK_RESET:
-            # a link reset leaves a running update alone, and one that meets
-            # the end of an earlier reset only holds the link down longer
-            return boundary.kind not in ("unseen", "update_end", "link_up")
+            # A link reset leaves a running update alone, and one that meets the end of an
+            # earlier reset only holds the link down longer. Against its shot's end only the
+            # last sample counts, which the reset handler checks.
+            return boundary.kind not in ("unseen", "update_end", "link_up", "shot_end",
+                                         "decision")
         # configuration and read see a shot and its update as one busy period
         return boundary.kind in ("shot_end", "update_end")
 
     def check_word_spacing(self, produced):
-        """Words of one queue keep their order and never pile up past its depth."""
+        """Words of one queue keep their order: words of one event or one chain come in
+        the order that their rules give, and any others must be ORDER_NS apart."""
         by_queue = {}
-        for time, _, _, lane_key, word, event in produced:
-            half = 0.5 * (event.high - event.low)
-            by_queue.setdefault(lane_key, []).append((time - half, time + half, event, word))
-        for lane_key, words in by_queue.items():
-            ready_low = self.timeline.ready_low_periods()
-            for index in range(1, len(words)):
-                low, _, event, _ = words[index]
-                _, previous_high, previous_event, _ = words[index - 1]
-                if previous_event is event or self.is_allowed(previous_event, event):
+        for offer in produced:
+            if not offer.lost_at_source:
+                by_queue.setdefault(offer.key, []).append(offer)
+        for key, offers in by_queue.items():
+            for index in range(1, len(offers)):
+                offer = offers[index]
+                previous = offers[index - 1]
+                if previous.event is offer.event or self.is_allowed(previous.event, offer.event):
                     continue
-                if low - previous_high < ORDER_NS:
-                    raise MarginError(f"words of queue {lane_key} may swap: "
-                                      f"{previous_event.label} then {event.label}")
-            depth = cmd.RESULT_QUEUE_DEPTH
-            for index in range(depth, len(words)):
-                low, _, event, word = words[index]
-                if any(start - MARGIN_NS <= low <= end for start, end in ready_low):
+                if previous.chain is not None and previous.chain == offer.chain:
                     continue
-                _, early_high, early_event, _ = words[index - depth]
-                if early_event is not event and low - early_high < DRAIN_NS:
-                    raise MarginError(f"queue {lane_key} may overflow at "
-                                      f"{cmd.describe_word(word)} ({event.label})")
+                if offer.take_low - previous.take_high < ORDER_NS:
+                    raise MarginError(f"words of queue {key} may swap: "
+                                      f"{previous.event.label} then {offer.event.label}")
 
     def is_allowed(self, first, second):
         if (first.label, second.label) in self.allowed_close:

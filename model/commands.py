@@ -272,6 +272,9 @@ class LaneState:
         self.queue = deque()
         self.running = None
         self.update_running = False
+        # a LINK_RESET has emptied the queue, but the lane counts the commands as queued
+        # until their COMMAND_FLUSHED words are out, which the runner tracks by cycle
+        self.flushing = False
         self.link_up = False
         self.previous_window_end = None
         self.tracking_updates = 0
@@ -293,7 +296,8 @@ class LaneState:
     # configuration
 
     def busy(self):
-        return self.running is not None or bool(self.queue) or self.update_running
+        return (self.running is not None or bool(self.queue) or self.update_running
+                or self.flushing)
 
     def write_register(self, address, value):
         if address < self.tones:
@@ -357,6 +361,15 @@ class LaneState:
             self.running = None
         while self.queue:
             words.append(tagged_word(COMMAND_FLUSHED, self.lane, self.queue.popleft().tag))
+        self.link_up = False
+        self.previous_window_end = None
+        return words
+
+    def flush_after_shot(self):
+        """LINK_RESET after the lane has taken the running shot's last sample: the shot still
+        ends with its DECISION, and the queued commands are flushed behind it."""
+        words = [tagged_word(COMMAND_FLUSHED, self.lane, command.tag) for command in self.queue]
+        self.queue.clear()
         self.link_up = False
         self.previous_window_end = None
         return words
