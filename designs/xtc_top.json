@@ -74,7 +74,7 @@
       "+test=workload",
       "+test=latency",
       "+test=gap",
-      "+test=config",
+      "+test=meetings",
       "+test=clipped",
       "+test=backpressure",
       "+test=link_reset",

@@ -16,7 +16,7 @@ from model import arithmetic  # noqa: E402
 from model import commands as cmd  # noqa: E402
 from model.arithmetic import TONES, SHOT_VECTORS  # noqa: E402
 from model.case import (CaseRunner, Timeline, write_case, CORE_NS, PERIOD_SPREAD,  # noqa: E402
-                        MARGIN_NS, SHOT_END, UPDATE_END, CLOCK_LOST)
+                        MARGIN_NS, SHOT_END, UPDATE_END, CLOCK_LOST, LAST_SAMPLE_NS)
 
 CASES_DIR = os.path.dirname(os.path.abspath(__file__))
 LANES = cmd.LANES
@@ -1184,6 +1184,104 @@ Every coefficient is read at the end."""
     return builder.run(info=info)
 
 
+def case_meetings():
+    builder = CaseBuilder("meetings", seed=79)
+    link = builder.link
+    rng = builder.rng
+    lanes = range(LANES)
+    setup_end = setup_all(builder, lanes, lms_control=[lms_word(12)] * LANES)
+    shot_time = setup_end + MARGIN_NS
+    first = first_window_after(shot_time + 16.0)
+
+    def spacer(lane):
+        # a header without items for an idle lane, which only takes a cycle of the link
+        return cmd.config_header(lane, cmd.SPACE_REGISTER, 0x20, 0)
+
+    def shot_beat(lane, tag):
+        return cmd.shot_beat(lane, rng.randrange(2), rng.randrange(256), tag)
+
+    # lanes 0 and 1: a shot with two commands queued behind it, and a LINK_RESET 8 ns before
+    # (lane 0) or 4 ns after (lane 1) the falling edge of its last sample
+    for lane, offset in ((0, -8.0), (1, LAST_SAMPLE_NS)):
+        vector = first + lane
+        lane_shots(builder, lane, [vector], [0], [shot_time + lane])
+        queued = window_time(vector) + 200.0
+        builder.shot(queued, lane, 1, rng.randrange(256), (lane << 4) | 5)
+        builder.shot(queued + 1.0, lane, 0, rng.randrange(256), (lane << 4) | 6)
+        link.add(last_fall(vector) + offset, [cmd.link_reset_beat(lane)])
+        again = vector + SHOT_VECTORS + 12
+        lane_shots(builder, lane, [again], [1], [last_fall(vector) + 200.0], tag_base=1)
+
+    # lanes 2 to 7: commands queued, then a LINK_RESET with later beats of the same lane in
+    # chosen cycles behind it
+    meet = shot_time + 100.0
+    plans = {
+        2: (1, ["shot"], 1),
+        3: (1, ["config"], 1),
+        4: (2, ["shot"], 0),
+        5: (2, ["shot"], 1),
+        6: (0, ["read", "shot"], 2),
+        7: (1, ["shot"], 0),
+    }
+    for lane, (queued, kinds, spacers) in plans.items():
+        for index in range(queued):
+            builder.shot(meet + index, lane, 0, rng.randrange(256), (lane << 4) | index)
+        beats = [cmd.link_reset_beat(lane)]
+        for kind in kinds:
+            if kind == "shot":
+                beats += [spacer(6 if lane != 6 else 2)] * spacers
+                beats.append(shot_beat(lane, (lane << 4) | 9))
+                # a few beats behind the reset, well inside its handshake
+                builder.allowed_close.append((f"SHOT lane {lane} tag {(lane << 4) | 9:#04x}",
+                                              f"link up lane {lane}"))
+            elif kind == "config":
+                beats += [spacer(6)] * spacers
+                beats.append(cmd.config_header(lane, cmd.SPACE_REGISTER, 0x12, 0))
+            else:
+                beats.append(cmd.read_beat(lane, 9))
+        link.add(meet + 200.0 + 60.0 * (lane - 2), beats)
+
+    # lanes 2 and 3 again, each with the other word type held behind the flush
+    again = meet + 800.0
+    for lane, kind in ((2, "config"), (3, "shot")):
+        builder.shot(again + lane, lane, 1, rng.randrange(256), (lane << 4) | 2)
+        last = (cmd.config_header(lane, cmd.SPACE_COEFFICIENT, 0x2A, 0) if kind == "config"
+                else shot_beat(lane, (lane << 4) | 10))
+        link.add(again + 200.0 + 60.0 * lane, [cmd.link_reset_beat(lane), spacer(6), last])
+        if kind == "shot":
+            builder.allowed_close.append((f"SHOT lane {lane} tag {(lane << 4) | 10:#04x}",
+                                          f"link up lane {lane}"))
+
+    end = max(last_fall(max(builder.windows[lane])) for lane in (0, 1))
+    builder.read_all(end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
+    info = """Words of one lane that meet in the result queue, and a LINK_RESET on each side of
+a shot's last sample.
+Lanes 0 and 1 run a shot with two commands queued behind it. Lane 0 gets a
+LINK_RESET 8 ns before the falling edge of the shot's last sample, which abandons
+the shot: ABANDONED, then the older COMMAND_FLUSHED, and the younger flush, the
+third word in three cycles, finds the queue full. Lane 1 gets its LINK_RESET
+4 ns after that edge, when the lane has taken the last sample: the shot ends with
+DECISION, the flushes follow it, and again the younger one is lost. Each lane
+then runs another shot, whose DECISION carries the lost count of 1.
+Lanes 2 to 7 hold queued commands and get a LINK_RESET followed by beats of
+their own in chosen cycles (a header without items for an idle lane fills a
+cycle). Lane 2's rejected SHOT and lane 3's discarded CONFIG come in the cycle of
+the first COMMAND_FLUSHED, so the decoder's source holds its word for a cycle and
+it enters behind the flush. Later each lane holds the other type: a discarded
+CONFIG on lane 2 and a rejected SHOT on lane 3. Lane 4's SHOT right behind the
+LINK_RESET is rejected ahead of the flushes, and the second flush is lost. Lane
+5's rejected SHOT meets the first flush, is passed over again by the second and
+is lost. Lane 6's READ (the link is down, the lane idle) gives READ_I in the
+cycle of a rejected SHOT, which waits behind READ_I and READ_Q and is lost. Lane
+7's SHOT right behind the LINK_RESET is rejected, then its one queued command is
+flushed. Every coefficient is read at the end, and the first READ_I of lanes 4
+to 6 carries the lost count of 1.
+The stimulus of top record 22-held-flush, a window seen in the cycle of the
+DECISION while a flush follows, is not here: which of its words is lost depends
+on converter-side cycles, and the Interface leaves it free."""
+    return builder.run(info=info)
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1194,6 +1292,7 @@ CASES = {
     "link_reset": case_link_reset,
     "clocks": case_clocks,
     "resets": case_resets,
+    "meetings": case_meetings,
 }
 
 
