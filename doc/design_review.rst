@@ -111,7 +111,7 @@ Before design work started, the plan was reviewed against the requirements by wo
      - The reference model accepted a ``LINK_RESET`` that reached a lane 2 to 14 ns after a shot's last sample and expected ``ABANDONED``, while the RTL had by then decided the shot and gave ``DECISION``. Which word comes out in that gap depends on cycles that the interface does not fix (top record 22-held-flush).
      - moderate
      - The model's margin rule first refused such a stimulus with ``MarginError`` (commit f46be20). The Interface document now gives the outcome, under Link reset: a beat that moves 4 ns or more after the falling edge of the last sample leaves the shot to end with ``DECISION``, with the flushes behind it, one that moves 4 ns or more before that edge abandons the shot, and within 4 ns either word can come. The model follows that rule (row 23). The RTL is unchanged.
-     - The model's unit tests on each side of the edge and within 4 ns of it. Bench run meetings, lanes 0 and 1, where the RTL's boundary lay within about 1.5 ns of the edge (top record 32-queue-meetings).
+     - The model's unit tests on each side of the edge and within 4 ns of it. Bench run meetings, lanes 0 and 1, where the RTL's boundary lay within about 1.5 ns of the edge (top record 35-queue-meetings).
    * - 21
      - The top's ECO stage repaired hold before the clock balance's delay cells were routed. A clock buffer that also drives other buffers keeps its net, which then reaches the first delay cell of its flops' chain instead of the flops, and routing takes the whole net again. On run 23's routed top the repair read one such flop, ``g_lane[0].u_slice.u_results.held_word[3][21]``, at +15.4 ps of hold at FF, and the routed layout gave -0.4 ps: its clock came 8.8 ps later and the launching flop's, on a sibling leaf, 6.8 ps earlier (top record 24-clock-balance).
      - moderate
@@ -128,6 +128,6 @@ Before design work started, the plan was reviewed against the requirements by wo
      - The Interface document gave the order of a lane's words within one cycle, but not the cycle in which a queue slot frees after a transfer, nor the cycles of the words that commands cause, so words of one lane that meet in nearby cycles had no stated outcome. Top record 22-held-flush found a held window word and a flush word meeting on one slot. Working the rules through the RTL showed that a ``LINK_RESET`` in a running shot with two queued commands offers three words in three cycles, of which the RTL loses the third while the model would have expected all three, and that a ``CONFIG`` applied in the cycle of a flush is discarded by the RTL and was applied by the model.
      - moderate
      - The Interface document, under Result link, Words of one lane that meet, gives the source rule cycle by cycle, the slot timing (a word taken in cycle ``c`` keeps its slot until cycle ``c + 5`` at least, and a transfer at the end of cycle ``t`` frees it for cycle ``t + 2``) and the cycles of the words of commands, and says that the order and the lost word are free where the cycle of a word from the converter side decides, as in record 22's stimulus. The model follows the rule for commands whose beats move back to back and stops with ``MarginError`` where a converter-side cycle would decide (commit 2cae79a). The RTL is unchanged.
-     - Bench run meetings on every lane, which passes in the signoff bench group at both levels on commit 03369b9 and also catches the load enable of ``held_discarded`` in the result-queue change of record 22 (top record 32-queue-meetings). It takes the place of the plain config run, because the bench has at most twelve runs, and the config case is still played after the random resets of seed 3. The model's unit tests of the rule fail on the model before the change.
+     - Bench run meetings on every lane, which passes in the signoff bench group at both levels on commit 03369b9 and also catches the load enable of ``held_discarded`` in the result-queue change of record 22 (top record 35-queue-meetings). It takes the place of the plain config run, because the bench has at most twelve runs, and the config case is still played after the random resets of seed 3. The model's unit tests of the rule fail on the model before the change.
 
 The first review also recomputed the following and found them sound: the 34-cycle vector slot and the 94% multiplier load, the memory organisation against the bus widths, the reference fetch timing, the shot-end latency (about 21 to 22.5 of 24 cycles), the elastic buffer occupancy, the capture window and spread, the SRAM paths with the derated clock-to-output, and the scan shift time (about 60 us at 100 MHz). The result outputs keep 538 ps inside the block, because the port budgets count from the mean clock arrival at the port registers. The kit's simulation models of both macros OR a write into the old word, and the regfile model has a single address, so the wrappers have their own models.

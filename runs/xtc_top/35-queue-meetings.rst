@@ -1,4 +1,4 @@
-xtc_top/32-queue-meetings: words of one lane that meet in the result queue
+xtc_top/35-queue-meetings: words of one lane that meet in the result queue
 ==========================================================================
 
 Question
