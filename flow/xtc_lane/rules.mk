@@ -32,6 +32,8 @@ LANE_ROUTE_STAMP := $(call content_stamp,xtc_lane.route,flow/xtc_lane/config.mk 
 LANE_ECO_STAMP := $(call content_stamp,xtc_lane.eco,flow/xtc_lane/eco.tcl)
 LANE_VIEWS_STAMP := $(call content_stamp,xtc_lane.views,flow/xtc_lane/views.tcl \
   constraints/xtc_lane.func.sdc)
+LANE_HANDOFF_SDC_STAMP := $(call content_stamp,xtc_lane.handoff_sdc,flow/handoff_sdc.tcl \
+  flow/kit_liberty.tcl constraints/xtc_lane.func.sdc constraints/xtc_lane.shift.sdc)
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-views lane-check lane-early lane-image
 .PHONY: lane-check-gpl lane-early-gpl lane-cts lane-grt lane-route lane-final lane-image-routed lane-eco
@@ -40,7 +42,7 @@ lane-synth: $(LANE_BUILD)/synth.done
 lane-floorplan: $(LANE_BUILD)/floorplan.done
 lane-gpl: $(LANE_BUILD)/gpl.done
 lane-place: $(LANE_BUILD)/place.done
-lane-views: $(LANE_BUILD)/views.done
+lane-views: $(LANE_BUILD)/views.done $(LANE_BUILD)/handoff_sdc.done
 lane-cts: $(LANE_BUILD)/cts.done
 lane-grt: $(LANE_BUILD)/grt.done
 lane-route: $(LANE_BUILD)/route.done
@@ -158,9 +160,22 @@ $(LANE_BUILD)/views.done: $(LANE_BUILD)/eco.done $(LANE_VIEWS_STAMP)
 	cp $(LANE_ECO_RESULTS)/6_final.v $(LANE_BUILD)/views/xtc_lane.v
 	cp $(LANE_ECO_RESULTS)/6_final.spef $(LANE_BUILD)/views/xtc_lane.spef
 	cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_BUILD)/views/xtc_lane.gds
-	cp $(PROJECT_ROOT)/constraints/xtc_lane.func.sdc $(PROJECT_ROOT)/constraints/xtc_lane.shift.sdc \
-	  $(LANE_BUILD)/views/
 	echo "$$(date -u '+%Y-%m-%d %H:%M UTC') $(LANE_ECO_RESULTS)/6_final.odb" > $(LANE_BUILD)/views/READY
+	touch $@
+
+# Hand-off SDC of each mode and corner, written from the same database into the views
+# folder. It has a rule of its own, because rewriting the views starts the top's flow again.
+$(LANE_BUILD)/handoff_sdc.done: $(LANE_BUILD)/views.done $(LANE_HANDOFF_SDC_STAMP)
+	rm -rf $(LANE_BUILD)/handoff_sdc $(LANE_BUILD)/views/xtc_lane.*.sdc
+	mkdir -p $(LANE_BUILD)/handoff_sdc
+	cd $(PROJECT_ROOT) && for mode in func shift; do for corner in SS TT FF; do \
+	  HANDOFF_LEVEL=xtc_lane HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	  HANDOFF_DB=$(LANE_ECO_RESULTS)/6_final.odb HANDOFF_SDC=$(LANE_BUILD)/views/xtc_lane.$$mode.$$corner.sdc \
+	  HANDOFF_WORK=$(LANE_BUILD)/handoff_sdc openroad -exit -no_init -threads 2 $(PROJECT_ROOT)/flow/handoff_sdc.tcl \
+	    > $(LANE_BUILD)/handoff_sdc/$$mode.$$corner.log 2>&1 \
+	    || { tail -3 $(LANE_BUILD)/handoff_sdc/$$mode.$$corner.log; exit 1; }; \
+	done; done
+	grep -h "^reference" $(LANE_BUILD)/handoff_sdc/*.log
 	touch $@
 
 # picture of the placed lane
