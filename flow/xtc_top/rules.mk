@@ -200,9 +200,10 @@ top-handoff: $(TOP_BUILD)/handoff.done
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_BUILD)/eco.done ;
 
 # Each corner's Liberty is written in a session of its own, and the SS session also writes
-# the LEF. ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+# the LEF. ASAP7 has one set of extraction rules, so one SPEF serves every corner. The SDC of
+# each mode and corner is written from the same database by flow/handoff_sdc.tcl.
 $(TOP_BUILD)/handoff.done: $(TOP_HANDOFF_DB) $(call content_stamp,top-handoff,flow/xtc_top/handoff.tcl \
-  constraints/xtc_top.func.sdc constraints/xtc_top.shift.sdc)
+  flow/handoff_sdc.tcl flow/kit_liberty.tcl constraints/xtc_top.func.sdc constraints/xtc_top.shift.sdc)
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF)
 	cd $(PROJECT_ROOT) && for corner in SS TT FF; do \
@@ -213,8 +214,16 @@ $(TOP_BUILD)/handoff.done: $(TOP_HANDOFF_DB) $(call content_stamp,top-handoff,fl
 	cp $(TOP_HANDOFF_SOURCE).gds $(TOP_HANDOFF)/xtc_top.gds
 	cp $(TOP_HANDOFF_SOURCE).v $(TOP_HANDOFF)/xtc_top.v
 	cp $(TOP_HANDOFF_SOURCE).spef $(TOP_HANDOFF)/xtc_top.spef
-	cp $(PROJECT_ROOT)/constraints/xtc_top.func.sdc $(PROJECT_ROOT)/constraints/xtc_top.shift.sdc \
-	  $(TOP_HANDOFF)/
+	rm -rf $(TOP_BUILD)/handoff_sdc
+	mkdir -p $(TOP_BUILD)/handoff_sdc
+	cd $(PROJECT_ROOT) && for mode in func shift; do for corner in SS TT FF; do \
+	  HANDOFF_LEVEL=xtc_top HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	  HANDOFF_DB=$(TOP_HANDOFF_DB) HANDOFF_SDC=$(TOP_HANDOFF)/xtc_top.$$mode.$$corner.sdc \
+	  HANDOFF_WORK=$(TOP_BUILD)/handoff_sdc openroad -exit -no_init -threads 2 $(PROJECT_ROOT)/flow/handoff_sdc.tcl \
+	    > $(TOP_BUILD)/handoff_sdc/$$mode.$$corner.log 2>&1 \
+	    || { tail -3 $(TOP_BUILD)/handoff_sdc/$$mode.$$corner.log; exit 1; }; \
+	done; done
+	grep -h "^reference" $(TOP_BUILD)/handoff_sdc/*.log
 	echo "$$(date -u '+%Y-%m-%d %H:%M UTC') $(TOP_HANDOFF_DB)" > $(TOP_HANDOFF)/READY
 	touch $@
 
