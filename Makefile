@@ -32,8 +32,10 @@ ci:
 # views, sign-off on each, then the project's own scripts. Every step runs even
 # when one before it fails, and the target fails if any did. The lane's
 # sign-off comes before the top's flow, because the top's levels check reads
-# its verdict. The lane's outline is judged on its placed database, since the
-# 58% utilization sizes it before the clock tree and hold buffers.
+# its verdict. The hand-off SDC check compares with sign-off's port slacks, so
+# it follows the top's sign-off. The lane's outline is judged on its placed
+# database, since the 58% utilization sizes it before the clock tree and hold
+# buffers.
 SIGNOFF_JOBS ?= 4
 
 signoff:
@@ -44,6 +46,7 @@ signoff:
 	run $(MAKE) top-eco; \
 	run $(MAKE) top-handoff; \
 	run signoff run signoff/xtc_top.toml -j $(SIGNOFF_JOBS); \
+	run scripts/signoff/handoff_sdc.sh; \
 	run scripts/flow/check_floorplan xtc_lane build/xtc_lane/placed.odb; \
 	run scripts/flow/check_floorplan xtc_top build/xtc_top/eco/results/6_final.odb build/xtc_lane/placed.odb; \
 	run scripts/signoff/xstate.sh; \

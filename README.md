@@ -111,10 +111,11 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the testbench, coverage, the mutants and the early constraint checks in `signoff`, the model's unit tests, the four-state simulation, the lane's flow through global placement with the floorplan check, and the top's synthesis with its early check.
 
     make lane-route        # lane to detailed routing
-    make lane-views        # lane to GDS, then its views for the top (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, SDC)
+    make lane-views        # lane to GDS, then its views for the top (LEF, Liberty at SS, TT and FF, netlist, SPEF, GDS, SDC of each mode and corner)
     make top-final         # top to GDS, on the lane's views
+    make top-handoff       # the top's hand-off views after its ECO (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and corner)
     make signoff           # both levels to GDS, signoff on each, then the project's scripts
 
 `make top-final LANE_VIEWS_DIR=folder` builds the top on views in that folder without starting the lane's flow. `build/` holds every result. Stages are redone when the content of their inputs changes. The flow pins its thread counts (8 threads for the lane, 6 for the top by default, set by `LANE_THREADS` and `TOP_THREADS`; the release run used 8 for both). The lane's runs repeat exactly at a fixed thread count; the top's differed slightly between two runs at 8 threads (run xtc_top/26-make-signoff).
 
-The project's own checks, which `make signoff` runs after `signoff`, cover what the sign-off tool does not judge: `scripts/flow/check_floorplan` (outline, utilization, aspect, channels and pins), `scripts/signoff/scan_shift.sh` (a shift through every chain), `scripts/signoff/flat_timing.sh` (both levels flat, with capture spread, Gray pointer skew and clock insertion), `scripts/signoff/xstate.sh` (four-state reset), `scripts/signoff/bench_figures.sh` (latency and throughput per lane) and `scripts/signoff/slvt_share.tcl`.
+The project's own checks, which `make signoff` runs after `signoff`, cover what the sign-off tool does not judge: `scripts/flow/check_floorplan` (outline, utilization, aspect, channels and pins), `scripts/signoff/scan_shift.sh` (a shift through every chain), `scripts/signoff/flat_timing.sh` (both levels flat, with capture spread, Gray pointer skew and clock insertion), `scripts/signoff/handoff_sdc.sh` (each level's hand-off SDC read alone in a fresh sta session, its port slacks against sign-off's within 1 ps at every mode and corner), `scripts/signoff/xstate.sh` (four-state reset), `scripts/signoff/bench_figures.sh` (latency and throughput per lane) and `scripts/signoff/slvt_share.tcl`.
