@@ -317,8 +317,8 @@ Views
      - ``xtc_lane.gds``
      - the flow's final stage
    * - Constraints
-     - ``xtc_lane.func.sdc``, ``xtc_lane.shift.sdc``
-     - copies of the lane's constraints for both modes
+     - ``xtc_lane.MODE.CORNER.sdc``, for ``func`` and ``shift`` at SS, TT and FF
+     - ``flow/handoff_sdc.tcl``, as plain SDC (see Hand-off constraints)
 
 Each Liberty model is written in its own session because, with several corners loaded, every model gets the slow corner's clock-to-output, which would hide hold misses at the top. The models are written without the driving cell of the constraints, because it would be counted into every arc, and the top drives these pins with its own cells.
 
@@ -417,3 +417,78 @@ Power
 ~~~~~
 
 The lane has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at SS). Its grid has M1 and M2 rails along the rows and straps on M5 and M6. The lane may drop 0.8% of the supply inside its own grid, measured from its M6 pins, and the top 2.2% from the bumps to the lane pins.
+
+Hand-off constraints
+--------------------
+
+Each level hands off one SDC for every mode and corner that sign-off times: ``xtc_top.MODE.CORNER.sdc`` in ``build/xtc_top/handoff`` (``make top-handoff``) and ``xtc_lane.MODE.CORNER.sdc`` in ``build/xtc_lane/views`` (``make lane-views``), for the modes ``func`` and ``shift`` and the corners SS, TT and FF. The hand-off step writes them with ``flow/handoff_sdc.tcl``, which reads the level's own constraints on the final database and its SPEF, one corner per session as sign-off does, and writes back every SDC command that they give with its objects named. Each file therefore holds the clocks, uncertainties, derates (5% early and late, 10% on the SRAMs), case analysis, driving cells, loads and exceptions of the constraints, each with the comment that gives its reason. The lane's crossing endpoints, which its constraints find by walking the netlist, are listed pin by pin: the synchronizers' first stages, the elastic buffer's read register and the two scan inputs where the chain changes clock.
+
+The files are plain SDC. They source no file, define no procedure and hold no loop or variable, so the chip's STA reads them as they are. Each starts with ``set_units -time ps -capacitance fF`` and sets its clocks propagated, since the tree is built. The constraints' driving cell (``BUFx4_ASAP7_75t_L``) and loads stay in, so that the files time the block as sign-off does. The chip replaces them with its own drivers and loads when it times the block in place.
+
+Port budgets in the hand-off files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints count every budget on ``core_clk`` (``scan_clk`` in shift) from the clock's mean arrival at the level's registers. The sign-off tool's helper does this by making the register nearest the mean, at the corner being timed, the reference pin of each delay, and the timer then takes that register's late arrival for a ``-max`` delay and its early arrival for a ``-min`` delay. The hand-off files fold the same arrivals into the delays, which then count from the clock's edge at its port. An input delay grows by the arrival and an output delay shrinks by it. For example, the lane's input budget of 300 ps reads ``-max 481.898`` at SS (300 + 181.898) and its minimum of 0 ps reads ``-min 151.265``, while its output budget of 500 ps reads ``-max 318.102``. The arrivals differ by corner, which is why each corner has a file of its own. The files of one mode differ only in these delays, and each names its register and arrivals in its header.
+
+.. list-table:: Clock arrival that the port budgets count from, release 1.1 databases (run xtc_top/33-handoff-sdc)
+   :header-rows: 1
+
+   * - Level, mode
+     - Corner
+     - Mean over the registers (ps)
+     - Early, for ``-min`` (ps)
+     - Late, for ``-max`` (ps)
+   * - ``xtc_top``, ``func`` and ``shift``
+     - SS
+     - 414.6
+     - 382.649
+     - 446.558
+   * - 
+     - TT
+     - 328.1
+     - 305.234
+     - 351.061
+   * - 
+     - FF
+     - 281.6
+     - 260.693
+     - 302.468
+   * - ``xtc_lane``, ``func``
+     - SS
+     - 166.6
+     - 151.265
+     - 181.898
+   * - 
+     - TT
+     - 124.9
+     - 114.214
+     - 135.600
+   * - 
+     - FF
+     - 101.5
+     - 93.265
+     - 109.756
+   * - ``xtc_lane``, ``shift``
+     - SS
+     - 181.2
+     - 164.838
+     - 197.516
+   * - 
+     - TT
+     - 135.4
+     - 122.720
+     - 148.052
+   * - 
+     - FF
+     - 109.6
+     - 99.864
+     - 119.357
+
+In shift mode the lane's mean also takes in the converter-side flops, which ``scan_clk`` reaches through the test clock mux. The converter inputs keep their window against ``fclk`` at the pin, and the top's ``scan_in`` ports keep 100 ps against ``core_clk`` at the pin in func mode, as in the constraints.
+
+Reading the files
+~~~~~~~~~~~~~~~~~
+
+Sign-off times with on-chip variation, recovery and removal checks and gated-clock checks, which are OpenSTA's defaults, and the chip's STA should do the same. In OpenSTA the kit's ICG cells pass no clock edge while their enable or SE is held at 1, because of the ``when`` condition on their clock arc, so in shift mode every flop behind a clock gate would go untimed. Sign-off times those flops, and the project reads the kit's flop libraries from a copy without that condition (``flow/kit_liberty.tcl``).
+
+``scripts/signoff/handoff_sdc.sh``, which ``make signoff`` runs after sign-off, reads each file once in a fresh sta session with only its hand-off folder's netlist and SPEF, the kit's libraries and, for the top, the lanes' Liberty models and the SRAMs' views. It fails on a command that is not SDC, on a warning while the file is read, and on a port endpoint whose slack differs from sign-off's at the same mode and corner by more than 1 ps. In run xtc_top/33-handoff-sdc every port endpoint of both levels agreed with sign-off within 0.002 ps at all six modes and corners, and the release 1.1 files, which source the helper, failed the check.
