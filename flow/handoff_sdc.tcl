@@ -23,8 +23,9 @@ read_db $database
 read_spef [file rootname $database].spef
 
 # recorded commands
-# Every SDC command that the constraints call on their own lines is recorded with its line
-# and its arguments as evaluated, and then run. Calls from inside procedures are not.
+# Every SDC command that the constraints call is recorded with its line and its arguments as
+# evaluated, and then run. A call from inside a procedure has no line of the file to stand
+# on, so it stops the generator.
 set sdc_commands {
   create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
   set_propagated_clock set_clock_groups set_clock_sense set_sense set_timing_derate set_case_analysis
@@ -56,9 +57,10 @@ set constraints_file [file normalize $constraints]
 set calls {}
 proc record_sdc_call {command args} {
   set frame [info frame -1]
-  if {[dict get $frame type] eq "source" && [file normalize [dict get $frame file]] eq $::constraints_file} {
-    lappend ::calls [list [dict get $frame line] $command $args]
+  if {[dict get $frame type] ne "source" || [file normalize [dict get $frame file]] ne $::constraints_file} {
+    error "$command is called from outside the lines of $::constraints_file"
   }
+  lappend ::calls [list [dict get $frame line] $command $args]
   tailcall ::sta::$command {*}$args
 }
 foreach command $sdc_commands {
