@@ -49,4 +49,4 @@ xtc_top/29-hold-margin-10,2026-12-25,a394785,xtc_top,final (eco),0.077,0.000,0.0
 xtc_top/30-grid-halo,2026-12-25,2bd5882,xtc_top,pdn on run 28's floorplan and routed top,,,,,,,,"SRAM grid halo {2 1 2 1} instead of 2 um all round: the five VSS rails at y 132.84 above regfiles fed from one end (farthest point from a via 20.54 um) now fed by the M5 straps (5.00 um at most); run 28's routed top with the grid rebuilt, signal wires unchanged, sign-off --only power,ir: VSS drop 2.0123% (14.086 mV at column 3's regfile's own pin) against 2.2096%, rail at 132.84 7.2 mV; VDD 1.81%; no routing or DRC judged"
 xtc_lane/21-make-signoff,2026-12-25,aa45e70,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; every sign-off figure that of xtc_lane/20; SIGNOFF PASS, 27 passed"
 xtc_top/31-make-signoff,2026-12-25,aa45e70,xtc_top,final (eco),0.076,0.000,0.003,0,0,53979,7005.2,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; SRAM grid halo 1 um at top and bottom; ECO: balance 625 delay cells on 466 leaves, 651 cells added, hold +2.6 ps FF after routing; SIGNOFF PASS xtc_top, 29 passed: VSS drop 2.0123% (VDD 1.81%); every project script passes, FLAT TIMING PASS: block skew 90.6 ps SS and 69.5 FF, insertion 512.7 ps"
-xtc_top/33-handoff-sdc,2026-12-25,1a65321,xtc_top,hand-off views of release 1.1's databases,,,,,,,,"hand-off SDC of both levels written as plain SDC for each mode and corner by flow/handoff_sdc.tcl (make lane-views, make top-handoff on a copy of run 31's build), port budgets with each corner's mean clock arrival folded into the delays; scripts/signoff/handoff_sdc.sh: HANDOFF SDC PASS, every port endpoint within 0.002 ps of sign-off's at 2 levels x 2 modes x 3 corners; on the release 1.1 hand-off SDC HANDOFF SDC FAIL (not plain SDC: source, at_mean_arrival, procs); sign-off not run again"
+xtc_top/33-handoff-sdc,2026-12-25,d62fc5c,xtc_top,hand-off views of release 1.1's databases,,,,,,,,"hand-off SDC of both levels written as plain SDC for each mode and corner by flow/handoff_sdc.tcl (make lane-views, make top-handoff on a copy of run 31's build), port budgets with each corner's mean clock arrival folded into the delays; scripts/signoff/handoff_sdc.sh: HANDOFF SDC PASS, every port endpoint within 0.002 ps of sign-off's at 2 levels x 2 modes x 3 corners; on the release 1.1 hand-off SDC HANDOFF SDC FAIL (not plain SDC: source, at_mean_arrival, procs); sign-off not run again"

@@ -16,12 +16,13 @@ Cause and fix
 What was run
 ------------
 
-In a copy of release 1.1's build (run xtc_top/31-make-signoff, with its sign-off output), on commits a3bc56b to 1a65321, on 2026-12-25:
+In a copy of release 1.1's build (run xtc_top/31-make-signoff, with its sign-off output), on commits a3bc56b to d62fc5c, on 2026-12-25:
 
 1. The 1.1 hand-off SDCs were copied aside to ``build/release_1.1_handoff`` with links to the folders' netlists, SPEF and lane models.
 2. ``make lane-views``: only the new rule ran, six sessions in 3 minutes.
 3. ``make top-handoff TOP_VIEWS_CHOICE= -o build/xtc_top/eco.done``: the hand-off alone, three model sessions and six SDC sessions in 9 minutes. The copied build's synthesis record names the lane's views by another checkout's path to the same folder, which make takes for a change of views, hence the empty ``TOP_VIEWS_CHOICE``. A first ``make top-handoff`` without ``-o`` started the top's synthesis, because the content stamps of the top's synthesis, tree, ECO and hand-off stages had been rewritten by a make in another checkout that shares this build folder, with a newer top flow, and then back to this branch's content by ``make lane-views``, which left them newer than the stages. It was stopped after 15 s. Synthesis had rewritten only ``1_1_yosys_canonicalize.rtlil``, ``clock_period.txt``, ``mem.json`` and two logs, none of which a later stage reads, and ``-o`` then kept make off the stages.
 4. The check on the release 1.1 files, then on the new ones, and once on a copy of the new top ``func`` file at SS with the arrival taken out of the delays again, which is how the 1.1 file reads without its helper.
+5. After the generator's last change (commit d62fc5c, a stop on SDC commands called from procedures), steps 2 and 3 and the check on the new files ran again. The 12 files came out byte for byte the same, and the check gave the lines below once more.
 
 Results
 -------
