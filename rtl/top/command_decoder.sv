@@ -24,7 +24,7 @@ module command_decoder (
 
   input  logic        status_pop,
   output logic        status_valid,
-  output logic [31:0] status_word
+  output logic [9:0]  status_fields
 );
 
   import xtc_pkg::*;
@@ -191,7 +191,6 @@ module command_decoder (
   end
 
   assign status_valid = (status_count != 2'd0);
-  assign status_word = {RES_BAD_COMMAND, status_entry[0][6:4], status_lost_entry[0],
-                        status_entry[0][3:0], 18'd0};
+  assign status_fields = {status_entry[0][6:4], status_lost_entry[0], status_entry[0][3:0]};
 
 endmodule

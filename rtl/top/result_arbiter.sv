@@ -10,7 +10,7 @@ module result_arbiter (
   input  logic [28:0] lane_word [8],
   output logic [7:0]  lane_pop,
   input  logic        status_valid,
-  input  logic [31:0] status_word,
+  input  logic [9:0]  status_fields,
   output logic        status_pop,
 
   output logic        res_valid,
@@ -18,11 +18,13 @@ module result_arbiter (
   output logic [31:0] res_data
 );
 
+  import xtc_pkg::RES_BAD_COMMAND;
+
   localparam int QUEUES = 9;
 
   logic [QUEUES-1:0] copy_valid;
   logic [7:0][28:0]  copy_lane_word;
-  logic [31:0]       copy_status_word;
+  logic [9:0]        copy_status_fields;
   logic [QUEUES-1:0] pop;
   logic [QUEUES-1:0] pop_sent;
   logic [QUEUES-1:0] pop_settled;
@@ -49,13 +51,15 @@ module result_arbiter (
     for (int k = 0; k < 8; k++) begin
       copy_lane_word[k] <= lane_word[k];
     end
-    copy_status_word <= status_word;
+    copy_status_fields <= status_fields;
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_word
     assign word[k] = {copy_lane_word[k][28:25], 3'(k), copy_lane_word[k][24:0]};
   end
-  assign word[8] = copy_status_word;
+  // The status queue holds only BAD_COMMAND words, whose payload below the opcode is 0, so
+  // the kind and those bits are formed here instead of being copied through flops.
+  assign word[8] = {RES_BAD_COMMAND, copy_status_fields, 18'd0};
 
   // A popped lane queue moves its head one cycle after the pop arrives, and the copy follows
   // a cycle later, so the queue waits three cycles after its transfer.

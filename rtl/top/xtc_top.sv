@@ -84,7 +84,7 @@ module xtc_top (
   logic [63:0]      command_data;
   logic             status_pop;
   logic             status_valid;
-  logic [31:0]      status_word;
+  logic [9:0]       status_fields;
 
   command_decoder u_decoder (
     .clock              (core_clk),
@@ -104,7 +104,7 @@ module xtc_top (
     .command_data       (command_data),
     .status_pop         (status_pop),
     .status_valid       (status_valid),
-    .status_word        (status_word)
+    .status_fields      (status_fields)
   );
 
   // lanes and their slices
@@ -229,17 +229,17 @@ module xtc_top (
 
   // result link
   result_arbiter u_arbiter (
-    .clock        (core_clk),
-    .reset_n      (spine_reset_n),
-    .lane_valid   (result_valid),
-    .lane_word    (result_word),
-    .lane_pop     (result_pop),
-    .status_valid (status_valid),
-    .status_word  (status_word),
-    .status_pop   (status_pop),
-    .res_valid    (res_valid),
-    .res_ready    (res_ready),
-    .res_data     (res_data)
+    .clock         (core_clk),
+    .reset_n       (spine_reset_n),
+    .lane_valid    (result_valid),
+    .lane_word     (result_word),
+    .lane_pop      (result_pop),
+    .status_valid  (status_valid),
+    .status_fields (status_fields),
+    .status_pop    (status_pop),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data)
   );
 
 endmodule
