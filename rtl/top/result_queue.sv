@@ -1,6 +1,7 @@
-// Result words of one lane: five sources, each holding one word, feed a queue of two.
-// Every cycle the highest-priority word, held or new, goes to the queue or is lost when the
-// queue is full. Lost words are counted and the count goes into the next word that enters.
+// Result words of one lane: five sources feed a queue of two, and every source below the
+// first can hold one word. Every cycle the highest-priority word, held or new, goes to the
+// queue or is lost when the queue is full. Lost words are counted and the count goes into
+// the next word that enters.
 // The head, its valid bit and the arbiter's pop are held in flops at this boundary because
 // the arbiter sits at the far end of the spine. A pop moves the head one cycle after it arrives.
 module result_queue (
@@ -29,6 +30,11 @@ module result_queue (
   output logic [28:0] head_word
 );
 
+  import xtc_pkg::RES_WINDOW_DROPPED;
+  import xtc_pkg::RES_WINDOW_UNARMED;
+  import xtc_pkg::RES_COMMAND_REJECTED;
+  import xtc_pkg::RES_COMMAND_FLUSHED;
+  import xtc_pkg::RES_CONFIG_DISCARDED;
   import xtc_pkg::RES_READ_I;
   import xtc_pkg::RES_READ_Q;
 
@@ -44,8 +50,16 @@ module result_queue (
 
   logic [SOURCES-1:0] new_valid;
   logic [25:0]        new_word [SOURCES];
-  logic [SOURCES-1:0] held_valid;
-  logic [25:0]        held_word [SOURCES];
+  logic [SOURCES-1:1] held_valid;
+  logic [SOURCES-1:1] held_load;
+  logic [25:0]        held_word [1:SOURCES-1];
+  logic               held_unarmed;
+  logic [7:0]         held_window_tag;
+  logic               held_window_cause;
+  logic [7:0]         held_flush_tag;
+  logic               held_discarded;
+  logic [9:0]         held_command_fields;
+  logic               held_command_flag;
   logic [SOURCES-1:0] offer_valid;
   logic [25:0]        offer_word [SOURCES];
   logic [SOURCES-1:0] selected;
@@ -79,8 +93,11 @@ module result_queue (
   assign new_word[2] = flush_word;
   assign new_word[3] = command_word;
 
+  // The decision source ranks first, so its word never waits and it has no holding register.
   always_comb begin
-    for (int k = 0; k < SOURCES; k++) begin
+    offer_valid[0] = new_valid[0];
+    offer_word[0] = new_word[0];
+    for (int k = 1; k < SOURCES; k++) begin
       offer_valid[k] = held_valid[k] || new_valid[k];
       offer_word[k] = held_valid[k] ? held_word[k] : new_word[k];
     end
@@ -130,7 +147,7 @@ module result_queue (
 
   always_comb begin
     lost_now = '0;
-    for (int k = 0; k < SOURCES; k++) begin
+    for (int k = 1; k < SOURCES; k++) begin
       if (held_valid[k] && !selected[k] && new_valid[k]) begin
         lost_now = lost_now + 3'd1;
       end
@@ -148,7 +165,7 @@ module result_queue (
     if (!reset_n) begin
       held_valid <= '0;
     end else begin
-      for (int k = 0; k < SOURCES; k++) begin
+      for (int k = 1; k < SOURCES; k++) begin
         if (held_valid[k] == selected[k]) begin
           held_valid[k] <= new_valid[k];
         end
@@ -156,13 +173,36 @@ module result_queue (
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int k = 0; k < SOURCES; k++) begin
-      if (new_valid[k] && held_valid[k] == selected[k]) begin
-        held_word[k] <= new_word[k];
-      end
+  always_comb begin
+    for (int k = 1; k < SOURCES; k++) begin
+      held_load[k] = new_valid[k] && held_valid[k] == selected[k];
     end
   end
+
+  // Each source holds only the payload fields that it sets and the choice between its two
+  // type codes, and the word is formed again when it is offered. Flops on the fixed bits
+  // would only be removed by synthesis and leave RTL registers without a netlist partner.
+  always_ff @(posedge clock) begin
+    if (held_load[1]) begin
+      held_unarmed <= (window_word[25:22] == RES_WINDOW_UNARMED);
+      held_window_tag <= window_word[21:14];
+      held_window_cause <= window_word[0];
+    end
+    if (held_load[2]) begin
+      held_flush_tag <= flush_word[21:14];
+    end
+    if (held_load[3]) begin
+      held_discarded <= (command_word[25:22] == RES_CONFIG_DISCARDED);
+      held_command_fields <= command_word[21:12];
+      held_command_flag <= command_word[0];
+    end
+  end
+
+  assign held_word[1] = {held_unarmed ? RES_WINDOW_UNARMED : RES_WINDOW_DROPPED, held_window_tag, 13'd0,
+                         held_window_cause};
+  assign held_word[2] = {RES_COMMAND_FLUSHED, held_flush_tag, 14'd0};
+  assign held_word[3] = {held_discarded ? RES_CONFIG_DISCARDED : RES_COMMAND_REJECTED, held_command_fields,
+                         11'd0, held_command_flag};
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin

@@ -60,6 +60,7 @@ module spine_slice_tb;
   logic [31:0]  params [SHOTS];
   logic [31:0]  deltas [SHOTS * DELTAS];
   logic [127:0] trace [256];
+  logic [7:0]   held_tags [2] = '{8'h4C, 8'hB3};
 
   int errors = 0;
   int checks = 0;
@@ -141,6 +142,14 @@ module spine_slice_tb;
     @(negedge clock);
     result_pop = 1'b0;
     @(negedge clock);
+  endtask
+
+  // a held word must really have been held, or the item tests only the direct path
+  task automatic expect_held(input int source, input string what);
+    checks++;
+    if (!dut.u_results.held_valid[source]) begin
+      fail($sformatf("%s: source %0d holds no word", what, source));
+    end
   endtask
 
   task automatic expect_no_word(input string what);
@@ -434,6 +443,83 @@ module spine_slice_tb;
     dec_link_up = 1'b1;
     take_word(RES_WINDOW_UNARMED, 3'd0, 22'd0, "same cycle: WINDOW_UNARMED");
     take_word(RES_COMMAND_REJECTED, 3'd0, {8'h92, 13'd0, 1'b1}, "same cycle: COMMAND_REJECTED");
+
+    // Held words keep only their fields, and the queue forms the type code on the way out.
+    // Each field is seen at both values over the two tags.
+
+    // The same-cycle shot's update waits for a last gradient term, and the shots below have
+    // none, so the last term is sent and the update is switched off.
+    @(negedge clock);
+    grad_valid = 1'b1;
+    grad_last = 1'b1;
+    @(negedge clock);
+    grad_valid = 1'b0;
+    grad_last = 1'b0;
+    while (upd_busy) begin
+      @(negedge clock);
+    end
+    header(SPACE_REGISTER, REG_LMS_CONTROL, 1);
+    beat("item", SPACE_REGISTER, REG_LMS_CONTROL, 1'b0, 64'd0);
+    repeat (4) @(negedge clock);
+    expect_no_word("update switched off");
+
+    // window word held behind the shot's end, as when the lane sees a window too soon
+    foreach (held_tags[k]) begin
+      shot(1'b0, 8'h00, 8'h60 + 8'(k));
+      shot(1'b0, 8'h00, held_tags[k]);
+      pulse(dec_start);
+      @(negedge clock);
+      dec_valid = 1'b1;
+      dec_drop = 1'b1;
+      dec_flags = {2'b00, 1'(k)};
+      dec_bits = 8'h00;
+      @(negedge clock);
+      dec_valid = 1'b0;
+      dec_drop = 1'b0;
+      dec_flags = 3'b000;
+      expect_held(1, "window held");
+      take_word(k ? RES_ABANDONED : RES_DECISION, 3'd0, {8'h60 + 8'(k), 14'd0}, "window held: shot end");
+      take_word(RES_WINDOW_DROPPED, 3'd0, {held_tags[k], 13'd0, 1'(k)}, "window held: WINDOW_DROPPED");
+      expect_equal({63'd0, upd_busy}, 64'd0, "window held: no update");
+    end
+
+    // flush word held behind a window that the lane reports before the reset reaches it
+    foreach (held_tags[k]) begin
+      shot(1'b0, 8'h00, held_tags[k]);
+      beat("link_reset", 2'd0, 8'd0, 1'b0, 64'd0);
+      repeat (2) @(negedge clock);
+      dec_unarmed = 1'b1;
+      @(negedge clock);
+      dec_unarmed = 1'b0;
+      expect_held(2, "flush held");
+      take_word(RES_WINDOW_UNARMED, 3'd0, 22'd0, "flush held: WINDOW_UNARMED");
+      take_word(RES_COMMAND_FLUSHED, 3'd0, {held_tags[k], 14'd0}, "flush held: COMMAND_FLUSHED");
+      dec_link_up = 1'b0;
+      repeat (3) @(negedge clock);
+      dec_link_up = 1'b1;
+      repeat (2) @(negedge clock);
+    end
+
+    // configuration and read discards held behind a window
+    foreach (held_tags[k]) begin
+      @(negedge clock);
+      command_select = 1'b1;
+      command_config = !1'(k);
+      command_read = 1'(k);
+      command_space = k ? 2'd2 : 2'd3;
+      command_address = ~held_tags[k];
+      @(negedge clock);
+      command_select = 1'b0;
+      command_config = 1'b0;
+      command_read = 1'b0;
+      dec_unarmed = 1'b1;
+      @(negedge clock);
+      dec_unarmed = 1'b0;
+      expect_held(3, "discard held");
+      take_word(RES_WINDOW_UNARMED, 3'd0, 22'd0, "discard held: WINDOW_UNARMED");
+      take_word(RES_CONFIG_DISCARDED, 3'd0, {k ? 2'd2 : 2'd3, ~held_tags[k], 11'd0, 1'(k)},
+                "discard held: CONFIG_DISCARDED");
+    end
 
     repeat (10) @(negedge clock);
     if (errors == 0 && checks > 0) begin
