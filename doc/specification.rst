@@ -103,11 +103,31 @@ The update sequencer runs after a shot that ends normally with the update enable
 
 The shot queue holds two shot commands per lane besides the running shot. ``upd_arm`` tells the lane that the queue is not empty, and the lane's ``dec_start``, ``dec_drop`` and ``dec_unarmed`` pulses take the head command or report the window. The slice also keeps ``LMS_CONTROL`` and the mode and labels of the running shot, forwards threshold writes and coefficient loads to the lane and turns a ``READ`` into ``READ_I`` and ``READ_Q`` words.
 
-The result queue holds two words per lane, fed from one holding register per source in the fixed order of the Interface document, under Result link, and counts the words that it loses.
+The result queue holds two words per lane. Its sources offer their words in the fixed order of the Interface document, under Result link, and it counts the words that it loses. The decision source comes first, so its word is taken or lost in its own cycle and needs no holding register. Each of the other sources has one holding register for a word that waits behind a higher one.
+
+A holding register keeps only the fields that its source sets, and the queue forms the type code again when it offers the held word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Held
+     - Formed at the offer
+   * - window
+     - tag, cause bit, one bit for ``WINDOW_UNARMED`` against ``WINDOW_DROPPED``
+     - type code, payload bits 13 to 1
+   * - flush
+     - tag
+     - type code ``COMMAND_FLUSHED``, payload bits 13 to 0
+   * - decoder
+     - payload bits 21 to 12 and bit 0, one bit for ``CONFIG_DISCARDED`` against ``COMMAND_REJECTED``
+     - type code, payload bits 11 to 1
+
+Synthesis flattens the queue into the slice, sees which bits the slice fixes and removes their flops, so flops on those bits would only leave RTL registers without a partner in the netlist.
 
 The command decoder takes every beat into an input register and drives ``cmd_ready`` from a flop, gated by the decoder's own reset flop so that it is 0 in every cycle in reset. It splits the link into headers and data beats and passes them to every slice. Each slice applies its own lane's commands in order, one per cycle, and decides on the header beat whether a packet is applied or discarded, so a ``SHOT`` followed at once by a ``CONFIG`` for the same lane still discards the ``CONFIG``. The slice also holds the shot queue and the LMS settings of its lane.
 
-The result arbiter serves the eight lane queues and the status queue round robin and drives ``res_valid`` and ``res_data`` straight from flops.
+The result arbiter serves the eight lane queues and the status queue round robin and drives ``res_valid`` and ``res_data`` straight from flops. It copies each queue's head into a flop before the choice. Of the status queue's head it copies only the lane, lost count and opcode, and it forms the ``BAD_COMMAND`` kind and the zero payload bits below the opcode itself. The arbiter is synthesized apart from the decoder, so flops on those 22 bits would be kept with their inputs tied to constants.
 
 The reset control synchronizes ``rst_n`` into ``core_clk`` and sends it to each lane and slice through one register stage.
 
@@ -674,7 +694,7 @@ At the top nearly all cells are in the slices. The flow gives each slice about 4
 
 The shared logic at the right end (``result_arbiter``, ``command_decoder`` and ``reset_control``) is 1,752 cells. From synthesis to placement the top gains about 19,500 cells, most of them hold buffers (11,741 in top record 16-hold-fanout, where hold is repaired with 25 ps to spare) and fanout buffers (1,597 there).
 
-One unit is larger than its function calls for. ``result_queue`` stores fields that its sources never change. Of its 217 flops per slice, 54 are bits of the held words (for example the type codes of the flush and command words) whose value is fixed where the slice builds those words. The flow's synthesis removes them only because it flattens the queue into the slice, and the sign-off's RTL comparison then finds the result entry bits that differ from the RTL (see the pending list). Removing them is an RTL change and falls under the rule of the RTL freeze.
+In the RTL of these tables one unit was larger than its function calls for. ``result_queue`` stored fields that its sources never change. Of its 217 flops per slice, 54 were bits of the held words (for example the type codes of the flush and command words) whose value is fixed where the slice builds those words. The flow's synthesis removed them only because it flattens the queue into the slice. The queue also kept a holding register for the decision source, which never loads because that source ranks first, and synthesis kept 19 of its flops per slice. The queue now holds only the fields that change and the decision source has no holding register (see Spine units), so these figures are larger than the present RTL gives.
 
 Floorplan
 ---------
