@@ -1252,8 +1252,22 @@ def case_meetings():
             builder.allowed_close.append((f"SHOT lane {lane} tag {(lane << 4) | 10:#04x}",
                                           f"link up lane {lane}"))
 
+    # the other lanes, each holding a discarded CONFIG and then a rejected SHOT behind a flush
     end = max(last_fall(max(builder.windows[lane])) for lane in (0, 1))
-    builder.read_all(end + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
+    late = end + UPDATE_END[1] + MARGIN_NS + 8.0
+    others = (0, 1, 4, 5, 6, 7)
+    for round_index, kind in enumerate(("config", "shot")):
+        start = late + 800.0 * round_index
+        for index, lane in enumerate(others):
+            builder.shot(start + index, lane, 0, rng.randrange(256), (lane << 4) | (3 + round_index))
+            last = (cmd.config_header(lane, cmd.SPACE_REGISTER, 0x10, 0) if kind == "config"
+                    else shot_beat(lane, (lane << 4) | 11))
+            link.add(start + 200.0 + 60.0 * index, [cmd.link_reset_beat(lane), spacer(2), last])
+            if kind == "shot":
+                builder.allowed_close.append((f"SHOT lane {lane} tag {(lane << 4) | 11:#04x}",
+                                              f"link up lane {lane}"))
+
+    builder.read_all(late + 1600.0, lanes)
     info = """Words of one lane that meet in the result queue, and a LINK_RESET on each side of
 a shot's last sample.
 Lanes 0 and 1 run a shot with two commands queued behind it. Lane 0 gets a
@@ -1274,8 +1288,11 @@ LINK_RESET is rejected ahead of the flushes, and the second flush is lost. Lane
 is lost. Lane 6's READ (the link is down, the lane idle) gives READ_I in the
 cycle of a rejected SHOT, which waits behind READ_I and READ_Q and is lost. Lane
 7's SHOT right behind the LINK_RESET is rejected, then its one queued command is
-flushed. Every coefficient is read at the end, and the first READ_I of lanes 4
-to 6 carries the lost count of 1.
+flushed. Once lanes 0 and 1 are idle, lanes 0, 1 and 4 to 7 each hold a
+discarded CONFIG and later a rejected SHOT behind a flush in the same way, so
+every lane's decoder source holds both types, each after a cycle in which it
+took no word. The first of these flushes on lanes 4 to 6 carries the lost count
+of 1. Every coefficient is read at the end.
 The stimulus of top record 22-held-flush, a window seen in the cycle of the
 DECISION while a flush follows, is not here: which of its words is lost depends
 on converter-side cycles, and the Interface leaves it free."""
