@@ -196,6 +196,8 @@ class Offer:
         self.mask = mask
         self.rank = cmd.SOURCE_RANK[word >> 28]
         self.lost_at_source = False
+        self.swap = None
+        self.entry = None
 
     @property
     def time(self):
@@ -617,8 +619,9 @@ class CaseRunner:
         produced.sort(key=lambda offer: (offer.time, offer.taken if offer.chain else 0,
                                          offer.rank, offer.sequence))
         self.check_resets(produced)
-        self.check_word_spacing(produced)
+        swaps = self.check_word_spacing(produced)
         self.fill_queues(outcome, produced)
+        self.mask_swaps(outcome, swaps)
         self.check_margins(outcome)
         self.check_tail(outcome, produced)
         return outcome
@@ -703,6 +706,10 @@ class CaseRunner:
                     raise MarginError(f"queue {key} may overflow at {offer.label()}")
                 gone = offer.take_high + DRAIN_NS
             queued.setdefault(key, []).append((offer, gone))
+            if offer.swap is not None and lost.get(key, 0):
+                raise MarginError(f"{offer.label()} may swap with {offer.swap.label()} and "
+                                  f"would carry a lost count")
+            offer.entry = len(outcome.queues[key])
             word = offer.word | (min(lost.get(key, 0), 7) << 22)
             lost[key] = 0
             outcome.queues[key].append(word)
@@ -800,11 +807,16 @@ class CaseRunner:
 
     def check_word_spacing(self, produced):
         """Words of one queue keep their order: words of one event or one chain come in
-        the order that their rules give, and any others must be ORDER_NS apart."""
+        the order that their rules give, and any others must be ORDER_NS apart.
+
+        Two words closer than that may swap. Such a pair is returned, and fill_queues and
+        mask_swaps then require that both enter in either order and check only the bits
+        that they share. A word that may swap with two others stops the generator."""
         by_queue = {}
         for offer in produced:
             if not offer.lost_at_source:
                 by_queue.setdefault(offer.key, []).append(offer)
+        swaps = []
         for key, offers in by_queue.items():
             for index in range(1, len(offers)):
                 offer = offers[index]
@@ -814,8 +826,30 @@ class CaseRunner:
                 if previous.chain is not None and previous.chain == offer.chain:
                     continue
                 if offer.take_low - previous.take_high < ORDER_NS:
-                    raise MarginError(f"words of queue {key} may swap: "
-                                      f"{previous.event.label} then {offer.event.label}")
+                    if previous.swap is not None:
+                        raise MarginError(f"words of queue {key} may swap: "
+                                          f"{previous.swap.label()}, {previous.label()} and "
+                                          f"{offer.label()}")
+                    previous.swap = offer
+                    offer.swap = previous
+                    swaps.append((previous, offer))
+        return swaps
+
+    @staticmethod
+    def mask_swaps(outcome, swaps):
+        """Both words of a pair that may swap fill two neighbouring entries, which then
+        check only the bits that the two words share."""
+        for first, second in swaps:
+            key = first.key
+            if first.entry is None or second.entry is None or second.entry != first.entry + 1:
+                raise MarginError(f"{first.label()} and {second.label()} may swap, and the "
+                                  f"words that enter depend on their order")
+            words = outcome.queues[key]
+            masks = outcome.masks[key]
+            shared = ~(words[first.entry] ^ words[second.entry]) & FULL_MASK
+            mask = masks[first.entry] & masks[second.entry] & shared
+            masks[first.entry] = mask
+            masks[second.entry] = mask
 
     def is_allowed(self, first, second):
         if (first.label, second.label) in self.allowed_close:
