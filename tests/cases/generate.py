@@ -1267,7 +1267,21 @@ def case_meetings():
                 builder.allowed_close.append((f"SHOT lane {lane} tag {(lane << 4) | 11:#04x}",
                                               f"link up lane {lane}"))
 
-    builder.read_all(late + 1600.0, lanes)
+    # every lane: a shot cut short by a frame bit on tone 4 of its last vector, and an
+    # unarmed window right behind it, seen in about the cycle of the DECISION
+    cut_send = late + 1600.0
+    cut_vector = vector_at_or_after(cut_send + 16.0 + MARGIN_NS + 40.0)
+    # The order of the two words is left open and both entries are masked to their shared
+    # bits. An even vector here puts the window in the DECISION's own cycle in simulation,
+    # so the window word is held for a cycle, and an odd one puts it a cycle earlier.
+    cut_vector += cut_vector % 2
+    for lane in lanes:
+        states = rng.randrange(256)
+        builder.shot(cut_send + lane, lane, 0, states, (lane << 4) | 12)
+        builder.add_window(lane, cut_vector, states, misframe=(SHOT_VECTORS - 1, 4))
+        builder.add_window(lane, cut_vector + SHOT_VECTORS, 0)
+
+    builder.read_all(last_fall(cut_vector) + UPDATE_END[1] + MARGIN_NS + 8.0, lanes)
     info = """Words of one lane that meet in the result queue, and a LINK_RESET on each side of
 a shot's last sample.
 Lanes 0 and 1 run a shot with two commands queued behind it. Lane 0 gets a
@@ -1292,7 +1306,14 @@ flushed. Once lanes 0 and 1 are idle, lanes 0, 1 and 4 to 7 each hold a
 discarded CONFIG and later a rejected SHOT behind a flush in the same way, so
 every lane's decoder source holds both types, each after a cycle in which it
 took no word. The first of these flushes on lanes 4 to 6 carries the lost count
-of 1. Every coefficient is read at the end.
+of 1. Last, every lane runs a calibration shot that a rising-edge frame bit on
+tone 4 of its last vector cuts short, and a window starts in the next vector with
+no command queued. Its WINDOW_UNARMED and the shot's DECISION (framing error set)
+come within a few cycles of each other, so the Interface leaves their order free.
+Both enter the empty queue in either order, and both entries check only the
+bits that the two words share, which still tells them from WINDOW_DROPPED. In
+simulation the window is seen in the DECISION's own cycle, so the window source
+holds its word for one cycle. Every coefficient is read at the end.
 The stimulus of top record 22-held-flush, a window seen in the cycle of the
 DECISION while a flush follows, is not here: which of its words is lost depends
 on converter-side cycles, and the Interface leaves it free."""
