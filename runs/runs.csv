@@ -49,3 +49,4 @@ xtc_top/29-hold-margin-10,2026-12-25,a394785,xtc_top,final (eco),0.077,0.000,0.0
 xtc_top/30-grid-halo,2026-12-25,2bd5882,xtc_top,pdn on run 28's floorplan and routed top,,,,,,,,"SRAM grid halo {2 1 2 1} instead of 2 um all round: the five VSS rails at y 132.84 above regfiles fed from one end (farthest point from a via 20.54 um) now fed by the M5 straps (5.00 um at most); run 28's routed top with the grid rebuilt, signal wires unchanged, sign-off --only power,ir: VSS drop 2.0123% (14.086 mV at column 3's regfile's own pin) against 2.2096%, rail at 132.84 7.2 mV; VDD 1.81%; no routing or DRC judged"
 xtc_lane/21-make-signoff,2026-12-25,aa45e70,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; every sign-off figure that of xtc_lane/20; SIGNOFF PASS, 27 passed"
 xtc_top/31-make-signoff,2026-12-25,aa45e70,xtc_top,final (eco),0.076,0.000,0.003,0,0,53979,7005.2,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; SRAM grid halo 1 um at top and bottom; ECO: balance 625 delay cells on 466 leaves, 651 cells added, hold +2.6 ps FF after routing; SIGNOFF PASS xtc_top, 29 passed: VSS drop 2.0123% (VDD 1.81%); every project script passes, FLAT TIMING PASS: block skew 90.6 ps SS and 69.5 FF, insertion 512.7 ps"
+xtc_top/36-rtl-constants,2026-12-26,89e7771,xtc_top,synthesis (lane stand-in),,,,,,34725,5264.0,"arbiter and result-queue flops that held constants removed (8df16ca, 62bcd9e): 35,161 to 34,725 synthesized cells, 8,029 to 7,839 registers, no arbiter flop with a tied D pin (22 before), 33 result-queue holding flops per slice (54); area is the standard cells of the synthesized netlist; case meetings extended, signoff --only lock,design,bench,coverage,mutants at both levels: top mutants 26 of 30 and 19 of 20, lane 28 of 30 and 18 of 20; rtl, equiv and the flow not run"
