@@ -50,3 +50,4 @@ xtc_top/30-grid-halo,2026-12-25,2bd5882,xtc_top,pdn on run 28's floorplan and ro
 xtc_lane/21-make-signoff,2026-12-25,aa45e70,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; every sign-off figure that of xtc_lane/20; SIGNOFF PASS, 27 passed"
 xtc_top/31-make-signoff,2026-12-25,aa45e70,xtc_top,final (eco),0.076,0.000,0.003,0,0,53979,7005.2,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; SRAM grid halo 1 um at top and bottom; ECO: balance 625 delay cells on 466 leaves, 651 cells added, hold +2.6 ps FF after routing; SIGNOFF PASS xtc_top, 29 passed: VSS drop 2.0123% (VDD 1.81%); every project script passes, FLAT TIMING PASS: block skew 90.6 ps SS and 69.5 FF, insertion 512.7 ps"
 xtc_top/33-handoff-sdc,2026-12-25,d62fc5c,xtc_top,hand-off views of release 1.1's databases,,,,,,,,"hand-off SDC of both levels written as plain SDC for each mode and corner by flow/handoff_sdc.tcl (make lane-views, make top-handoff on a copy of run 31's build), port budgets with each corner's mean clock arrival folded into the delays; scripts/signoff/handoff_sdc.sh: HANDOFF SDC PASS, every port endpoint within 0.002 ps of sign-off's at 2 levels x 2 modes x 3 corners; on the release 1.1 hand-off SDC HANDOFF SDC FAIL (not plain SDC: source, at_mean_arrival, procs); sign-off not run again"
+xtc_top/36-rtl-constants,2026-12-26,89e7771,xtc_top,synthesis (lane stand-in),,,,,,34725,5264.0,"arbiter and result-queue flops that held constants removed (8df16ca, 62bcd9e): 35,161 to 34,725 synthesized cells, 8,029 to 7,839 registers, no arbiter flop with a tied D pin (22 before), 33 result-queue holding flops per slice (54); area is the standard cells of the synthesized netlist; case meetings extended, signoff --only lock,design,bench,coverage,mutants at both levels: top mutants 26 of 30 and 19 of 20, lane 28 of 30 and 18 of 20; rtl, equiv and the flow not run"
