@@ -302,12 +302,14 @@ foreach inst [$block getInsts] {
 puts "ungated register tree leaves: [llength $leaves]"
 if {![llength $leaves]} { error "no leaf of the register tree found for the SRAM clock pins" }
 
-# Each SRAM gets a buffer of its own, fed from the register root of the nearest leaf's
-# column, halfway between the root's buffer and the macro's pins. Fed from the leaf's input,
-# it clocked the SRAM about 90 ps after the flops that write it, and with the SRAM's 50 ps
-# of hold, 1,159 of its input pins drew hold buffers at the tree stage (top record 34). Its
-# outputs and inputs keep over 380 ps of setup with the earlier clock. A BUFx4 beside the
-# leaf clocked the SRAMs up to 140 ps after the flops.
+# Each SRAM gets a buffer of its own, halfway between its feed and the macro's pins. The feed
+# is one of the nets from its column's register root up through the root's delay buffers to
+# the column pair's net, the one that leaves the more hold slack at the worse of the SRAM's
+# inputs and outputs. Fed from the nearest leaf's input, the buffer clocked the SRAM about
+# 90 ps after the flops that write it, and with the SRAM's 50 ps of hold, 1,159 of its input
+# pins drew hold buffers at the tree stage. Fed from the root, the regfiles 92 um from it still
+# read -62.5 ps (top record 34). A BUFx4 beside the leaf clocked the SRAMs up to 140 ps after
+# the flops.
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set srams [dict create]
@@ -319,13 +321,58 @@ proc register_root {leaf} {
   set net [[$leaf findITerm A] getNet]
   for {set depth 0} {$depth < 40} {incr depth} {
     set driver [[$net getFirstOutput] getInst]
-    if {![string match clkbuf_* [$driver getName]]} { return $net }
+    if {![string match clkbuf_* [$driver getName]]} {
+      if {![string match clock_registers_* [$net getName]]} {
+        error "the tree above [$leaf getName] ends at [$net getName], not at a register root"
+      }
+      return $net
+    }
     set net [[$driver findITerm A] getNet]
   }
   error "no register root above [$leaf getName]"
 }
 
+# the root, then the input of each buffer ahead of it, up to the net of the pair or the end
+proc feeds_from {root} {
+  set feeds [list $root]
+  set net $root
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp {^clock_(pair|end)_} [$driver getName]]} { return $feeds }
+    set net [[$driver findITerm A] getNet]
+    lappend feeds $net
+  }
+  error "no pair net above [$root getName]"
+}
+
+proc place_feed {buffer net x y} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect $net
+  lassign [[[$net getFirstOutput] getInst] getLocation] feed_x feed_y
+  $buffer setLocation [expr {($feed_x + $x) / 2}] [expr {($feed_y + $y) / 2}]
+}
+
+# worst hold slack at the macro's data inputs and at its outputs
+proc macro_hold {macro} {
+  set inputs 1e9
+  set outputs 1e9
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set slack [get_property [sta::get_pin [$iterm getName]] slack_min]
+    if {![string is double -strict $slack]} continue
+    if {[$iterm isInputSignal]} {
+      set inputs [expr {min($inputs, $slack)}]
+    } else {
+      set outputs [expr {min($outputs, $slack)}]
+    }
+  }
+  return [list $inputs $outputs]
+}
+
 set count 0
+set choices [dict create]
 dict for {name iterms} $srams {
   set box [[lindex $iterms 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -339,25 +386,22 @@ dict for {name iterms} $srams {
       set best_gap $gap
     }
   }
-  set root [register_root $best]
-  if {![string match clock_registers_* [$root getName]]} {
-    error "$name: the root above [$best getName] is [$root getName], not a register root"
-  }
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$count"]
   set net [odb::dbNet_create $block "sram_clock_$count"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
-  set root_buffer [[$root getFirstOutput] getInst]
-  lassign [$root_buffer getLocation] root_x root_y
-  $buffer setLocation [expr {($root_x + $x) / 2}] [expr {($root_y + $y) / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "%s clocked from %s, %.1f um from its buffer" $name [$root getName] \
-    [expr {(abs($root_x - $x) + abs($root_y - $y)) / double($dbu)}]]
+  dict set choices $name [list $buffer [lindex $iterms 0] $x $y [feeds_from [register_root $best]] {}]
   incr count
+}
+
+# Each SRAM starts on its root and takes its feed once the constraints are read again below.
+dict for {name choice} $choices {
+  lassign $choice buffer pin x y feeds
+  place_feed $buffer [lindex $feeds 0] $x $y
 }
 source $::env(PROJECT_ROOT)/flow/xtc_top/scan_reorder.tcl
 global_connect
@@ -369,7 +413,43 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/xtc_top/flow.sdc
 set_propagated_clock [all_clocks]
+
+# SRAM feeds
+# Each round moves every SRAM that has one to its next feed up, and the best round wins.
+for {set level 0} {$level < 20} {incr level} {
+  set tried 0
+  dict for {name choice} $choices {
+    lassign $choice buffer pin x y feeds
+    if {$level < [llength $feeds]} {
+      place_feed $buffer [lindex $feeds $level] $x $y
+      incr tried
+    }
+  }
+  if {!$tried} break
+  estimate_parasitics -placement
+  dict for {name choice} $choices {
+    lassign $choice buffer pin x y feeds slacks
+    if {$level < [llength $feeds]} {
+      lappend slacks [macro_hold [$pin getInst]]
+      dict set choices $name [list $buffer $pin $x $y $feeds $slacks]
+    }
+  }
+}
+dict for {name choice} $choices {
+  lassign $choice buffer pin x y feeds slacks
+  set pick 0
+  for {set index 1} {$index < [llength $slacks]} {incr index} {
+    if {[::tcl::mathfunc::min {*}[lindex $slacks $index]] > [::tcl::mathfunc::min {*}[lindex $slacks $pick]]} {
+      set pick $index
+    }
+  }
+  place_feed $buffer [lindex $feeds $pick] $x $y
+  puts [format "%s clocked from %s, hold %s ps at its inputs and outputs" $name [[lindex $feeds $pick] getName] \
+    [join [lmap value [lindex $slacks $pick] {format %.1f $value}] " and "]]
+}
+detailed_placement
 estimate_parasitics -placement
+
 # Hold is repaired with HOLD_SLACK_MARGIN to spare, the estimate's error against extraction
 # on the routed top at FF (5% of the scan hops and register paths read more than 3.2 and
 # 4.7 ps worse extracted, top record 34). At the SRAM inputs 5% read more than 21.5 ps
