@@ -63,7 +63,7 @@ Fixes
 
 - ``flow/xtc_top/scan_reorder.tcl``, sourced by ``cts_repair.tcl`` before the repair, takes each run of flops between two lockup latches again, leaf by leaf, latest leaf first in bins of 5 ps by their mean arrival, nearest leaf within a bin and nearest flop within a leaf. Synchronizer pairs stay together, and each lockup latch moves to its run's new last flop and that flop's leaf. Hops between leaves fall from 2,550 to 718, and each of them launches no earlier than 5 ps before it captures. The scan wire grows from 15.7 to 19.4 mm (flop to flop, Manhattan).
 - ``HOLD_SLACK_MARGIN`` goes from 25 to 5 ps, the 5% bound of the estimate's error on the scan hops and register paths. The SRAM clock pins take 20 ps more hold uncertainty during this repair (``SRAM_HOLD_EXTRA``), the 5% bound there. The ECO stage repairs what is left on its own extraction, with its margin of 8 ps as before.
-- Each SRAM's clock buffer is fed from its column's register root, halfway between the root's buffer and the macro's pins. The SRAM's clock now comes about 100 ps earlier than from the leaf's input (slice 0's regfile: 490 ps at SS against 589). A version that tried each net from the leaf up to the root and kept the earliest chose the root for all 16 SRAMs, so the simpler rule stays.
+- Each SRAM's clock buffer is fed from one of the nets between its column's register root and the column pair's net, through the root's delay buffers, and stands halfway between that net's driver and the macro's pins. The net is chosen, after the constraints are read again on the built tree, as the one that leaves the most hold slack at the worse of the SRAM's inputs and outputs. Fed from the root alone (commit d721aef), the regfiles of slices 0, 2 and 5, 92 um from their root's buffer, still read -51.0, -14.7 and -62.5 ps at their inputs. With the choice (commit ad57df5), every SRAM keeps 4.2 ps or more on both sides before the repair. A buffer beside the feed's driver instead of halfway was tried and left the far regfiles at -39.9 to -64.0 ps (831 endpoints, 2,446 buffers), so the halfway place stays.
 - ``flow/xtc_top/flow.sdc`` drops the hold checks from ``test_mode`` and ``scan_en``, with the reason written there.
 
 The clock-gated trees' lateness is not mended here. It is the cause of most of the register-to-register class, and of the top's latest flops (run 31's flat timing finds its latest flop on slice 0's beat clock).
@@ -71,18 +71,15 @@ The clock-gated trees' lateness is not mended here. It is the cause of most of t
 Classes after
 -------------
 
-The same placement, with the fixes (commit d721aef's flow), endpoints under 5 ps at either corner (the SRAM pins are repaired to 25)::
+The same placement with the fixes of commit ad57df5, endpoints under 5 ps at either corner (the SRAM pins are repaired to 25)::
 
     class                        endpoints negative SS worst FF worst FF median FF skew same leaf
-    register to register               231      150    -28.1    -57.0      -3.0    46.3         0
-    register to SRAM                   226      223     12.4    -62.5     -26.0    53.0         0
-    lane to register                    75       27     24.2     -6.8       1.6   144.7         0
-    port to register                    38        2     -1.0     -2.9       3.2     nan         0
-    lane to SRAM                         9        7      nan     -5.2      -4.5   148.3         0
-    register to scan input               3        0     21.4      4.0       4.3    11.4         0
-    total                              582
-
-The SRAM endpoints left are those of the regfiles of slices 0, 2 and 5, which stand 92 um from their root's buffer.
+    register to register               204      115    -13.0    -53.0      -2.1    41.7         0
+    lane to register                    90       42     21.5     -7.3       0.5   145.1         0
+    port to register                    65       65    -55.3    -39.5     -31.2     nan         0
+    register to scan input               3        0     21.3      3.9       4.3    11.5         0
+    register to SRAM                     1        0      nan      4.6       4.6    -8.5         0
+    total                              363
 
 .. list-table::
    :header-rows: 1
@@ -95,14 +92,20 @@ The SRAM endpoints left are those of the regfiles of slices 0, 2 and 5, which st
      - 9,378
      - 13,978
      - -19.1 ps
-   * - Scan reorder, margin 5 ps, SRAM pins 25 ps, no test-control hold
+   * - Scan reorder, margin 5 ps, SRAM pins 25 ps, no test-control hold (d737022)
      - 1,575
      - 5,458
      - +4.9 ps
-   * - and each SRAM fed from its register root
+   * - and each SRAM fed from its register root (d721aef)
      - 661
      - 2,316
      - +4.2 ps
+   * - and each SRAM's feed chosen for hold on both sides (ad57df5)
+     - 367
+     - 673
+     - +5.0 ps
+
+The feeds cost something elsewhere. The SRAM buffers' input wires load the pair nets, and the top's registers come 15 to 20 ps later than with the root feed at SS (mean late arrival by slice, estimated). The lanes' clock buffers hang on the same pair nets. The port budgets count from the register nearest the mean arrival, and with that register now about 87 ps ahead of the decoder's command registers, the 65 command-port endpoints read -55.3 ps at SS before their repair (-1.0 ps with the root feed). These are real budgets, and the repair mends them with buffers at the command inputs.
 
 Not run
 -------
