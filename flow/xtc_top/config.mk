@@ -105,6 +105,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_chain.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/place_hold.tcl
 
 # clock tree
 # The SRAM clock pins leave the tree builder's macro tree and join the register tree after

@@ -66,7 +66,8 @@ TOP_SYNTH_INPUTS = rtl/xtc_pkg.sv $(wildcard rtl/common/*.sv rtl/mem/*.sv rtl/to
   flow/xtc_top/synth_keep.tcl
 TOP_FLOORPLAN_INPUTS = flow/xtc_top/floorplan.tcl flow/xtc_top/pins.tcl \
   flow/xtc_top/pdn.tcl flow/xtc_top/tapcell.tcl
-TOP_PLACE_INPUTS = flow/xtc_top/place_report.tcl flow/xtc_top/congestion.tcl flow/xtc_top/scan_chain.tcl
+TOP_PLACE_INPUTS = flow/xtc_top/place_report.tcl flow/xtc_top/congestion.tcl flow/xtc_top/scan_chain.tcl \
+  flow/xtc_top/place_hold.tcl
 TOP_CTS_INPUTS = flow/xtc_top/cts_prepare.tcl flow/xtc_top/cts_repair.tcl flow/xtc_top/scan_reorder.tcl \
   constraints/xtc_top.func.sdc
 TOP_ROUTE_INPUTS = flow/xtc_top/decap.tcl
