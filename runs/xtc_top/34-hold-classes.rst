@@ -64,6 +64,7 @@ Fixes
 - ``flow/xtc_top/scan_reorder.tcl``, sourced by ``cts_repair.tcl`` before the repair, takes each run of flops between two lockup latches again, leaf by leaf, latest leaf first in bins of 5 ps by their mean arrival, nearest leaf within a bin and nearest flop within a leaf. Synchronizer pairs stay together, and each lockup latch moves to its run's new last flop and that flop's leaf. Hops between leaves fall from 2,550 to 718, and each of them launches no earlier than 5 ps before it captures. The scan wire grows from 15.7 to 19.4 mm (flop to flop, Manhattan).
 - ``HOLD_SLACK_MARGIN`` goes from 25 to 5 ps, the 5% bound of the estimate's error on the scan hops and register paths. The SRAM clock pins take 20 ps more hold uncertainty during this repair (``SRAM_HOLD_EXTRA``), the 5% bound there. The ECO stage repairs what is left on its own extraction, with its margin of 8 ps as before.
 - Each SRAM's clock buffer is fed from one of the nets between its column's register root and the column pair's net, through the root's delay buffers, and stands halfway between that net's driver and the macro's pins. The net is chosen, after the constraints are read again on the built tree, as the one that leaves the most hold slack at the worse of the SRAM's inputs and outputs. Fed from the root alone (commit d721aef), the regfiles of slices 0, 2 and 5, 92 um from their root's buffer, still read -51.0, -14.7 and -62.5 ps at their inputs. With the choice (commit ad57df5), every SRAM keeps 4.2 ps or more on both sides before the repair. A buffer beside the feed's driver instead of halfway was tried and left the far regfiles at -39.9 to -64.0 ps (831 endpoints, 2,446 buffers), so the halfway place stays.
+- The timing repair after placement repairs setup alone (``flow/xtc_top/place_hold.tcl``). With its ideal clocks, each SRAM's 50 ps of hold drew one buffer on nearly every SRAM input, 1,241 in run 31, before the tree existed.
 - ``flow/xtc_top/flow.sdc`` drops the hold checks from ``test_mode`` and ``scan_en``, with the reason written there.
 
 The clock-gated trees' lateness is not mended here. It is the cause of most of the register-to-register class, and of the top's latest flops (run 31's flat timing finds its latest flop on slice 0's beat clock).
@@ -104,6 +105,8 @@ The same placement with the fixes of commit ad57df5, endpoints under 5 ps at eit
      - 367
      - 673
      - +5.0 ps
+
+Without hold repair after placement (commit f589135), placement and the tree stage ran again on run 31's synthesized netlist: the tree stage then repairs 537 endpoints with 1,064 buffers, against 1,241 at placement and 673 at the tree before, 850 cells fewer in all.
 
 The feeds cost something elsewhere. The SRAM buffers' input wires load the pair nets, and the top's registers come 15 to 20 ps later than with the root feed at SS (mean late arrival by slice, estimated). The lanes' clock buffers hang on the same pair nets. The port budgets count from the register nearest the mean arrival, and with that register now about 87 ps ahead of the decoder's command registers, the 65 command-port endpoints read -55.3 ps at SS before their repair (-1.0 ps with the root feed). These are real budgets, and the repair mends them with buffers at the command inputs.
 
