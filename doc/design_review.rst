@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row below is a fault that a review showed with a failing case, together with the fix now in the specification and the test or run that covers it. Rows 1 to 10 come from the first review of the plan. Rows 11 to 14 come from a second review of the plan as fixed, and row 15 was found when the lane pins were planned. Rows 16 to 19, 21 and 22 are faults that the sign-off runs of the routed block showed later, each with the run record that found it, and rows 20 and 23 are faults of the reference model and the Interface document found while studying a mutant survivor. Each row names the run that covers it, or says that it is still open.
+Before design work started, the plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row below is a fault that a review showed with a failing case, together with the fix now in the specification and the test or run that covers it. Rows 1 to 10 come from the first review of the plan. Rows 11 to 14 come from a second review of the plan as fixed, and row 15 was found when the lane pins were planned. Rows 16 to 19, 21, 22 and 24 are faults that the sign-off runs of the routed block showed later, each with the run record that found it, and rows 20 and 23 are faults of the reference model and the Interface document found while studying a mutant survivor. Each row names the run that covers it, or says that it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +105,8 @@ Before design work started, the plan was reviewed against the requirements by wo
    * - 19
      - Synthesis turns the result queues' ``held_word`` bits whose input is always 1 (the type codes of the flush and command sources, 32 registers) into constants. The sign-off's RTL comparison starts those registers free, and 48 of 8,685 registers' next states differ from the RTL (bits 25 to 27 of each slice's two result entries) in top records 15, 17 and 18. The bench and gatesim pass, and equiv passes every register.
      - moderate
-     - No change on main. With sign-off 1.6d the rtl check matches every register of the top: 8,048 of 8,200 are proved, and 152 compare points, the ``held_word`` bits, rest on 64 random runs of 20,000 cycles. The pending row was removed (commit b513fdd). A result queue that forms the type codes where they are used was built and left off main, because its new mutant survivor is reached only through a race that the interface leaves open (top record 22-held-flush).
-     - The rtl check of the sign-off of top record 23's build with commit 2d07725 passes, and so does that of the release run of 1.1 (top record 31-make-signoff) with the same 8,048 of 8,200 registers proved; the 152 random compare points are not a full proof.
+     - With sign-off 1.6d the rtl check of release 1.1 matches every register of the top: 8,048 of 8,200 are proved, and 152 compare points rest on 64 random runs of 20,000 cycles. Those 152 points are the decision source's ``held_word[0]`` bits, a register that never loads, since that source ranks first. The result queue now has no holding register for the decision source and holds only the fields that the other sources set, forming each type code when the held word is offered, and the result arbiter forms the status word's constant bits instead of 22 flops with tied inputs (commits 8df16ca, 62bcd9e and d687c40, top record 36-rtl-constants).
+     - Bench run meetings, which catches the change's two new mutant survivors (top record 36-rtl-constants: top mutants 26 of 30 and 19 of 20). The rtl and equiv checks of the changed RTL need the routed top and have not run yet; release 1.1's rtl check passed with the 152 random points.
    * - 20
      - The reference model accepted a ``LINK_RESET`` that reached a lane 2 to 14 ns after a shot's last sample and expected ``ABANDONED``, while the RTL had by then decided the shot and gave ``DECISION``. Which word comes out in that gap depends on cycles that the interface does not fix (top record 22-held-flush).
      - moderate
@@ -129,5 +129,11 @@ Before design work started, the plan was reviewed against the requirements by wo
      - moderate
      - The Interface document, under Result link, Words of one lane that meet, gives the source rule cycle by cycle, the slot timing (a word taken in cycle ``c`` keeps its slot until cycle ``c + 5`` at least, and a transfer at the end of cycle ``t`` frees it for cycle ``t + 2``) and the cycles of the words of commands, and says that the order and the lost word are free where the cycle of a word from the converter side decides, as in record 22's stimulus. The model follows the rule for commands whose beats move back to back and stops with ``MarginError`` where a converter-side cycle would decide (commit 2cae79a). The RTL is unchanged.
      - Bench run meetings on every lane, which passes in the signoff bench group at both levels on commit 03369b9 and also catches the load enable of ``held_discarded`` in the result-queue change of record 22 (top record 35-queue-meetings). It takes the place of the plain config run, because the bench has at most twelve runs, and the config case is still played after the random resets of seed 3. The model's unit tests of the rule fail on the model before the change.
+
+   * - 24
+     - The top's hold repair after the tree inserted 13,978 buffers on 9,378 endpoints with one margin of 25 ps (run xtc_top/31-make-signoff). Two in three were scan hops that held about +16 ps, and most of the rest were SRAM inputs clocked about 90 ps after the flops that write them. The placement's repair added 1,241 buffers on SRAM inputs under ideal clocks.
+     - moderate
+     - Scan chains reordered along the built tree's leaves, the margin set to the estimate's error against extraction (5 ps, 25 ps at the SRAM clock pins), each SRAM's clock fed from the net between its register root and its pair net that leaves the most hold on both sides, no hold repair under ideal clocks, and no hold checks from the test controls (commits d737022 to f589135, top record 34-hold-classes).
+     - On run 31's placement the tree stage repairs 367 endpoints with 673 buffers, and on its netlist placed again without the placement's hold repair 537 with 1,064 (top record 34-hold-classes). The routed figures of the whole change await the release run of 1.2.
 
 The first review also recomputed the following and found them sound: the 34-cycle vector slot and the 94% multiplier load, the memory organisation against the bus widths, the reference fetch timing, the shot-end latency (about 21 to 22.5 of 24 cycles), the elastic buffer occupancy, the capture window and spread, the SRAM paths with the derated clock-to-output, and the scan shift time (about 60 us at 100 MHz). The result outputs keep 538 ps inside the block, because the port budgets count from the mean clock arrival at the port registers. The kit's simulation models of both macros OR a write into the old word, and the regfile model has a single address, so the wrappers have their own models.
