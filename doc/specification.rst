@@ -456,7 +456,7 @@ Clock tree
      - 600 ps
      - 100 ps
 
-The lane targets 60 ps rather than its allowed 80 because 25 + 80 would exceed the block's 100 ps. With 25 + 60 = 85 ps, 15 ps remain for the spine. The spine's flops and SRAM clock pins are balanced to the lane flops, at the lane pin arrival plus the lane's own insertion, and not to the lane pins, because the spine exchanges data with those flops. A project script measures insertion and skew on the flat design.
+The lane targets 60 ps rather than its allowed 80 because 25 + 80 would exceed the block's 100 ps. With 25 + 60 = 85 ps, 15 ps remain for the spine. The spine's flops are balanced to the lane flops, at the lane pin arrival plus the lane's own insertion, and not to the lane pins, because the spine exchanges data with those flops. Each SRAM is clocked through a buffer of its own from one of the nets between its column's register root and the column pair's net, the one that leaves the most hold slack at the worse of its inputs and outputs. The SRAMs have 50 ps of hold at their inputs and over 400 ps of setup on both sides, so an SRAM clocked with the flops that write it drew several hold buffers on each input (top record 34-hold-classes). A project script measures insertion and skew on the flat design.
 
 The tree stage balances the spine on estimated clock wires, which leaves a few groups of the spine's flops well off the rest once the layout is extracted (run xtc_top/23-make-signoff: 98% of them within 70 ps, but 138 ps from the earliest to the latest). The ECO stage therefore balances the spine again on the routed layout. A clock leaf whose flops come after the lanes' latest flop is made stronger, and every leaf whose earliest flop comes more than 72 ps before the block's latest flop gets a chain of BUFx2 delay cells ahead of it. The lanes' flops are taken from their timing models, at the lane pin's late arrival plus the models' earliest and latest clock paths. Flat timing reads those flops 12.9 ps (the latest) to 22.0 ps (the earliest) later at SS in the release build (run xtc_top/31-make-signoff, compared in the integration notes under Views), because the models carry no on-chip variation, see an ideal edge at the pin and give the earliest flop's early arrival. The delay cells come in steps of about 18 ps, so the budget stays well under 100 ps. On the routed top of run xtc_top/23-make-signoff this gave a block skew of 89.1 ps at SS and 66.6 ps at FF (run xtc_top/24-clock-balance). The delay cells make the stage route the whole top again. Routed inside the stage's own session, that routing was not clean: the router counted no violations, but a fresh check of the routed database found shorts to the M2 supply rails, spacing and minimum-area violations by the thousand (run xtc_top/25-eco-routing). The stage therefore repairs hold and setup on its extraction, writes the edited top as a global route result without signal wires or pin access points, and lets the flow's own route, fill and check steps route and time it in sessions of their own. On run 23's top this routed clean at sign-off and kept hold at +5.2 ps at FF (run 25, addendum). The balance is on in the flow (``TOP_CLOCK_BALANCE`` = 1). In the release run of 1.1 (``make signoff`` on commit aa45e70, run xtc_top/31-make-signoff) it put 625 delay cells ahead of 466 leaves, and flat timing gave a block skew of 90.6 ps at SS and 69.5 ps at FF, with insertion 512.7 ps at SS and 351.0 ps at FF.
 
@@ -692,7 +692,7 @@ At the top nearly all cells are in the slices. The flow gives each slice about 4
 * ``accumulator``, 954 cells, the 64-bit read-modify-write of the regfile with its pipeline.
 * the slice's own logic, 787 cells, ``reference_reader``, 417, and ``shot_queue``, 401.
 
-The shared logic at the right end (``result_arbiter``, ``command_decoder`` and ``reset_control``) is 1,752 cells. From synthesis to the routed top the top gains 18,818 cells (run xtc_top/31-make-signoff), most of them hold buffers: 1,241 at placement, 13,978 after the tree, where hold is repaired with 25 ps to spare, 272 at global routing and 26 in the ECO stage. Placement adds 2,002 buffers against slew, fanout and long wires, and the ECO stage's clock balance 625 delay cells.
+The shared logic at the right end (``result_arbiter``, ``command_decoder`` and ``reset_control``) is 1,752 cells. From synthesis to the routed top the top gained 18,818 cells in release 1.1 (run xtc_top/31-make-signoff), most of them hold buffers: 1,241 at placement, 13,978 after the tree, where hold was repaired with 25 ps to spare, 272 at global routing and 26 in the ECO stage. Placement added 2,002 buffers against slew, fanout and long wires, and the ECO stage's clock balance 625 delay cells. Hold is now repaired only on the built tree, with the estimate's error against extraction to spare (5 ps, and 25 ps at the SRAM inputs), after the scan chains are reordered along the tree's leaves and each SRAM's clock is chosen for its hold. On release 1.1's netlist placed again this way the tree stage inserts 1,064 hold buffers (top record 34-hold-classes).
 
 In the RTL of these tables one unit was larger than its function calls for. ``result_queue`` stored fields that its sources never change. Of its 217 flops per slice, 54 were bits of the held words (for example the type codes of the flush and command words) whose value is fixed where the slice builds those words. The flow's synthesis removed them only because it flattens the queue into the slice. The queue also kept a holding register for the decision source, which never loads because that source ranks first, and synthesis kept 19 of its flops per slice. The queue now holds only the fields that change and the decision source has no holding register (see Spine units), so these figures are larger than the present RTL gives.
 
@@ -814,12 +814,12 @@ Test
 
 The block has full scan, with one chain inside each lane and eight chains at the top, where chain ``k`` runs from ``scan_in[k]`` through lane ``k`` and slice ``k`` to ``scan_out[k]``. In the flow the flops are swapped to ``SDFH`` (rising edge) and ``SDFL`` (falling edge) scan flops and stitched by location. Lockup latches are inserted where a chain moves between the branch behind the lane's test clock mux and the core tree. No chain ends on the first stage of a synchronizer, which keeps that stage's output on a single short load.
 
-At the top, chain ``k`` enters lane ``k`` on the RTL's own wire from ``scan_in[k]``, through whatever buffers placement puts on it. From the lane's ``scan_out`` it passes a hand-over latch (``scan_handover_k``, a ``DLLx1``) and then the top's flops of slice ``k``, with the shared flops nearest that slice, taken one clock branch at a time, nearest first. A ``DLLx1`` lockup latch clocked by the source branch stands at each change of branch. The last flop drives ``scan_out[k]`` through a buffer beside the port. The lane's flops are clocked 128.1 to 178.7 ps after its ``core_clk`` pin at SS by the lane's Liberty model of run xtc_lane/21-make-signoff, and 125.6 to 192.2 ps after the entry buffer beside the pin in flat timing of run xtc_top/31-make-signoff, so the hand-over latch is clocked from the net on that pin. It closes before the lane launches the next bit and opens half a cycle later, so the top's first flop, whose clock is balanced to the lane's flops, has more than half a cycle of setup and half a cycle less that insertion of hold. On the register tree instead, the latch would close with the top's flops and keep only the skew between the two trees as hold margin. The lanes' scan inputs keep their RTL connections, their scan outputs (unconnected in the RTL) gain the latch as a load, and only the ``scan_out`` ports, tied low in the RTL, get a new driver. The scan ports alone are therefore listed as inserted. A chain holds a lane's 4,540 flops and its share of the top's, 5,476 to 5,646 flops in all (``scripts/signoff/scan_shift.sh`` in run xtc_top/31-make-signoff), so a full shift takes 5,645 cycles, about 56.5 us at 100 MHz.
+At the top, chain ``k`` enters lane ``k`` on the RTL's own wire from ``scan_in[k]``, through whatever buffers placement puts on it. From the lane's ``scan_out`` it passes a hand-over latch (``scan_handover_k``, a ``DLLx1``) and then the top's flops of slice ``k``, with the shared flops nearest that slice, taken one clock branch at a time, nearest first. A ``DLLx1`` lockup latch clocked by the source branch stands at each change of branch. Once the tree is built, each run of flops between two latches is taken again leaf by leaf, the latest leaf first in bins of 5 ps of mean arrival, the nearest leaf within a bin and the nearest flop within a leaf, so that no hop launches more than 5 ps before it captures, and each lockup latch moves to its run's new last flop and that flop's leaf. Stitched by location alone, 2,550 hops crossed between leaves with up to 133 ps of skew and no logic to cover it (top record 34-hold-classes). The last flop drives ``scan_out[k]`` through a buffer beside the port. The lane's flops are clocked 128.1 to 178.7 ps after its ``core_clk`` pin at SS by the lane's Liberty model of run xtc_lane/21-make-signoff, and 125.6 to 192.2 ps after the entry buffer beside the pin in flat timing of run xtc_top/31-make-signoff, so the hand-over latch is clocked from the net on that pin. It closes before the lane launches the next bit and opens half a cycle later, so the top's first flop, whose clock is balanced to the lane's flops, has more than half a cycle of setup and half a cycle less that insertion of hold. On the register tree instead, the latch would close with the top's flops and keep only the skew between the two trees as hold margin. The lanes' scan inputs keep their RTL connections, their scan outputs (unconnected in the RTL) gain the latch as a load, and only the ``scan_out`` ports, tied low in the RTL, get a new driver. The scan ports alone are therefore listed as inserted. A chain holds a lane's 4,540 flops and its share of the top's, 5,476 to 5,646 flops in all (``scripts/signoff/scan_shift.sh`` in run xtc_top/31-make-signoff), so a full shift takes 5,645 cycles, about 56.5 us at 100 MHz.
 
 RTL freeze
 ----------
 
-The RTL is frozen at its state in commit ec04aff, which pipelined the lane for 941 ps. The first routed runs of both levels, the coverage and mutant runs and the scan shift simulation called for no further RTL change. The reset controller's destination registers, which synthesis had merged into one flop, are kept apart by the top's synthesis script, not by the RTL. One change has followed the freeze. The arbiter's copies of the lane queue heads became a packed array, because synthesis had taken the unpacked array for a memory and named its flops after merged words, which the sign-off's RTL comparison pairs by name (top record 11). The arbiter's output words are then taken from that array in a generate loop, because Icarus Verilog refuses a part-select of a packed array whose index is a loop variable, and the four-state reset simulation failed to compile (top record 12). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message and in the run record that shows it. The lane's integration notes hold from the freeze on.
+The RTL is frozen at its state in commit ec04aff, which pipelined the lane for 941 ps. The first routed runs of both levels, the coverage and mutant runs and the scan shift simulation called for no further RTL change. The reset controller's destination registers, which synthesis had merged into one flop, are kept apart by the top's synthesis script, not by the RTL. One change has followed the freeze. The arbiter's copies of the lane queue heads became a packed array, because synthesis had taken the unpacked array for a memory and named its flops after merged words, which the sign-off's RTL comparison pairs by name (top record 11). The arbiter's output words are then taken from that array in a generate loop, because Icarus Verilog refuses a part-select of a packed array whose index is a loop variable, and the four-state reset simulation failed to compile (top record 12). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message and in the run record that shows it. The second change removes flops that hold constants. The synthesis report showed 22 of the arbiter's status-word flops with tied inputs, and the rtl check of release 1.1 left 152 compare points, the decision source's never-loaded holding register in each result queue, to random cycles. The arbiter now forms the status word's constant bits, and the result queue holds only the fields that its sources set (top record 36-rtl-constants). The lane's integration notes hold from the freeze on.
 
 Measured figures
 ----------------
