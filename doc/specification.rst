@@ -819,7 +819,7 @@ At the top, chain ``k`` enters lane ``k`` on the RTL's own wire from ``scan_in[k
 RTL freeze
 ----------
 
-The RTL is frozen at its state in commit ec04aff, which pipelined the lane for 941 ps. The first routed runs of both levels, the coverage and mutant runs and the scan shift simulation called for no further RTL change. The reset controller's destination registers, which synthesis had merged into one flop, are kept apart by the top's synthesis script, not by the RTL. One change has followed the freeze. The arbiter's copies of the lane queue heads became a packed array, because synthesis had taken the unpacked array for a memory and named its flops after merged words, which the sign-off's RTL comparison pairs by name (top record 11). The arbiter's output words are then taken from that array in a generate loop, because Icarus Verilog refuses a part-select of a packed array whose index is a loop variable, and the four-state reset simulation failed to compile (top record 12). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message and in the run record that shows it. The second change removes flops that hold constants. The synthesis report showed 22 of the arbiter's status-word flops with tied inputs, and the rtl check of release 1.1 left 152 compare points, the decision source's never-loaded holding register in each result queue, to random cycles. The arbiter now forms the status word's constant bits, and the result queue holds only the fields that its sources set (top record 36-rtl-constants). The lane's integration notes hold from the freeze on.
+The RTL is frozen at its state in commit ec04aff, which pipelined the lane for 941 ps. The first routed runs of both levels, the coverage and mutant runs and the scan shift simulation called for no further RTL change. The reset controller's destination registers, which synthesis had merged into one flop, are kept apart by the top's synthesis script, not by the RTL. Two changes have followed the freeze. The arbiter's copies of the lane queue heads became a packed array, because synthesis had taken the unpacked array for a memory and named its flops after merged words, which the sign-off's RTL comparison pairs by name (top record 11). The arbiter's output words are then taken from that array in a generate loop, because Icarus Verilog refuses a part-select of a packed array whose index is a loop variable, and the four-state reset simulation failed to compile (top record 12). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, given in its commit message and in the run record that shows it. The second change removes flops that hold constants. The synthesis report showed 22 of the arbiter's status-word flops with tied inputs, and the rtl check of release 1.1 left 152 compare points, the decision source's never-loaded holding register in each result queue, to random cycles. The arbiter now forms the status word's constant bits, and the result queue holds only the fields that its sources set (top record 36-rtl-constants). The lane's integration notes hold from the freeze on.
 
 Measured figures
 ----------------
