@@ -150,7 +150,9 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done $(call content_stamp,top-final,
 # timing views and flat timing.
 TOP_ECO_BUILD := $(TOP_BUILD)/eco
 TOP_ECO_RESULTS := $(TOP_ECO_BUILD)/results
-TOP_ECO_HOLD_MARGIN ?= 8
+# The stage's own routing moves hold by several ps: in top record 37 a command port path
+# repaired to +8.0 ps read -0.1 ps routed, where the tree stage had left more to this stage.
+TOP_ECO_HOLD_MARGIN ?= 12
 # Flops below a clock buffer whose own flops got a chain of delay cells are repaired with this
 # much more hold uncertainty, since that buffer's net is routed anew: in top record 24 one of
 # them read +15.4 ps at the repair and -0.4 ps routed, 15.8 ps apart against the margin of 8.
