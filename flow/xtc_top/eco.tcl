@@ -183,6 +183,44 @@ foreach name $mixed_pins {
 puts [format "ECO: %d flops below %d buffers that got a chain for their own flops repaired with %.1f ps more hold uncertainty" \
   [llength $mixed_pins] [llength $::clock_balance_mixed_leaves] $mixed_extra]
 
+# A port's hold budget counts from the register nearest the mean clock arrival, and this
+# stage's routing moves that register's clock along with the capturing flop's. In top record
+# 37 the command ports' paths, repaired to +8.0 ps here, read -3.4 ps at sign-off. The flops
+# that capture from the data input ports are repaired with ECO_PORT_HOLD_EXTRA more hold
+# uncertainty, taken off again before routing, or with the larger of the two extras.
+set port_extra $::env(ECO_PORT_HOLD_EXTRA)
+set port_pins {}
+set frontier {}
+foreach port [$block getBTerms] {
+  if {[regexp {^(cmd_valid|cmd_data\[\d+\]|res_ready)$} [$port getName]]} { lappend frontier [list [$port getNet] 0] }
+}
+set visited [dict create]
+while {[llength $frontier]} {
+  lassign [lindex $frontier 0] net depth
+  set frontier [lrange $frontier 1 end]
+  if {$net eq "NULL" || [dict exists $visited [$net getName]] || $depth > 8} continue
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match SDF* [$master getName]]} {
+      set clock_pin "[$inst getName]/CLK"
+      if {$clock_pin ni $port_pins} { lappend port_pins $clock_pin }
+    } elseif {![$master isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend frontier [list [$output getNet] [expr {$depth + 1}]] }
+      }
+    }
+  }
+}
+foreach name $port_pins {
+  set extra [expr {$name in $mixed_pins ? max($mixed_extra, $port_extra) : $port_extra}]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] [get_pins $name]
+}
+puts [format "ECO: %d flops that capture from the data input ports repaired with %.1f ps more hold uncertainty" \
+  [llength $port_pins] $port_extra]
+
 # Any change costs a detailed route of the whole top, so the database goes on unchanged
 # where the extracted layout meets setup and hold and the clock needs no delay cells.
 lassign [worst_slacks] worst_setup worst_hold
@@ -194,7 +232,7 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $::clock_balance_pads == 0} {
   exit
 }
 repair
-foreach name $mixed_pins {
+foreach name [lsort -unique [concat $mixed_pins $port_pins]] {
   unset_clock_uncertainty -hold [get_pins $name]
 }
 slack_report "after the repair, before routing"

@@ -157,6 +157,8 @@ TOP_ECO_HOLD_MARGIN ?= 12
 # much more hold uncertainty, since that buffer's net is routed anew: in top record 24 one of
 # them read +15.4 ps at the repair and -0.4 ps routed, 15.8 ps apart against the margin of 8.
 TOP_ECO_MIXED_HOLD_EXTRA ?= 10
+# Flops that capture from the data input ports take this much more, see eco.tcl.
+TOP_ECO_PORT_HOLD_EXTRA ?= 10
 # The clock balance delays the top's flops to no earlier than this before the block's latest
 # flop as the lanes' timing models give it. Flat timing reads the lanes' flops 13 to 27 ps
 # later than the models (top records 23 and 24), so the block skew limit of 100 ps keeps about 10 ps
@@ -168,6 +170,7 @@ TOP_CLOCK_BALANCE ?= 1
 top-eco: $(TOP_BUILD)/eco.done
 
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_MIXED_HOLD_EXTRA=$(TOP_ECO_MIXED_HOLD_EXTRA) \
+  ECO_PORT_HOLD_EXTRA=$(TOP_ECO_PORT_HOLD_EXTRA) \
   CLOCK_BALANCE=$(TOP_CLOCK_BALANCE) CLOCK_BALANCE_BUDGET=$(TOP_CLOCK_BALANCE_BUDGET)
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(call content_stamp,top-eco,$(TOP_ECO_INPUTS),$(TOP_ECO_SETTINGS))
