@@ -4,6 +4,8 @@ This block cancels the crosstalk between the readout tones of a multiplexed qubi
 
 **Release 1.1: one `make signoff` from a clean checkout of commit aa45e70 gives `SIGNOFF PASS xtc_lane` and `SIGNOFF PASS xtc_top`, and every project script passes, flat clock timing included (block skew 90.6 ps at SS and 69.5 ps at FF against 100; runs xtc_lane/21-make-signoff and xtc_top/31-make-signoff). `signoff/pending` is empty.**
 
+Release 1.2 is in progress on main and is not signed off: its `make signoff` has not run. Main holds the changes listed under Toward release 1.2 below, and release 1.1 (tag `v1.1`) is the state that is signed off.
+
 ![xtc_top routed](runs/xtc_top/31-make-signoff.png)
 
 The picture is the routed top of run xtc_top/31-make-signoff (commit aa45e70): the eight lanes in two rows, the lower row unturned and the upper row turned by 180 degrees, and the spine between them with each column's two trace RAMs back to back, the regfiles beside them and each slice's cells in its own colour.
@@ -45,6 +47,16 @@ The change since run xtc_top/28-make-signoff, which missed only the static VSS d
 
 The lane repeated runs xtc_lane/17 to 20 in every figure that sign-off prints. Against run 28, whose power grid kept 2 um round each SRAM, the ECO stage's balance placed 625 delay cells instead of 612, and block skew at SS read 90.6 ps instead of 87.6 ps; how much of that comes from the grid and how much from the top's flow not repeating bit for bit was not separated.
 
+## Toward release 1.2
+
+These changes are on main since release 1.1. None of them has run in one `make signoff` yet, and each figure below names the run that made it.
+
+- Hand-off SDC: `make lane-views` and `make top-handoff` write each level's SDC for each mode and corner as plain SDC, with each corner's mean clock arrival folded into the port delays, and `scripts/signoff/handoff_sdc.sh` reads each file alone in a fresh sta session and compares every port slack with sign-off's. On release 1.1's databases all 12 files give sign-off's port slacks within 0.002 ps, and the check fails on release 1.1's SDC (top record 33-handoff-sdc).
+- Integration notes: every figure renewed from the release run of 1.1, and a section on what each timing model holds (no derates, no uncertainty, ideal clock edge) and what the chip must apply, with the lane models against flat timing.
+- Interface: the outcome of words of one lane that meet in the result queue, cycle by cycle, and of a `LINK_RESET` near a shot's last sample. Where a converter-side cycle decides, as in top record 22's held window and flush words, the order and the lost word are free. The model follows it, and the bench run `meetings` checks it on every lane (top record 35-queue-meetings).
+- RTL: the result arbiter forms the status word's constant bits instead of 22 flops with tied inputs, and the result queue drops the decision source's holding register, whose bits were release 1.1's 152 random compare points, and holds only the fields that its other sources set. Synthesized top cells fall from 35,161 to 34,725 and registers from 8,029 to 7,839. Top mutants 26 of 30 and 19 of 20 with the extended `meetings` run (top record 36-rtl-constants). The rtl and equiv checks of the changed RTL need the routed top and have not run.
+- Hold repair: the scan chains are reordered along the built tree's leaves, the tree stage repairs hold with the estimate's error against extraction to spare (5 ps, 25 ps at the SRAM clock pins) instead of 25 ps for every endpoint, each SRAM's clock feed is chosen for hold on both sides, placement no longer repairs hold under ideal clocks, and the test controls draw no hold checks (top record 34-hold-classes). Routed on release 1.1's placement with part of these changes, the top placed 42,342 cells against 53,979 and 6,163.6 um2 against 7,005.2 for 173.37 mW against 173.88, with flat block skew 89.2 ps at SS, but missed hold at FF by 3.4 ps at sign-off on seven command-port paths (top record 37-tree-hold-routed). The ECO stage's hold margin is now 12 ps, and the flops that capture from the data input ports take 10 ps more; neither has been routed yet.
+
 ## Release notes, version 1.1
 
 - Contents: as version 1.0, with the top's ECO stage (clock balance on the routed layout, hold repair on its own extraction, and the edited top routed by the flow's route step in a session of its own), the SRAM power grids' 1 um halo at the macros' top and bottom, and the rail-feed check in `scripts/flow/check_floorplan`.
@@ -68,16 +80,18 @@ The lane repeated runs xtc_lane/17 to 20 in every figure that sign-off prints. A
 Known weaknesses:
 
 - Where the ECO stage changes the top (a clock balance, or a setup or hold repair), the flow's route step routes the whole top again in a session of its own. The stage repairs only before that routing; a miss after it stops the build.
-- The rtl check proves 8,048 of 8,200 registers. 152 compare points, the result queues' `held_word` bits, rest on 64 random runs of 20,000 cycles and are not a full proof.
+- The rtl check of release 1.1 proves 8,048 of 8,200 registers. Its 152 compare points on 64 random runs of 20,000 cycles are the decision source's `held_word[0]` bits, which the RTL on main no longer has; the rtl check of that RTL has not run.
 - Hold at FF has 2.6 ps to spare at the top's sign-off and in flat timing (run xtc_top/31-make-signoff), on a scan-in path inside a result queue (`read_held_address[5]` to the SI pin of `held_word[3][15]` in slice 1); run 28 had 4.2 ps.
 - The static VSS drop at the top is 2.0123% against 2.2% (run 31), 0.19% of margin. Its worst point is column 3's regfile's own supply pin, so the macros' power figures, which are typical-only estimates, decide it.
 - Flat block skew at SS is 90.6 ps against 100 ps (run 31); it was 87.6 ps in run 28, before the grid change.
-- The top's hold repair after the tree keeps a margin of 25 ps. With 10 ps, one build placed 9,370 fewer cells (17%) for 0.2 mW less power, but kept only 1.5 ps of hold at FF and 2.5 ps of flat block skew margin at SS (run xtc_top/29-hold-margin-10).
+- Release 1.1's hold repair after the tree kept a margin of 25 ps. On main the margin is 5 ps with the classes' causes mended (top record 34), and routed on release 1.1's placement the command ports' hold missed by 3.4 ps at FF (top record 37); the ECO stage's larger port margin that answers it has not run.
 - sta joins the parasitics of a net that crosses a lane's edge only when the top's SPEF is read before the lanes'. `flat_timing.sh` relies on that order and checks nothing else about the joined nets.
-- The flat timing reads the lanes' flops 13 to 27 ps later than the lanes' timing models do (runs xtc_top/21 and 23).
+- The flat timing reads the lanes' latest flop 12.9 ps later than the lanes' timing model at SS, and the lanes' outputs 10.9 to 19.6 ps earlier, because the models carry no derates and see an ideal edge (integration notes, Timing models).
+- The top's clock-gated trees reach their flops later than the register trees, because the gates roots reach their clock gates through 50 to 100 um of wire. They hold the top's latest flops and most of the register-to-register hold endpoints (top record 34); this is not mended.
+- The SRAM clock feeds chosen for hold load the column pair nets, and the top's registers come 15 to 20 ps later at SS than with each SRAM fed from its register root (top record 34).
 - The shift constraints drop the D-pin hold checks between flops inside the lane, because the converter-side flops take the core clock through the test clock mux; the scan shift simulation backs that with random inputs.
 - Top mutants: 26 of 30 (all modules) and 19 of 20 (control). Lane mutants 9 and 109 are caught only by the elastic buffer's unit test, which sign-off does not count. The other survivors are argued in lane record 16 and top record 22.
-- The top keeps a result-queue holding register whose constant type bits synthesis removes. A change that forms those codes instead was tried (top record 22): its new mutant survivor is reached only through a race that the interface leaves open, so it stays off main.
+- The result queue's held flush register has a mutant (an inverted tag bit) that no case can reach, because the Interface leaves the order of converter-side words free (top records 22 and 35); it is not in the present draw. The case that catches the held `WINDOW_UNARMED` word (top record 36) relies on a window landing in the DECISION's cycle, which the simulation shows and the Interface does not fix.
 - The top's flow does not repeat bit for bit at a fixed thread count (run 26 against run 23); the lane's does.
 - `make signoff` takes about 4 h 15 min on 15 cores (4 h 13 min in runs xtc_lane/21 and xtc_top/31), since the ECO stage's route step routes the whole top a second time.
 - The limits file plans 52,000 cells for the lane and 32,000 for the top, twice the requirements' estimates of 26,000 and 16,000.
@@ -115,6 +129,7 @@ It runs the testbench, coverage, the mutants and the early constraint checks in 
     make top-final         # top to GDS, on the lane's views
     make top-handoff       # the top's hand-off views after its ECO (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and corner)
     make signoff           # both levels to GDS, signoff on each, then the project's scripts
+    make top-hold-classes  # the tree stage's hold endpoints by class, and the routed top's estimate against extraction
 
 `make top-final LANE_VIEWS_DIR=folder` builds the top on views in that folder without starting the lane's flow. `build/` holds every result. Stages are redone when the content of their inputs changes. The flow pins its thread counts (8 threads for the lane, 6 for the top by default, set by `LANE_THREADS` and `TOP_THREADS`; the release run used 8 for both). The lane's runs repeat exactly at a fixed thread count; the top's differed slightly between two runs at 8 threads (run xtc_top/26-make-signoff).
 
