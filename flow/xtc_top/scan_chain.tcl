@@ -260,7 +260,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # ties that drive nothing now
-foreach tie [lsort -unique $ties] {
+# They go in order of name. Sorted as objects they went in the order of their addresses,
+# which change from one session to the next, and each removed cell's slot is given to a
+# later new cell, so the database came out different on every build.
+foreach name [lsort -unique [lmap tie $ties {$tie getName}]] {
+  set tie [$block findInst $name]
   set loads 0
   foreach iterm [$tie getITerms] {
     set net [$iterm getNet]
