@@ -49,8 +49,8 @@ xtc_top/29-hold-margin-10,2026-12-25,a394785,xtc_top,final (eco),0.077,0.000,0.0
 xtc_top/30-grid-halo,2026-12-25,2bd5882,xtc_top,pdn on run 28's floorplan and routed top,,,,,,,,"SRAM grid halo {2 1 2 1} instead of 2 um all round: the five VSS rails at y 132.84 above regfiles fed from one end (farthest point from a via 20.54 um) now fed by the M5 straps (5.00 um at most); run 28's routed top with the grid rebuilt, signal wires unchanged, sign-off --only power,ir: VSS drop 2.0123% (14.086 mV at column 3's regfile's own pin) against 2.2096%, rail at 132.84 7.2 mV; VDD 1.81%; no routing or DRC judged"
 xtc_lane/21-make-signoff,2026-12-25,aa45e70,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; every sign-off figure that of xtc_lane/20; SIGNOFF PASS, 27 passed"
 xtc_top/31-make-signoff,2026-12-25,aa45e70,xtc_top,final (eco),0.076,0.000,0.003,0,0,53979,7005.2,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; SRAM grid halo 1 um at top and bottom; ECO: balance 625 delay cells on 466 leaves, 651 cells added, hold +2.6 ps FF after routing; SIGNOFF PASS xtc_top, 29 passed: VSS drop 2.0123% (VDD 1.81%); every project script passes, FLAT TIMING PASS: block skew 90.6 ps SS and 69.5 FF, insertion 512.7 ps"
+xtc_top/32-repeat,2026-12-26,73aa20d,xtc_top,final (two builds),,,,,0,,,"two clones side by side at 4 threads on release 1.1's lane; before the fix (e3d4bc7) placement kept the same cells and places but scan_chain.tcl removed 8,037 ties in the order of their object addresses, so new cells took other database ids and the tree builder took the column roots in another order (4_1_cts: 86 instances and 93 nets differ); ties removed by name (73aa20d): every database from 3_3_place_gp to 6_final identical byte for byte, GDS and SPEF apart from their dates; ECO stage not run"
 xtc_top/33-handoff-sdc,2026-12-25,d62fc5c,xtc_top,hand-off views of release 1.1's databases,,,,,,,,"hand-off SDC of both levels written as plain SDC for each mode and corner by flow/handoff_sdc.tcl (make lane-views, make top-handoff on a copy of run 31's build), port budgets with each corner's mean clock arrival folded into the delays; scripts/signoff/handoff_sdc.sh: HANDOFF SDC PASS, every port endpoint within 0.002 ps of sign-off's at 2 levels x 2 modes x 3 corners; on the release 1.1 hand-off SDC HANDOFF SDC FAIL (not plain SDC: source, at_mean_arrival, procs); sign-off not run again"
 xtc_top/36-rtl-constants,2026-12-26,89e7771,xtc_top,synthesis (lane stand-in),,,,,,34725,5264.0,"arbiter and result-queue flops that held constants removed (8df16ca, 62bcd9e): 35,161 to 34,725 synthesized cells, 8,029 to 7,839 registers, no arbiter flop with a tied D pin (22 before), 33 result-queue holding flops per slice (54); area is the standard cells of the synthesized netlist; case meetings extended, signoff --only lock,design,bench,coverage,mutants at both levels: top mutants 26 of 30 and 19 of 20, lane 28 of 30 and 18 of 20; rtl, equiv and the flow not run"
 xtc_top/34-hold-classes,2026-12-26,ad57df5,xtc_top,tree stage on run 31's placement,,,0.005,,,,,"hold endpoints of the tree stage's repair by class (scripts/flow/hold_classes.py): run 31's 9,378 endpoints and 13,978 buffers, two in three on scan hops that held about +16 ps; estimate against extraction on run 31's routed top within 3.2 ps (scan hops) and 4.7 ps (register paths) for 95%, 21.5 ps at the SRAM inputs; scan chains reordered along the tree, margin 5 ps (25 at the SRAM clock pins), SRAM clock feeds chosen for hold, no test-control hold: 367 endpoints and 673 buffers on the same placement; placement again without its hold repair (f589135): 537 endpoints and 1,064 buffers, 850 cells fewer in all"
 xtc_top/37-tree-hold-routed,2026-12-26,904ed5b,xtc_top,final (eco stopped at its check),0.0648,0.000,-0.0034,0,,42342,6163.6,"flow of d721aef from the tree stage on run 31's placement, 8 threads: hold buffers 2,316 at the tree (13,978), 93 at global route, 161 in the ECO stage, clock balance 674 delay cells on 500 leaves; ECO stage stopped with hold -0.1 ps after its routing, final report by hand; sign-off --only placement,power,slack: 42,342 placed cells (53,979), 6,163.6 um2 (7,005.2), 173.37 mW (173.88), setup +64.8 ps SS, hold -3.4 ps FF on cmd_data into the decoder's beat_data (FAIL); flat block skew 89.2 ps SS and 67.1 FF, hold func FF -1.1 ps (FLAT TIMING FAIL); ECO hold margin raised to 12 ps (f62b2de)"
-xtc_top/32-repeat,2026-12-26,73aa20d,xtc_top,final (two builds),,,,,0,,,"two clones side by side at 4 threads on release 1.1's lane; before the fix (e3d4bc7) placement kept the same cells and places but scan_chain.tcl removed 8,037 ties in the order of their object addresses, so new cells took other database ids and the tree builder took the column roots in another order (4_1_cts: 86 instances and 93 nets differ); ties removed by name (73aa20d): every database from 3_3_place_gp to 6_final identical byte for byte, GDS and SPEF apart from their dates; ECO stage not run"

@@ -55,6 +55,7 @@ These changes are on main since release 1.1. None of them has run in one `make s
 - Integration notes: every figure renewed from the release run of 1.1, and a section on what each timing model holds (no derates, no uncertainty, ideal clock edge) and what the chip must apply, with the lane models against flat timing.
 - Interface: the outcome of words of one lane that meet in the result queue, cycle by cycle, and of a `LINK_RESET` near a shot's last sample. Where a converter-side cycle decides, as in top record 22's held window and flush words, the order and the lost word are free. The model follows it, and the bench run `meetings` checks it on every lane (top record 35-queue-meetings).
 - RTL: the result arbiter forms the status word's constant bits instead of 22 flops with tied inputs, and the result queue drops the decision source's holding register, whose bits were release 1.1's 152 random compare points, and holds only the fields that its other sources set. Synthesized top cells fall from 35,161 to 34,725 and registers from 8,029 to 7,839. Top mutants 26 of 30 and 19 of 20 with the extended `meetings` run (top record 36-rtl-constants). The rtl and equiv checks of the changed RTL need the routed top and have not run.
+- A top flow that repeats: `scan_chain.tcl` removed 8,037 unused ties in the order of their database objects' addresses, which change between sessions, so the cells created later took other database ids and the tree builder built its roots in another order. Removed by name, two builds at 4 threads give identical databases from placement through the final stage (top record 32-repeat).
 - Hold repair: the scan chains are reordered along the built tree's leaves, the tree stage repairs hold with the estimate's error against extraction to spare (5 ps, 25 ps at the SRAM clock pins) instead of 25 ps for every endpoint, each SRAM's clock feed is chosen for hold on both sides, placement no longer repairs hold under ideal clocks, and the test controls draw no hold checks (top record 34-hold-classes). Routed on release 1.1's placement with part of these changes, the top placed 42,342 cells against 53,979 and 6,163.6 um2 against 7,005.2 for 173.37 mW against 173.88, with flat block skew 89.2 ps at SS, but missed hold at FF by 3.4 ps at sign-off on seven command-port paths (top record 37-tree-hold-routed). The ECO stage's hold margin is now 12 ps, and the flops that capture from the data input ports take 10 ps more; neither has been routed yet.
 
 ## Release notes, version 1.1
@@ -92,7 +93,7 @@ Known weaknesses:
 - The shift constraints drop the D-pin hold checks between flops inside the lane, because the converter-side flops take the core clock through the test clock mux; the scan shift simulation backs that with random inputs.
 - Top mutants: 26 of 30 (all modules) and 19 of 20 (control). Lane mutants 9 and 109 are caught only by the elastic buffer's unit test, which sign-off does not count. The other survivors are argued in lane record 16 and top record 22.
 - The result queue's held flush register has a mutant (an inverted tag bit) that no case can reach, because the Interface leaves the order of converter-side words free (top records 22 and 35); it is not in the present draw. The case that catches the held `WINDOW_UNARMED` word (top record 36) relies on a window landing in the DECISION's cycle, which the simulation shows and the Interface does not fix.
-- The top's flow does not repeat bit for bit at a fixed thread count (run 26 against run 23); the lane's does.
+- The top's flow repeats from placement through the final stage at 4 threads (top record 32-repeat). Repeating at 8 threads, the ECO stage and the hand-off have not been shown with two builds.
 - `make signoff` takes about 4 h 15 min on 15 cores (4 h 13 min in runs xtc_lane/21 and xtc_top/31), since the ECO stage's route step routes the whole top a second time.
 - The limits file plans 52,000 cells for the lane and 32,000 for the top, twice the requirements' estimates of 26,000 and 16,000.
 
@@ -131,6 +132,6 @@ It runs the testbench, coverage, the mutants and the early constraint checks in 
     make signoff           # both levels to GDS, signoff on each, then the project's scripts
     make top-hold-classes  # the tree stage's hold endpoints by class, and the routed top's estimate against extraction
 
-`make top-final LANE_VIEWS_DIR=folder` builds the top on views in that folder without starting the lane's flow. `build/` holds every result. Stages are redone when the content of their inputs changes. The flow pins its thread counts (8 threads for the lane, 6 for the top by default, set by `LANE_THREADS` and `TOP_THREADS`; the release run used 8 for both). The lane's runs repeat exactly at a fixed thread count; the top's differed slightly between two runs at 8 threads (run xtc_top/26-make-signoff).
+`make top-final LANE_VIEWS_DIR=folder` builds the top on views in that folder without starting the lane's flow. `build/` holds every result. Stages are redone when the content of their inputs changes. The flow pins its thread counts (8 threads for the lane, 6 for the top by default, set by `LANE_THREADS` and `TOP_THREADS`; the release run used 8 for both). Runs repeat exactly at a fixed thread count: the lane's in every release run, and the top's from placement through the final stage in two builds at 4 threads (top record 32-repeat), once `scan_chain.tcl` removes its unused ties by name rather than by the address of their database objects.
 
 The project's own checks, which `make signoff` runs after `signoff`, cover what the sign-off tool does not judge: `scripts/flow/check_floorplan` (outline, utilization, aspect, channels and pins), `scripts/signoff/scan_shift.sh` (a shift through every chain), `scripts/signoff/flat_timing.sh` (both levels flat, with capture spread, Gray pointer skew and clock insertion), `scripts/signoff/handoff_sdc.sh` (each level's hand-off SDC read alone in a fresh sta session, its port slacks against sign-off's within 1 ps at every mode and corner), `scripts/signoff/xstate.sh` (four-state reset), `scripts/signoff/bench_figures.sh` (latency and throughput per lane) and `scripts/signoff/slvt_share.tcl`.
