@@ -49,4 +49,4 @@ xtc_top/29-hold-margin-10,2026-12-25,a394785,xtc_top,final (eco),0.077,0.000,0.0
 xtc_top/30-grid-halo,2026-12-25,2bd5882,xtc_top,pdn on run 28's floorplan and routed top,,,,,,,,"SRAM grid halo {2 1 2 1} instead of 2 um all round: the five VSS rails at y 132.84 above regfiles fed from one end (farthest point from a via 20.54 um) now fed by the M5 straps (5.00 um at most); run 28's routed top with the grid rebuilt, signal wires unchanged, sign-off --only power,ir: VSS drop 2.0123% (14.086 mV at column 3's regfile's own pin) against 2.2096%, rail at 132.84 7.2 mV; VDD 1.81%; no routing or DRC judged"
 xtc_lane/21-make-signoff,2026-12-25,aa45e70,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; every sign-off figure that of xtc_lane/20; SIGNOFF PASS, 27 passed"
 xtc_top/31-make-signoff,2026-12-25,aa45e70,xtc_top,final (eco),0.076,0.000,0.003,0,0,53979,7005.2,"make signoff at 8 threads on a fresh clone with an empty HOME, 12:20 to 16:33, exit status 0; SRAM grid halo 1 um at top and bottom; ECO: balance 625 delay cells on 466 leaves, 651 cells added, hold +2.6 ps FF after routing; SIGNOFF PASS xtc_top, 29 passed: VSS drop 2.0123% (VDD 1.81%); every project script passes, FLAT TIMING PASS: block skew 90.6 ps SS and 69.5 FF, insertion 512.7 ps"
-xtc_top/32-repeat,2026-12-26,73aa20d,xtc_top,final (two builds),,,,,0,,,"two clones side by side at 4 threads on release 1.1's lane; before the fix (e3d4bc7) placement kept the same cells and places but scan_chain.tcl removed 8,037 ties in the order of their object addresses, so new cells took other database ids and the tree builder took the column roots in another order (4_1_cts: 86 instances and 93 nets differ); ties removed by name (73aa20d): every database from 3_3_place_gp to 6_final identical byte for byte, GDS and SPEF apart from their dates; ECO stage not run"
+xtc_top/32-repeat,2026-12-26,73aa20d,xtc_top,final (eco; two builds),0.062,,0.0044,,0,,,"two clones side by side at 4 threads on release 1.1's lane; before the fix (e3d4bc7) placement kept the same cells and places but scan_chain.tcl removed 8,037 ties in the order of their object addresses, so new cells took other database ids and the tree builder took the column roots in another order (4_1_cts: 86 instances and 93 nets differ); ties removed by name (73aa20d): every database from 3_3_place_gp through the ECO stage's 6_final identical byte for byte, GDS and SPEF apart from their dates; ECO: balance 676 delay cells on 482 leaves, 699 cells added, setup +62.3 ps and hold +4.4 ps FF on its check after routing in both (4 threads, not comparable with the release runs at 8); no sign-off"

@@ -9,7 +9,7 @@ Runs xtc_top/23 and 26 built the top from the same inputs at 8 threads, and thei
 What was run
 ------------
 
-Two clones of one commit, each with its own build folder holding a copy of the release 1.1 lane (the lane of run xtc_lane/21, so only the top was built), built side by side at 4 threads each: ``make top-place TOP_THREADS=4``, then ``make top-cts``, ``make top-route`` and ``make top-final``. Before the fix the clones were at commit e3d4bc7 (release 1.1) and were taken through the tree stage. After the fix (commit 73aa20d) the same clones were pulled and taken from placement through the final stage, the stages before placement being unchanged.
+Two clones of one commit, each with its own build folder holding a copy of the release 1.1 lane (the lane of run xtc_lane/21, so only the top was built), built side by side at 4 threads each: ``make top-place TOP_THREADS=4``, then ``make top-cts``, ``make top-route``, ``make top-final`` and ``make top-eco``. Before the fix the clones were at commit e3d4bc7 (release 1.1) and were taken through the tree stage. After the fix (commit 73aa20d) the same clones were pulled and taken from placement through the ECO stage, the stages before placement being unchanged. Build b's first routing was ended at 00:25 UTC by a signal that this work did not send (its cause was not found), during the router's second pass; up to then its log was that of build a. Its ``make top-route`` was started again once memory was free, and the ECO stages of both builds ran side by side.
 
 Each step's database (``results/*.odb``) of one build was compared with the other's in three ways: the files byte for byte, a list of every instance by name (master, location, orientation, status) and every net by name (type, wire length, its pins in sorted order), and the database's own order of instances and nets (their ids). The DEF of each step was compared as well, but ``write_def`` lists components in an order of its own, so two databases whose cells differ only in their ids give the same DEF. The logs were compared with their run times taken out.
 
@@ -48,7 +48,18 @@ Every step's database after the fix is identical byte for byte between the two b
     5_2_route: odb identical (857a5c4792bf)
     6_final: odb identical (306a9265eeb5)
 
-The router's passes read the same in both logs (13,159, 1,260, ... 12, 6, 3 and 0 violations). Of the final stage's outputs, ``6_final.v``, ``6_final.def`` and ``6_final.sdc`` are identical too. ``6_final.spef`` differs only in its ``*DATE`` line, and ``6_final.gds`` in 1,062 bytes, every one of them inside the date fields of its library and cell records; KLayout's ``strmcmp`` finds the two layouts equal.
+The router's passes read the same in both logs (13,159, 1,260, ... 12, 6, 3 and 0 violations). Of the final stage's outputs, ``6_final.v``, ``6_final.def`` and ``6_final.sdc`` are identical too. ``6_final.spef`` differs only in its ``*DATE`` line, and ``6_final.gds`` in 1,062 bytes, every one of them inside the date fields of its library and cell records; KLayout's ``strmcmp`` finds the two layouts equal. The ECO stage made the same choices in both builds and its own checks read the same::
+
+    eco/5_1_grt: odb identical (e6c37412e6df)
+    eco/5_2_route: odb identical (9741a6254ad2)
+    eco/6_final: odb identical (98ed77bd349d)
+
+    clock balance: 676 delay cells ahead of 482 leaves
+    ECO: worst setup 35.9 ps, worst hold -7.5 ps on the extracted layout
+    ECO: 699 cells added, 1470 moved, 3221 nets to route
+    ECO: worst setup 62.3 ps, worst hold 4.4 ps after routing
+
+Its ``6_final.v``, ``6_final.def`` and ``5_route.sdc`` are identical, and its GDS (354 bytes) and SPEF differ in their dates alone, as above. These are figures of a build at 4 threads and cannot be set against the release runs, which ran at 8.
 
 .. list-table::
    :header-rows: 1
@@ -58,10 +69,10 @@ The router's passes read the same in both logs (13,159, 1,260, ... 12, 6, 3 and 
      - After the fix (73aa20d)
    * - 1_synth
      - identical
-     - identical (not run again)
-   * - 2_floorplan (each of 2_1 to 2_4)
+     - not run again
+   * - 2_1 to 2_4 floorplan, 3_1, 3_2
      - identical
-     - identical (not run again)
+     - not run again
    * - 3_3_place_gp
      - same cells, places and nets, 1,096 bytes differ
      - identical
@@ -83,8 +94,11 @@ The router's passes read the same in both logs (13,159, 1,260, ... 12, 6, 3 and 
    * - 6_1_fill, 6_final
      - not run
      - identical (GDS and SPEF apart from their dates)
+   * - ECO stage: 5_1_grt, 5_2_route, 6_final in eco/results
+     - not run
+     - identical (GDS and SPEF apart from their dates)
 
 What was not run
 ----------------
 
-Only 4 threads were used, so this does not show that a build at 4 threads repeats one at 8, and runs 23 and 26 were not built again. The ECO stage (``make top-eco``), the hand-off views and sign-off were not run on either build; the ECO stage's own scripts (``eco.tcl``, ``clock_balance.tcl``) take their nets and cells by name. Nothing here changes the design: before and after the fix the two builds show the same figures at each stage run.
+Only 4 threads were used, so this does not show that a build at 8 threads repeats, nor that a build at 4 threads gives what one at 8 gives, and runs 23 and 26 were not built again. Synthesis and the floorplan were not built again after the fix, because the fix does not touch them and they were identical before it. The hand-off views, sign-off and flat timing were not run on either build. The builds ran on one machine with the same tools, and a different OpenROAD build or a different memory allocator was not tried.
