@@ -30,7 +30,7 @@ so its dummy loads and buffers were numbered in another order, and 86 instances 
 Fix
 ---
 
-The ties that drive nothing are removed in order of name (commit 73aa20d). The change is four lines at the end of ``flow/xtc_top/scan_chain.tcl``, in the part that removes ties, and touches neither the chain order nor any other project script or setting.
+The ties that drive nothing are removed in order of name (commit 73aa20d). The change replaces the loop's first line near the end of ``flow/xtc_top/scan_chain.tcl``, in the part that removes ties, with two lines and a comment of three, and touches neither the chain order nor any other project script or setting.
 
 The lane's own ``scan_chain.tcl`` sorts its ties in the same way, but there the order does not matter: the lane has two ties after synthesis and three after its floorplan, every one of them still drives other pins, and none is removed. The lane's databases were not built twice here.
 
