@@ -93,7 +93,7 @@ Known weaknesses:
 - The shift constraints drop the D-pin hold checks between flops inside the lane, because the converter-side flops take the core clock through the test clock mux; the scan shift simulation backs that with random inputs.
 - Top mutants: 26 of 30 (all modules) and 19 of 20 (control). Lane mutants 9 and 109 are caught only by the elastic buffer's unit test, which sign-off does not count. The other survivors are argued in lane record 16 and top record 22.
 - The result queue's held flush register has a mutant (an inverted tag bit) that no case can reach, because the Interface leaves the order of converter-side words free (top records 22 and 35); it is not in the present draw. The case that catches the held `WINDOW_UNARMED` word (top record 36) relies on a window landing in the DECISION's cycle, which the simulation shows and the Interface does not fix.
-- The top's flow repeats from placement through the final stage at 4 threads (top record 32-repeat). Repeating at 8 threads, the ECO stage and the hand-off have not been shown with two builds.
+- The top's flow repeats from placement through the ECO stage at 4 threads (top record 32-repeat). Repeating at 8 threads and the hand-off have not been shown with two builds.
 - `make signoff` takes about 4 h 15 min on 15 cores (4 h 13 min in runs xtc_lane/21 and xtc_top/31), since the ECO stage's route step routes the whole top a second time.
 - The limits file plans 52,000 cells for the lane and 32,000 for the top, twice the requirements' estimates of 26,000 and 16,000.
 
