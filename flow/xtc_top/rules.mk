@@ -267,3 +267,14 @@ top-hold-classes: $(TOP_BUILD)/final.done
 	  scripts/flow/hold_classes.py $(TOP_HOLD_DIR)/tree $(TOP_HOLD_MARGIN) && \
 	  scripts/flow/hold_classes.py $(TOP_HOLD_DIR)/routed_estimated 40 --against $(TOP_HOLD_DIR)/routed_extracted; } \
 	  | tee $(TOP_HOLD_DIR)/hold_classes.txt
+
+# cell classes
+# The ECO stage's final database, its placed cells by the step that made them (synthesis,
+# clock tree, clock balance, hold repair, other repair, scan), with count and area.
+.PHONY: top-cell-classes
+
+top-cell-classes: $(TOP_BUILD)/eco.done
+	cd $(PROJECT_ROOT) && CELL_CLASSES_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+	  openroad -exit -no_init -threads 2 scripts/flow/cell_classes.tcl > $(TOP_BUILD)/cell_classes.txt \
+	  || { cat $(TOP_BUILD)/cell_classes.txt; exit 1; }
+	cat $(TOP_BUILD)/cell_classes.txt

@@ -131,6 +131,7 @@ It runs the testbench, coverage, the mutants and the early constraint checks in 
     make top-handoff       # the top's hand-off views after its ECO (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and corner)
     make signoff           # both levels to GDS, signoff on each, then the project's scripts
     make top-hold-classes  # the tree stage's hold endpoints by class, and the routed top's estimate against extraction
+    make top-cell-classes  # the routed top's placed cells by the step that made them (synthesis, clock tree, clock balance, hold repair, other repair, scan), count and area
 
 `make top-final LANE_VIEWS_DIR=folder` builds the top on views in that folder without starting the lane's flow. `build/` holds every result. Stages are redone when the content of their inputs changes. The flow pins its thread counts (8 threads for the lane, 6 for the top by default, set by `LANE_THREADS` and `TOP_THREADS`; the release run used 8 for both). Runs repeat exactly at a fixed thread count: the lane's in every release run, and the top's from placement through the final stage in two builds at 4 threads (top record 32-repeat), once `scan_chain.tcl` removes its unused ties by name rather than by the address of their database objects.
 
