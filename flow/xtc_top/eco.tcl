@@ -221,6 +221,19 @@ foreach name $port_pins {
 puts [format "ECO: %d flops that capture from the data input ports repaired with %.1f ps more hold uncertainty" \
   [llength $port_pins] $port_extra]
 
+# The repair must not put its cells on the nets of those ports themselves. The wires that
+# a new cell drives are not extracted until routing, and the resizer sees them with no
+# load, so a delay cell between a port and its input buffer looks cheap. In top record 39
+# such cells (HB4xp67) drove 13 um of routed wire to the input buffers by the ports, with
+# 14.7 fF and 210 ps of slew, and cmd_data into the decoder missed setup by 32.9 ps after
+# the stage's routing. Kept off the port nets, the delay goes after the input buffer.
+set port_nets {}
+foreach port [$block getBTerms] {
+  if {[regexp {^(cmd_valid|cmd_data\[\d+\]|res_ready)$} [$port getName]]} { lappend port_nets [[$port getNet] getName] }
+}
+set_dont_touch [get_nets $port_nets]
+puts "ECO: [llength $port_nets] data input port nets kept free of repair cells"
+
 # Any change costs a detailed route of the whole top, so the database goes on unchanged
 # where the extracted layout meets setup and hold and the clock needs no delay cells.
 lassign [worst_slacks] worst_setup worst_hold
@@ -232,6 +245,7 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $::clock_balance_pads == 0} {
   exit
 }
 repair
+unset_dont_touch [get_nets $port_nets]
 foreach name [lsort -unique [concat $mixed_pins $port_pins]] {
   unset_clock_uncertainty -hold [get_pins $name]
 }
