@@ -56,7 +56,7 @@ These changes are on main since release 1.1. None of them has run in one `make s
 - Interface: the outcome of words of one lane that meet in the result queue, cycle by cycle, and of a `LINK_RESET` near a shot's last sample. Where a converter-side cycle decides, as in top record 22's held window and flush words, the order and the lost word are free. The model follows it, and the bench run `meetings` checks it on every lane (top record 35-queue-meetings).
 - RTL: the result arbiter forms the status word's constant bits instead of 22 flops with tied inputs, and the result queue drops the decision source's holding register, whose bits were release 1.1's 152 random compare points, and holds only the fields that its other sources set. Synthesized top cells fall from 35,161 to 34,725 and registers from 8,029 to 7,839. Top mutants 26 of 30 and 19 of 20 with the extended `meetings` run (top record 36-rtl-constants). The rtl and equiv checks of the changed RTL need the routed top and have not run.
 - A top flow that repeats: `scan_chain.tcl` removed 8,037 unused ties in the order of their database objects' addresses, which change between sessions, so the cells created later took other database ids and the tree builder built its roots in another order. Removed by name, two builds at 4 threads give identical databases from placement through the final stage (top record 32-repeat).
-- Hold repair: the scan chains are reordered along the built tree's leaves, the tree stage repairs hold with the estimate's error against extraction to spare (5 ps, 25 ps at the SRAM clock pins) instead of 25 ps for every endpoint, each SRAM's clock feed is chosen for hold on both sides, placement no longer repairs hold under ideal clocks, and the test controls draw no hold checks (top record 34-hold-classes). Routed on release 1.1's placement with part of these changes, the top placed 42,342 cells against 53,979 and 6,163.6 um2 against 7,005.2 for 173.37 mW against 173.88, with flat block skew 89.2 ps at SS, but missed hold at FF by 3.4 ps at sign-off on seven command-port paths (top record 37-tree-hold-routed). The ECO stage's hold margin is now 12 ps, and the flops that capture from the data input ports take 10 ps more; neither has been routed yet. The whole flow of commit f62b2de, the RTL change included, placed 38,702 cells before its ECO stage and about 39,160 with it, and was stopped in that stage's routing before sign-off (top record 38-candidate-stopped).
+- Hold repair: the scan chains are reordered along the built tree's leaves, the tree stage repairs hold with the estimate's error against extraction to spare (5 ps, 25 ps at the SRAM clock pins) instead of 25 ps for every endpoint, each SRAM's clock feed is chosen for hold on both sides, placement no longer repairs hold under ideal clocks, and the test controls draw no hold checks (top record 34-hold-classes). Routed on release 1.1's placement with part of these changes, the top placed 42,342 cells against 53,979 and 6,163.6 um2 against 7,005.2 for 173.37 mW against 173.88, with flat block skew 89.2 ps at SS, but missed hold at FF by 3.4 ps at sign-off on seven command-port paths (top record 37-tree-hold-routed). The ECO stage's hold margin is now 12 ps, and the flops that capture from the data input ports take 10 ps more. With both, the ECO stage put hold delay cells on the command ports' own nets, which its repair saw without wires, and missed setup by 32.9 ps after its routing (top record 39-eco-port-setup); the port nets are now kept free of repair cells (commit c5d8d42). The whole flow of commit f62b2de, the RTL change included, placed 38,702 cells before its ECO stage and about 39,160 with it, and was stopped in that stage's routing before sign-off (top record 38-candidate-stopped).
 
 ## Release notes, version 1.1
 
@@ -85,7 +85,7 @@ Known weaknesses:
 - Hold at FF has 2.6 ps to spare at the top's sign-off and in flat timing (run xtc_top/31-make-signoff), on a scan-in path inside a result queue (`read_held_address[5]` to the SI pin of `held_word[3][15]` in slice 1); run 28 had 4.2 ps.
 - The static VSS drop at the top is 2.0123% against 2.2% (run 31), 0.19% of margin. Its worst point is column 3's regfile's own supply pin, so the macros' power figures, which are typical-only estimates, decide it.
 - Flat block skew at SS is 90.6 ps against 100 ps (run 31); it was 87.6 ps in run 28, before the grid change.
-- Release 1.1's hold repair after the tree kept a margin of 25 ps. On main the margin is 5 ps with the classes' causes mended (top record 34), and routed on release 1.1's placement the command ports' hold missed by 3.4 ps at FF (top record 37); the ECO stage's larger port margin that answers it has not run.
+- Release 1.1's hold repair after the tree kept a margin of 25 ps. On main the margin is 5 ps with the classes' causes mended (top record 34), and routed on release 1.1's placement the command ports' hold missed by 3.4 ps at FF (top record 37); the ECO stage's larger port margin that answers it missed setup after its routing on the port nets (top record 39), and with those nets kept free of repair cells it has not yet been signed off.
 - sta joins the parasitics of a net that crosses a lane's edge only when the top's SPEF is read before the lanes'. `flat_timing.sh` relies on that order and checks nothing else about the joined nets.
 - The flat timing reads the lanes' latest flop 12.9 ps later than the lanes' timing model at SS, and the lanes' outputs 10.9 to 19.6 ps earlier, because the models carry no derates and see an ideal edge (integration notes, Timing models).
 - The top's clock-gated trees reach their flops later than the register trees, because the gates roots reach their clock gates through 50 to 100 um of wire. They hold the top's latest flops and most of the register-to-register hold endpoints (top record 34); this is not mended.
