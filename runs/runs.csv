@@ -56,3 +56,4 @@ xtc_top/34-hold-classes,2026-12-26,ad57df5,xtc_top,tree stage on run 31's placem
 xtc_top/37-tree-hold-routed,2026-12-26,904ed5b,xtc_top,final (eco stopped at its check),0.0648,0.000,-0.0034,0,,42342,6163.6,"flow of d721aef from the tree stage on run 31's placement, 8 threads: hold buffers 2,316 at the tree (13,978), 93 at global route, 161 in the ECO stage, clock balance 674 delay cells on 500 leaves; ECO stage stopped with hold -0.1 ps after its routing, final report by hand; sign-off --only placement,power,slack: 42,342 placed cells (53,979), 6,163.6 um2 (7,005.2), 173.37 mW (173.88), setup +64.8 ps SS, hold -3.4 ps FF on cmd_data into the decoder's beat_data (FAIL); flat block skew 89.2 ps SS and 67.1 FF, hold func FF -1.1 ps (FLAT TIMING FAIL); ECO hold margin raised to 12 ps (f62b2de)"
 xtc_top/38-candidate-stopped,2026-12-26,f62b2de,xtc_top,ECO stage (stopped in its routing),,,,,,38702,,"whole flow of f62b2de from synthesis at 8 threads on release 1.1's lane, stopped by its memory guard in the ECO stage's detailed routing; no hold repair at placement, 1,222 hold buffers at the tree, 2 at global route, ECO 185 delay cells and 273 hold buffers (458 cells); 38,702 placed cells before the ECO stage, about 39,160 with it; nothing signed off"
 xtc_top/39-eco-port-setup,2026-12-26,acc7cc7,xtc_top,ECO stage (stopped at its check),-0.0329,,0.0050,,,,,"record 38's build with the ECO stage of acc7cc7 (margin 12 ps, 10 ps more at the 116 flops that capture from the data input ports), 6 threads: 368 hold buffers, 553 cells added; setup +83.1 ps before routing and -32.9 ps after it on five cmd_data to decoder beat_data paths, through HB4xp67 delay cells put on the port nets (14.7 fF, 210 ps slew), which the repair saw without wires (EST-0027); hold 5.0 ps SS and 8.6 ps FF on the stage's extraction; port nets kept dont_touch in the repair (c5d8d42); sign-off not run"
+xtc_top/39-eco-port-setup,2026-12-26,c5d8d42,xtc_top,ECO stage and sign-off in part,0.0580,0.000,0.0082,,,39250,5832.4,"the same build's ECO stage again with the port nets dont_touch in the repair (c5d8d42), 6 threads: 363 hold buffers, 548 cells added, setup +64.2 ps and hold +4.4 ps after its routing; sign-off --only placement,power,slack: setup +58.0 ps SS, hold +8.2 ps FF, 172.68 mW (clock 5.87, leakage 2.123); flat block skew 77.6 ps SS and 63.9 ps FF, flat hold +8.2 ps FF (FLAT TIMING PASS); cells by class: 1,587 hold, 2,373 repair, 185 balance"
