@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work started, the plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row below is a fault that a review showed with a failing case, together with the fix now in the specification and the test or run that covers it. Rows 1 to 10 come from the first review of the plan. Rows 11 to 14 come from a second review of the plan as fixed, and row 15 was found when the lane pins were planned. Rows 16 to 19, 21, 22 and 24 are faults that the sign-off runs of the routed block showed later, each with the run record that found it, and rows 20 and 23 are faults of the reference model and the Interface document found while studying a mutant survivor. Each row names the run that covers it, or says that it is still open.
+Before design work started, the plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row below is a fault that a review showed with a failing case, together with the fix now in the specification and the test or run that covers it. Rows 1 to 10 come from the first review of the plan. Rows 11 to 14 come from a second review of the plan as fixed, and row 15 was found when the lane pins were planned. Rows 16 to 19, 21, 22, 24 and 25 are faults that the sign-off runs of the routed block showed later, each with the run record that found it, and rows 20 and 23 are faults of the reference model and the Interface document found while studying a mutant survivor. Each row names the run that covers it, or says that it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -51,12 +51,12 @@ Before design work started, the plan was reviewed against the requirements by wo
      - With 520 ps outside on both ``cmd_data`` and ``cmd_ready``, a path from ``cmd_data`` to ``cmd_ready`` has 941 - 1,040 ps, which is negative.
      - moderate
      - Every command beat goes into an input register, and ``cmd_ready`` comes from a flop.
-     - Port timing in every mode and corner at sign-off. Passes on the routed top since top record 17-make-signoff. In the release run of 1.1 (top record 31-make-signoff) slack passes on all 36 items, with +75.6 ps of setup at SS, and port skew is 17.4 ps at SS against 47.1 ps.
+     - Port timing in every mode and corner at sign-off. Passes on the routed top since top record 17-make-signoff. In the release run of 1.1 (top record 31-make-signoff) slack passes on all 36 items, with +75.6 ps of setup at SS, and port skew is 17.4 ps at SS against 47.1 ps. In the release run of 1.2 (top record 40-make-signoff) slack passes on all 36 items with +58.2 ps of setup at SS, and port skew is 21.6 ps at SS.
    * - 9
      - An ``ICGx1`` reaches the 60 ps clock-pin slew limit at about ten flops and gives about 140 ps into a 32-flop word. The lane's insertion comes to 200 to 210 ps against the 180 ps then planned.
      - moderate
      - Clock gates are sized for their fanout with the tree buffered behind them. Insertion is split anew as 350 ps at the top and 250 ps in the lane.
-     - Clock slew at sign-off, and the project's insertion and skew script on the flat design. In the release run of 1.1 (top record 31-make-signoff and lane record 21-make-signoff) clock slew at TT is 49.1 ps at the top and 52.2 ps in the lane against 60 ps. Flat timing gives 512.7 ps of insertion at SS against 600 ps, a block skew of 90.6 ps at SS and 69.5 ps at FF against 100 ps, and 41.4 ps of skew inside each lane against 80 ps, which meets the 60 ps target. The lane's latest flop comes 192.2 ps after the entry buffer beside its pin at SS, against its 250 ps share. Nothing of this row is in the pending list. Earlier runs missed clock slew (top records 17 and 18), block skew (136.8 ps in top record 19) and the lane's insertion (297.5 ps, lane record 11) until the lane's own tree (lane record 17) and the top's clock balance (top record 24).
+     - Clock slew at sign-off, and the project's insertion and skew script on the flat design. In the release run of 1.1 (top record 31-make-signoff and lane record 21-make-signoff) clock slew at TT is 49.1 ps at the top and 52.2 ps in the lane against 60 ps. Flat timing gives 512.7 ps of insertion at SS against 600 ps, a block skew of 90.6 ps at SS and 69.5 ps at FF against 100 ps, and 41.4 ps of skew inside each lane against 80 ps, which meets the 60 ps target. The lane's latest flop comes 192.2 ps after the entry buffer beside its pin at SS, against its 250 ps share. In the release run of 1.2 (top record 40-make-signoff) clock slew at TT is 31.2 ps at the top, and flat timing gives 512.2 ps of insertion at SS and a block skew of 75.7 ps at SS and 64.2 ps at FF, with the lane's figures unchanged. Nothing of this row is in the pending list. Earlier runs missed clock slew (top records 17 and 18), block skew (136.8 ps in top record 19) and the lane's insertion (297.5 ps, lane record 11) until the lane's own tree (lane record 17) and the top's clock balance (top record 24).
    * - 10
      - The installed OpenSTA has no ``set_max_delay -datapath_only``. The SDC stops at that line, and the 941 ps bound on the Gray pointers is not applied.
      - moderate
@@ -91,7 +91,7 @@ Before design work started, the plan was reviewed against the requirements by wo
      - Flat timing read the lanes' SPEF before the top's. sta then kept only the top's capacitance on the net from each column tap to a lane's ``core_clk`` pin and dropped its wire (2.3 kohm and 11.3 fF to lane 7), so the lanes' flops were timed 37.6 ps early at FF. The flat figures of top records 14 to 16 were optimistic, and the build of record 17 in fact missed insertion (610.1 ps at SS), block skew (148.7 ps) and hold at FF (-10.0 ps).
      - serious
      - The flat timing script reads the top's SPEF first, so that sta joins each net that crosses a lane's edge (commit 092c001). The misses that this showed led to an entry buffer beside each lane clock pin (top record 18-lane-entry).
-     - The flat timing script, by hand on the build of top record 17-make-signoff and in records 18-lane-entry and 19-root-sites (insertion 610.1, 580.1 and 595.5 ps at SS), and in the release run of 1.1 (512.7 ps, top record 31-make-signoff). The script relies on the read order and checks nothing else about the joined nets.
+     - The flat timing script, by hand on the build of top record 17-make-signoff and in records 18-lane-entry and 19-root-sites (insertion 610.1, 580.1 and 595.5 ps at SS), and in the release runs of 1.1 (512.7 ps, top record 31-make-signoff) and 1.2 (512.2 ps, top record 40-make-signoff). The script relies on the read order and checks nothing else about the joined nets.
    * - 17
      - The hand-placed buffers of the planned clock tree were named after the nets that they drive, so the written netlist held a cell and a wire of one name (``clock_gates_0`` and 26 more). Yosys refused it, so equiv, rtl, structure, crossings and power could not run, ir had no power and gatesim could not build the final netlist. The 27 nets got no parasitics, and Verilator refused the netlist in the scan shift simulation (top record 14-make-signoff).
      - serious
@@ -101,7 +101,7 @@ Before design work started, the plan was reviewed against the requirements by wo
      - The tree builder moves the driver of each net that it builds to the middle of the net's sinks. All nine register and clock gate roots left the sites kept free for them, by 2 to 82 um, and column 3's register root stood in a short row above the lane 3 regfile, where the VSS drop peaked at 2.86% against 2.2% (top record 18-lane-entry).
      - moderate
      - After the tree builder, the clock repair step puts each root back on its site, and a flop left more than 40 um from its buffer moves to a nearer buffer of the same tree or gets a buffer of its own (commits 000f619 and 73e23a3).
-     - ir and clocks at sign-off pass in top record 19-root-sites (VSS drop 2.02%, clock slew 38.9 ps), and in the release run of 1.1 (VSS drop 2.01%, clock slew 49.1 ps, top record 31-make-signoff). The far-sink buffers make those flops the latest, and flat block skew grew from 116.5 to 136.8 ps (missed, see row 9). The ECO stage's clock balance brought it back under the limit, 90.6 ps at SS in the release run of 1.1 (top record 31-make-signoff).
+     - ir and clocks at sign-off pass in top record 19-root-sites (VSS drop 2.02%, clock slew 38.9 ps), and in the release run of 1.1 (VSS drop 2.01%, clock slew 49.1 ps, top record 31-make-signoff). The far-sink buffers make those flops the latest, and flat block skew grew from 116.5 to 136.8 ps (missed, see row 9). The ECO stage's clock balance brought it back under the limit, 90.6 ps at SS in the release run of 1.1 (top record 31-make-signoff) and 75.7 ps in that of 1.2 (top record 40-make-signoff), where the VSS drop is 2.01% and clock slew 31.2 ps.
    * - 19
      - Synthesis turns the result queues' ``held_word`` bits whose input is always 1 (the type codes of the flush and command sources, 32 registers) into constants. The sign-off's RTL comparison starts those registers free, and 48 of 8,685 registers' next states differ from the RTL (bits 25 to 27 of each slice's two result entries) in top records 15, 17 and 18. The bench and gatesim pass, and equiv passes every register.
      - moderate
@@ -134,6 +134,11 @@ Before design work started, the plan was reviewed against the requirements by wo
      - The top's hold repair after the tree inserted 13,978 buffers on 9,378 endpoints with one margin of 25 ps (run xtc_top/31-make-signoff). Two in three were scan hops that held about +16 ps, and most of the rest were SRAM inputs clocked about 90 ps after the flops that write them. The placement's repair added 1,241 buffers on SRAM inputs under ideal clocks.
      - moderate
      - Scan chains reordered along the built tree's leaves, the margin set to the estimate's error against extraction (5 ps, 25 ps at the SRAM clock pins), each SRAM's clock fed from the net between its register root and its pair net that leaves the most hold on both sides, no hold repair under ideal clocks, and no hold checks from the test controls (commits d737022 to f589135, top record 34-hold-classes).
-     - On run 31's placement the tree stage repairs 367 endpoints with 673 buffers, and on its netlist placed again without the placement's hold repair 537 with 1,064 (top record 34-hold-classes). The routed figures of the whole change await the release run of 1.2.
+     - On run 31's placement the tree stage repairs 367 endpoints with 673 buffers, and on its netlist placed again without the placement's hold repair 537 with 1,064 (top record 34-hold-classes). In the release run of 1.2 the tree stage repaired 605 endpoints with 1,222 buffers, and the routed top holds 1,590 hold buffers of 39,265 placed cells (15,517 of 53,979 in release 1.1), with hold at FF +8.7 ps at sign-off and in flat timing and block skew 75.7 ps at SS (top record 40-make-signoff).
+   * - 25
+     - The top's ECO stage repairs hold on its own extraction, and the resizer sees the wires of the cells that it adds with no load until routing. With 10 ps more hold at the flops that capture from the data input ports, it put delay cells (HB4xp67) between the command ports and their input buffers; after routing they drove 14.7 fF with 210 ps of slew, and setup at SS read -32.9 ps on five ``cmd_data`` paths into the decoder (top record 39-eco-port-setup).
+     - moderate
+     - The nets of ``cmd_valid``, ``cmd_data`` and ``res_ready`` are ``dont_touch`` during the stage's repair, so that the delay goes after the input buffer, beside the capturing flop (commit c5d8d42).
+     - On the same build the stage then routed with setup +64.2 ps and hold +4.4 ps, and sign-off gave setup +58.0 ps and hold +8.2 ps at FF (top record 39). In the release run of 1.2, setup +58.2 ps at SS and hold +8.7 ps at FF (top record 40-make-signoff).
 
 The first review also recomputed the following and found them sound: the 34-cycle vector slot and the 94% multiplier load, the memory organisation against the bus widths, the reference fetch timing, the shot-end latency (about 21 to 22.5 of 24 cycles), the elastic buffer occupancy, the capture window and spread, the SRAM paths with the derated clock-to-output, and the scan shift time (about 60 us at 100 MHz). The result outputs keep 538 ps inside the block, because the port budgets count from the mean clock arrival at the port registers. The kit's simulation models of both macros OR a write into the old word, and the regfile model has a single address, so the wrappers have their own models.

@@ -3,7 +3,7 @@ Integration notes
 
 Chip integration receives the crosstalk canceller as one hard block, ``xtc_top``, which is placed twice on the readout controller die. The block holds eight placed copies of the hardened lane (``xtc_lane``), 16 SRAM macros in the spine between the two lane rows, and the spine's own cells. Its signal pins lie on the die edges and its supply comes in on M9. The first part of these notes gives what the chip needs to place, connect, clock, test and power the block. The second part gives the lane as the block's own top level uses it. The ports themselves, the command and result links and the registers are specified in the Interface document.
 
-Figures here come from the release run of version 1.1, one ``make signoff`` on commit aa45e70 (runs xtc_lane/21-make-signoff and xtc_top/31-make-signoff), unless another run is named. Both levels are signed off in that run, and every project script passes. Each table and paragraph names the run that its figures come from.
+Figures here come from the release runs of version 1.1, one ``make signoff`` on commit aa45e70 (runs xtc_lane/21-make-signoff and xtc_top/31-make-signoff), and of version 1.2, one ``make signoff`` on commit c5d8d42 (runs xtc_lane/22-make-signoff and xtc_top/40-make-signoff). Each table and paragraph names the run that its figures come from. The lane of both releases is the same: its Liberty models, abstract LEF and netlist are identical byte for byte. The top's port timing, IR drop and power below are renewed from release 1.2's run; the figures of the clock tree at the lane pins and the comparisons of the timing models with flat timing come from release 1.1's run and were not measured again on release 1.2's top.
 
 Block
 -----
@@ -228,7 +228,7 @@ Port budgets count from the mean clock arrival at the port registers, so the tre
      - 
      - 0 in func, 1 in shift
 
-In run xtc_top/31-make-signoff the clock at the port registers spread by 17.4 ps at SS, setup slack was +75.6 ps at SS and hold slack +8.3 ps at SS and +2.6 ps at FF.
+In run xtc_top/40-make-signoff the clock at the port registers spread by 21.6 ps at SS, setup slack was +58.2 ps at SS and hold slack +11.6 ps at SS and +8.7 ps at FF (17.4 ps, +75.6 ps, +8.3 ps and +2.6 ps in run xtc_top/31-make-signoff).
 
 Test
 ~~~~
@@ -281,21 +281,21 @@ Static IR drop may reach 3% per rail across the block. The lane's drop and the t
      - 2.2%
      - 1.81%
      - 2.01%
-     - xtc_top/31-make-signoff
+     - xtc_top/40-make-signoff
    * - lane, from its pins to its cells
      - 0.8%
      - 0.43%
      - 0.32%
-     - xtc_lane/21-make-signoff
+     - xtc_lane/22-make-signoff
    * - block, the sum
      - 3%
      - 2.24%
      - 2.33%
      - 
 
-The sum is an upper bound, because the two levels' worst points do not lie in the same place. In run xtc_top/31-make-signoff the top's worst ``VSS`` drop, 14.1 mV, is at the supply pin of slice 3's regfile, and its worst ``VDD`` drop, 12.7 mV, at slice 1's regfile.
+The sum is an upper bound, because the two levels' worst points do not lie in the same place. In run xtc_top/40-make-signoff the top's worst ``VSS`` drop, 14.1 mV, is at the supply pin of slice 3's regfile, and its worst ``VDD`` drop, 12.6 mV, at slice 1's regfile.
 
-At the testbench's sustained workload the block draws 173.9 mW (run xtc_top/31-make-signoff). By the sign-off's power report of that run, 40.1 mW is the eight lanes at their own run's 5.02 mW (run xtc_lane/21-make-signoff), about 15.0 mW is the top's own cells, and 118.7 mW is SRAM power: 70.7 mW from the macros' typical Liberty views and the 4 mW and 2 mW per macro (48 mW) that the limits set for IR, which sign-off adds on top.
+At the testbench's sustained workload the block draws 172.7 mW (run xtc_top/40-make-signoff; 173.9 mW in run xtc_top/31-make-signoff). By the sign-off's power report of that run, 40.1 mW is the eight lanes at their own run's 5.02 mW (run xtc_lane/22-make-signoff), about 13.8 mW is the top's own cells (5.87 mW of it the clock), and 118.7 mW is SRAM power: 70.7 mW from the macros' typical Liberty views and the 4 mW and 2 mW per macro (48 mW) that the limits set for IR, which sign-off adds on top.
 
 Estimates
 ~~~~~~~~~

@@ -319,7 +319,7 @@ The requirement allows 24 core cycles from the last sample at a lane's pins to i
    * - total
      - 22.1
 
-This leaves 1.9 cycles of margin. The spine takes three cycles rather than two because every signal between a slice and the arbiter starts and ends at a flop, which the first placement of the top showed to be needed (top record 01). The testbench measures 19 cycles on every lane (``scripts/signoff/bench_figures.sh`` in run xtc_top/31-make-signoff), as it has since commit ec04aff brought in the lane's pipelined multipliers and error stage, because the buffer read and the last column take less than their budget at 6 tones. The lane's share ends at ``dec_valid`` after 19.1 cycles. The testbench measures the whole path at the ports, in runs without contention only, and reports it as ``shot_latency_cycles``.
+This leaves 1.9 cycles of margin. The spine takes three cycles rather than two because every signal between a slice and the arbiter starts and ends at a flop, which the first placement of the top showed to be needed (top record 01). The testbench measures 19 cycles on every lane (``scripts/signoff/bench_figures.sh`` in runs xtc_top/31-make-signoff and 40-make-signoff), as it has since commit ec04aff brought in the lane's pipelined multipliers and error stage, because the buffer read and the last column take less than their budget at 6 tones. The lane's share ends at ``dec_valid`` after 19.1 cycles. The testbench measures the whole path at the ports, in runs without contention only, and reports it as ``shot_latency_cycles``.
 
 Shot window gap
 ~~~~~~~~~~~~~~~
@@ -458,7 +458,7 @@ Clock tree
 
 The lane targets 60 ps rather than its allowed 80 because 25 + 80 would exceed the block's 100 ps. With 25 + 60 = 85 ps, 15 ps remain for the spine. The spine's flops are balanced to the lane flops, at the lane pin arrival plus the lane's own insertion, and not to the lane pins, because the spine exchanges data with those flops. Each SRAM is clocked through a buffer of its own from one of the nets between its column's register root and the column pair's net, the one that leaves the most hold slack at the worse of its inputs and outputs. The SRAMs have 50 ps of hold at their inputs and over 400 ps of setup on both sides, so an SRAM clocked with the flops that write it drew several hold buffers on each input (top record 34-hold-classes). A project script measures insertion and skew on the flat design.
 
-The tree stage balances the spine on estimated clock wires, which leaves a few groups of the spine's flops well off the rest once the layout is extracted (run xtc_top/23-make-signoff: 98% of them within 70 ps, but 138 ps from the earliest to the latest). The ECO stage therefore balances the spine again on the routed layout. A clock leaf whose flops come after the lanes' latest flop is made stronger, and every leaf whose earliest flop comes more than 72 ps before the block's latest flop gets a chain of BUFx2 delay cells ahead of it. The lanes' flops are taken from their timing models, at the lane pin's late arrival plus the models' earliest and latest clock paths. Flat timing reads those flops 12.9 ps (the latest) to 22.0 ps (the earliest) later at SS in the release build (run xtc_top/31-make-signoff, compared in the integration notes under Views), because the models carry no on-chip variation, see an ideal edge at the pin and give the earliest flop's early arrival. The delay cells come in steps of about 18 ps, so the budget stays well under 100 ps. On the routed top of run xtc_top/23-make-signoff this gave a block skew of 89.1 ps at SS and 66.6 ps at FF (run xtc_top/24-clock-balance). The delay cells make the stage route the whole top again. Routed inside the stage's own session, that routing was not clean: the router counted no violations, but a fresh check of the routed database found shorts to the M2 supply rails, spacing and minimum-area violations by the thousand (run xtc_top/25-eco-routing). The stage therefore repairs hold and setup on its extraction, writes the edited top as a global route result without signal wires or pin access points, and lets the flow's own route, fill and check steps route and time it in sessions of their own. On run 23's top this routed clean at sign-off and kept hold at +5.2 ps at FF (run 25, addendum). The balance is on in the flow (``TOP_CLOCK_BALANCE`` = 1). In the release run of 1.1 (``make signoff`` on commit aa45e70, run xtc_top/31-make-signoff) it put 625 delay cells ahead of 466 leaves, and flat timing gave a block skew of 90.6 ps at SS and 69.5 ps at FF, with insertion 512.7 ps at SS and 351.0 ps at FF.
+The tree stage balances the spine on estimated clock wires, which leaves a few groups of the spine's flops well off the rest once the layout is extracted (run xtc_top/23-make-signoff: 98% of them within 70 ps, but 138 ps from the earliest to the latest). The ECO stage therefore balances the spine again on the routed layout. A clock leaf whose flops come after the lanes' latest flop is made stronger, and every leaf whose earliest flop comes more than 72 ps before the block's latest flop gets a chain of BUFx2 delay cells ahead of it. The lanes' flops are taken from their timing models, at the lane pin's late arrival plus the models' earliest and latest clock paths. Flat timing reads those flops 12.9 ps (the latest) to 22.0 ps (the earliest) later at SS in the release build (run xtc_top/31-make-signoff, compared in the integration notes under Views), because the models carry no on-chip variation, see an ideal edge at the pin and give the earliest flop's early arrival. The delay cells come in steps of about 18 ps, so the budget stays well under 100 ps. On the routed top of run xtc_top/23-make-signoff this gave a block skew of 89.1 ps at SS and 66.6 ps at FF (run xtc_top/24-clock-balance). The delay cells make the stage route the whole top again. Routed inside the stage's own session, that routing was not clean: the router counted no violations, but a fresh check of the routed database found shorts to the M2 supply rails, spacing and minimum-area violations by the thousand (run xtc_top/25-eco-routing). The stage therefore repairs hold and setup on its extraction, writes the edited top as a global route result without signal wires or pin access points, and lets the flow's own route, fill and check steps route and time it in sessions of their own. On run 23's top this routed clean at sign-off and kept hold at +5.2 ps at FF (run 25, addendum). The stage repairs hold with 12 ps to spare (``TOP_ECO_HOLD_MARGIN``), since its own routing moves hold by several ps: with 8 ps, a command port path repaired to +8.0 ps read -0.1 ps after that routing (run xtc_top/37-tree-hold-routed). The flops that capture from ``cmd_valid``, ``cmd_data`` and ``res_ready`` take 10 ps more (``TOP_ECO_PORT_HOLD_EXTRA``), because a port's hold budget counts from the register nearest the mean clock arrival, which that routing moves as well: in run 37 the command ports missed hold at FF by 3.4 ps at sign-off. The ports' own nets are kept free of repair cells, since the resizer sees a new cell's wires with no load until routing: delay cells put between the ports and their input buffers drove 14.7 fF of routed wire and missed setup by 32.9 ps (run xtc_top/39-eco-port-setup). The balance is on in the flow (``TOP_CLOCK_BALANCE`` = 1). In the release run of 1.1 (``make signoff`` on commit aa45e70, run xtc_top/31-make-signoff) it put 625 delay cells ahead of 466 leaves, and flat timing gave a block skew of 90.6 ps at SS and 69.5 ps at FF, with insertion 512.7 ps at SS and 351.0 ps at FF. In the release run of 1.2 (run xtc_top/40-make-signoff) it put 197 delay cells ahead of 137 leaves, since the tree stage's lighter hold repair leaves the top's flops closer together, and flat timing gave a block skew of 75.7 ps at SS and 64.2 ps at FF, with insertion 512.2 ps at SS and 354.1 ps at FF.
 
 Resets
 ------
@@ -497,7 +497,7 @@ The watchdog runs while the link is up and the deframer is aligned. When no elas
 Size
 ----
 
-The plan estimated 26,000 cells per lane and 16,000 of the top's own, about 224,000 cells in all. The flow's synthesis gives 34,913 cells per lane at 6 tones and 35,161 of the top's own, 314,465 in all (runs xtc_lane/21-make-signoff and xtc_top/31-make-signoff). Placed with the clock trees, hold and repair buffers, the block holds about 341,000 cells (35,845 per lane in run xtc_lane/21-make-signoff and 53,979 of the top's own in run xtc_top/31-make-signoff, the release run of 1.1). We correct the planned size to these figures.
+The plan estimated 26,000 cells per lane and 16,000 of the top's own, about 224,000 cells in all. The flow's synthesis gives 34,913 cells per lane at 6 tones and 34,725 of the top's own, 314,029 in all (runs xtc_lane/22-make-signoff and xtc_top/40-make-signoff, the release run of 1.2). Placed with the clock trees, hold and repair buffers, the block holds about 326,000 cells (35,845 per lane and 39,265 of the top's own in those runs; release 1.1 placed 53,979 of the top's own, run xtc_top/31-make-signoff). We correct the planned size to these figures.
 
 .. list-table::
    :header-rows: 1
@@ -692,7 +692,7 @@ At the top nearly all cells are in the slices. The flow gives each slice about 4
 * ``accumulator``, 954 cells, the 64-bit read-modify-write of the regfile with its pipeline.
 * the slice's own logic, 787 cells, ``reference_reader``, 417, and ``shot_queue``, 401.
 
-The shared logic at the right end (``result_arbiter``, ``command_decoder`` and ``reset_control``) is 1,752 cells. From synthesis to the routed top the top gained 18,818 cells in release 1.1 (run xtc_top/31-make-signoff), most of them hold buffers: 1,241 at placement, 13,978 after the tree, where hold was repaired with 25 ps to spare, 272 at global routing and 26 in the ECO stage. Placement added 2,002 buffers against slew, fanout and long wires, and the ECO stage's clock balance 625 delay cells. Hold is now repaired only on the built tree, with the estimate's error against extraction to spare (5 ps, and 25 ps at the SRAM inputs), after the scan chains are reordered along the tree's leaves and each SRAM's clock is chosen for its hold. On release 1.1's netlist placed again this way the tree stage inserts 1,064 hold buffers (top record 34-hold-classes).
+The shared logic at the right end (``result_arbiter``, ``command_decoder`` and ``reset_control``) is 1,752 cells. From synthesis to the routed top the top gained 18,818 cells in release 1.1 (run xtc_top/31-make-signoff), most of them hold buffers: 1,241 at placement, 13,978 after the tree, where hold was repaired with 25 ps to spare, 272 at global routing and 26 in the ECO stage. Placement added 2,002 buffers against slew, fanout and long wires, and the ECO stage's clock balance 625 delay cells. Hold is now repaired only on the built tree, with the estimate's error against extraction to spare (5 ps, and 25 ps at the SRAM inputs), after the scan chains are reordered along the tree's leaves and each SRAM's clock is chosen for its hold. On release 1.1's netlist placed again this way the tree stage inserts 1,064 hold buffers (top record 34-hold-classes). In the release run of 1.2 (run xtc_top/40-make-signoff) the top places 39,265 cells from 34,725 synthesized: 1,222 hold buffers after the tree, 2 at global routing and 366 in the ECO stage, 197 clock balance delay cells, and 2,373 buffers against slew, fanout and long wires (``scripts/flow/cell_classes.tcl``).
 
 In the RTL of these tables one unit was larger than its function calls for. ``result_queue`` stored fields that its sources never change. Of its 217 flops per slice, 54 were bits of the held words (for example the type codes of the flush and command words) whose value is fixed where the slice builds those words. The flow's synthesis removed them only because it flattens the queue into the slice. The queue also kept a holding register for the decision source, which never loads because that source ranks first, and synthesis kept 19 of its flops per slice. The queue now holds only the fields that change and the decision source has no holding register (see Spine units), so these figures are larger than the present RTL gives.
 

@@ -57,3 +57,5 @@ xtc_top/37-tree-hold-routed,2026-12-26,904ed5b,xtc_top,final (eco stopped at its
 xtc_top/38-candidate-stopped,2026-12-26,f62b2de,xtc_top,ECO stage (stopped in its routing),,,,,,38702,,"whole flow of f62b2de from synthesis at 8 threads on release 1.1's lane, stopped by its memory guard in the ECO stage's detailed routing; no hold repair at placement, 1,222 hold buffers at the tree, 2 at global route, ECO 185 delay cells and 273 hold buffers (458 cells); 38,702 placed cells before the ECO stage, about 39,160 with it; nothing signed off"
 xtc_top/39-eco-port-setup,2026-12-26,acc7cc7,xtc_top,ECO stage (stopped at its check),-0.0329,,0.0050,,,,,"record 38's build with the ECO stage of acc7cc7 (margin 12 ps, 10 ps more at the 116 flops that capture from the data input ports), 6 threads: 368 hold buffers, 553 cells added; setup +83.1 ps before routing and -32.9 ps after it on five cmd_data to decoder beat_data paths, through HB4xp67 delay cells put on the port nets (14.7 fF, 210 ps slew), which the repair saw without wires (EST-0027); hold 5.0 ps SS and 8.6 ps FF on the stage's extraction; port nets kept dont_touch in the repair (c5d8d42); sign-off not run"
 xtc_top/39-eco-port-setup,2026-12-26,c5d8d42,xtc_top,ECO stage and sign-off in part,0.0580,0.000,0.0082,,,39250,5832.4,"the same build's ECO stage again with the port nets dont_touch in the repair (c5d8d42), 6 threads: 363 hold buffers, 548 cells added, setup +64.2 ps and hold +4.4 ps after its routing; sign-off --only placement,power,slack: setup +58.0 ps SS, hold +8.2 ps FF, 172.68 mW (clock 5.87, leakage 2.123); flat block skew 77.6 ps SS and 63.9 ps FF, flat hold +8.2 ps FF (FLAT TIMING PASS); cells by class: 1,587 hold, 2,373 repair, 185 balance"
+xtc_lane/22-make-signoff,2026-12-26,c5d8d42,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 06:33 to 10:23 (exit status 2 from the top's record check); every sign-off figure that of xtc_lane/21, Liberty models, LEF and netlist identical byte for byte; SIGNOFF PASS, 27 passed; hand-off SDC of 6 files within 0.001 ps of sign-off"
+xtc_top/40-make-signoff,2026-12-26,c5d8d42,xtc_top,final (eco),0.058,0.000,0.009,0,0,39265,5833.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 06:33 to 10:23; RTL without constant flops, hold repair at its causes, ECO margin 12 ps with 10 ps more at the data input ports' flops and those ports' nets dont_touch; tree stage 1,222 hold buffers, ECO 197 delay cells on 137 leaves and 366 hold buffers; SIGNOFF FAIL xtc_top on record alone (cell area 5,833.6 and wire 425,186 against release 1.1's 7,005.2 and 450,974), 28 passed, rtl proves all 7,895 registers; every project script passes, HANDOFF SDC PASS, FLAT TIMING PASS: block skew 75.7 ps SS and 64.2 FF, hold +8.7 ps FF; 172.67 mW, clock 5.87, leakage 2.123; runs/signoff.csv renewed and sign-off of the same build again, see the record"
