@@ -1,5 +1,5 @@
 xtc_top/39-eco-port-setup: the ECO stage with the port hold extra misses setup on the command ports after its routing
-===================================================================================================================
+=====================================================================================================================
 
 Question
 --------

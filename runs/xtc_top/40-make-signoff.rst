@@ -1,5 +1,5 @@
 Top in make signoff from a clean checkout, commit c5d8d42: every check passes but record, which passes once runs/signoff.csv holds this build's figures
-=====================================================================================================================================================
+=======================================================================================================================================================
 
 This is the top's part of one ``make signoff`` run on a fresh clone of commit c5d8d42, with an empty build folder and an empty HOME (``make signoff TOP_THREADS=8 SIGNOFF_JOBS=8``, started 06:33 UTC on 2026-12-26, ended 10:23 with exit status 2, 3 h 50 min). The lane's part is run xtc_lane/22-make-signoff. The clone was not changed during the run. Against release 1.1 (run xtc_top/31-make-signoff, commit aa45e70) the run has the RTL without its constant flops (top record 36), the hold repair recovered at its causes (top record 34: scan chains reordered along the built tree, tree-stage margin 5 ps with 25 ps at the SRAM clock pins, SRAM feeds chosen for hold, no hold repair at placement, no hold checks from the test controls), the tie order of ``scan_chain.tcl`` (top record 32), the ECO stage's margin of 12 ps with 10 ps more at the flops that capture from the data input ports and those ports' nets kept free of repair cells (top records 37 and 39), and the hand-off SDC of finding 1 (top record 33).
 
@@ -154,6 +154,29 @@ Every project script passes. ``handoff_sdc.sh`` reads the hand-off SDC of this r
     flat hold shift FF: WNS 8.7 ps, TNS 0.0 ps, limit 0 pass
     FLAT TIMING PASS
 
+The record check, then sign-off again
+-------------------------------------
+
+``runs/signoff.csv`` was renewed from this build in the clone, each run in an output folder of its own: ``signoff run signoff/xtc_top.toml --only placement,routing,power,slack --record -j 4`` (09:59 to 10:12 UTC) wrote eight figures, and ``--only size,constrained --record -j 4`` (10:18 to 10:27) two more::
+
+    N/A   record       8 figures were written to runs/signoff.csv, not compared
+    figures: die_area_um2=1.4466e+05 core_area_um2=1.428e+05 cell_area_um2=5833.6 wire_length_um=4.2519e+05 power_mw=172.67 period_ns=0.9412 setup_slack_ns=0.058249 hold_slack_ns=0.008673
+    N/A   record       2 figures were written to runs/signoff.csv, not compared
+    figures: synth_cells=34725 timed_endpoints=37104
+
+Changed: cell area 7,005.17 to 5,833.62 um2, wire length 450,974 to 425,186 um, power 173.878 to 172.674 mW, setup slack 75.64 to 58.249 ps, hold slack 2.619 to 8.673 ps, synthesized cells 35,161 to 34,725 and timed endpoints 37,820 to 37,104. Then the full ``signoff run signoff/xtc_top.toml -j 8`` of the same build, in an output folder of its own, from 10:29 to 11:07::
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_vector_cycles=25.5 bench_shot_latency_cycles=19 synth_cells=34725 die_area_um2=1.4466e+05 core_area_um2=1.428e+05 cell_area_um2=5833.6 wire_length_um=4.2519e+05 power_mw=172.67 period_ns=0.9412 setup_slack_ns=0.058249 hold_slack_ns=0.008673 timed_endpoints=37104 exceptions=10 excepted_endpoints=20 max_delays_ns=0.9412
+    SIGNOFF PASS xtc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every group passed as in the first sign-off, with the same figures. ``runs/signoff.csv`` is not read by the flow, so the tagged commit, which holds it, builds the same top as c5d8d42; that a fresh ``make signoff`` of the tagged commit gives this verdict rests on that, and was not run. The project's scripts were not run again after the second sign-off; they ran in the ``make signoff`` above on the same build.
+
 .. image:: 40-make-signoff.png
 
 The picture is the routed top of this run, drawn by ``flow/xtc_top/layout_image.tcl``.
+
+Decision
+--------
+
+This run is release 1.2. Both levels are signed off on its build, the lane in the run itself and the top once ``runs/signoff.csv`` holds its figures, and every project script passes. The job's targets are met: 39,265 placed top cells against at most 42,000, hold at FF +8.7 ps at sign-off and in flat timing against at least +2.6 ps, and flat block skew at SS 75.7 ps against at most 93.2 ps. The ECO stage's own check read hold at FF as +0.4 ps on ``cmd_data[40]``, which top record 41 follows up.

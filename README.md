@@ -2,61 +2,78 @@
 
 This block cancels the crosstalk between the readout tones of a multiplexed qubit readout receiver and decides each qubit's state at the end of a shot. It takes eight converter streams, subtracts a complex crosstalk matrix from every sample vector, integrates each tone against its matched-filter kernel, and adapts the matrix by LMS between shots. It is built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C) as two levels: `xtc_lane`, a hardened partition placed eight times, and `xtc_top`, which holds the lanes, a spine with 16 SRAM macros and the command and result links. The design has 6 tones per lane (`TONES` in `rtl/xtc_pkg.sv`).
 
-**Release 1.1: one `make signoff` from a clean checkout of commit aa45e70 gives `SIGNOFF PASS xtc_lane` and `SIGNOFF PASS xtc_top`, and every project script passes, flat clock timing included (block skew 90.6 ps at SS and 69.5 ps at FF against 100; runs xtc_lane/21-make-signoff and xtc_top/31-make-signoff). `signoff/pending` is empty.**
+**Release 1.2: one `make signoff` from a clean checkout of commit c5d8d42 gives `SIGNOFF PASS xtc_lane`, and at the top every check of the design passes, with the record check failing only because `runs/signoff.csv` still held release 1.1's area and wire length. With the figures of that build recorded (tag `v1.2`), sign-off of the same build gives `SIGNOFF PASS xtc_top` (runs xtc_lane/22-make-signoff and xtc_top/40-make-signoff). Every project script passes, flat clock timing included (block skew 75.7 ps at SS and 64.2 ps at FF against 100). `signoff/pending` is empty.**
 
-Release 1.2 is in progress on main and is not signed off: its `make signoff` has not run. Main holds the changes listed under Toward release 1.2 below, and release 1.1 (tag `v1.1`) is the state that is signed off.
+![xtc_top routed](runs/xtc_top/40-make-signoff.png)
 
-![xtc_top routed](runs/xtc_top/31-make-signoff.png)
-
-The picture is the routed top of run xtc_top/31-make-signoff (commit aa45e70): the eight lanes in two rows, the lower row unturned and the upper row turned by 180 degrees, and the spine between them with each column's two trace RAMs back to back, the regfiles beside them and each slice's cells in its own colour.
+The picture is the routed top of run xtc_top/40-make-signoff (commit c5d8d42): the eight lanes in two rows, the lower row unturned and the upper row turned by 180 degrees, and the spine between them with each column's two trace RAMs back to back, the regfiles beside them and each slice's cells in its own colour.
 
 ## Status
 
-`make signoff TOP_THREADS=8 SIGNOFF_JOBS=8` ran end to end on a fresh clone of commit aa45e70, with an empty build folder and an empty HOME, from 12:20 to 16:33 UTC on 2026-12-25, and ended with exit status 0:
+`make signoff TOP_THREADS=8 SIGNOFF_JOBS=8` ran end to end on a fresh clone of commit c5d8d42, with an empty build folder and an empty HOME, from 06:33 to 10:23 UTC on 2026-12-26 (3 h 50 min), and ended with exit status 2:
 
-- `SIGNOFF PASS xtc_lane: 27 passed` (run xtc_lane/21-make-signoff);
-- `SIGNOFF PASS xtc_top: 29 passed` (run xtc_top/31-make-signoff): lvs, routing, drc, equiv, rtl, gatesim, bench, coverage, mutants, ir, record, levels and the rest;
-- `check_floorplan` at both levels, `xstate.sh`, `bench_figures.sh`, `scan_shift.sh`, `slvt_share.tcl` and `flat_timing.sh` pass. Flat timing: insertion 512.7 ps at SS and 351.0 ps at FF, block skew 90.6 ps at SS and 69.5 ps at FF, skew inside each lane 41.4 and 34.7 ps, hold +8.3 and +2.6 ps.
+- `SIGNOFF PASS xtc_lane: 27 passed` (run xtc_lane/22-make-signoff), every figure that of release 1.1's lane;
+- `SIGNOFF FAIL xtc_top (not signed off): 28 passed; failed: record` (run xtc_top/40-make-signoff): lvs, routing, drc, equiv, rtl (all 7,895 registers proved), gatesim, bench, coverage, mutants, ir, levels and the rest pass. The record check compares the run's main figures with `runs/signoff.csv`, which held release 1.1's, and the cell area (5,833.6 against 7,005.2 um2) and wire length (425,186 against 450,974 um) had moved by more than 2%, as this release meant them to.
+- `runs/signoff.csv` was then renewed from that build by `signoff run --record` (the placement, routing, power, slack, size and constrained groups), and a full `signoff run signoff/xtc_top.toml` of the same build gave `SIGNOFF PASS xtc_top: 29 passed`. The flow reads nothing that this changes.
+- `handoff_sdc.sh`, `check_floorplan` at both levels, `xstate.sh`, `bench_figures.sh`, `scan_shift.sh`, `slvt_share.tcl` and `flat_timing.sh` pass. Flat timing: insertion 512.2 ps at SS and 354.1 ps at FF, block skew 75.7 ps at SS and 64.2 ps at FF, skew inside each lane 41.4 and 34.7 ps, hold +13.8 and +8.7 ps.
 
-The change since run xtc_top/28-make-signoff, which missed only the static VSS drop (2.2096% against 2.2%), is the top's power grid: each SRAM's grid now keeps the core grid 1 um off the macro's top and bottom, so that the core's M5 straps reach the first cell rail above and below it (commit 2bd5882, top record 30). The VSS drop is 2.0123%, its worst point now a regfile's own supply pin. The RTL is frozen (see the specification, RTL freeze).
+The RTL is frozen (see the specification, RTL freeze); the changes of this release are listed under its release notes.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Vector throughput per lane | 34 core cycles | 25.5 (6 tones) on every lane | `scripts/signoff/bench_figures.sh`, xtc_top/31-make-signoff, aa45e70 |
-| Shot-end latency, no contention | 24 core cycles | 19 on every lane | `scripts/signoff/bench_figures.sh`, xtc_top/31-make-signoff, aa45e70 |
-| Testbench runs | all pass | 23 of 23 items at the top, 16 of 16 in the lane | signoff bench, xtc_top/31 and xtc_lane/21-make-signoff, aa45e70 |
-| Coverage, lines and branches | 90% | top 98.6% and 98.0%, lane 99.1% and 98.9% | signoff coverage, xtc_top/31 and xtc_lane/21-make-signoff, aa45e70 |
-| Mutants caught, all modules | 85% of 30 | top 86.7% (26 of 30), lane 93.3% (28 of 30) | signoff mutants, xtc_top/31 and xtc_lane/21-make-signoff, aa45e70 |
-| Mutants caught, control logic | 70% of 20 | top 95% (19 of 20), lane 90% (18 of 20) | signoff mutants, xtc_top/31 and xtc_lane/21-make-signoff, aa45e70 |
-| No unknown control output after reset | 0 cycles | passes | `scripts/signoff/xstate.sh`, xtc_top/31-make-signoff, aa45e70 |
-| Scan shift, every chain | passes | lane 4,540 flops and 1 latch; top 8 chains of 5,476 to 5,646 flops, each through its lane first | `scripts/signoff/scan_shift.sh`, xtc_top/31-make-signoff, aa45e70 |
-| Lane cells (planned 26,000) | 78,000 at most (1.5 x 52,000) | 35,845 placed and routed | xtc_lane/21-make-signoff, aa45e70 |
-| Lane setup and hold, extracted | 0 ps | +14.1 ps setup at SS, +8.8 ps hold at FF | xtc_lane/21-make-signoff, aa45e70 |
-| Lane utilization | 58% placed | 58.0% placed (149.904 x 59.94 um) | `scripts/flow/check_floorplan`, xtc_lane/21-make-signoff, aa45e70 |
-| Lane clock skew, core_clk, flat | 80 ps (60 target) | 41.4 ps at SS, 34.7 ps at FF in every lane | `scripts/signoff/flat_timing.sh`, xtc_top/31-make-signoff, aa45e70 |
-| Lane IR drop | 0.8% | 0.43% VDD (3.04 mV), 0.32% VSS | xtc_lane/21-make-signoff, aa45e70 |
-| Lane DRC, LVS | clean | pass, pass | xtc_lane/21-make-signoff, aa45e70 |
-| SLVT share | 28% at most | 0.4% lane (127 of 35,845 cells), 0.5% top (288 of 53,979) | `scripts/signoff/slvt_share.tcl`, xtc_top/31-make-signoff, aa45e70 |
-| Top setup and hold, extracted | 0 ps | +75.6 ps setup at SS; hold +8.3 ps at SS and +2.6 ps at FF | xtc_top/31-make-signoff, aa45e70 |
-| Top clock, flat | 600 ps insertion, 100 ps skew | 512.7 ps insertion at SS, 351.0 ps at FF; block skew 90.6 ps at SS, 69.5 ps at FF | `scripts/signoff/flat_timing.sh`, xtc_top/31-make-signoff, aa45e70 |
-| Top clock slew | 60 ps at TT | 49.1 ps | xtc_top/31-make-signoff, aa45e70 |
-| Top IR drop | 2.2% | 1.81% VDD (12.7 mV), 2.01% VSS (14.1 mV) | xtc_top/31-make-signoff, aa45e70 |
-| Top DRC, LVS | clean | pass, pass | xtc_top/31-make-signoff, aa45e70 |
-| Top cells, die | 48,000 at most (1.5 x 32,000) | 35,161 synthesized (size check passes); 53,979 placed with the tree, hold, fanout and clock balance buffers; die 631.8 x 228.96 um | xtc_top/31-make-signoff, aa45e70 |
-| Top power at the workload | none set | 173.9 mW (158.9 mW of it the SRAM macros' typical-only figures, an estimate) | xtc_top/31-make-signoff, aa45e70 |
+| Vector throughput per lane | 34 core cycles | 25.5 (6 tones) on every lane | `scripts/signoff/bench_figures.sh`, xtc_top/40-make-signoff, c5d8d42 |
+| Shot-end latency, no contention | 24 core cycles | 19 on every lane | `scripts/signoff/bench_figures.sh`, xtc_top/40-make-signoff, c5d8d42 |
+| Testbench runs | all pass | 23 of 23 items at the top, 16 of 16 in the lane | signoff bench, xtc_top/40 and xtc_lane/22-make-signoff, c5d8d42 |
+| Coverage, lines and branches | 90% | top 98.5% and 97.8%, lane 99.1% and 98.9% | signoff coverage, xtc_top/40 and xtc_lane/22-make-signoff, c5d8d42 |
+| Mutants caught, all modules | 85% of 30 | top 86.7% (26 of 30), lane 93.3% (28 of 30) | signoff mutants, xtc_top/40 and xtc_lane/22-make-signoff, c5d8d42 |
+| Mutants caught, control logic | 70% of 20 | top 95% (19 of 20), lane 90% (18 of 20) | signoff mutants, xtc_top/40 and xtc_lane/22-make-signoff, c5d8d42 |
+| No unknown control output after reset | 0 cycles | passes | `scripts/signoff/xstate.sh`, xtc_top/40-make-signoff, c5d8d42 |
+| Scan shift, every chain | passes | lane 4,540 flops and 1 latch; top 8 chains of 5,455 to 5,606 flops, each through its lane first | `scripts/signoff/scan_shift.sh`, xtc_top/40-make-signoff, c5d8d42 |
+| Lane cells (planned 26,000) | 78,000 at most (1.5 x 52,000) | 35,845 placed and routed | xtc_lane/22-make-signoff, c5d8d42 |
+| Lane setup and hold, extracted | 0 ps | +14.1 ps setup at SS, +8.8 ps hold at FF | xtc_lane/22-make-signoff, c5d8d42 |
+| Lane utilization | 58% placed | 58.0% placed (149.904 x 59.94 um) | `scripts/flow/check_floorplan`, xtc_lane/22-make-signoff, c5d8d42 |
+| Lane clock skew, core_clk, flat | 80 ps (60 target) | 41.4 ps at SS, 34.7 ps at FF in every lane | `scripts/signoff/flat_timing.sh`, xtc_top/40-make-signoff, c5d8d42 |
+| Lane IR drop | 0.8% | 0.43% VDD (3.04 mV), 0.32% VSS | xtc_lane/22-make-signoff, c5d8d42 |
+| Lane DRC, LVS | clean | pass, pass | xtc_lane/22-make-signoff, c5d8d42 |
+| SLVT share | 28% at most | 0.4% lane (127 of 35,845 cells), 0.8% top (302 of 39,265) | `scripts/signoff/slvt_share.tcl`, xtc_top/40-make-signoff, c5d8d42 |
+| Top setup and hold, extracted | 0 ps; hold at FF +2.6 ps or more (release 1.2) | +58.2 ps setup at SS; hold +11.6 ps at SS and +8.7 ps at FF | xtc_top/40-make-signoff, c5d8d42 |
+| Top clock, flat | 600 ps insertion, 100 ps skew; 93.2 ps at SS at most (release 1.2) | 512.2 ps insertion at SS, 354.1 ps at FF; block skew 75.7 ps at SS, 64.2 ps at FF; hold +8.7 ps at FF | `scripts/signoff/flat_timing.sh`, xtc_top/40-make-signoff, c5d8d42 |
+| Top clock slew | 60 ps at TT | 31.2 ps | xtc_top/40-make-signoff, c5d8d42 |
+| Top IR drop | 2.2% | 1.81% VDD (12.6 mV), 2.01% VSS (14.1 mV) | xtc_top/40-make-signoff, c5d8d42 |
+| Top DRC, LVS | clean | pass, pass | xtc_top/40-make-signoff, c5d8d42 |
+| Top cells, die | 48,000 at most (1.5 x 32,000); 42,000 placed at most (release 1.2) | 34,725 synthesized (size check passes); 39,265 placed with the tree, hold, fanout and clock balance buffers; die 631.8 x 228.96 um | xtc_top/40-make-signoff, c5d8d42 |
+| Top power at the workload | none set | 172.7 mW (158.9 mW of it the SRAM macros' typical-only figures, an estimate) | xtc_top/40-make-signoff, c5d8d42 |
 
-The lane repeated runs xtc_lane/17 to 20 in every figure that sign-off prints. Against run 28, whose power grid kept 2 um round each SRAM, the ECO stage's balance placed 625 delay cells instead of 612, and block skew at SS read 90.6 ps instead of 87.6 ps; how much of that comes from the grid and how much from the top's flow not repeating bit for bit was not separated.
+## Release notes, version 1.2
 
-## Toward release 1.2
+- Contents: as version 1.1, with the changes below.
+  - Hand-off SDC: `make lane-views` and `make top-handoff` write each level's SDC for each mode and corner as plain SDC, with each corner's mean clock arrival folded into the port delays, and `scripts/signoff/handoff_sdc.sh` reads each file alone in a fresh sta session and compares every port slack with sign-off's (top record 33). In the release run all 12 files give sign-off's port slacks within 0.002 ps.
+  - Integration notes: what each timing model holds and what the chip must apply, and the figures of release 1.1's run renewed; the Interface gives the outcome of words of one lane that meet in the result queue, the model follows it, and the bench run `meetings` checks it on every lane (top record 35).
+  - RTL: the result arbiter forms the status word's constant bits instead of 22 flops with tied inputs, and the result queue drops the decision source's holding register and holds only the fields that its other sources set (top record 36). Synthesized top cells 35,161 to 34,725, registers 8,029 to 7,839; the rtl check proves every register.
+  - A top flow that repeats: `scan_chain.tcl` removes its unused ties by name, and two builds at 4 threads give identical databases from placement through the ECO stage (top record 32).
+  - Hold repair recovered at its causes (top record 34): the scan chains are reordered along the built tree's leaves, the tree stage repairs hold with the estimate's error against extraction to spare (5 ps, 25 ps at the SRAM clock pins) instead of 25 ps for every endpoint, each SRAM's clock feed is chosen for hold on both sides, placement no longer repairs hold under ideal clocks, and the test controls draw no hold checks. The ECO stage repairs with 12 ps to spare, 10 ps more at the flops that capture from the data input ports, whose own nets it keeps free of repair cells (top records 37 and 39).
+  - `scripts/flow/cell_classes.tcl` (`make top-cell-classes`) counts the routed top's cells by the step that made them.
+- Build: `make signoff TOP_THREADS=8 SIGNOFF_JOBS=8` from a clean checkout builds both levels, signs them off and runs the project's scripts, in about 3 h 50 min on 15 cores; `make ci` runs the checks that CI runs.
+- Run: `make signoff` on commit c5d8d42, runs xtc_lane/22-make-signoff and xtc_top/40-make-signoff. Verdicts: `SIGNOFF PASS xtc_lane: 27 passed`; `SIGNOFF FAIL xtc_top` on the record check alone, then `SIGNOFF PASS xtc_top: 29 passed` on the same build with the renewed `runs/signoff.csv`; every project script passes, `flat_timing.sh` and `handoff_sdc.sh` included.
+- The tag `v1.2` is on the commit that adds these records. It differs from c5d8d42 only in documents, run records, the runs table, the picture and `runs/signoff.csv`; the flow reads none of these.
+- Open at release: the weaknesses below. `signoff/pending` is empty.
 
-These changes are on main since release 1.1. None of them has run in one `make signoff` yet, and each figure below names the run that made it.
+Before and after, the top, release 1.1 (run xtc_top/31-make-signoff) against release 1.2 (run xtc_top/40-make-signoff); cells by class from `scripts/flow/cell_classes.tcl`, the rest from sign-off:
 
-- Hand-off SDC: `make lane-views` and `make top-handoff` write each level's SDC for each mode and corner as plain SDC, with each corner's mean clock arrival folded into the port delays, and `scripts/signoff/handoff_sdc.sh` reads each file alone in a fresh sta session and compares every port slack with sign-off's. On release 1.1's databases all 12 files give sign-off's port slacks within 0.002 ps, and the check fails on release 1.1's SDC (top record 33-handoff-sdc).
-- Integration notes: every figure renewed from the release run of 1.1, and a section on what each timing model holds (no derates, no uncertainty, ideal clock edge) and what the chip must apply, with the lane models against flat timing.
-- Interface: the outcome of words of one lane that meet in the result queue, cycle by cycle, and of a `LINK_RESET` near a shot's last sample. Where a converter-side cycle decides, as in top record 22's held window and flush words, the order and the lost word are free. The model follows it, and the bench run `meetings` checks it on every lane (top record 35-queue-meetings).
-- RTL: the result arbiter forms the status word's constant bits instead of 22 flops with tied inputs, and the result queue drops the decision source's holding register, whose bits were release 1.1's 152 random compare points, and holds only the fields that its other sources set. Synthesized top cells fall from 35,161 to 34,725 and registers from 8,029 to 7,839. Top mutants 26 of 30 and 19 of 20 with the extended `meetings` run (top record 36-rtl-constants). The rtl and equiv checks of the changed RTL need the routed top and have not run.
-- A top flow that repeats: `scan_chain.tcl` removed 8,037 unused ties in the order of their database objects' addresses, which change between sessions, so the cells created later took other database ids and the tree builder built its roots in another order. Removed by name, two builds at 4 threads give identical databases from placement through the final stage (top record 32-repeat).
-- Hold repair: the scan chains are reordered along the built tree's leaves, the tree stage repairs hold with the estimate's error against extraction to spare (5 ps, 25 ps at the SRAM clock pins) instead of 25 ps for every endpoint, each SRAM's clock feed is chosen for hold on both sides, placement no longer repairs hold under ideal clocks, and the test controls draw no hold checks (top record 34-hold-classes). Routed on release 1.1's placement with part of these changes, the top placed 42,342 cells against 53,979 and 6,163.6 um2 against 7,005.2 for 173.37 mW against 173.88, with flat block skew 89.2 ps at SS, but missed hold at FF by 3.4 ps at sign-off on seven command-port paths (top record 37-tree-hold-routed). The ECO stage's hold margin is now 12 ps, and the flops that capture from the data input ports take 10 ps more. With both, the ECO stage put hold delay cells on the command ports' own nets, which its repair saw without wires, and missed setup by 32.9 ps after its routing (top record 39-eco-port-setup); the port nets are now kept free of repair cells (commit c5d8d42). The whole flow of commit f62b2de, the RTL change included, placed 38,702 cells before its ECO stage and about 39,160 with it, and was stopped in that stage's routing before sign-off (top record 38-candidate-stopped).
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Placed cells (sign-off's count) | 53,979 | 39,265 |
+| Cell area without macros, taps and fill | 7,005.2 um2 | 5,833.6 um2 |
+| Hold buffers (tree stage, global route, ECO stage) | 15,517 (1,168.1 um2) | 1,590 (126.6 um2) |
+| Other repair buffers (placement, fanout, ports) | 2,377 (210.3 um2) | 2,373 (212.8 um2) |
+| Clock balance delay cells | 625 | 197 |
+| Clock tree cells | 1,532 | 1,553 |
+| Synthesized cells in the routed top | 33,832 | 33,456 |
+| Leakage at TT | 2.137 mW | 2.123 mW |
+| Power at the workload, clock power | 173.88 mW, 6.19 mW | 172.67 mW, 5.87 mW |
+| Setup at SS, hold at FF (sign-off) | +75.6 ps, +2.6 ps | +58.2 ps, +8.7 ps |
+| Flat block skew at SS / FF | 90.6 / 69.5 ps | 75.7 / 64.2 ps |
+| Wire length | 450,974 um | 425,186 um |
 
 ## Release notes, version 1.1
 
@@ -76,25 +93,25 @@ These changes are on main since release 1.1. None of them has run in one `make s
 
 ## Open items and known weaknesses
 
-`signoff/pending` is empty: no item of either level is open at sign-off (runs xtc_lane/21 and xtc_top/31-make-signoff).
+`signoff/pending` is empty: no item of either level is open at sign-off (runs xtc_lane/22 and xtc_top/40-make-signoff).
 
 Known weaknesses:
 
 - Where the ECO stage changes the top (a clock balance, or a setup or hold repair), the flow's route step routes the whole top again in a session of its own. The stage repairs only before that routing; a miss after it stops the build.
-- The rtl check of release 1.1 proves 8,048 of 8,200 registers. Its 152 compare points on 64 random runs of 20,000 cycles are the decision source's `held_word[0]` bits, which the RTL on main no longer has; the rtl check of that RTL has not run.
-- Hold at FF has 2.6 ps to spare at the top's sign-off and in flat timing (run xtc_top/31-make-signoff), on a scan-in path inside a result queue (`read_held_address[5]` to the SI pin of `held_word[3][15]` in slice 1); run 28 had 4.2 ps.
-- The static VSS drop at the top is 2.0123% against 2.2% (run 31), 0.19% of margin. Its worst point is column 3's regfile's own supply pin, so the macros' power figures, which are typical-only estimates, decide it.
-- Flat block skew at SS is 90.6 ps against 100 ps (run 31); it was 87.6 ps in run 28, before the grid change.
-- Release 1.1's hold repair after the tree kept a margin of 25 ps. On main the margin is 5 ps with the classes' causes mended (top record 34), and routed on release 1.1's placement the command ports' hold missed by 3.4 ps at FF (top record 37); the ECO stage's larger port margin that answers it missed setup after its routing on the port nets (top record 39), and with those nets kept free of repair cells it has not yet been signed off.
+- The release run's `make signoff` ended on a record check that held the previous release's figures; its top is signed off by a second sign-off of the same build after the figures were recorded (run xtc_top/40-make-signoff). A fresh `make signoff` of the tagged commit was not run again.
+- Hold at FF has 8.7 ps to spare at the top's sign-off and in flat timing (run xtc_top/40-make-signoff), inside slice 4's accumulator. The ECO stage's own check after routing read only +0.4 ps, on `cmd_data[40]`, which its repair left unrepaired (RSZ-0064): its timing launches the command ports' data from an earlier clock arrival than sign-off's mean at the port registers (258.3 against 291.9 ps at FF), so the stage came within 0.4 ps of stopping a build that sign-off passes with +12.1 ps on its ports.
+- The static VSS drop at the top is 2.014% against 2.2% (run 40), 0.19% of margin. Its worst point is column 3's regfile's own supply pin, so the macros' power figures, which are typical-only estimates, decide it.
+- Setup at SS has 58.2 ps to spare at the top (run 40), against 75.6 ps in release 1.1, on `cmd_data[57]` into the decoder: the ECO stage's hold repair at the command ports spends it.
+- The ECO stage's repair sees the wires of the cells it adds with no load until its routing (EST-0027). Kept off the port nets, its delay cells stand by the pins they repair, but a cell put on a long net would again cost setup after routing that the repair did not see (top record 39).
 - sta joins the parasitics of a net that crosses a lane's edge only when the top's SPEF is read before the lanes'. `flat_timing.sh` relies on that order and checks nothing else about the joined nets.
 - The flat timing reads the lanes' latest flop 12.9 ps later than the lanes' timing model at SS, and the lanes' outputs 10.9 to 19.6 ps earlier, because the models carry no derates and see an ideal edge (integration notes, Timing models).
 - The top's clock-gated trees reach their flops later than the register trees, because the gates roots reach their clock gates through 50 to 100 um of wire. They hold the top's latest flops and most of the register-to-register hold endpoints (top record 34); this is not mended.
 - The SRAM clock feeds chosen for hold load the column pair nets, and the top's registers come 15 to 20 ps later at SS than with each SRAM fed from its register root (top record 34).
 - The shift constraints drop the D-pin hold checks between flops inside the lane, because the converter-side flops take the core clock through the test clock mux; the scan shift simulation backs that with random inputs.
-- Top mutants: 26 of 30 (all modules) and 19 of 20 (control). Lane mutants 9 and 109 are caught only by the elastic buffer's unit test, which sign-off does not count. The other survivors are argued in lane record 16 and top record 22.
+- Top mutants: 26 of 30 (all modules) and 19 of 20 (control). Lane mutants 9 and 109 are caught only by the elastic buffer's unit test, which sign-off does not count. The other survivors are argued in lane record 16 and top records 22 and 36.
 - The result queue's held flush register has a mutant (an inverted tag bit) that no case can reach, because the Interface leaves the order of converter-side words free (top records 22 and 35); it is not in the present draw. The case that catches the held `WINDOW_UNARMED` word (top record 36) relies on a window landing in the DECISION's cycle, which the simulation shows and the Interface does not fix.
-- The top's flow repeats from placement through the ECO stage at 4 threads (top record 32-repeat). Repeating at 8 threads and the hand-off have not been shown with two builds.
-- `make signoff` takes about 4 h 15 min on 15 cores (4 h 13 min in runs xtc_lane/21 and xtc_top/31), since the ECO stage's route step routes the whole top a second time.
+- The top's flow repeats from placement through the ECO stage at 4 threads (top record 32-repeat). Repeating at 8 threads and the hand-off have not been shown with two builds; the release run's tree stage found the same 605 endpoints and 1,222 hold buffers as a build of the same flow without the tie order (top record 38), and its ECO stage put 197 delay cells and 366 hold buffers where that build's, run again at 6 threads, put 185 and 363 (top record 39).
+- `make signoff` takes about 3 h 50 min on 15 cores (runs xtc_lane/22 and xtc_top/40), since the ECO stage's route step routes the whole top a second time.
 - The limits file plans 52,000 cells for the lane and 32,000 for the top, twice the requirements' estimates of 26,000 and 16,000.
 
 ## Layout of the repository
