@@ -246,6 +246,46 @@ if {$worst_setup >= 0 && $worst_hold >= 0 && $::clock_balance_pads == 0} {
 }
 repair
 unset_dont_touch [get_nets $port_nets]
+
+# Endpoints that the repair leaves below the margin get delay cells by hand, one at a time in
+# front of the pin, while the pin keeps setup to spare. In the release build of commit c5d8d42
+# the repair inserted nothing on cmd_data[40] into the decoder's beat_data[40] (RSZ-0064)
+# though the path had 188 ps of setup, and hold at FF read +0.4 ps after the stage's routing
+# (top record 41).
+# The cells stand at the pin and drive only it, so their missing wires cost little.
+set delay_master [[ord::get_db] findMaster $::env(ECO_DELAY_CELL)]
+if {$delay_master eq "NULL"} {
+  error "ECO: no master $::env(ECO_DELAY_CELL)"
+}
+set units [$block getDbUnitsPerMicron]
+set delay_cells 0
+set delay_endpoints 0
+# The endpoints are named first, since the paths die with the first edit.
+set left_pins [lmap path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                                -slack_max $::env(ECO_HOLD_MARGIN)] {get_full_name [get_property $path_end endpoint]}]
+foreach name $left_pins {
+  set pin [get_pins $name]
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL"} continue
+  set inst [$db_pin getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  set added 0
+  while {[get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN) && $added < $::env(ECO_DELAY_CELLS_MAX)
+         && [get_property $pin slack_max] > $::env(ECO_DELAY_SETUP_KEEP)} {
+    incr delay_cells
+    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [list $pin] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+    incr added
+  }
+  if {$added > 0} {
+    incr delay_endpoints
+    puts [format "ECO: %d delay cells before %s, hold %.1f ps, setup %.1f ps" $added [get_full_name $pin] \
+      [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+}
+puts "ECO: $delay_cells delay cells by hand before $delay_endpoints endpoints that the repair left below the margin"
 foreach name [lsort -unique [concat $mixed_pins $port_pins]] {
   unset_clock_uncertainty -hold [get_pins $name]
 }

@@ -159,6 +159,14 @@ TOP_ECO_HOLD_MARGIN ?= 12
 TOP_ECO_MIXED_HOLD_EXTRA ?= 10
 # Flops that capture from the data input ports take this much more, see eco.tcl.
 TOP_ECO_PORT_HOLD_EXTRA ?= 10
+# Endpoints that the stage's repair leaves below its margin get up to TOP_ECO_DELAY_CELLS_MAX
+# of these delay cells in front of the pin, each only while the pin has more than
+# TOP_ECO_DELAY_SETUP_KEEP ps of setup at SS, which covers one cell's delay there (79 ps for
+# HB4xp67 in top record 39). On the release build of 1.2 one HB4xp67 before cmd_data[40]'s
+# flop gave 20.6 ps of hold for 53 ps of setup, HB3xp67 11.6 for 35 (top record 41).
+TOP_ECO_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
+TOP_ECO_DELAY_CELLS_MAX ?= 2
+TOP_ECO_DELAY_SETUP_KEEP ?= 100
 # The clock balance delays the top's flops to no earlier than this before the block's latest
 # flop as the lanes' timing models give it. Flat timing reads the lanes' flops 13 to 27 ps
 # later than the models (top records 23 and 24), so the block skew limit of 100 ps keeps about 10 ps
@@ -171,6 +179,8 @@ top-eco: $(TOP_BUILD)/eco.done
 
 TOP_ECO_SETTINGS = ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_MIXED_HOLD_EXTRA=$(TOP_ECO_MIXED_HOLD_EXTRA) \
   ECO_PORT_HOLD_EXTRA=$(TOP_ECO_PORT_HOLD_EXTRA) \
+  ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) ECO_DELAY_CELLS_MAX=$(TOP_ECO_DELAY_CELLS_MAX) \
+  ECO_DELAY_SETUP_KEEP=$(TOP_ECO_DELAY_SETUP_KEEP) \
   CLOCK_BALANCE=$(TOP_CLOCK_BALANCE) CLOCK_BALANCE_BUDGET=$(TOP_CLOCK_BALANCE_BUDGET)
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/final.done $(call content_stamp,top-eco,$(TOP_ECO_INPUTS),$(TOP_ECO_SETTINGS))

@@ -10,7 +10,7 @@
 # since a new insertion step would otherwise be counted as design logic.
 
 set classes {
-  {hold         {^hold[0-9]+$}}
+  {hold         {^(hold[0-9]+|eco_hold_[0-9]+)$}}
   {repair       {^(place|wire|input|output|load_slew|rebuffer|split|gate|max_length|max_cap)[0-9]+$}}
   {balance      {^clock_balance_[0-9]+_pad$}}
   {clock_tree   {^(clkbuf_.*|clkload[0-9]+|clock_[a-z]+(_[0-9]+)*_(buffer|pad)[0-9]*|clock_[a-z]+_buffer[0-9]*|sram_clock_buffer_[0-9]+)$}}
