@@ -59,3 +59,4 @@ xtc_top/39-eco-port-setup,2026-12-26,acc7cc7,xtc_top,ECO stage (stopped at its c
 xtc_top/39-eco-port-setup,2026-12-26,c5d8d42,xtc_top,ECO stage and sign-off in part,0.0580,0.000,0.0082,,,39250,5832.4,"the same build's ECO stage again with the port nets dont_touch in the repair (c5d8d42), 6 threads: 363 hold buffers, 548 cells added, setup +64.2 ps and hold +4.4 ps after its routing; sign-off --only placement,power,slack: setup +58.0 ps SS, hold +8.2 ps FF, 172.68 mW (clock 5.87, leakage 2.123); flat block skew 77.6 ps SS and 63.9 ps FF, flat hold +8.2 ps FF (FLAT TIMING PASS); cells by class: 1,587 hold, 2,373 repair, 185 balance"
 xtc_lane/22-make-signoff,2026-12-26,c5d8d42,xtc_lane,final (eco),0.014,0.000,0.009,0,0,35845,5199.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 06:33 to 10:23 (exit status 2 from the top's record check); every sign-off figure that of xtc_lane/21, Liberty models, LEF and netlist identical byte for byte; SIGNOFF PASS, 27 passed; hand-off SDC of 6 files within 0.001 ps of sign-off"
 xtc_top/40-make-signoff,2026-12-26,c5d8d42,xtc_top,final (eco),0.058,0.000,0.009,0,0,39265,5833.6,"make signoff at 8 threads on a fresh clone with an empty HOME, 06:33 to 10:23; RTL without constant flops, hold repair at its causes, ECO margin 12 ps with 10 ps more at the data input ports' flops and those ports' nets dont_touch; tree stage 1,222 hold buffers, ECO 197 delay cells on 137 leaves and 366 hold buffers; SIGNOFF FAIL xtc_top on record alone (cell area 5,833.6 and wire 425,186 against release 1.1's 7,005.2 and 450,974), 28 passed, rtl proves all 7,895 registers; every project script passes, HANDOFF SDC PASS, FLAT TIMING PASS: block skew 75.7 ps SS and 64.2 FF, hold +8.7 ps FF; 172.67 mW, clock 5.87, leakage 2.123; runs/signoff.csv renewed and sign-off of the same build again, see the record"
+xtc_top/41-eco-delay-cells,2026-12-26,32b63c6,xtc_top,ECO stage and sign-off in part,0.0581,0.000,0.0087,,,39266,5833.7,"copy of the release build (run 40), ECO stage again at 6 threads with delay cells by hand at endpoints that the repair leaves below its margin: one HB4xp67 before cmd_data[40]'s flop, hold after the stage's routing +8.7 ps at FF (release +0.4), setup +65.7 ps; sign-off --only placement,slack: setup +58.1 ps, hold +8.7 ps; resizer debug: nothing inserted at either driver of that endpoint, reason not found; not in release 1.2"

@@ -75,6 +75,10 @@ Before and after, the top, release 1.1 (run xtc_top/31-make-signoff) against rel
 | Flat block skew at SS / FF | 90.6 / 69.5 ps | 75.7 / 64.2 ps |
 | Wire length | 450,974 um | 425,186 um |
 
+## Since release 1.2
+
+- The ECO stage puts up to two HB4xp67 delay cells in front of any endpoint that its repair leaves below the hold margin, while the pin keeps 100 ps of setup (`TOP_ECO_DELAY_CELL`, `TOP_ECO_DELAY_CELLS_MAX`, `TOP_ECO_DELAY_SETUP_KEEP`). In the release run the repair left `cmd_data[40]` unrepaired and the stage's own check read hold at FF as +0.4 ps, where sign-off read the ports at +12.1 ps. On a copy of the release build with this change the check reads +8.7 ps, and sign-off gives setup +58.1 ps and hold +8.7 ps, within 0.2 ps of the release (top record 41-eco-delay-cells). This change is not in release 1.2, and no `make signoff` has run with it.
+
 ## Release notes, version 1.1
 
 - Contents: as version 1.0, with the top's ECO stage (clock balance on the routed layout, hold repair on its own extraction, and the edited top routed by the flow's route step in a session of its own), the SRAM power grids' 1 um halo at the macros' top and bottom, and the rail-feed check in `scripts/flow/check_floorplan`.
