@@ -2,7 +2,7 @@
 
 This block cancels the crosstalk between the readout tones of a multiplexed qubit readout receiver and decides each qubit's state at the end of a shot. It takes eight converter streams, subtracts a complex crosstalk matrix from every sample vector, integrates each tone against its matched-filter kernel, and adapts the matrix by LMS between shots. It is built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C) as two levels: `xtc_lane`, a hardened partition placed eight times, and `xtc_top`, which holds the lanes, a spine with 16 SRAM macros and the command and result links. The design has 6 tones per lane (`TONES` in `rtl/xtc_pkg.sv`).
 
-**Release 1.2: one `make signoff` from a clean checkout of commit c5d8d42 gives `SIGNOFF PASS xtc_lane`, and at the top every check of the design passes, with the record check failing only because `runs/signoff.csv` still held release 1.1's area and wire length. With the figures of that build recorded (tag `v1.2`), sign-off of the same build gives `SIGNOFF PASS xtc_top` (runs xtc_lane/22-make-signoff and xtc_top/40-make-signoff). Every project script passes, flat clock timing included (block skew 75.7 ps at SS and 64.2 ps at FF against 100). `signoff/pending` is empty.**
+**Release 1.2: one `make signoff` from a clean checkout of commit c5d8d42 gives `SIGNOFF PASS xtc_lane`, and at the top every check of the design passes, with the record check failing only because `runs/signoff.csv` still held release 1.1's area and wire length. With the figures of that build recorded (tag `v1.2`), sign-off of the same build gives `SIGNOFF PASS xtc_top` (runs xtc_lane/22-make-signoff and xtc_top/40-make-signoff). Every project script passes, flat clock timing included (block skew 75.7 ps at SS and 64.2 ps at FF against 100). `signoff/pending` is empty.** Main holds one change to the ECO stage since the tag, listed under Since release 1.2.
 
 ![xtc_top routed](runs/xtc_top/40-make-signoff.png)
 
@@ -103,7 +103,7 @@ Known weaknesses:
 
 - Where the ECO stage changes the top (a clock balance, or a setup or hold repair), the flow's route step routes the whole top again in a session of its own. The stage repairs only before that routing; a miss after it stops the build.
 - The release run's `make signoff` ended on a record check that held the previous release's figures; its top is signed off by a second sign-off of the same build after the figures were recorded (run xtc_top/40-make-signoff). A fresh `make signoff` of the tagged commit was not run again.
-- Hold at FF has 8.7 ps to spare at the top's sign-off and in flat timing (run xtc_top/40-make-signoff), inside slice 4's accumulator. The ECO stage's own check after routing read only +0.4 ps, on `cmd_data[40]`, which its repair left unrepaired (RSZ-0064): its timing launches the command ports' data from an earlier clock arrival than sign-off's mean at the port registers (258.3 against 291.9 ps at FF), so the stage came within 0.4 ps of stopping a build that sign-off passes with +12.1 ps on its ports.
+- Hold at FF has 8.7 ps to spare at the top's sign-off and in flat timing (run xtc_top/40-make-signoff), inside slice 4's accumulator. The ECO stage's own check after routing read only +0.4 ps, on `cmd_data[40]`, which its repair left unrepaired (RSZ-0064): its timing launches the command ports' data from an earlier clock arrival than sign-off's mean at the port registers (258.3 against 291.9 ps at FF), so the stage came within 0.4 ps of stopping a build that sign-off passes with +12.1 ps on its ports. Main's ECO stage, since release 1.2, puts delay cells in front of such endpoints (top record 41); the port budgets of the flow's constraints are not changed.
 - The static VSS drop at the top is 2.014% against 2.2% (run 40), 0.19% of margin. Its worst point is column 3's regfile's own supply pin, so the macros' power figures, which are typical-only estimates, decide it.
 - Setup at SS has 58.2 ps to spare at the top (run 40), against 75.6 ps in release 1.1, on `cmd_data[57]` into the decoder: the ECO stage's hold repair at the command ports spends it.
 - The ECO stage's repair sees the wires of the cells it adds with no load until its routing (EST-0027). Kept off the port nets, its delay cells stand by the pins they repair, but a cell put on a long net would again cost setup after routing that the repair did not see (top record 39).
