@@ -67,6 +67,8 @@ Top-level ports
 
 ``rst_n`` reaches the logic through a two-flop synchronizer and one distribution register, so the block enters and leaves reset three ``core_clk`` cycles after the pin changes. ``cmd_ready`` and ``res_valid`` are 0 in every cycle that the logic behind them is in reset, and ``cmd_ready`` rises no later than four cycles after ``rst_n`` rises. Once out of reset, ``cmd_ready`` stays 1: the decoder takes one beat every cycle and never waits for a lane. ``res_valid`` never falls without a transfer.
 
+Beats that move after ``rst_n`` falls and before the block enters reset may or may not take effect. A ``CONFIG`` packet that the reset cuts is dropped, and the decoder takes the first beat after the reset as a header, so the host must send such a packet again whole.
+
 Converter link
 --------------
 
@@ -82,7 +84,7 @@ Each converter sends one complex sample per ``fclk`` period. The sample of tone 
    * - falling edge
      - this sample is tone 0 of the first vector of a shot window (sample index ``s`` = 0)
 
-A shot window is 64 vectors (``s`` = 0 to 63). The lane aligns its tone counter to the rising-edge frame bit. A rising-edge frame bit that comes at any tone other than the expected tone 0 is a framing error: the lane realigns to it and, in a shot, sets the framing-error flag of that shot's decision word. A falling-edge frame bit on a sample that is not tone 0, or inside a running shot, is ignored and counts as a framing error of the running shot, if any.
+A shot window is 64 vectors (``s`` = 0 to 63). The lane aligns its tone counter to the rising-edge frame bit. A rising-edge frame bit that comes at any tone other than the expected tone 0 is a framing error: the lane realigns to it and, in a shot, sets the framing-error flag of that shot's decision word. A falling-edge frame bit on a sample that is not tone 0, or inside a running shot, is ignored and counts as a framing error of the running shot, if any. A rising-edge frame bit inside a shot starts a new vector that counts towards the shot's 64, so a realigned shot ends after 64 vector starts. The decision bits and the coefficient update of a shot whose framing-error flag is set are free.
 
 Command link
 ------------
@@ -100,13 +102,13 @@ Every command starts with a header beat. The opcode is in ``cmd_data[63:60]`` an
      - ``[56]`` mode (0 calibration, 1 tracking), ``[55:48]`` labels (bit ``i`` is the prepared state of tone ``i``), ``[47:40]`` tag
    * - 0x2
      - ``CONFIG``
-     - ``[53:52]`` space, ``[47:40]`` start address, ``[8:0]`` count of items. The data beats follow at once.
+     - ``[53:52]`` space, ``[47:40]`` start address, ``[8:0]`` count of items. The data beats are the next beats that move, and ``cmd_valid`` may be 0 between them.
    * - 0x3
      - ``LINK_RESET``
      - none
    * - 0x4
      - ``READ``
-     - ``[53:52]`` space (only 1, the coefficients, is readable), ``[47:40]`` address
+     - ``[53:52]`` space (only 1, the coefficients, is readable), ``[47:40]`` address. A ``READ`` of space 0, 2 or 3 is discarded with one ``CONFIG_DISCARDED`` whose bit ``[0]`` is 1.
    * - others
      - invalid
      - the beat is dropped and reported as ``BAD_COMMAND``
@@ -123,7 +125,7 @@ A ``CONFIG`` packet writes ``count`` items starting at the start address. The ad
    * - 0
      - registers
      - one beat, value in ``[31:0]``
-     - register address, see Registers
+     - register address, see Registers. Space 0 spans 256 addresses, so a packet wraps from 0xFF to 0x00.
    * - 1
      - crosstalk coefficients
      - one beat, ``[31:16]`` I and ``[15:0]`` Q of ``C[i][j]``
@@ -137,14 +139,14 @@ A ``CONFIG`` packet writes ``count`` items starting at the start address. The ad
      - one beat
      - the packet is discarded and reported as ``CONFIG_DISCARDED``
 
-A packet for a lane is applied only when that lane has no running shot, no queued shot command and no coefficient update. Otherwise the whole packet, header and data beats, is taken from the link and discarded, and one ``CONFIG_DISCARDED`` word goes to that lane's result queue. ``READ`` follows the same rule. The decision is made on the header beat and holds for the whole packet.
+A packet for a lane is applied only when that lane has no running shot, no queued shot command and no coefficient update. A shot counts as running up to and including the cycle in which its ``DECISION`` or ``ABANDONED`` is first offered, which is cycle 3 of a ``LINK_RESET`` that abandons it (see Result link, under Words of one lane that meet). With the update enabled, the update after a ``DECISION`` then runs for at most 42 cycles after that cycle, and it can run longer after a shot whose framing-error flag is set. Otherwise the whole packet, header and data beats, is taken from the link and discarded, and one ``CONFIG_DISCARDED`` word goes to that lane's result queue. ``READ`` follows the same rule. The decision is made on the header beat and holds for the whole packet.
 
 A trace word holds tones ``2w`` and ``2w + 1`` of sample ``s``: bits ``[63:0]`` for tone ``2w`` and ``[127:64]`` for tone ``2w + 1``. Each tone's 64 bits are its two reference values, ``[15:0]`` I and ``[31:16]`` Q of state 0, ``[47:32]`` I and ``[63:48]`` Q of state 1, each a signed 16-bit value. This design has 6 tones (``TONES`` = 6 in the RTL package), so the words with ``w`` = 3 are written but never read, and at 7 tones the upper half of ``w`` = 3 is never read.
 
 Shot commands
 ~~~~~~~~~~~~~
 
-Each lane has a queue of two shot commands, besides the shot that is running. A ``SHOT`` for a lane whose queue is full, or whose link is down, is taken from the link, discarded, and reported with ``COMMAND_REJECTED``. Commands keep their order within a lane. The order across lanes is free.
+Each lane has a queue of two shot commands, besides the shot that is running. A ``SHOT`` for a lane whose queue is full, whose link is down or whose queue is being flushed is taken from the link, discarded, and reported with ``COMMAND_REJECTED``. The cause is 1 when the link is down or the queue is being flushed, even if the queue is also full, and 0 otherwise. A window that takes the head of a full queue leaves it full for that cycle, so a ``SHOT`` that the lane applies in the same cycle is rejected with cause 0. Commands keep their order within a lane. The order across lanes is free.
 
 When the lane sees the start of a shot window (``s`` = 0):
 
@@ -154,7 +156,7 @@ When the lane sees the start of a shot window (``s`` = 0):
 
 ``MIN_GAP`` counts whole vector slots between the last vector of one window and the first vector of the next. It is 4 at 8 tones and 3 at 6 or 7 tones. Only accepted windows count as the previous window, because a dropped window starts no shot and no update. After ``rst_n`` or a link reset, the first window needs no gap. With a gap of 0 the ``WINDOW_DROPPED`` word of the new window can enter the queue before the ``DECISION`` of the shot that just ended.
 
-When a lane's link goes down, a running shot is reported with ``ABANDONED``, and then each command in its queue is removed and reported with ``COMMAND_FLUSHED``, oldest first. These words come within a few cycles of each other, so with a running shot and two queued commands the third of them finds the lane's result queue full and is lost (see Result link, under Words of one lane that meet). New ``SHOT`` commands for the lane are rejected until the link is up again.
+When a lane's link goes down, a running shot is reported with ``ABANDONED``, and then each command in its queue is removed and reported with ``COMMAND_FLUSHED``, oldest first. These words come within a few cycles of each other, so with a running shot and two queued commands the third of them finds the lane's result queue full and is lost (see Result link, under Words of one lane that meet). New ``SHOT`` commands for the lane are rejected until the link is up again. After a lost converter clock, the cycle from which the link counts as down is free against the cycle of the ``ABANDONED`` word.
 
 Link reset
 ~~~~~~~~~~
@@ -200,12 +202,14 @@ Registers are written through space 0. They are reset by ``rst_n`` only.
 
 Writes to other addresses have no effect, and so do writes to ``THRESHOLD_i`` for a tone ``i`` that the design does not have (``i`` of ``TONES`` or more). The crosstalk coefficients reset to 0, so after reset ``y`` equals ``x``.
 
-Coefficient addresses are ``{i[2:0], j[2:0]}`` at every tone count, so space 1 spans 64 addresses. An item for ``i`` or ``j`` of ``TONES`` or more is taken from the link and ignored, and a ``READ`` of such an address answers 0 in both ``READ_I`` and ``READ_Q``.
+Coefficient addresses are ``{i[2:0], j[2:0]}`` at every tone count, so space 1 spans 64 addresses. A start address or ``READ`` address in space 1 uses bits ``[45:40]`` only, so addresses 64 to 255 repeat the 64 coefficients. An item for ``i`` or ``j`` of ``TONES`` or more is taken from the link and ignored, and a ``READ`` of such an address answers 0 in both ``READ_I`` and ``READ_Q``.
 
 Result link
 -----------
 
 Every result word has the same header. Each lane has its own queue of two words, and a ninth queue of two holds the link's own status words. The result arbiter serves the nine queues round robin, one word per transfer. A word on ``res_data`` that waits for ``res_ready`` still holds its place in its queue, so a queue of two holds that word and one more.
+
+The status queue takes a ``BAD_COMMAND`` in the cycle after its beat moves. A transfer at the rising edge that ends cycle ``t`` frees its slot for the word taken in cycle ``t + 1``, one cycle sooner than in a lane queue (see Words of one lane that meet), so an empty status queue takes at most two of the words taken in any four consecutive cycles.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +245,7 @@ Every result word has the same header. Each lane has its own queue of two words,
      - 0
    * - 0x5
      - ``COMMAND_REJECTED``
-     - ``[21:14]`` tag, ``[0]`` cause (0 queue full, 1 link down)
+     - ``[21:14]`` tag, ``[0]`` cause (0 queue full, 1 link down or queue being flushed)
    * - 0x6
      - ``COMMAND_FLUSHED``
      - ``[21:14]`` tag
@@ -267,7 +271,7 @@ Words of one lane that meet
 
 A lane's words come from five sources, which in order of rank are the shot end (``DECISION``, ``ABANDONED``), the window (``WINDOW_DROPPED``, ``WINDOW_UNARMED``), the flush (``COMMAND_FLUSHED``), the read (``READ_I``, ``READ_Q``) and the decoder (``COMMAND_REJECTED``, ``CONFIG_DISCARDED``). Each source holds one word. In every cycle the queue takes one word, from the highest-ranked source that offers one. A source offers the word that it holds, or else its new word, and a source that is passed over keeps its word and offers it again in the next cycle. The word taken enters the queue if fewer than two words are queued, and is lost otherwise. A word that has waited behind higher-ranked words can therefore be lost while a later word is kept.
 
-The flush source removes the next queued command only in the cycle after its last word was taken, and the read source offers ``READ_Q`` in the cycle after ``READ_I`` was taken, so these two sources wait and never lose a word. A command that a ``LINK_RESET`` is flushing still counts as queued up to the cycle in which its ``COMMAND_FLUSHED`` word is first offered, so a ``CONFIG`` or ``READ`` that the lane applies in that cycle or before is discarded. The shot-end, window and decoder sources lose a new word that comes while the word they hold is passed over. If the held word is taken in that cycle, the new word is held in its place.
+The flush source removes the next queued command only in the cycle after its last word was taken, so it waits and loses no word at the source. The read source offers ``READ_Q`` in the cycle after ``READ_I`` was taken. A ``READ`` that the lane applies up to and including the cycle in which the previous ``READ``'s ``READ_Q`` is taken gets no words, and both of its words count as lost in the next word that enters the queue after that cycle. A command that a ``LINK_RESET`` is flushing still counts as queued up to the cycle in which its ``COMMAND_FLUSHED`` word is first offered, so a ``CONFIG`` or ``READ`` that the lane applies in that cycle or before is discarded. The shot-end, window and decoder sources lose a new word that comes while the word they hold is passed over. If the held word is taken in that cycle, the new word is held in its place.
 
 A queued word gives up its slot once it has been transferred on the result link: a transfer at the rising edge that ends cycle ``t`` frees the slot for the word taken in cycle ``t + 2``. The arbiter sends a word taken in cycle ``c`` at the rising edge that ends cycle ``c + 3`` at the earliest, and it sends the words of one queue at least five cycles apart. Whatever ``res_ready`` does, a word taken in cycle ``c`` therefore keeps its slot until cycle ``c + 5`` at least, and an empty queue takes at most two of the words taken in any five consecutive cycles.
 

@@ -2,7 +2,7 @@
 
 This block cancels the crosstalk between the readout tones of a multiplexed qubit readout receiver and decides each qubit's state at the end of a shot. It takes eight converter streams, subtracts a complex crosstalk matrix from every sample vector, integrates each tone against its matched-filter kernel, and adapts the matrix by LMS between shots. It is built in ASAP7 for 1.0625 GHz at the slow corner (SS, 0.63 V, 100 C) as two levels: `xtc_lane`, a hardened partition placed eight times, and `xtc_top`, which holds the lanes, a spine with 16 SRAM macros and the command and result links. The design has 6 tones per lane (`TONES` in `rtl/xtc_pkg.sv`).
 
-**Release 1.2: one `make signoff` from a clean checkout of commit c5d8d42 gives `SIGNOFF PASS xtc_lane`, and at the top every check of the design passes, with the record check failing only because `runs/signoff.csv` still held release 1.1's area and wire length. With the figures of that build recorded (tag `v1.2`), sign-off of the same build gives `SIGNOFF PASS xtc_top` (runs xtc_lane/22-make-signoff and xtc_top/40-make-signoff). Every project script passes, flat clock timing included (block skew 75.7 ps at SS and 64.2 ps at FF against 100). `signoff/pending` is empty.** Main holds one change to the ECO stage since the tag, listed under Since release 1.2.
+**Release 1.2: one `make signoff` from a clean checkout of commit c5d8d42 gives `SIGNOFF PASS xtc_lane`, and at the top every check of the design passes, with the record check failing only because `runs/signoff.csv` still held release 1.1's area and wire length. With the figures of that build recorded (tag `v1.2`), sign-off of the same build gives `SIGNOFF PASS xtc_top` (runs xtc_lane/22-make-signoff and xtc_top/40-make-signoff). Every project script passes, flat clock timing included (block skew 75.7 ps at SS and 64.2 ps at FF against 100). `signoff/pending` is empty.** Main holds one change to the ECO stage and additions to the Interface document since the tag, listed under Since release 1.2.
 
 ![xtc_top routed](runs/xtc_top/40-make-signoff.png)
 
@@ -78,6 +78,7 @@ Before and after, the top, release 1.1 (run xtc_top/31-make-signoff) against rel
 ## Since release 1.2
 
 - The ECO stage puts up to two HB4xp67 delay cells in front of any endpoint that its repair leaves below the hold margin, while the pin keeps 100 ps of setup (`TOP_ECO_DELAY_CELL`, `TOP_ECO_DELAY_CELLS_MAX`, `TOP_ECO_DELAY_SETUP_KEEP`). In the release run the repair left `cmd_data[40]` unrepaired and the stage's own check read hold at FF as +0.4 ps, where sign-off read the ports at +12.1 ps. On a copy of the release build with this change the check reads +8.7 ps, and sign-off gives setup +58.1 ps and hold +8.7 ps, within 0.2 ps of the release (top record 41-eco-delay-cells). This change is not in release 1.2, and no `make signoff` has run with it.
+- The Interface document now gives the status queue's slot timing, the outcome of a `READ` against a lane whose read answer is still pending, the cycle in which a shot stops counting as running for the packet rule and a bound of 42 cycles on the update after it, and eight smaller outcomes that it had left open (top record 42-interface-outcomes). The RTL, the cases and the model are unchanged.
 
 ## Release notes, version 1.1
 
