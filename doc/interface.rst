@@ -139,7 +139,7 @@ A ``CONFIG`` packet writes ``count`` items starting at the start address. The ad
      - one beat
      - the packet is discarded and reported as ``CONFIG_DISCARDED``
 
-A packet for a lane is applied only when that lane has no running shot, no queued shot command and no coefficient update. A shot counts as running up to and including the cycle in which its ``DECISION`` or ``ABANDONED`` is first offered, which is cycle 3 of a ``LINK_RESET`` that abandons it (see Result link, under Words of one lane that meet). With the update enabled, the update after a ``DECISION`` then runs for at most 42 cycles after that cycle, and it can run longer after a shot whose framing-error flag is set. Otherwise the whole packet, header and data beats, is taken from the link and discarded, and one ``CONFIG_DISCARDED`` word goes to that lane's result queue. ``READ`` follows the same rule. The decision is made on the header beat and holds for the whole packet.
+A packet for a lane is applied only when that lane has no running shot, no queued shot command and no coefficient update. A shot counts as running up to and including the cycle in which its ``DECISION`` or ``ABANDONED`` is first offered, which is cycle 3 of a ``LINK_RESET`` that abandons it (see Result link, under Words of one lane that meet). With the update enabled, the update after a ``DECISION`` then runs for at most 42 cycles after that cycle at 6 tones, 68 at 7 tones and 100 at 8 tones, and it can run longer after a shot whose framing-error flag is set. Otherwise the whole packet, header and data beats, is taken from the link and discarded, and one ``CONFIG_DISCARDED`` word goes to that lane's result queue. ``READ`` follows the same rule. The decision is made on the header beat and holds for the whole packet.
 
 A trace word holds tones ``2w`` and ``2w + 1`` of sample ``s``: bits ``[63:0]`` for tone ``2w`` and ``[127:64]`` for tone ``2w + 1``. Each tone's 64 bits are its two reference values, ``[15:0]`` I and ``[31:16]`` Q of state 0, ``[47:32]`` I and ``[63:48]`` Q of state 1, each a signed 16-bit value. This design has 6 tones (``TONES`` = 6 in the RTL package), so the words with ``w`` = 3 are written but never read, and at 7 tones the upper half of ``w`` = 3 is never read.
 
@@ -271,7 +271,7 @@ Words of one lane that meet
 
 A lane's words come from five sources, which in order of rank are the shot end (``DECISION``, ``ABANDONED``), the window (``WINDOW_DROPPED``, ``WINDOW_UNARMED``), the flush (``COMMAND_FLUSHED``), the read (``READ_I``, ``READ_Q``) and the decoder (``COMMAND_REJECTED``, ``CONFIG_DISCARDED``). Each source holds one word. In every cycle the queue takes one word, from the highest-ranked source that offers one. A source offers the word that it holds, or else its new word, and a source that is passed over keeps its word and offers it again in the next cycle. The word taken enters the queue if fewer than two words are queued, and is lost otherwise. A word that has waited behind higher-ranked words can therefore be lost while a later word is kept.
 
-The flush source removes the next queued command only in the cycle after its last word was taken, so it waits and loses no word at the source. The read source offers ``READ_Q`` in the cycle after ``READ_I`` was taken. A ``READ`` that the lane applies up to and including the cycle in which the previous ``READ``'s ``READ_Q`` is taken gets no words, and both of its words count as lost in the next word that enters the queue after that cycle. A command that a ``LINK_RESET`` is flushing still counts as queued up to the cycle in which its ``COMMAND_FLUSHED`` word is first offered, so a ``CONFIG`` or ``READ`` that the lane applies in that cycle or before is discarded. The shot-end, window and decoder sources lose a new word that comes while the word they hold is passed over. If the held word is taken in that cycle, the new word is held in its place.
+The flush source removes the next queued command only in the cycle after its last word was taken, so it waits and loses no word at the source. The read source offers ``READ_Q`` in the cycle after ``READ_I`` was taken. A ``READ`` that the lane applies up to and including the cycle in which the previous ``READ``'s ``READ_Q`` is taken gets no words, and both of its words count as lost in the next word that enters the queue after the cycle in which the lane applies it, which can be the previous ``READ``'s ``READ_I`` or ``READ_Q``. A command that a ``LINK_RESET`` is flushing still counts as queued up to the cycle in which its ``COMMAND_FLUSHED`` word is first offered, so a ``CONFIG`` or ``READ`` that the lane applies in that cycle or before is discarded. The shot-end, window and decoder sources lose a new word that comes while the word they hold is passed over. If the held word is taken in that cycle, the new word is held in its place.
 
 A queued word gives up its slot once it has been transferred on the result link: a transfer at the rising edge that ends cycle ``t`` frees the slot for the word taken in cycle ``t + 2``. The arbiter sends a word taken in cycle ``c`` at the rising edge that ends cycle ``c + 3`` at the earliest, and it sends the words of one queue at least five cycles apart. Whatever ``res_ready`` does, a word taken in cycle ``c`` therefore keeps its slot until cycle ``c + 5`` at least, and an empty queue takes at most two of the words taken in any five consecutive cycles.
 

@@ -78,7 +78,7 @@ Before and after, the top, release 1.1 (run xtc_top/31-make-signoff) against rel
 ## Since release 1.2
 
 - The ECO stage puts up to two HB4xp67 delay cells in front of any endpoint that its repair leaves below the hold margin, while the pin keeps 100 ps of setup (`TOP_ECO_DELAY_CELL`, `TOP_ECO_DELAY_CELLS_MAX`, `TOP_ECO_DELAY_SETUP_KEEP`). In the release run the repair left `cmd_data[40]` unrepaired and the stage's own check read hold at FF as +0.4 ps, where sign-off read the ports at +12.1 ps. On a copy of the release build with this change the check reads +8.7 ps, and sign-off gives setup +58.1 ps and hold +8.7 ps, within 0.2 ps of the release (top record 41-eco-delay-cells). This change is not in release 1.2, and no `make signoff` has run with it.
-- The Interface document now gives the status queue's slot timing, the outcome of a `READ` against a lane whose read answer is still pending, the cycle in which a shot stops counting as running for the packet rule and a bound of 42 cycles on the update after it, and eight smaller outcomes that it had left open (top record 42-interface-outcomes). The RTL, the cases and the model are unchanged.
+- The Interface document now gives the status queue's slot timing, the outcome of a `READ` against a lane whose read answer is still pending, the cycle in which a shot stops counting as running for the packet rule and bounds on the update after it of 42, 68 and 100 cycles at 6, 7 and 8 tones, and eight smaller outcomes that it had left open (top records 42-interface-outcomes and 43-update-bound-tones). The RTL, the cases and the model are unchanged.
 
 ## Release notes, version 1.1
 
